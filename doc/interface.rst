@@ -1,0 +1,508 @@
+Sistersville-PFB interface specification
+========================================
+
+This document gives what is seen at the ports and registers of both
+levels, fully enough to verify the block from. The function behind it
+(number formats, filter, FFT, checks) is in the specification
+(``spec.rst``).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty (setup / hold)
+     - Domain
+   * - ``clk_samp``
+     - 7.407 ns (135 MHz)
+     - 0.22 / 0.05 ns
+     - sample bus, partitions' datapaths, distributor, reorder buffer,
+       fault collector
+   * - ``clk_ring``
+     - 40 ns (25 MHz), asynchronous to ``clk_samp``
+     - 1.0 / 0.05 ns
+     - register ring, registers, scrubber, golden copy, the partitions'
+       ``coef_*`` input registers
+
+The modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift``
+(both high, both clocks at 40 ns). All inputs and outputs are sampled and
+launched on the rising edge.
+
+Ports of ``pfb_top``
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk_samp``
+     - in
+     - 1
+     -
+     - west
+     - sample clock
+   * - ``rst_samp_n``
+     - in
+     - 1
+     - async
+     - west
+     - clk_samp domain reset, active low
+   * - ``samp_data``
+     - in
+     - 24
+     - clk_samp
+     - west
+     - sample, I in [23:12], Q in [11:0]
+   * - ``samp_beam``
+     - in
+     - 2
+     - clk_samp
+     - west
+     - beam tag of the sample
+   * - ``samp_valid``
+     - in
+     - 1
+     - clk_samp
+     - west
+     - a sample is on the bus
+   * - ``chan_data``
+     - out
+     - 32
+     - clk_samp
+     - east
+     - channel word, I in [31:16], Q in [15:0]
+   * - ``chan_tag``
+     - out
+     - 8
+     - clk_samp
+     - east
+     - ``{beam[1:0], channel[5:0]}``
+   * - ``chan_valid``
+     - out
+     - 1
+     - clk_samp
+     - east
+     - a channel word is on the stream
+   * - ``clk_ring``
+     - in
+     - 1
+     -
+     - south
+     - ring clock
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - async
+     - south
+     - clk_ring domain reset, active low
+   * - ``ring_in_data``, ``ring_in_frame``
+     - in
+     - 8, 1
+     - clk_ring
+     - south
+     - register ring input
+   * - ``ring_out_data``, ``ring_out_frame``
+     - out
+     - 8, 1
+     - clk_ring
+     - south
+     - register ring output
+   * - ``fault_irq``
+     - out
+     - 1
+     - clk_samp
+     - south
+     - high while an unmasked fault flag is set
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     -
+     - south
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 28, 28
+     -
+     - south
+     - scan chains: bits ``6 i .. 6 i + 5`` are partition ``i``'s, bits
+       24 to 27 the top's own
+
+Ports of ``pfb_beam``
+---------------------
+
+All pins are on the northern part of the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk_samp``, ``clk_ring``
+     - in
+     - 1, 1
+     -
+     - clocks
+   * - ``rst_samp_n``, ``rst_ring_n``
+     - in
+     - 1, 1
+     - async
+     - resets, synchronized inside
+   * - ``in_data``
+     - in
+     - 24
+     - clk_samp
+     - beam sample
+   * - ``in_valid``
+     - in
+     - 1
+     - clk_samp
+     - one sample every rotation
+   * - ``in_first``
+     - in
+     - 1
+     - clk_samp
+     - the sample is sample 0 of a frame
+   * - ``out_data``
+     - out
+     - 32
+     - clk_samp
+     - FFT output word
+   * - ``out_channel``
+     - out
+     - 6
+     - clk_samp
+     - channel of ``out_data``
+   * - ``out_valid``
+     - out
+     - 1
+     - clk_samp
+     - 64 consecutive clocks per frame
+   * - ``chk_valid``
+     - out
+     - 1
+     - clk_samp
+     - one pulse per frame verdict
+   * - ``chk_fail``
+     - out
+     - 4
+     - clk_samp
+     - failing classes, valid with ``chk_valid``
+   * - ``coef_addr``, ``coef_data``
+     - in
+     - 8, 32
+     - clk_ring
+     - coefficient word from the scrubber, held from request to
+       acknowledge
+   * - ``coef_req``
+     - in
+     - 1
+     - clk_ring
+     - toggles once per word
+   * - ``coef_ack``
+     - out
+     - 1
+     - clk_samp
+     - toggles once per word written
+   * - ``ring_in_data``, ``ring_in_frame``
+     - in
+     - 8, 1
+     - clk_ring
+     - ring input
+   * - ``ring_out_data``, ``ring_out_frame``
+     - out
+     - 8, 1
+     - clk_ring
+     - ring output
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     -
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 6, 6
+     -
+     - scan chains, five on clk_samp and one on clk_ring
+
+Scan ports stand in the RTL with ``scan_out`` driven low; the chains are
+stitched in the layout.
+
+Sample stream
+-------------
+
+A sample is captured at a rising edge of ``clk_samp`` when ``samp_valid``
+is high. The tag rules, frame alignment and start after reset are in the
+specification (Distributor). The source sends at most one rotation in four
+clocks on average.
+
+Channel stream
+--------------
+
+``chan_*`` is a valid-only stream: a word is transferred in every clock in
+which ``chan_valid`` is high, and there is no back-pressure. Round ``f``
+carries frame ``f`` of beams 0, 1, 2 and 3, in the order beam 0 channels 0
+to 63, beam 1 channels 0 to 63, and so on, leaving out the words of muted
+beams. In steady traffic every clock carries a word. Frame ``f`` of beam
+``b`` is the 64 samples of rotations ``64 f + 16 b`` to
+``64 f + 16 b + 63``.
+
+Register ring
+-------------
+
+The ring is byte-wide on ``clk_ring``. A packet is six bytes; the first
+has the frame bit set, the others have it clear. Bytes with the frame bit
+clear outside a packet are idle and pass unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - header: [7] write, [6] done, [5:3] hop count, [2:0] zero
+   * - 1
+     - register address
+   * - 2 .. 5
+     - data, least significant byte first
+
+Every node delays every byte by one clock. The ring runs from
+``ring_in`` through the top node (hop 0) and partitions 0 to 3 (hops 1 to
+4) to ``ring_out``, so a byte leaves ``ring_out`` five clocks after it
+entered ``ring_in``. A node that receives a header with ``done`` clear
+serves the packet if the hop count is 0 and sets ``done``; otherwise it
+decrements the hop count. A packet with ``done`` set passes unchanged, and
+one that reaches ``ring_out`` with ``done`` clear addressed no node.
+
+A read is answered in flight: the serving node replaces bytes 2 to 5 with
+the register's value, taken whole when byte 2 passes. A write takes effect
+in the clock after byte 5 has passed the node. A frame bit inside a packet
+starts a new packet, and the cut packet has no effect. Unused addresses
+read as 0 and ignore writes.
+
+Top registers (hop 0)
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5046_4254
+     - fixed value
+   * - 0x01
+     - ``SCRUB_CTRL``
+     - RW
+     - 0
+     - [0] enable; [4 + b] bank used by beam ``b``
+   * - 0x02
+     - ``SCRUB_STATUS``
+     - RO
+     - 0
+     - [3:0] beams loaded (not muted); [4] pass running; [31:16] passes
+       completed
+   * - 0x03
+     - ``SCRUB_ERRORS``
+     - RO
+     - 0
+     - [15:0] single errors corrected; [31:16] double errors found
+   * - 0x04
+     - ``DED_ADDR``
+     - RO
+     - 0
+     - [8:0] golden address of the last double error; [31] set once one
+       was found
+   * - 0x05
+     - ``GOLD_ADDR``
+     - RW
+     - 0
+     - [8:0] golden address of the next ring access
+   * - 0x06
+     - ``GOLD_WDATA``
+     - WO
+     -
+     - writes ``{check, data}`` to ``GOLD_ADDR``, then increments
+       ``GOLD_ADDR``; ``check`` is the SEC-DED code of the data, or
+       ``GOLD_CHECK[6:0]`` when ``GOLD_CHECK[31]`` is set
+   * - 0x07
+     - ``GOLD_CHECK``
+     - RW
+     - 0
+     - [6:0] check bits for raw writes; [31] raw write enable
+   * - 0x08
+     - ``GOLD_CMD``
+     - WO
+     -
+     - writing 1 reads ``GOLD_ADDR`` into ``GOLD_RDATA`` and
+       ``GOLD_RCHECK`` without correction, then increments ``GOLD_ADDR``
+   * - 0x09
+     - ``GOLD_RDATA``
+     - RO
+     - 0
+     - data of the last ring read of the golden copy
+   * - 0x0A
+     - ``GOLD_RCHECK``
+     - RO
+     - 0
+     - [6:0] check bits of the last ring read
+   * - 0x10
+     - ``FAULT_FLAGS``
+     - RO, W1C
+     - 0
+     - [5 b + c] beam ``b``, class ``c``: 0 energy, 1 checksum,
+       2 accumulator parity, 3 delay-line parity, 4 input; [20] golden
+       double error. Writing 1 clears a flag.
+   * - 0x11
+     - ``FAULT_MASK``
+     - RW
+     - 0
+     - same layout; 1 keeps the flag from ``fault_irq``
+   * - 0x12
+     - ``FAULT_COUNT``
+     - RO
+     - 0
+     - failing verdicts, saturating at 0xFFFF_FFFF
+
+Partition registers (hops 1 to 4)
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5046_4242
+     - fixed value
+   * - 0x01
+     - ``CHECK_ENABLE``
+     - RW
+     - 0xF
+     - [0] energy, [1] checksums, [2] accumulator parity, [3] delay-line
+       parity
+   * - 0x02
+     - ``TOL_ENERGY``
+     - RW
+     - from the model
+     - energy tolerance, 32 bits
+   * - 0x03
+     - ``TOL_CHECKSUM``
+     - RW
+     - from the model
+     - checksum tolerance, 32 bits, in units of 2^-14 of a sample LSB
+   * - 0x04
+     - ``INJECT``
+     - RW
+     - 0
+     - [4:0] armed faults (specification, Fault injection); a bit reads
+       1 until its fault is applied
+   * - 0x05
+     - ``FRAME_COUNT``
+     - RO
+     - 0
+     - frame verdicts given
+   * - 0x06
+     - ``FAIL_COUNT``
+     - RO
+     - 0
+     - verdicts with a failing class
+   * - 0x07
+     - ``SAT_COUNT``
+     - RO
+     - 0
+     - saturated branch outputs
+   * - 0x08
+     - ``LAST_VERDICT``
+     - RO
+     - 0
+     - [3:0] ``chk_fail`` of the last verdict
+
+The partition's counters live in clk_samp and are reset by ``rst_samp_n``;
+the ring reads a copy that follows them within 16 ring clocks. The
+configuration registers live in clk_ring and are reset by ``rst_ring_n``;
+the datapath uses a new value within 4 ``clk_samp`` clocks, and the
+verdict of the frame in progress may use either value. The counters
+saturate at 0xFFFF_FFFF.
+
+Contention and ordering
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - Both ports of any two-port SRAM on one address
+     - never happens: the schedules exclude it, and the coefficient write
+       waits for a clock in which the read is on another address. Each
+       wrapper asserts it in ``func``.
+   * - Ring access and scrubber on the golden copy in one clock
+     - the ring access goes first; the scrubber waits one clock.
+   * - Ring write to the golden address of a pending write-back
+     - the write-back is cancelled, so the ring's word stays.
+   * - Scrub write to a coefficient word while the filter reads the
+     - the write waits for a clock in which port A is on another address;
+       the read returns the old or the new word, and the frame's verdict
+       is unaffected because the word is whole in either case.
+   * - Bank switch or ring write to a bank in use, mid-pass
+     - takes effect at the start of the next pass; the beam is muted from
+       then until the end of a pass that has written all 256 of its words.
+   * - Double error during a pass
+     - no write-back and no partition write at that address; the address
+       is recorded; a muted beam stays muted until a pass without one.
+   * - Ring write of ``FAULT_FLAGS`` and a new fault on one flag
+     - the flag stays set.
+   * - Two partitions writing the reorder buffer in one clock
+     - never happens; the reorder buffer asserts it.
+   * - ``INJECT`` written while a fault is armed
+     - the written bits are added to the armed ones.
+
+Resets and the first access
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``rst_samp_n`` low
+     - ``chan_valid`` and ``fault_irq`` go low within two clocks; samples
+       are not taken.
+   * - First ``clk_samp`` edge after ``rst_samp_n`` rises, with a sample
+     - the sample is dropped; samples are taken from 288 clocks after the
+       synchronized release, from the first sample tagged 0.
+   * - ``rst_ring_n`` low
+     - ring nodes output idle bytes (frame bit clear); packets in flight
+       are lost; every beam is muted.
+   * - First ``clk_ring`` edge after ``rst_ring_n`` rises, with a header
+     - the packet is lost if its header arrives before the node's
+       synchronized release (two clocks); the first header after it is
+       served.
+   * - ``rst_samp_n`` alone, during a coefficient transfer
+     - the partition ignores ``coef_req`` while in reset, takes its level
+       as reference after release, and the scrubber sends the word again.
+   * - ``rst_ring_n`` alone, during a coefficient transfer
+     - the partition ignores ``coef_req`` while the ring side is in reset
+       and takes its level as reference after release; no word is written
+       from a toggle that the reset caused.

@@ -1,0 +1,433 @@
+Sistersville-PFB specification
+==============================
+
+Sistersville-PFB channelizes four satellite beams. Each beam is split into
+64 channels by a 512-tap polyphase filter bank (64 branches of eight taps)
+followed by a 64-point FFT, and every frame is checked by algorithm-based
+error detection: an energy (Parseval) check, weighted output checksums and
+parity on the stored state. The block is implemented on IHP SG13G2 at
+135 MHz with a 15-year aging grade, in two levels: the partition
+``pfb_beam``, hardened once and placed four times, and the top ``pfb_top``.
+
+The energy check and the radix-4 schedule follow "Fault Tolerant Parallel
+FFTs Using Error Correction Codes and Parseval Checks" (IEEE Transactions on
+VLSI Systems, vol. 24, no. 2, 2016), sections II and III.
+
+Ports, the register ring, the register map and the outcome of every
+contention are given in the interface specification (``interface.rst``).
+Floorplan, clocking and budgets are in the implementation plan
+(``plan.rst``).
+
+Number formats
+--------------
+
+All arithmetic is two's complement. Rounding is always "round half up":
+a value ``v`` is divided by ``2^s`` as ``(v + 2^(s-1)) >>> s``, where
+``>>>`` is an arithmetic shift (floor division).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Input sample
+     - 24 bits, I in [23:12] and Q in [11:0], each signed 12-bit
+   * - Filter coefficient
+     - signed 16-bit, scale 2^15 (Q1.15)
+   * - Branch output (FFT input) ``x[n]``
+     - I and Q each signed, limited to -16,383 .. +16,383
+   * - FFT data word, frame memory word, ``out_data``, ``chan_data``
+     - 32 bits, I in [31:16] and Q in [15:0], each signed 16-bit
+   * - Twiddle ``w[e]``
+     - signed 16-bit pair, scale 2^14 (Q2.14)
+   * - Energy accumulators
+     - unsigned 40-bit
+   * - Checksum accumulators
+     - signed 40-bit, I and Q, scale 2^14
+
+Distributor
+-----------
+
+The sample bus carries the four beams interleaved, one sample per clock, in
+the rotation 0, 1, 2, 3. A clock with ``samp_valid`` low carries no sample
+and is ignored. The distributor collects one rotation and hands the four
+samples to the four partitions in the same clock, so every partition
+receives one sample in each rotation.
+
+Each valid sample with tag ``t`` is compared with the expected tag ``e``
+(0 at the start of a rotation):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Action
+   * - ``t = e``
+     - the sample fills slot ``t``
+   * - ``t > e``
+     - slots ``e`` to ``t-1`` get a zero sample and the input fault flag of
+       their beams; the sample fills slot ``t``
+   * - ``t = e - 1``
+     - a repeated sample: slot ``t`` is set to zero and beam ``t`` gets the
+       input fault flag; ``e`` is unchanged
+   * - ``t < e - 1``
+     - the rotation is closed with zero samples and input fault flags in
+       slots ``e`` to 3 and handed over; a new rotation starts in which
+       slots 0 to ``t-1`` get zero samples and fault flags, and the sample
+       fills slot ``t``
+
+In the first three cases, when slot 3 has been filled the rotation is
+handed over and ``e`` returns to 0; otherwise ``e`` becomes ``t + 1``.
+A stopped beam therefore costs only its own slot, and the other beams keep
+their frame alignment. A stream in which one beam alone remains produces
+repeated samples only and completes no rotation.
+
+The source must not complete rotations faster than one in four clocks on
+average; a stopped beam's slot is normally sent with ``samp_valid`` low.
+
+Frame alignment. Rotations are counted from 0 after reset. The sample of
+beam ``b`` in rotation ``r`` carries ``in_first`` when ``r mod 64 = 16 b``.
+A frame of beam ``b`` is the 64 samples of rotations ``64 f + 16 b`` to
+``64 f + 16 b + 63``. The four partitions therefore finish their frames 16
+rotations apart, and their 64-clock output windows never overlap.
+
+Start after reset. After ``rst_samp_n`` is released, the distributor takes
+no sample for 288 clocks, so that the partitions can clear their memories.
+Then the first valid sample with tag 0 starts rotation 0, and samples
+before it are dropped without a fault flag.
+
+Timing. The sample that completes a rotation is captured by the input
+registers at the west edge at clock edge ``E``. The partitions capture the
+handed-over samples at edge ``E + 4`` (input register, gather register and
+two corridor register stages).
+
+Polyphase filter
+----------------
+
+For frame ``m`` of a beam, with samples ``x_m[n]``, ``n = 0 .. 63``, branch
+``n`` computes
+
+``v_m[n] = sum over p = 0 .. 7 of c[p][n] * x_{m-p}[n]``
+
+separately for I and Q. Samples of frames before the first frame after a
+reset are zero. Coefficient ``c[p][n]`` is tap ``p`` of branch ``n``, the
+prototype filter coefficient ``h[64 p + n]``. Lane 0 computes taps 0 to 3
+and lane 1 taps 4 to 7. Products and sums are exact (a lane sum fits 30
+bits). The branch output is
+
+``x[n] = sat(round(v_m[n] / 2^12))``
+
+where ``sat`` limits the value to -16,383 .. +16,383 in I and Q. Every
+branch output in which I or Q was limited increments the saturation
+counter once. The limit leaves one guard bit for the growth of a complex
+value under rotation by a twiddle factor.
+
+Delay line. Lane 0 holds taps 0 to 3 of every branch, lane 1 taps 4 to 7,
+each in a 256 x 32 two-port SRAM at address ``4 n + (m mod 4)``. A stored
+word is ``{7'b0, parity, sample[23:0]}`` with even parity over the sample
+(``parity = ^sample``). Every tap read checks the parity. The new sample of
+branch ``n`` is used as tap 0 directly and written to lane 0 over
+``x_{m-4}[n]``, which is read first and written into lane 1 over
+``x_{m-8}[n]`` with its stored parity bit unchanged. After every
+``rst_samp_n`` both delay lines are written with zeros (whose parity is
+correct) before the first sample is accepted.
+
+Coefficient memory. Address ``4 n + j`` (``j = 0 .. 3``) holds
+``{c[4+j][n], c[j][n]}``: bits [15:0] are the lane 0 coefficient and
+[31:16] the lane 1 coefficient of tap slot ``j``. Port A is read every
+clock by the lanes. Port B is written by the coefficient crossing from the
+scrubber.
+
+Radix-4 FFT
+-----------
+
+The FFT works in place on 64 words of the frame memory in three stages.
+In stage ``s`` (1, 2, 3) the span is ``L = 64 / 4^(s-1)`` (64, 16, 4) and
+the quarter ``Q = L / 4`` (16, 4, 1). For every group ``g`` of ``L`` words
+(base ``g L``) and every ``n = 0 .. Q-1``, a butterfly reads the words at
+``a = g L + n``, ``b = a + Q``, ``c = a + 2 Q`` and ``d = a + 3 Q`` and
+forms
+
+.. code-block:: text
+
+   t0 = xa + xb + xc + xd
+   t1 = xa - j xb - xc + j xd
+   t2 = xa - xb + xc - xd
+   t3 = xa + j xb - xc - j xd
+
+where ``j (r + j i) = -i + j r``. Each ``t_q`` is scaled by 1/4 with
+rounding, ``u_q = (t_q + 2) >>> 2`` in I and Q, and rotated by the twiddle
+``w[e]`` with ``e = (q n 4^(s-1)) mod 64``:
+
+.. code-block:: text
+
+   y_I = (u_I w_I[e] - u_Q w_Q[e] + 2^13) >>> 14
+   y_Q = (u_I w_Q[e] + u_Q w_I[e] + 2^13) >>> 14
+
+``y_q`` is written to word ``a + q Q``. The twiddle table holds
+``w_I[e] = round(16384 cos(2 pi e / 64))`` and
+``w_Q[e] = round(-16384 sin(2 pi e / 64))`` for ``e = 0 .. 63``, rounded
+to the nearest integer (no value lies halfway). ``w[0] = (16384, 0)``
+leaves ``u`` unchanged, so stage 3 needs no multiplication.
+
+After stage 3 word ``p`` holds channel ``k = rev4(p)``, where ``rev4``
+reverses the three base-4 digits of ``p``:
+``X'[k] = (1/64) sum over n of x[n] W64^(n k)`` up to rounding, with
+``W64 = exp(-2 pi j / 64)``. Inputs are limited to 16,383 in I and Q, so
+every intermediate value stays within 23,200 and fits 16 bits.
+
+Stage 1 reads ``x[n]``, ``x[n+16]`` and ``x[n+32]`` from the frame memory
+and takes ``x[n+48]`` straight from the filter, so the last 16 branch
+outputs of a frame are never stored. Stage 3 reads one word per clock and
+streams the results out in word order ``p = 0 .. 63``, one per clock, with
+``out_channel = rev4(p)``.
+
+Frame memory port schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port A reads and port B writes. Clock 0 is the edge at which the partition
+captures the last sample of frame ``m`` (steady traffic, one sample every
+four clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clocks
+     - Port A (read)
+     - Port B (write)
+   * - -241 .. -53
+     - stage 3 of frame ``m-1`` (clocks -172 .. -109), then idle
+     - skid buffer drain, then branch outputs ``x[0] .. x[47]`` of frame
+       ``m`` as they arrive
+   * - -49 .. 19
+     - stage 1 of frame ``m``: three reads for each of the 16 butterflies,
+       paced by the filter outputs ``x[48] .. x[63]``
+     - stage 1 results, four words per butterfly
+   * - 20 .. 83
+     - stage 2: one read per clock, 16 butterflies of four reads
+     - stage 2 results, from clock ``20 + D``
+   * - 84 .. 147
+     - stage 3: one read per clock
+     - stage 2 results until clock ``83 + D``, then the skid buffer
+       drains ``x[0] ..`` of frame ``m+1``
+   * - 148 .. 180
+     - idle
+     - branch outputs of frame ``m+1`` as they arrive
+
+``D`` is the butterfly's read-to-write latency. While port B is held by
+stage 2, the branch outputs of frame ``m+1`` (one every four clocks) wait
+in a skid buffer of 20 entries, which covers ``16 + ceil(D / 4)`` for
+``D`` up to 16. An assertion fires if it ever overflows. No port pair of
+any SRAM is ever on one address in the same clock; every SRAM wrapper
+asserts this.
+
+Output timing. The last FFT output of frame ``m`` (word ``p = 63``) is
+loaded into the partition's ``out_*`` registers exactly 160 clocks after
+the partition captured the frame's last sample. With the distributor's
+four stages, that is edge ``E + 164`` for a frame whose last sample
+completed its rotation at edge ``E``.
+
+Checkers
+--------
+
+Energy check. ``E_in`` is the sum over the 64 branch outputs of a frame of
+``x_I[n]^2 + x_Q[n]^2``; ``E_out`` is the sum over the 64 FFT outputs of
+``X'_I[k]^2 + X'_Q[k]^2``. Both are exact, in 40-bit accumulators. The
+energy check fails when ``|E_in - 64 E_out| > TOL_ENERGY``, evaluated
+without overflow. ``E_in`` is latched, with its parity bit, at the frame's
+last input, because the next frame's first branch outputs arrive before the
+verdict. The bounds ``E_in - TOL_ENERGY`` and ``E_in + TOL_ENERGY`` are
+computed while stage 3 runs, so the final compare takes one clock.
+
+Weighted checksums. ``NUM_CHECKSUMS`` (default 2, range 1 to 3) checksums
+compare the FFT outputs with FFT inputs. Checksum ``j`` (``j = 1 ..
+NUM_CHECKSUMS``) uses ``m_j = j``:
+
+``C_j = sum over k of X'[k] * conj(w[(k m_j) mod 64])``
+
+computed exactly as ``(X'_I w_I + X'_Q w_Q, X'_Q w_I - X'_I w_Q)`` and
+accumulated in 40 bits. Since ``X' = X / 64``, ``C_j`` equals
+``2^14 x[m_j]`` up to rounding. The checksum fails when
+``|C_j,I - 2^14 x_I[m_j]| > TOL_CHECKSUM`` or the same holds for Q.
+``x[m_j]`` is latched, with parity, at the frame's last input. Checksum 1
+uses the FFT's complex multiplier, which is idle in stage 3.
+
+Tolerances. Both tolerance registers reset to the values set from the
+reference model: the largest fault-free residual over full-scale random and
+tone frames, with margin. The model records those residuals
+(``model/README.rst``).
+
+Accumulator parity. Every accumulator and latched check register (the two
+energy accumulators, the latched ``E_in``, the checksum accumulators and
+the latched ``x[m_j]``) carries an even parity bit written with every
+update. A mismatch in any clock between the frame's first input and its
+verdict flags the frame.
+
+Delay-line parity. A parity mismatch on any tap read of a frame flags
+that frame.
+
+Verdict. Each frame gives one pulse on ``chk_valid`` with ``chk_fail``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Class
+   * - 0
+     - energy check
+   * - 1
+     - any weighted checksum
+   * - 2
+     - accumulator parity
+   * - 3
+     - delay-line parity
+
+A class whose bit in ``CHECK_ENABLE`` is 0 never fails. ``chk_valid`` is
+loaded at most 6 clocks after the ``out_*`` registers are loaded with the
+frame's last output. The count from the last output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Step
+   * - 0
+     - last output in ``out_*``; its square enters the pipeline
+   * - 1
+     - square of I and Q registered
+   * - 2
+     - sum of squares registered
+   * - 3
+     - ``E_out`` accumulator closes (one-clock 40-bit add); checksum
+       products of the last output accumulated
+   * - 4
+     - compares against the precomputed bounds registered
+   * - 5
+     - ``chk_valid`` and ``chk_fail`` loaded
+
+Fault injection. Each bit written to ``INJECT`` arms one fault for the next
+frame that starts after the write reaches the clk_samp domain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Fault
+     - Class that must fail
+   * - 0
+     - bit 30 of the ``E_in`` accumulator is inverted once, with its parity
+       kept consistent
+     - energy
+   * - 1
+     - bit 24 of checksum 1's I accumulator is inverted once, with its
+       parity kept consistent
+     - checksum
+   * - 2
+     - the parity bit of the ``E_out`` accumulator is inverted once
+     - accumulator parity
+   * - 3
+     - the next word written to delay-line lane 0 gets the inverted parity
+     - delay-line parity (in each of the next seven frames)
+   * - 4
+     - bit 13 of I of one stage 1 result is inverted
+     - energy or checksum, whichever the data gives
+
+An armed bit reads as 1 until the fault is applied.
+
+Top
+---
+
+Reorder buffer. Partition outputs are written into one of two 256-word
+banks at address ``{beam, channel}``, while the other bank is read in
+natural order, address 0 to 255, one word per clock. The banks swap when
+beam 0's output window starts. A word is emitted with ``chan_valid`` only
+if its beam's frame was written into that bank and not muted.
+``chan_tag = {beam, channel}`` and ``chan_data`` is the FFT output word.
+In steady traffic the stream carries 1,000 words per 1,000 clocks. An
+assertion fires if two partitions ever write in one clock.
+
+Muting. A beam is muted while its coefficients are not known to be whole:
+after a ``rst_ring_n`` reset, after a change of its bank select, and after
+a ring write to the golden bank that it uses, until a scrub pass has
+written all 256 of its words. A frame of a beam is emitted, and its
+verdict passed to the fault collector, only if the beam was unmuted both
+when the frame's first sample was handed over and when its first output
+reached the top.
+
+Scrubber. The golden copy holds two banks of 256 coefficient words, bank 0
+at golden addresses 0 to 255 and bank 1 at 256 to 511, each word
+``{25'b0, check[6:0], data[31:0]}`` protected by the SEC-DED code below.
+While ``SCRUB_CTRL.enable`` is 1, the scrubber runs passes over the
+addresses 0 to 255 back to back. At each address it reads both banks,
+corrects a single error and writes the corrected word back, and sends each
+partition the word of the bank that its beam uses. A double error is
+counted, its golden address recorded, and neither the write-back nor the
+partition write is done, so the partition keeps its last good word. A pass
+takes about 40 us at 25 MHz, well inside the 100 us limit. The bank select
+bits are latched at the start of each pass.
+
+SEC-DED code. Data bit ``d[i]`` (``i = 0 .. 31``) has position ``pos(i)``,
+the ``i``-th integer from 3 upwards that is not a power of two (3, 5, 6, 7,
+9, ..., 38). Check bit ``c[k]`` (``k = 0 .. 5``) is the XOR of the data
+bits whose position has bit ``k`` set. Check bit ``c[6]`` is the XOR of all
+32 data bits and ``c[0] .. c[5]``. On a read the syndrome ``s`` is the
+recomputed ``c[5:0]`` XOR the stored one, and ``P`` the XOR of all 39
+stored bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``s``
+     - ``P``
+     - Outcome
+   * - 0
+     - 0
+     - no error
+   * - any
+     - 1
+     - single error: ``s = 0`` is ``c[6]``, ``s = 2^k`` is ``c[k]``,
+       otherwise the data bit at position ``s``; corrected
+   * - not 0
+     - 0
+     - double error
+
+Coefficient crossing. For each word the scrubber drives ``coef_addr`` and
+``coef_data`` and toggles ``coef_req``. The partition synchronizes the
+toggle into clk_samp, writes port B of its coefficient SRAM in a clock when
+port A is not on that address, and toggles ``coef_ack``. The scrubber holds
+address and data until the synchronized acknowledge. Each side sees the
+other side's reset through a synchronizer: while the other side is in
+reset its toggle is ignored, and after release each side takes the other's
+current toggle level as its reference without acting on it; the scrubber
+then sends the word again.
+
+Fault collector. Three copies, each voted from the majority of the three,
+hold sticky flags by beam and class, the failing verdict count, and drive
+``fault_irq`` (level, high while an unmasked flag is set). ``fault_irq`` is
+loaded at most 5 clocks after the top's pin of a partition sees
+``chk_valid`` with a failing class, so the frame verdict reaches the pin at
+most 11 clocks after the frame's last FFT output, against a limit of 12.
+
+Resets
+------
+
+``rst_samp_n`` and ``rst_ring_n`` are asserted asynchronously and released
+through a reset synchronizer in each level. A reset of one domain leaves
+the other running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_samp_n``
+     - distributor, partitions' datapaths, reorder buffer and fault
+       collector restart; delay lines and frame memory are cleared;
+       ``chan_valid`` and ``fault_irq`` are low; fault flags and clk_samp
+       counters are cleared. Coefficient SRAMs, the golden copy and all
+       ring registers keep their contents.
+   * - ``rst_ring_n``
+     - ring nodes, ring registers (tolerances, enables, mask, bank
+       selects), the scrubber and its counters restart; every beam is
+       muted until a full pass. Packets in flight are lost. The clk_samp
+       datapath keeps running with the tolerances it last received.
