@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and
+power plans, and the design's own hazards. Each finding below was shown
+with a failing case, and the plan carries its fix. Every serious finding
+is covered by a bench run (``tb_pfb_top`` with the named ``+test``) or a
+flow run (``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - Beam ``b`` arrives in bus clock ``4 s + b``, so frames starting at
+       beam sample ``16 b`` start at clocks 0, 65, 130 and 195. Partition
+       3's output window overlaps partition 0's next one for 3 clocks in
+       256, and the reorder buffer's write port gets two words.
+     - serious
+     - The distributor gathers a rotation and hands all four samples over
+       in one clock; every partition has the same register stages to and
+       from the top.
+     - ``workload`` and ``input_faults`` (gaps in ``samp_valid``), with the
+       reorder buffer's collision assertion on
+   * - DR-02
+     - Port B is busy with stage 2 writes for the butterfly latency ``D``
+       past the 64 clocks of stage 2 reads, so ``16 + ceil(D/4)`` branch
+       outputs arrive for a 16-entry skid buffer; one sample is lost in
+       every frame.
+     - serious
+     - Skid buffer of ``16 + ceil(D/4)`` entries (20 planned) with an
+       overflow assertion; the port schedule is given clock by clock in the
+       specification.
+     - ``workload`` with the overflow assertion on
+   * - DR-03
+     - A full-scale branch output (I = Q = 32,767) rotated by ``W64^8``
+       gives 46,340, which does not fit 16 bits; a strong carrier clips in
+       every frame and trips the energy check.
+     - serious
+     - Branch outputs are rounded and limited to +-16,383 (one guard bit),
+       and saturations are counted.
+     - ``full_scale``
+   * - DR-04
+     - ``E_in`` and ``x[m_j]`` of frame ``t`` are overwritten by frame
+       ``t + 1``, whose first input arrives before frame ``t``'s verdict,
+       so every compare fails.
+     - minor
+     - ``E_in`` and every ``x[m_j]`` are latched with parity at the frame's
+       last input.
+     - ``workload`` (every frame passes with all checks enabled)
+   * - DR-05
+     - Rounding leaves up to 10.8 LSB in a weighted checksum and about 2^23
+       in the energy difference of fault-free full-scale traffic, so an
+       exact compare flags nearly every frame.
+     - minor
+     - Separate energy and checksum tolerance registers, reset to values
+       set from the reference model at full scale.
+     - Model residual run (``model/README.rst``); ``workload`` and
+       ``full_scale`` give no false verdict
+   * - DR-06
+     - Pipelined squares, a split accumulator and a wide compare need 7
+       clocks from the last output to ``chk_valid``, over the partition's
+       budget of 6.
+     - minor
+     - 40-bit accumulator closing in one clock, bounds precomputed during
+       stage 3, one-clock compare; the count is in the specification.
+     - ``faults`` prints ``FIGURE verdict_latency_cycles`` (at most 12 at
+       the top pin)
+   * - DR-07
+     - A reset of clk_ring alone drops ``coef_req``, and the running
+       partitions see a toggle and write address 0 with stale data in all
+       beams. A reset of clk_samp alone makes ``coef_ack`` match
+       ``coef_req``, so a word counts as written by logic in reset.
+     - serious
+     - Each side sees the other's synchronized reset, ignores toggles
+       during it, takes the other's level as reference after release, and
+       the scrubber sends the word again.
+     - ``handshake`` (each reset alone at several handshake phases, then
+       every coefficient checked through the filter output after one pass)
+   * - DR-08
+     - A bank switch at scrub address 100 leaves a beam filtered with a
+       mix of two banks for a whole pass, emitted as valid and passing
+       every check.
+     - serious
+     - A switch, or a ring write to a bank in use, is latched at the start
+       of the next pass; the beam's ``chan_valid`` and verdicts stay low
+       until a full pass has written all 256 words.
+     - ``bank_switch``
+   * - DR-09
+     - A single tag error resynchronized all four beams, and a stopped
+       beam (tags 0, 1, 3, 0, 1, 3) made every beam resynchronize every 3
+       clocks, so no beam completed a frame.
+     - serious
+     - A missing or repeated sample gives only that beam a zero sample and
+       an input fault flag; frame alignment is never lost.
+     - ``input_faults``
+   * - DR-10
+     - In scan shift the flops on SRAM address and enables carry shift
+       data, so memories are written at random and two-port collisions
+       occur.
+     - minor
+     - The wrappers hold both ports disabled while ``scan_en`` or
+       ``test_mode`` is 1; the collision assertion is qualified by
+       functional mode.
+     - Scan shift simulation through every chain, with the wrapper
+       assertions on
+   * - DR-11
+     - A ring write to golden address ``a`` that lands between the
+       scrubber's read and its corrected write-back is overwritten by the
+       old word.
+     - minor
+     - A ring write to the pending write-back address cancels the
+       write-back.
+     - ``scrub``
+   * - DR-12
+     - The plan read as if a golden word with a double error were still
+       sent to the partitions.
+     - minor
+     - A double error skips both the write-back and the partition write
+       and records the address.
+     - ``scrub``
+   * - DR-13
+     - In a 1.0 mm partition each band between macros is 226 x 703 um, 26%
+       of the standard-cell area, but lane 1, the FFT and every checker were
+       placed there: 101% to 121% local utilization.
+     - serious
+     - Bands hold only what faces the SRAM pins; checkers go to the west
+       column; band height is set from the first synthesis.
+     - First placement of ``pfb_beam``: density map and utilization by
+       region in its run record
+   * - DR-14
+     - The library has no full-adder or half-adder cell, so a 16 x 16
+       multiplier is about 1,000 cells, and the listed arithmetic sums to
+       about 27,000 cells against 18,000.
+     - serious
+     - Checksum 1 shares the FFT multiplier in stage 3, one squarer serves
+       the input energy, and the first synthesis reports each unit's count
+       before ``NUM_CHECKSUMS`` and the outline are set. Function is not cut
+       to meet a count.
+     - First synthesis run record with a cell table by unit
+   * - DR-15
+     - The clock table put the coefficient SRAM's write port on clk_ring
+       while the crossing wrote it in clk_samp; between asynchronous ports
+       the no-collision rule has no meaning.
+     - minor
+     - Port B is clocked by clk_samp; clk_ring ends at the partitions'
+       ``coef_*`` input registers.
+     - Sign-off crossings check lists the handshake as qualified
