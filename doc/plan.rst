@@ -1,0 +1,192 @@
+Implementation plan
+===================
+
+Sistersville-PFB is closed on IHP SG13G2 in two levels. The partition
+``pfb_beam`` holds one beam's filter bank, FFT and checkers with four SRAM
+macros, and is hardened once and placed four times. The top ``pfb_top``
+holds the distributor, the reorder buffer, the scrubber with the golden
+copy, the triplicated fault collector and the register ring's first node,
+with three SRAM macros. The function is specified in ``spec.rst`` and the
+ports and registers in ``interface.rst``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Use
+     - Macro
+     - Count
+   * - ``pfb_beam``
+     - delay line, lanes 0 and 1
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 2 per partition
+   * - ``pfb_beam``
+     - coefficients
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 1 per partition
+   * - ``pfb_beam``
+     - FFT frame memory
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 1 per partition
+   * - ``pfb_top``
+     - reorder banks
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 2
+   * - ``pfb_top``
+     - golden coefficients
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 1
+
+The 19 macros sit behind wrappers (``sram_2p_256x32``,
+``sram_1p_512x64``) that tie the BIST inputs off, tie ``A_DLY`` and
+``B_DLY`` to 1, disable both ports while ``scan_en`` or ``test_mode`` is
+high, and assert that the two ports never meet on one address in
+functional mode. Scan shift therefore leaves memory contents alone, and
+the golden copy must be loaded again after a test session.
+
+Every SRAM output is registered by a flop with no logic in between. The
+two-port macro's clock-to-output at the slow corner is 5.3 ns, or 6.0 ns
+with the aging derate of 1.134, against the 7.19 ns left of the period
+after uncertainty, so that flop is placed beside the macro's pins.
+
+Clocking and modes
+------------------
+
+``clk_samp`` (7.407 ns) drives the datapath and ``clk_ring`` (40 ns,
+asynchronous) the register ring, the registers, the scrubber and the
+golden copy. Each level has a reset synchronizer for each domain. Clock
+gates (``sg13g2_slgcp_1`` behind ``clock_gate``) stop the FFT engine, the
+checksum units and the scrubber datapath when idle, and ``test_mode``
+holds them open.
+
+In ``shift`` both clocks run at 40 ns with ``scan_en`` and ``test_mode``
+high. Scan chains never mix clocks and hold at most 1,000 flops. A
+partition has six chains (five on clk_samp, one on clk_ring); the top has
+four of its own and passes the partitions' 24 through, so ``pfb_top`` has
+28 scan inputs and outputs.
+
+Grade
+-----
+
+The 15-year grade is applied by ``constraints/grade.tcl`` over the
+unmodified kit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Slow corner (1.08 V, 125 C)
+     - Typical and fast corners
+   * - Cell delay derate, late
+     - 1.05 x 1.08 = 1.134
+     - 1.05
+   * - Cell delay derate, early
+     - 0.95
+     - 0.95
+   * - Net delay derate
+     - 0.95 / 1.05
+     - 0.95 / 1.05
+   * - Maximum transition
+     - 0.9 ns data, 0.5 ns clock
+     - 0.9 ns data, 0.5 ns clock
+   * - Maximum fanout
+     - 20
+     - 20
+
+Clock nets from the root to the last buffer level are routed on Metal4 and
+Metal5 only, at double width and spacing. The trunk report lists every
+trunk segment with its layer and width and fails on any segment elsewhere
+or at single width. Hold is checked at the fast corner without the aging
+derate.
+
+Floorplan
+---------
+
+Top. The die is a 3:2 rectangle of three by two near-square tiles, one
+tile for each partition. The partitions take the three south tiles and the
+north-east tile; the north-west and north-middle tiles belong to the top.
+The aging monitor's 200 x 200 um keep-out, centred a third in from the
+west and north edges, falls on the boundary of those two tiles and has no
+cells and no routing below TopMetal1. Channels between partitions are at
+most 50 um wide.
+
+A corridor of about 250 um runs west to east below the keep-out, between it
+and the south partitions. It carries the sample buses from the distributor
+at the west edge and the channel buses to the reorder buffer, with a
+register stage at least every millimetre, and the clock trunks. The
+reorder banks sit near the top region's south-east corner, beside the pins
+of partitions 2 and 3, and the channel stream leaves through the channel
+between partitions 2 and 3 to the east edge, registered beside the pins.
+The golden copy and the scrubber sit in the north-west tile. Ring and
+fault pins use the south end of the channel between partitions 0 and 1.
+The three fault-collector copies are placed in separate regions at least
+50 um apart.
+
+Partitions 0 to 2 are placed R0, so their pins open into the west margin
+and the north ends of the 0/1 and 1/2 channels, each within about 150 um of
+the corridor. Partition 3 is placed MX, so its pins sit at the south end
+of its west edge, facing the east end of the corridor. No channel carries
+the pins of two partitions, and the 2/3 channel carries only the channel
+stream.
+
+Partition. The four macros stand in a column on the east side, in two
+back-to-back pairs with their pins on horizontal edges, so that each logic
+band between a pair sees two pin edges. From north to south: frame memory
+(pins down), a band with the FFT butterfly, the skid buffer and lane 1,
+delay line 1 (pins up), coefficients (pins down), a band with lane 0, and
+delay line 0 (pins up). The bands hold only the logic that faces the SRAM
+pins, and their height is set from the first synthesis. A logic column on
+the west side runs the full height and holds the checkers, the input
+register, the ring node, the crossing and the output registers. Pins are
+on the northern part of the west edge. Partitions start at 52%
+utilization: standard-cell area over the core less macros and halos.
+
+Signals use Metal1 to Metal5.
+
+Power
+-----
+
+The partition's grid runs on Metal5 (horizontal, crossing the SRAMs'
+Metal4 supply pins) and TopMetal1 (vertical, the partition's supply pins).
+The top adds TopMetal2 over the whole die and its own Metal5 and TopMetal1
+grid for top cells; only TopMetal1 and TopMetal2 cross the keep-out. The
+static IR-drop limit of 3% per rail is shared as 2.0% in the partition and
+1.0% at the top, since the drops add.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Cells
+     - ``pfb_beam`` 18,000 at ``NUM_CHECKSUMS`` = 2 (set within 1 to 3 after
+       the first synthesis), ``pfb_top`` 12,000
+   * - Utilization
+     - partitions 52% at first placement
+   * - Verdict
+     - 12 clocks from a frame's last FFT output to ``fault_irq``:
+       partition 6, top 5, spare 1
+   * - Scrub pass
+     - at most 50 us with ring traffic, limit 100 us
+   * - Placed timing
+     - within 5% of the period (WNS -0.37 ns or better) at the slow corner
+       with scan, clock gates, derates and uncertainty, before routing
+
+Verdict latency. The partition loads ``chk_valid`` at most 6 clocks after
+a frame's last output, and the top loads ``fault_irq`` at most 5 clocks
+after ``chk_valid``, so the verdict reaches the pin at most 11 clocks after
+the frame's last FFT output, one inside the limit of 12. The bench measures
+it (``FIGURE verdict_latency_cycles``).
+
+Scrub pass. At each of the 256 addresses the scrubber needs two golden
+reads and, overlapped with them, one coefficient handshake: a toggle
+synchronized into clk_samp (two clocks of 7.4 ns), a write within a few
+clk_samp clocks, and the acknowledge synchronized back (two clk_ring
+clocks). About four clk_ring clocks per address give 1,024 clocks, or
+41 us at 25 MHz.
