@@ -74,7 +74,7 @@ def channel_stream(results):
     return words
 
 
-def residuals(result, num_checksums=3):
+def frame_residuals(result, num_checksums=3):
     """Fault-free energy and checksum residuals of every frame of a beam."""
     energy = energy_residual(result.branch_i, result.branch_q, result.channels_i, result.channels_q)
     sums = [checksum_residual(result.branch_i, result.branch_q, result.channels_i, result.channels_q, index)

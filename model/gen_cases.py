@@ -1,6 +1,7 @@
-import math
 import os
 import sys
+
+import numpy as np
 
 from . import hexfile
 from .arith import pack_sample
@@ -9,6 +10,7 @@ from .distributor import BEAMS, distribute
 from .golden import golden_words
 from .prototype import tap_matrix
 from .stimulus import SplitMix64, aligned_signs, square_tone, tones
+from .tolerances import TOL_CHECKSUM, TOL_ENERGY
 
 CASES = os.path.join("tests", "cases")
 FLUSH_CLOCKS = 512
@@ -151,7 +153,19 @@ def generate(directory=CASES):
             flags |= rotation.flags[beam] << beam
     hexfile.write(os.path.join(directory, "input_faults_inflags.hex"), [flags], 1)
     summary["input_faults"] = results
+
+    with open(os.path.join(directory, "tolerances.txt"), "w") as handle:
+        handle.write(f"TOL_ENERGY {TOL_ENERGY}\nTOL_CHECKSUM {TOL_CHECKSUM}\n")
     return summary
+
+
+def full_scale_frames():
+    """Branch outputs of every frame of the full_scale case."""
+    rotations = round_rotations(FULL_SCALE_ROUNDS)
+    _, results = model_stream(continuous_stream(full_scale_content(rotations), rotations))
+    frames_i = [result.branch_i for result in results]
+    frames_q = [result.branch_q for result in results]
+    return np.concatenate(frames_i), np.concatenate(frames_q)
 
 
 def round_rotations(rounds):
