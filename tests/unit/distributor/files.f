@@ -1,0 +1,2 @@
+rtl/top/beam_distributor.sv
+tests/unit/distributor/tb_distributor.sv

@@ -1,0 +1,4 @@
+rtl/top/secded_pkg.sv
+rtl/top/secded_encode.sv
+rtl/top/secded_decode.sv
+tests/unit/secded/tb_secded.sv
