@@ -1,0 +1,196 @@
+proc read_libraries {} {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
+}
+
+proc read_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  if {[info exists ::env(DERATE_TCL)] && $::env(DERATE_TCL) ne ""} {
+    source $::env(DERATE_TCL)
+  }
+  source $::env(SET_RC_TCL)
+}
+
+proc load_stage {name} {
+  set_thread_count $::env(THREADS)
+  read_libraries
+  read_db $::env(RESULTS_DIR)/$name.odb
+  read_constraints
+}
+
+proc save_stage {name} {
+  write_db $::env(RESULTS_DIR)/$name.odb
+  write_def $::env(RESULTS_DIR)/$name.def
+}
+
+proc um {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+proc dbu {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+# plain flops and their scan twins share every pin but SCD and SCE
+proc scan_twin {master_name} {
+  if {[regsub {^sg13g2_(dfrbpq?_[0-9]+)$} $master_name {sg13g2_s\1} twin]} {
+    return $twin
+  }
+  return ""
+}
+
+proc is_scan_flop {master_name} {
+  return [regexp {^sg13g2_sdfrbpq?_[0-9]+$} $master_name]
+}
+
+proc macro_instances {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
+
+proc find_instance {masters pattern} {
+  set found {}
+  foreach inst [macro_instances] {
+    if {[lsearch -exact $masters [[$inst getMaster] getName]] >= 0
+        && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one instance of $masters matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+proc write_report {name text} {
+  file mkdir $::env(RESULTS_DIR)/reports
+  set out [open $::env(RESULTS_DIR)/reports/$name w]
+  puts $out $text
+  close $out
+  puts $text
+}
+
+proc find_site {name} {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $name]
+    if {$site ne "NULL"} {
+      return $site
+    }
+  }
+  error "no site $name"
+}
+
+# utilization of the free core, the densest bins and the slow-corner slack
+proc report_placement {stage} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set bin [um $::env(DENSITY_BIN)]
+  set columns [expr {int(ceil(double([$core dx]) / $bin))}]
+  set rows [expr {int(ceil(double([$core dy]) / $bin))}]
+  set blocked [dict create]
+  set filled [dict create]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    lappend boxes [$blockage getBBox]
+  }
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set cell_area [expr {$cell_area + double([$box dx]) * [$box dy]}]
+    set column [expr {([$box xCenter] - [$core xMin]) / $bin}]
+    set row [expr {([$box yCenter] - [$core yMin]) / $bin}]
+    dict incr filled "$column $row" [expr {[$box dx] * [$box dy]}]
+  }
+
+  # free area of each bin, less macros and halos, which may overlap
+  set free_total 0.0
+  set report {}
+  set hot {}
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      set x1 [expr {[$core xMin] + $column * $bin}]
+      set y1 [expr {[$core yMin] + $row * $bin}]
+      set x2 [expr {min($x1 + $bin, [$core xMax])}]
+      set y2 [expr {min($y1 + $bin, [$core yMax])}]
+      set free [free_area $x1 $y1 $x2 $y2 $boxes]
+      set free_total [expr {$free_total + $free}]
+      if {$free > 0.25 * $bin * $bin && [dict exists $filled "$column $row"]} {
+        lappend hot [list [expr {[dict get $filled "$column $row"] / $free}] [dbu $x1] [dbu $y1]]
+      }
+    }
+  }
+  set hot [lsort -real -decreasing -index 0 $hot]
+  lappend report [format "%s: cells %.0f um2, free core %.0f um2, utilization %.1f %%" $stage \
+    [expr {$cell_area / 1e6}] [expr {$free_total / 1e6}] [expr {100.0 * $cell_area / $free_total}]]
+  set over 0
+  foreach entry $hot {
+    if {[lindex $entry 0] > 0.9} {
+      incr over
+    }
+  }
+  lappend report [format "bins of %s um over 90 %% full: %d of %d" $::env(DENSITY_BIN) $over [llength $hot]]
+  foreach entry [lrange $hot 0 4] {
+    lassign $entry density x y
+    lappend report [format "  %.0f %% at x %.0f y %.0f um" [expr {100.0 * $density}] $x $y]
+  }
+
+  estimate_parasitics -placement
+  lappend report [format "worst slack %.3f ns, total negative slack %.3f ns (slow corner, placement parasitics)" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max]]
+  write_report $stage.txt [join $report \n]
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    > $::env(RESULTS_DIR)/reports/$stage.timing.txt
+}
+
+proc free_area {x1 y1 x2 y2 boxes} {
+  # area not covered by the boxes, by cutting the bin at every box edge
+  set xs [list $x1 $x2]
+  set ys [list $y1 $y2]
+  set inside {}
+  foreach box $boxes {
+    if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2} {
+      continue
+    }
+    lappend inside $box
+    lappend xs [expr {max($x1, [$box xMin])}] [expr {min($x2, [$box xMax])}]
+    lappend ys [expr {max($y1, [$box yMin])}] [expr {min($y2, [$box yMax])}]
+  }
+  if {$inside eq {}} {
+    return [expr {double($x2 - $x1) * ($y2 - $y1)}]
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  set free 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set cx [expr {([lindex $xs $i] + [lindex $xs [expr {$i + 1}]]) / 2.0}]
+      set cy [expr {([lindex $ys $j] + [lindex $ys [expr {$j + 1}]]) / 2.0}]
+      set covered 0
+      foreach box $inside {
+        if {$cx > [$box xMin] && $cx < [$box xMax] && $cy > [$box yMin] && $cy < [$box yMax]} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        set free [expr {$free + double([lindex $xs [expr {$i + 1}]] - [lindex $xs $i]) * ([lindex $ys [expr {$j + 1}]] - [lindex $ys $j])}]
+      }
+    }
+  }
+  return $free
+}

@@ -1,0 +1,96 @@
+LAYOUT_DIR ?= build/layout
+LAYOUT_PNR ?= $(PNR)
+LAYOUT_VIEWER ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+LAYOUT_STAGES = floorplan scan_swap pdn place scan_stitch detail_place
+
+ifndef LAYOUT_DESIGN
+
+.PHONY: layout-beam layout-top layout-pictures
+layout-beam: pfb_beam-detail_place pfb_beam-abstract
+layout-top: pfb_top-detail_place
+layout-pictures: pfb_beam-pictures pfb_top-pictures
+
+# each design runs in a make of its own, which reads that design's settings
+define design_target
+.PHONY: $(1)-$(2)
+$(1)-$(2):
+	$$(MAKE) -f flow/layout.mk LAYOUT_DESIGN=$(1) LAYOUT_PNR='$$(LAYOUT_PNR)' LAYOUT_DIR='$$(LAYOUT_DIR)' $(2)
+endef
+$(foreach design,pfb_beam pfb_top,$(foreach target,$(LAYOUT_STAGES) abstract pictures check,\
+  $(eval $(call design_target,$(design),$(target)))))
+
+pfb_top-floorplan pfb_top-scan_swap pfb_top-pdn pfb_top-place pfb_top-scan_stitch pfb_top-detail_place: pfb_beam-abstract
+
+else
+
+include flow/$(LAYOUT_DESIGN)/config.mk
+
+RESULTS := $(LAYOUT_DIR)/$(LAYOUT_DESIGN)
+LOGS := $(RESULTS)/logs
+export RESULTS_DIR := $(RESULTS)
+export FLOW_DIR := flow
+export DESIGN_NAME := $(LAYOUT_DESIGN)
+export THREADS ?= 4
+
+# kit views
+KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export PLACE_SITE = CoreSite
+export TECH_LEF = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export SC_LEF = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export SET_RC_TCL = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+export TRACKS_TCL = flow/tracks.tcl
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef) $(PARTITION_LEFS)
+export LIB_FILES = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) $(PARTITION_LIBS)
+
+# a stage reruns when its inputs, its script or its own settings change in content
+define write_if_changed
+	@mkdir -p $(dir $@)
+	@$(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: always
+$(RESULTS)/inputs.sum: always
+	$(call write_if_changed,md5sum $(NETLIST) $(SDC_FILE) $(DERATE_TCL) $(ADDITIONAL_LEFS) $(LIB_FILES))
+
+$(RESULTS)/settings/%.txt: always
+	$(call write_if_changed,printf '%s\n' $(foreach name,$($(call uppercase,$*)_SETTINGS),'$(name)=$($(name))'))
+
+$(RESULTS)/%.sum: $(RESULTS)/%.odb
+	$(call write_if_changed,md5sum < $(RESULTS)/$*.def)
+
+uppercase = $(shell echo $(1) | tr a-z A-Z)
+
+stage_inputs = $(RESULTS)/inputs.sum $(RESULTS)/settings/$(1).txt flow/$(LAYOUT_DESIGN)/$(1).tcl flow/common.tcl
+
+define stage_rule
+$(RESULTS)/$(2).odb: $(3) $(call stage_inputs,$(1))
+	@mkdir -p $(LOGS)
+	$(LAYOUT_PNR) -no_init -exit -log $(LOGS)/$(2).log flow/$(LAYOUT_DESIGN)/$(1).tcl
+.PHONY: $(1)
+$(1): $(RESULTS)/$(2).odb
+endef
+
+$(eval $(call stage_rule,floorplan,1_floorplan,flow/tracks.tcl))
+$(eval $(call stage_rule,scan_swap,2_scan_swap,$(RESULTS)/1_floorplan.sum))
+$(eval $(call stage_rule,pdn,3_pdn,$(RESULTS)/2_scan_swap.sum))
+$(eval $(call stage_rule,place,4_place,$(RESULTS)/3_pdn.sum))
+$(eval $(call stage_rule,scan_stitch,5_scan_stitch,$(RESULTS)/4_place.sum))
+$(eval $(call stage_rule,detail_place,6_detail_place,$(RESULTS)/5_scan_stitch.sum))
+
+.PHONY: abstract pictures check
+abstract: $(RESULTS)/$(LAYOUT_DESIGN).lef
+$(RESULTS)/$(LAYOUT_DESIGN).lef: $(RESULTS)/6_detail_place.sum $(call stage_inputs,abstract)
+	@mkdir -p $(LOGS)
+	$(LAYOUT_PNR) -no_init -exit -log $(LOGS)/abstract.log flow/$(LAYOUT_DESIGN)/abstract.tcl
+
+pictures: $(RESULTS)/6_detail_place.sum flow/$(LAYOUT_DESIGN)/pictures.tcl
+	@mkdir -p $(LOGS) $(RESULTS)/pictures
+	$(LAYOUT_VIEWER) -log $(LOGS)/pictures.log flow/$(LAYOUT_DESIGN)/pictures.tcl
+
+check: $(RESULTS)/4_place.sum $(RESULTS)/6_detail_place.sum
+	python3 scripts/check_floorplan.py --design $(LAYOUT_DESIGN) --config flow/$(LAYOUT_DESIGN)/config.mk \
+	  --first-placement $(RESULTS)/4_place.def --placed $(RESULTS)/6_detail_place.def --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+endif

@@ -1,0 +1,67 @@
+export NETLIST ?= build/synth/pfb_beam/pfb_beam.v
+export SDC_FILE ?= constraints/pfb_beam.sdc
+export DERATE_TCL ?= constraints/grade.tcl
+export SRAM_MASTERS = RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# floorplan
+FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN SRAM_COLUMN MACRO_HALO_WEST MACRO_HALO_PIN \
+  MACRO_PAIR_GAP BAND_SHARE MIN_BAND_HEIGHT MIN_LOGIC_COLUMN PIN_ORDER PIN_SPAN PIN_CORNER_AVOIDANCE \
+  PIN_MIN_DISTANCE IO_PLACER_H IO_PLACER_V
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 1.0
+export CORE_MARGIN = 10.08
+export SRAM_COLUMN = *frame_memory* R0 *delay_line*lane1* MX *coef_store* R0 *delay_line*lane0* MX
+export MACRO_HALO_WEST = 20
+export MACRO_HALO_PIN = 20
+export MACRO_PAIR_GAP = 10
+export BAND_SHARE = 0.5
+export MIN_BAND_HEIGHT = 100
+export MIN_LOGIC_COLUMN = 150
+export PIN_ORDER = clk_samp rst_samp_n in_data* in_valid in_first out_data* out_channel* out_valid chk_valid chk_fail* \
+  coef_ack coef_req coef_addr* coef_data* clk_ring rst_ring_n ring_in_* ring_out_* scan_en test_mode scan_in* scan_out*
+export PIN_SPAN = 320
+export PIN_CORNER_AVOIDANCE = 20
+export PIN_MIN_DISTANCE = 4
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+# scan swap
+SCAN_SWAP_SETTINGS =
+
+# power grid
+PDN_SETTINGS = PDN_RAIL_WIDTH PDN_STRAP_WIDTH PDN_STRAP_PITCH PDN_STRAP_OFFSET PDN_SRAM_STRAP_WIDTH PDN_SRAM_STRAP_PITCH \
+  PDN_SRAM_STRAP_OFFSET
+export PDN_RAIL_WIDTH = 0.44
+export PDN_STRAP_WIDTH = 2.2
+export PDN_STRAP_PITCH = 50.4
+export PDN_STRAP_OFFSET = 10
+export PDN_SRAM_STRAP_WIDTH = 2.0
+export PDN_SRAM_STRAP_PITCH = 20
+export PDN_SRAM_STRAP_OFFSET = 5
+
+# global placement
+PLACE_SETTINGS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN DENSITY_BIN
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export DENSITY_BIN = 50
+
+# scan stitch
+SCAN_STITCH_SETTINGS = SCAN_CHAINS SCAN_MAX_LENGTH SCAN_IN_PORT SCAN_OUT_PORT SCAN_ENABLE_PORT SCAN_ROW_BIN
+export SCAN_CHAINS = clk_samp:0,1,2,3,4 clk_ring:5
+export SCAN_MAX_LENGTH = 1000
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_ROW_BIN = 30
+
+# detailed placement
+DETAIL_PLACE_SETTINGS = MAX_FANOUT MAX_DISPLACEMENT
+export MAX_FANOUT = 20
+export MAX_DISPLACEMENT = 100
+
+# abstract
+ABSTRACT_SETTINGS =
+
+# pictures
+export PICTURE_WIDTH = 1600

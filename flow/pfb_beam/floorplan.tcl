@@ -1,0 +1,166 @@
+source $::env(FLOW_DIR)/common.tcl
+
+set_thread_count $::env(THREADS)
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_libraries
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN_NAME)
+read_constraints
+
+set block [ord::get_db_block]
+set site [find_site $::env(PLACE_SITE)]
+set site_width [dbu [$site getWidth]]
+set row_height [dbu [$site getHeight]]
+
+# standard-cell area, flops counted at their scan twin's size
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set master [[ord::get_db] findMaster $twin]
+  }
+  set cell_area [expr {$cell_area + [dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+}
+
+# memory column, listed from north to south as pattern and orientation
+set column {}
+foreach {pattern orientation} $::env(SRAM_COLUMN) {
+  lappend column [list [find_instance $::env(SRAM_MASTERS) $pattern] $orientation]
+}
+if {[llength $column] != [llength [macro_instances]]} {
+  error "SRAM_COLUMN places [llength $column] of [llength [macro_instances]] macros"
+}
+
+# pins down (R0) above pins up (MX) enclose a band, pins up above pins down stand back to back
+set halo_west $::env(MACRO_HALO_WEST)
+set halo_pin $::env(MACRO_HALO_PIN)
+set pair_gap $::env(MACRO_PAIR_GAP)
+set column_width 0.0
+set column_height 0.0
+set bands 0
+set previous ""
+foreach entry $column {
+  lassign $entry inst orientation
+  set master [$inst getMaster]
+  set column_width [expr {max($column_width, [dbu [$master getWidth]] + $halo_west)}]
+  set column_height [expr {$column_height + [dbu [$master getHeight]]}]
+  if {$previous eq "R0" && $orientation eq "MX"} {
+    set column_height [expr {$column_height + 2 * $halo_pin}]
+    incr bands
+  } elseif {$previous eq "MX" && $orientation eq "R0"} {
+    set column_height [expr {$column_height + $pair_gap}]
+  } elseif {$previous ne ""} {
+    error "macros at [$inst getName] neither face each other nor stand back to back"
+  }
+  set previous $orientation
+}
+
+# core from the utilization of the area left beside and between the macros
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set aspect $::env(CORE_ASPECT_RATIO)
+set free_area [expr {$cell_area / $utilization}]
+set core_width [expr {sqrt(($free_area + $column_width * $column_height) / $aspect)}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($aspect * $core_width / $row_height) * $row_height}]
+if {$core_width < $column_width + $::env(MIN_LOGIC_COLUMN)} {
+  error "core of $core_width um leaves the west logic column under $::env(MIN_LOGIC_COLUMN) um"
+}
+set band_space [expr {$core_height - $column_height}]
+if {$band_space < $bands * $::env(MIN_BAND_HEIGHT)} {
+  error "core of $core_height um leaves bands under $::env(MIN_BAND_HEIGHT) um"
+}
+
+# the core's corner on the site and row grid
+set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
+set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site $::env(PLACE_SITE) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+source $::env(TRACKS_TCL)
+
+# macros flush with the east edge, band heights split by BAND_SHARE from north
+set core_left $margin_x
+set core_right [expr {$margin_x + $core_width}]
+set core_bottom $margin_y
+set core_top [expr {$margin_y + $core_height}]
+set band_heights [list [expr {$band_space * $::env(BAND_SHARE)}] [expr {$band_space * (1.0 - $::env(BAND_SHARE))}]]
+set cursor $core_top
+set previous ""
+set band 0
+set band_report {}
+foreach entry $column {
+  lassign $entry inst orientation
+  set master [$inst getMaster]
+  set width [dbu [$master getWidth]]
+  set height [dbu [$master getHeight]]
+  if {$previous eq "R0"} {
+    set band_top [expr {$cursor - $halo_pin}]
+    set cursor [expr {$band_top - [lindex $band_heights $band] - $halo_pin}]
+    lappend band_report [format "band %d: y %.2f to %.2f um, %.2f x %.2f um" \
+      $band [expr {$cursor + $halo_pin}] $band_top [expr {$core_right - $core_left}] [expr {$band_top - $cursor - $halo_pin}]]
+    incr band
+  } elseif {$previous eq "MX"} {
+    set cursor [expr {$cursor - $pair_gap}]
+  }
+  set x [expr {$core_left + floor(($core_right - $core_left - $width) / $site_width) * $site_width}]
+  set y [expr {$core_bottom + floor(($cursor - $height - $core_bottom) / $row_height) * $row_height}]
+  if {$y < $core_bottom} {
+    set y $core_bottom
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  set cursor $y
+  set previous $orientation
+}
+
+# halos kept free of cells: west side, pin side toward the band, gap between pairs
+foreach entry $column {
+  lassign $entry inst orientation
+  set box [$inst getBBox]
+  set x1 [expr {max($core_left, [dbu [$box xMin]] - $halo_west)}]
+  set x2 $core_right
+  set y1 [expr {max($core_bottom, [dbu [$box yMin]] - ($orientation eq "R0" ? $halo_pin : $pair_gap))}]
+  set y2 [expr {min($core_top, [dbu [$box yMax]] + ($orientation eq "MX" ? $halo_pin : $pair_gap))}]
+  odb::dbBlockage_create $block [um $x1] [um $y1] [um $x2] [um $y2]
+}
+cut_rows -halo_width_x $halo_west -halo_width_y $halo_pin
+
+# pins in one ordered group on the northern part of the west edge
+set pin_names {}
+foreach pattern $::env(PIN_ORDER) {
+  foreach name [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]] {
+    if {[lsearch -exact $pin_names $name] < 0} {
+      lappend pin_names $name
+    }
+  }
+}
+set all_ports [get_ports *]
+if {[llength $pin_names] != [llength $all_ports]} {
+  error "PIN_ORDER covers [llength $pin_names] of [llength $all_ports] ports"
+}
+set pins_top [expr {$die_height - $::env(PIN_CORNER_AVOIDANCE)}]
+set pins_bottom [expr {$pins_top - $::env(PIN_SPAN)}]
+set_io_pin_constraint -pin_names [lreverse $pin_names] -region left:$pins_bottom-$pins_top -group -order
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
+  -min_distance $::env(PIN_MIN_DISTANCE) -min_distance_in_tracks
+
+save_stage 1_floorplan
+
+write_report floorplan.txt [join [list \
+  [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height] \
+  [format "standard cells %.0f um2 with scan, macro column %.2f x %.2f um" $cell_area $column_width $column_height] \
+  [format "utilization of the free core %.1f %%" \
+    [expr {100.0 * $cell_area / ($core_width * $core_height - $column_width * $column_height)}]] \
+  {*}$band_report \
+  [format "pins %d on the west edge, y %.2f to %.2f um" [llength $pin_names] $pins_bottom $pins_top]] \n]

@@ -1,0 +1,20 @@
+source $::env(FLOW_DIR)/common.tcl
+
+load_stage 3_pdn
+
+# synthesis buffers go, repair adds its own once cells have places
+remove_buffers
+
+# the scan pins are open until the chains are stitched, so placement is not timing driven
+set options [list -density $::env(PLACE_DENSITY)]
+if {$::env(GPL_TIMING_DRIVEN)} {
+  lappend options -timing_driven
+}
+if {$::env(GPL_ROUTABILITY_DRIVEN)} {
+  lappend options -routability_driven
+}
+global_placement {*}$options
+
+save_stage 4_place
+
+report_placement 4_place
