@@ -1,0 +1,224 @@
+module checksum_unit #(
+  parameter int INDEX = 1
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        sample_valid,
+  input  logic [5:0]  sample_index,
+  input  logic [31:0] sample_data,
+  input  logic        stream_next_valid,
+  input  logic [5:0]  stream_next_word,
+  input  logic        stream_valid,
+  input  logic [5:0]  stream_word,
+  input  logic [31:0] stream_data,
+  input  logic        shared_valid,
+  input  logic        shared_first,
+  input  logic        shared_last,
+  input  logic [31:0] shared_i,
+  input  logic [31:0] shared_q,
+  input  logic [31:0] tolerance,
+  input  logic        flip_request,
+  output logic        flip_applied,
+  output logic        staged_parity_error,
+  output logic        latched_parity_error,
+  output logic        accumulator_parity_error,
+  output logic        fail
+);
+
+  logic               gated_clk;
+  logic               clock_enable;
+  logic               product_valid;
+  logic               product_first;
+  logic               product_last;
+  logic [31:0]        product_i;
+  logic [31:0]        product_q;
+
+  logic [31:0]        staged_sample;
+  logic               staged_parity;
+  logic [31:0]        latched_sample;
+  logic               latched_parity;
+  logic signed [41:0] scaled_sample_i;
+  logic signed [41:0] scaled_sample_q;
+  logic signed [41:0] lower_bound_i;
+  logic signed [41:0] upper_bound_i;
+  logic signed [41:0] lower_bound_q;
+  logic signed [41:0] upper_bound_q;
+
+  logic [39:0]        total_i;
+  logic [39:0]        total_q;
+  logic               total_i_parity;
+  logic               total_q_parity;
+  logic               total_i_error;
+  logic               total_q_error;
+  logic               complete;
+  logic signed [41:0] signed_total_i;
+  logic signed [41:0] signed_total_q;
+
+  // products: checksum 1 shares the FFT multiplier, the others have their own
+  if (INDEX == 1) begin : g_shared
+    assign product_valid = shared_valid;
+    assign product_first = shared_first;
+    assign product_last = shared_last;
+    assign product_i = shared_i;
+    assign product_q = shared_q;
+    assign clock_enable = shared_valid;
+  end else begin : g_own
+    logic [5:0]  channel;
+    logic [5:0]  exponent;
+    logic [31:0] twiddle;
+    logic [15:0] weight_i;
+    logic [15:0] weight_q;
+    logic [2:0]  delayed_valid;
+    logic [5:0]  delayed_word [3];
+
+    // conj(w[k m]) = w[-k m]
+    assign channel = {stream_next_word[1:0], stream_next_word[3:2], stream_next_word[5:4]};
+    assign exponent = 6'd0 - 6'(channel * INDEX);
+
+    twiddle_table u_twiddle (
+      .exponent (exponent),
+      .twiddle  (twiddle)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      weight_i <= twiddle[31:16];
+      weight_q <= twiddle[15:0];
+    end
+
+    complex_multiplier u_multiplier (
+      .clk          (gated_clk),
+      .data_i       (stream_data[31:16]),
+      .data_q       (stream_data[15:0]),
+      .weight_i     (weight_i),
+      .weight_q     (weight_q),
+      .round_enable (1'b0),
+      .product_i    (product_i),
+      .product_q    (product_q)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        delayed_valid <= 3'd0;
+      end else begin
+        delayed_valid <= {delayed_valid[1:0], stream_valid};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      delayed_word[0] <= stream_word;
+      delayed_word[1] <= delayed_word[0];
+      delayed_word[2] <= delayed_word[1];
+    end
+
+    assign product_valid = delayed_valid[2];
+    assign product_first = delayed_word[2] == 6'd0;
+    assign product_last = delayed_word[2] == 6'd63;
+    assign clock_enable = stream_next_valid || stream_valid || (|delayed_valid);
+  end
+
+  clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (clock_enable),
+    .test_mode (test_mode),
+    .gated_clk (gated_clk)
+  );
+
+  // x[m] is staged when it arrives and latched at the frame's last input
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_sample <= 32'd0;
+      staged_parity <= 1'b0;
+    end else if (sample_valid && sample_index == 6'(INDEX)) begin
+      staged_sample <= sample_data;
+      staged_parity <= ^sample_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      latched_sample <= 32'd0;
+      latched_parity <= 1'b0;
+    end else if (sample_valid && sample_index == 6'd63) begin
+      latched_sample <= staged_sample;
+      latched_parity <= staged_parity;
+    end
+  end
+
+  assign staged_parity_error = ^{staged_sample, staged_parity};
+  assign latched_parity_error = ^{latched_sample, latched_parity};
+
+  // bounds 2^14 x[m] -/+ tolerance
+  assign scaled_sample_i = {{12{latched_sample[31]}}, latched_sample[31:16], 14'd0};
+  assign scaled_sample_q = {{12{latched_sample[15]}}, latched_sample[15:0], 14'd0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lower_bound_i <= 42'sd0;
+      upper_bound_i <= 42'sd0;
+      lower_bound_q <= 42'sd0;
+      upper_bound_q <= 42'sd0;
+    end else begin
+      lower_bound_i <= scaled_sample_i - $signed({10'd0, tolerance});
+      upper_bound_i <= scaled_sample_i + $signed({10'd0, tolerance});
+      lower_bound_q <= scaled_sample_q - $signed({10'd0, tolerance});
+      upper_bound_q <= scaled_sample_q + $signed({10'd0, tolerance});
+    end
+  end
+
+  // accumulators
+  assign flip_applied = product_valid && product_first && flip_request;
+
+  parity_accumulator #(
+    .FLIP_BIT (24)
+  ) u_total_i (
+    .clk          (gated_clk),
+    .rst_n        (rst_n),
+    .update       (product_valid),
+    .restart      (product_first),
+    .addend       ({{8{product_i[31]}}, product_i}),
+    .flip_value   (flip_applied),
+    .flip_parity  (1'b0),
+    .value        (total_i),
+    .parity       (total_i_parity),
+    .parity_error (total_i_error)
+  );
+
+  parity_accumulator #(
+    .FLIP_BIT (0)
+  ) u_total_q (
+    .clk          (gated_clk),
+    .rst_n        (rst_n),
+    .update       (product_valid),
+    .restart      (product_first),
+    .addend       ({{8{product_q[31]}}, product_q}),
+    .flip_value   (1'b0),
+    .flip_parity  (1'b0),
+    .value        (total_q),
+    .parity       (total_q_parity),
+    .parity_error (total_q_error)
+  );
+
+  assign accumulator_parity_error = total_i_error || total_q_error;
+
+  // one-clock compare after the last product
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      complete <= 1'b0;
+    end else begin
+      complete <= product_valid && product_last;
+    end
+  end
+
+  assign signed_total_i = {{2{total_i[39]}}, total_i};
+  assign signed_total_q = {{2{total_q[39]}}, total_q};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail <= 1'b0;
+    end else if (complete) begin
+      fail <= (signed_total_i < lower_bound_i) || (signed_total_i > upper_bound_i) || (signed_total_q < lower_bound_q) || (signed_total_q > upper_bound_q);
+    end
+  end
+
+endmodule

@@ -1,0 +1,15 @@
+rtl/common/clock_gate.sv
+rtl/common/sram_2p_256x32.sv
+rtl/beam/prefix_adder_40.sv
+rtl/beam/parity_accumulator.sv
+rtl/beam/squarer.sv
+rtl/beam/complex_multiplier.sv
+rtl/beam/twiddle_table.sv
+rtl/beam/skid_buffer.sv
+rtl/beam/radix4_butterfly.sv
+rtl/beam/fft_engine.sv
+rtl/beam/energy_check.sv
+rtl/beam/checksum_unit.sv
+rtl/beam/fft_core.sv
+tests/unit/fft_core/sg13g2_slgcp_1.v
+tests/unit/fft_core/tb_fft_core.sv
