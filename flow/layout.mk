@@ -90,7 +90,8 @@ pictures: $(RESULTS)/6_detail_place.sum flow/$(LAYOUT_DESIGN)/pictures.tcl
 	$(LAYOUT_VIEWER) -log $(LOGS)/pictures.log flow/$(LAYOUT_DESIGN)/pictures.tcl
 
 check: $(RESULTS)/4_place.sum $(RESULTS)/6_detail_place.sum
-	python3 scripts/check_floorplan.py --design $(LAYOUT_DESIGN) --config flow/$(LAYOUT_DESIGN)/config.mk \
-	  --first-placement $(RESULTS)/4_place.def --placed $(RESULTS)/6_detail_place.def --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+	python3 scripts/check_floorplan.py --placed $(RESULTS)/6_detail_place.def --first-placement $(RESULTS)/4_place.def \
+	  --settings $(foreach stage,$(LAYOUT_STAGES),$(RESULTS)/settings/$(stage).txt) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 endif

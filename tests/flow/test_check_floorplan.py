@@ -1,0 +1,158 @@
+import os
+import subprocess
+import sys
+import tempfile
+import unittest
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+LEFS = [
+    os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
+    os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
+    os.path.join(KIT, "sg13g2_sram", "lef", "RM_IHPSG13_2P_256x32_c2_bm_bist.lef"),
+]
+
+# two rows of 40 um, three scan flops and a buffer, two SRAMs 163 um apart with their pins down
+LAYOUT = """VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN small ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 1000000 600000 ) ;
+ROW ROW_0 CoreSite 10080 11340 FS DO 84 BY 1 STEP 480 0 ;
+ROW ROW_1 CoreSite 10080 15120 N DO 84 BY 1 STEP 480 0 ;
+COMPONENTS 6 ;
+    - u_ram RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 250000 400000 ) {ram_orientation} ;
+    - u_spare_ram RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 250000 100000 ) N ;
+    - flop_a sg13g2_sdfrbpq_1 + PLACED ( 10080 11340 ) FS ;
+    - flop_b sg13g2_sdfrbpq_1 + PLACED ( 30240 11340 ) FS ;
+    - flop_c sg13g2_sdfrbpq_1 + PLACED ( 10080 15120 ) N ;
+    - buffer sg13g2_buf_1 + PLACED ( 30240 15120 ) N ;
+END COMPONENTS
+PINS 7 ;
+    - clk_samp + NET clk_samp + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 100 580000 ) N ;
+    - clk_ring + NET clk_ring + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 100 575000 ) N ;
+    - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 100 570000 ) N ;
+    - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 100 565000 ) N ;
+    - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 100 560000 ) N ;
+    - scan_out[0] + NET chain_end + DIRECTION OUTPUT + USE SIGNAL
+      + PORT + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( {out_x} 555000 ) N ;
+    - scan_out[1] + NET ring_end + DIRECTION OUTPUT + USE SIGNAL
+      + PORT + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 100 550000 ) N ;
+END PINS
+NETS 9 ;
+    - clk_samp ( PIN clk_samp ) ( flop_a CLK ) {flop_b_clock_samp} ;
+    - clk_ring ( PIN clk_ring ) ( flop_c CLK ) {flop_b_clock_ring} ;
+    - scan_en ( PIN scan_en ) ( flop_a SCE ) ( flop_b SCE ) ( flop_c SCE ) ;
+    - scan_in[0] ( PIN scan_in[0] ) ( flop_a SCD ) ;
+    - scan_in[1] ( PIN scan_in[1] ) ( flop_c SCD ) ;
+    - link ( flop_a Q ) ( buffer A ) {flop_b_data_samp} ;
+    - link_buffered ( buffer X ) ( flop_b SCD ) {link_route} ;
+    - chain_end ( flop_b Q ) ( PIN scan_out[0] ) ;
+    - ring_end ( flop_c Q ) ( PIN scan_out[1] ) {flop_b_data_ring} ;
+END NETS
+REGIONS 3 ;
+    - copy_0 ( 400000 100000 ) ( 440000 140000 ) ;
+    - copy_1 ( 500000 100000 ) ( 540000 140000 ) ;
+    - copy_2 ( {third_region_x} 100000 ) ( 680000 140000 ) ;
+END REGIONS
+END DESIGN
+"""
+
+GOOD = {
+    "ram_orientation": "N",
+    "out_x": "100",
+    "flop_b_clock_samp": "( flop_b CLK )",
+    "flop_b_clock_ring": "",
+    "flop_b_data_samp": "( flop_b D )",
+    "flop_b_data_ring": "",
+    "link_route": "",
+    "third_region_x": "600000",
+}
+
+SETTINGS = {
+    "CORE_UTILIZATION": "63",
+    "SRAM_COLUMN": "u_ram R0",
+    "MIN_BAND_HEIGHT": "100",
+    "PIN_ORDER": "clk_* scan_*",
+    "PIN_SPAN": "320",
+    "PIN_CORNER_AVOIDANCE": "20",
+    "SCAN_CHAINS": "clk_samp:0 clk_ring:1",
+    "SCAN_MAX_LENGTH": "1000",
+    "MAX_ROUTING_LAYER": "Metal5",
+    "FAULT_REGIONS": "copy_0 copy_1 copy_2",
+    "FAULT_REGION_SPACING": "50",
+}
+
+
+class CheckFloorplanTest(unittest.TestCase):
+    def run_check(self, layout_changes=None, settings_changes=None):
+        layout = dict(GOOD, **(layout_changes or {}))
+        settings = dict(SETTINGS, **(settings_changes or {}))
+        with tempfile.TemporaryDirectory() as folder:
+            def_path = os.path.join(folder, "small.def")
+            settings_path = os.path.join(folder, "settings.txt")
+            text = LAYOUT
+            for key, value in layout.items():
+                text = text.replace("{%s}" % key, value)
+            with open(def_path, "w") as handle:
+                handle.write(text)
+            with open(settings_path, "w") as handle:
+                handle.writelines("%s=%s\n" % item for item in settings.items() if item[1] is not None)
+            result = subprocess.run(
+                [sys.executable, os.path.join(ROOT, "scripts", "check_floorplan.py"), "--placed", def_path,
+                 "--settings", settings_path, "--lef", *LEFS],
+                capture_output=True, text=True)
+        return result.returncode, result.stdout + result.stderr
+
+    def assert_fails(self, check, **changes):
+        code, output = self.run_check(**changes)
+        self.assertEqual(code, 1, output)
+        self.assertRegex(output, r"%s\s+FAIL" % check, output)
+
+    def test_good_layout_passes(self):
+        code, output = self.run_check()
+        self.assertEqual(code, 0, output)
+        for check in ("utilization", "pin sides", "macros", "chains", "layers", "regions"):
+            self.assertRegex(output, r"%s\s+PASS" % check)
+
+    def test_utilization_off_target(self):
+        self.assert_fails("utilization", settings_changes={"CORE_UTILIZATION": "52"})
+
+    def test_macro_pins_facing_away(self):
+        self.assert_fails("macros", layout_changes={"ram_orientation": "FS"})
+
+    def test_pin_on_east_edge(self):
+        self.assert_fails("pin sides", layout_changes={"out_x": "999900"})
+
+    def test_chain_mixing_clocks(self):
+        self.assert_fails("chains", layout_changes={"flop_b_clock_samp": "", "flop_b_clock_ring": "( flop_b CLK )"})
+
+    def test_chain_ending_on_synchronizer(self):
+        self.assert_fails("chains", layout_changes={"flop_b_data_samp": "", "flop_b_data_ring": "( flop_b D )"})
+
+    def test_chain_too_long(self):
+        self.assert_fails("chains", settings_changes={"SCAN_MAX_LENGTH": "1"})
+
+    def test_signal_above_metal5(self):
+        route = "+ ROUTED TopMetal1 ( 31000 14000 ) ( 31000 20000 )"
+        self.assert_fails("layers", layout_changes={"link_route": route})
+
+    def test_fault_regions_too_close(self):
+        self.assert_fails("regions", layout_changes={"third_region_x": "560000"})
+
+    def test_cell_in_keepout(self):
+        self.assert_fails("keepout", settings_changes={"KEEPOUT": "0 0 100 100"})
+
+    def test_wide_channel(self):
+        self.assert_fails("channels", settings_changes={"PARTITION_MASTER": "RM_IHPSG13_2P_256x32_c2_bm_bist",
+                                                        "MAX_CHANNEL": "50"})
+
+
+if __name__ == "__main__":
+    unittest.main()
