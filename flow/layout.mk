@@ -62,12 +62,14 @@ $(RESULTS)/%.sum: $(RESULTS)/%.odb
 
 uppercase = $(shell echo $(1) | tr a-z A-Z)
 
-stage_inputs = $(RESULTS)/inputs.sum $(RESULTS)/settings/$(1).txt flow/$(LAYOUT_DESIGN)/$(1).tcl flow/common.tcl
+# a design's own script for a stage, else the one both levels share
+stage_script = $(firstword $(wildcard flow/$(LAYOUT_DESIGN)/$(1).tcl) flow/$(1).tcl)
+stage_inputs = $(RESULTS)/inputs.sum $(RESULTS)/settings/$(1).txt $(call stage_script,$(1)) flow/common.tcl
 
 define stage_rule
 $(RESULTS)/$(2).odb: $(3) $(call stage_inputs,$(1))
 	@mkdir -p $(LOGS)
-	$(LAYOUT_PNR) -no_init -exit -log $(LOGS)/$(2).log flow/$(LAYOUT_DESIGN)/$(1).tcl
+	$(LAYOUT_PNR) -no_init -exit -log $(LOGS)/$(2).log $(call stage_script,$(1))
 .PHONY: $(1)
 $(1): $(RESULTS)/$(2).odb
 endef

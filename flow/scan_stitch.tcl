@@ -1,3 +1,5 @@
+source $::env(FLOW_DIR)/common.tcl
+
 proc net_of {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -240,3 +242,9 @@ proc stitch_scan_chains {} {
   }
   write_report scan_chains.txt [join $report \n]
 }
+
+load_stage 4_place
+
+stitch_scan_chains
+
+save_stage 5_scan_stitch
