@@ -27,6 +27,10 @@ module fft_core #(
 
   localparam logic [4:0] INJECT_BITS = 5'b10111;
 
+  logic        branch_valid;
+  logic [5:0]  branch_index;
+  logic [31:0] branch_data;
+  logic        branch_parity_error;
   logic        fill_done;
   logic        frame_open;
   logic [5:0]  expected_index;
@@ -75,18 +79,35 @@ module fft_core #(
   logic        delay_line_flag;
   logic        pending_delay_line_flag;
 
+  // input register, so that the branch outputs get a whole clock from the filter
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      branch_valid <= 1'b0;
+      branch_index <= 6'd0;
+      branch_data <= 32'd0;
+      branch_parity_error <= 1'b0;
+    end else begin
+      branch_valid <= br_valid;
+      if (br_valid) begin
+        branch_index <= br_index;
+        branch_data <= br_data;
+        branch_parity_error <= br_parity_error;
+      end
+    end
+  end
+
   // frames start at branch 0 once the memory is clear
-  assign sample_valid = br_valid && fill_done && (frame_open || br_index == 6'd0);
-  assign frame_start = sample_valid && br_index == 6'd0;
-  assign frame_end = sample_valid && br_index == 6'd63;
+  assign sample_valid = branch_valid && fill_done && (frame_open || branch_index == 6'd0);
+  assign frame_start = sample_valid && branch_index == 6'd0;
+  assign frame_end = sample_valid && branch_index == 6'd63;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_open <= 1'b0;
       expected_index <= 6'd0;
     end else if (sample_valid) begin
-      frame_open <= br_index != 6'd63;
-      expected_index <= br_index + 6'd1;
+      frame_open <= branch_index != 6'd63;
+      expected_index <= branch_index + 6'd1;
     end
   end
 
@@ -96,8 +117,8 @@ module fft_core #(
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .sample_valid      (sample_valid),
-    .sample_index      (br_index),
-    .sample_data       (br_data),
+    .sample_index      (branch_index),
+    .sample_data       (branch_data),
     .corrupt_request   (inject_input[4]),
     .corrupt_applied   (corrupt_applied),
     .fill_done         (fill_done),
@@ -133,8 +154,8 @@ module fft_core #(
     .clk                  (clk),
     .rst_n                (rst_n),
     .sample_valid         (sample_valid),
-    .sample_index         (br_index),
-    .sample_data          (br_data),
+    .sample_index         (branch_index),
+    .sample_data          (branch_data),
     .stream_valid         (stream_valid),
     .stream_word          (stream_word),
     .stream_data          (stream_data),
@@ -160,8 +181,8 @@ module fft_core #(
       .rst_n                    (rst_n),
       .test_mode                (test_mode),
       .sample_valid             (sample_valid),
-      .sample_index             (br_index),
-      .sample_data              (br_data),
+      .sample_index             (branch_index),
+      .sample_data              (branch_data),
       .stream_next_valid        (stream_next_valid),
       .stream_next_word         (stream_next_word),
       .stream_valid             (stream_valid),
@@ -279,11 +300,11 @@ module fft_core #(
       delay_line_flag <= 1'b0;
       pending_delay_line_flag <= 1'b0;
     end else if (frame_start) begin
-      delay_line_flag <= br_parity_error;
+      delay_line_flag <= branch_parity_error;
     end else if (frame_end) begin
-      pending_delay_line_flag <= delay_line_flag || br_parity_error;
+      pending_delay_line_flag <= delay_line_flag || branch_parity_error;
     end else if (sample_valid) begin
-      delay_line_flag <= delay_line_flag || br_parity_error;
+      delay_line_flag <= delay_line_flag || branch_parity_error;
     end
   end
 
@@ -306,8 +327,8 @@ module fft_core #(
   // interface checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(br_valid && frame_open && br_index != expected_index))
-        else $error("fft_core: branch %0d out of order, %0d expected", br_index, expected_index);
+      assert (!(branch_valid && frame_open && branch_index != expected_index))
+        else $error("fft_core: branch %0d out of order, %0d expected", branch_index, expected_index);
       assert (!(stream_valid && pending_open == 1'b0))
         else $error("fft_core: output without a pending frame");
     end

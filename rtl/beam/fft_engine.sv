@@ -23,8 +23,8 @@ module fft_engine (
 
   localparam int SKID_DEPTH = 20;
   localparam int STEP_STAGE2 = 6;
-  localparam int STEP_STAGE3 = 76;
-  localparam int STEP_LAST = 139;
+  localparam int STEP_STAGE3 = 75;
+  localparam int STEP_LAST = 138;
   localparam logic [1:0] STAGE1 = 2'd1;
   localparam logic [1:0] STAGE2 = 2'd2;
   localparam logic [1:0] STAGE3 = 2'd3;
