@@ -77,7 +77,7 @@ module beam_distributor (
     end
   end
 
-  // slots not filled in this rotation are handed over as zero
+  // slots not filled in this rotation are handed over as zero; slot 3 only matters at a hand-over
   always_comb begin
     for (int b = 0; b < 3; b++) begin
       if (b < expected && present[b]) begin
@@ -86,7 +86,7 @@ module beam_distributor (
         gathered[24*b +: 24] = 24'd0;
       end
     end
-    gathered[95:72] = complete ? input_data : 24'd0;
+    gathered[95:72] = tag_back ? 24'd0 : input_data;
   end
 
   always_comb begin
@@ -153,9 +153,7 @@ module beam_distributor (
   end
 
   always_ff @(posedge clk) begin
-    if (handoff) begin
-      handoff_data <= gathered;
-    end
+    handoff_data <= gathered;
   end
 
 endmodule
