@@ -376,6 +376,60 @@ module tb_beam_filter;
     chk_fail = 4'd0;
   endtask
 
+  // test phases with traffic running
+  task automatic coef_rewrite();
+    repeat (200) @(negedge clk_ring);
+    for (int a = 0; a < 256; a++) begin
+      coef_write(8'(a), coef_words[a]);
+    end
+  endtask
+
+  task automatic arm_line_fault();
+    repeat (150) @(negedge clk_samp);
+    ring_write(8'h04, 32'h0000_0008);
+    ring_expect(8'h04, 32'h0000_0008, "INJECT armed");
+    repeat (20) @(negedge clk_samp);
+    inject_next_first = 1'b1;
+  endtask
+
+  task automatic samp_reset_pulse();
+    repeat (300) @(negedge clk_samp);
+    rst_samp_n = 1'b0;
+    monitor_enable = 1'b0;
+    repeat (10) @(negedge clk_samp);
+    rst_samp_n = 1'b1;
+  endtask
+
+  // one action runs beside the traffic of the main sequence
+  int beside_action = 0;
+
+  always begin
+    wait (beside_action != 0);
+    case (beside_action)
+      1: coef_rewrite();
+      2: arm_line_fault();
+      3: samp_reset_pulse();
+      default: ring_reset_pulse();
+    endcase
+    beside_action = 0;
+  end
+
+  task automatic traffic_beside(input int action, input int frames);
+    beside_action = action;
+    send_frames(frames, 0);
+    wait (beside_action == 0);
+  endtask
+
+  // a header two clocks after the release is the first one served
+  task automatic ring_reset_pulse();
+    repeat (100) @(negedge clk_ring);
+    rst_ring_n = 1'b0;
+    repeat (5) @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+    repeat (2) @(negedge clk_ring);
+    ring_expect(8'h00, 32'h5046_4242, "ID, first access after the ring reset");
+  endtask
+
   task automatic wait_drain();
     repeat (40) @(negedge clk_samp);
     check(expected.size() == 0, $sformatf("%0d branch outputs missing", expected.size()));
@@ -405,6 +459,9 @@ module tb_beam_filter;
     ring_expect(8'h09, 32'd0, "unused address");
     check(tol_energy == TOL_ENERGY_RESET && tol_checksum == TOL_CHECKSUM_RESET && check_enable == 4'hF,
           "clk_samp configuration not at reset values");
+    check(!$isunknown({br_valid, br_index, br_data, br_parity_error, coef_ack, ring_out_frame, ring_out_data,
+                       check_enable, tol_energy, tol_checksum, inject_arm, samp_rst_n}),
+          "control output unknown after reset");
 
     // coefficients through the crossing
     for (int a = 0; a < 256; a++) begin
@@ -416,30 +473,13 @@ module tb_beam_filter;
     end
 
     // steady traffic with a rewrite of the same coefficients running beside it
-    fork
-      send_frames(10, 0);
-      begin
-        repeat (200) @(negedge clk_ring);
-        for (int a = 0; a < 256; a++) begin
-          coef_write(8'(a), coef_words[a]);
-        end
-      end
-    join
+    traffic_beside(1, 10);
     send_frames(2, 1);
     wait_drain();
     check(parity_errors_seen == 0, "parity error without a fault");
 
     // delay-line parity fault, armed mid-frame, applied to the next frame
-    fork
-      send_frames(9, 0);
-      begin
-        repeat (150) @(negedge clk_samp);
-        ring_write(8'h04, 32'h0000_0008);
-        ring_expect(8'h04, 32'h0000_0008, "INJECT armed");
-        repeat (20) @(negedge clk_samp);
-        inject_next_first = 1'b1;
-      end
-    join
+    traffic_beside(2, 9);
     wait_drain();
     check(parity_errors_seen == 7, $sformatf("%0d branch outputs with a parity error, expected 7", parity_errors_seen));
     ring_expect(8'h04, 32'd0, "INJECT after the fault");
@@ -465,7 +505,13 @@ module tb_beam_filter;
     verdict(4'h9);
     verdict(4'h0);
     verdict(4'h2);
-    repeat (20) @(negedge clk_ring);
+    written_at = 0;
+    while (dut.u_registers.frame_copy != 32'd4 && written_at < 40) begin
+      @(posedge clk_ring);
+      written_at++;
+    end
+    check(written_at <= 16, $sformatf("counter copy followed after %0d clk_ring edges", written_at));
+    $display("FRAME_COUNT copy in clk_ring %0d clk_ring edges after the verdict", written_at);
     ring_expect(8'h05, 32'd4, "FRAME_COUNT");
     ring_expect(8'h06, 32'd2, "FAIL_COUNT");
     ring_expect(8'h07, 32'(expected_saturations), "SAT_COUNT");
@@ -473,13 +519,17 @@ module tb_beam_filter;
     check(expected_saturations > 0, "no saturation was exercised");
 
     // configuration into clk_samp
+    // the write takes effect at the clk_ring edge after byte 5
     ring_write(8'h02, 32'h1234_5678);
+    @(posedge clk_ring);
+    #1;
+    check(dut.u_registers.tol_energy == 32'h1234_5678, "TOL_ENERGY write not in effect");
     written_at = cycle;
     while (tol_energy != 32'h1234_5678 && cycle < written_at + 20) begin
       @(negedge clk_samp);
     end
-    check(tol_energy == 32'h1234_5678, "TOL_ENERGY not in clk_samp");
-    $display("TOL_ENERGY in clk_samp %0d clk_samp edges after the end of the write packet", cycle - written_at);
+    check(tol_energy == 32'h1234_5678 && cycle - written_at <= 4, "TOL_ENERGY not in clk_samp within 4 clocks");
+    $display("TOL_ENERGY in clk_samp %0d clk_samp edges after the write", cycle - written_at);
     ring_write(8'h03, 32'h0000_ABCD);
     ring_write(8'h01, 32'h0000_0005);
     repeat (6) @(negedge clk_samp);
@@ -489,16 +539,7 @@ module tb_beam_filter;
     ring_expect(8'h03, 32'h0000_ABCD, "TOL_CHECKSUM");
 
     // clk_samp reset alone, mid-frame
-    fork
-      send_frames(2, 0);
-      begin
-        repeat (300) @(negedge clk_samp);
-        rst_samp_n = 1'b0;
-        monitor_enable = 1'b0;
-        repeat (10) @(negedge clk_samp);
-        rst_samp_n = 1'b1;
-      end
-    join
+    traffic_beside(3, 2);
     check(!br_valid, "branch output after the reset");
     expected.delete();
     clear_history();
@@ -533,13 +574,9 @@ module tb_beam_filter;
     end
     coef_addr = 8'd7;
     coef_data = ~coef_words[7];
-    @(negedge clk_ring);
-    rst_ring_n = 1'b0;
-    repeat (5) @(negedge clk_ring);
-    rst_ring_n = 1'b1;
-    repeat (2) @(negedge clk_ring);
-    ring_expect(8'h00, 32'h5046_4242, "ID, first access after the ring reset");
-    repeat (20) @(negedge clk_ring);
+    repeat (300) @(negedge clk_samp);
+    traffic_beside(4, 3);
+    wait_drain();
     check(coef_memory(7) == coef_words[7], "a toggle caused by the ring reset was written");
     check(tol_energy == TOL_ENERGY_RESET && tol_checksum == TOL_CHECKSUM_RESET && check_enable == 4'hF,
           "clk_samp configuration not reset with the ring");
@@ -547,7 +584,6 @@ module tb_beam_filter;
     coef_write(8'd7, coef_words[7]);
 
     // traffic after both resets
-    repeat (300) @(negedge clk_samp);
     send_frames(9, 0);
     wait_drain();
 
