@@ -327,6 +327,8 @@ module fft_core #(
   // interface checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert (!(branch_valid && !fill_done))
+        else $error("fft_core: branch output while the frame memory is being cleared");
       assert (!(branch_valid && frame_open && branch_index != expected_index))
         else $error("fft_core: branch %0d out of order, %0d expected", branch_index, expected_index);
       assert (!(stream_valid && pending_open == 1'b0))

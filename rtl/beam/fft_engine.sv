@@ -468,8 +468,6 @@ module fft_engine (
   // contract checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(sample_valid && fill_active))
-        else $error("fft_engine: branch output during the zero fill");
       assert (!(skid_push && sample_index == 6'd0 && !skid_empty))
         else $error("fft_engine: new frame while the skid buffer holds the last one");
       assert (!(last_trigger && step != 8'd0))

@@ -114,7 +114,10 @@ def frame_content(kind, rng):
     return [(0, 0)] * POINTS
 
 
-# kind, inject bits, branch with a delay-line parity error (or -1), irregular spacing
+# kind, inject bits, branch with a delay-line parity error (or -1), irregular spacing;
+# RESET marks a frame cut by a reset at branch 45, which gives neither outputs nor a verdict
+RESET = "reset"
+
 PLAN = [
     ("random", 0, -1, False),
     ("tone", 0, -1, False),
@@ -129,6 +132,9 @@ PLAN = [
     ("zero", 0, -1, False),
     ("random", INJECT_ENERGY | INJECT_CHECKSUM | INJECT_CORRUPT, 63, True),
     ("random", 0, -1, False),
+    (RESET, 0, -1, False),
+    ("random", INJECT_PARITY | INJECT_CORRUPT, -1, False),
+    ("tone", 0, 0, False),
 ]
 
 
@@ -148,6 +154,11 @@ def main():
     worst_energy = 0
     worst_checksum = 0
     for kind, inject, parity_branch, irregular in PLAN:
+        if kind == RESET:
+            inputs += [(rng.randint(0, 0xFFFF) << 16) | rng.randint(0, 0xFFFF) for _ in range(POINTS)]
+            controls.append(1 << 18)
+            expects += [0] * (POINTS + 1)
+            continue
         samples = frame_content(kind, rng)
         words = fft_words(samples, corrupt=bool(inject & INJECT_CORRUPT))
         fail, energy_residual, checksum_residual = verdict(samples, words, inject, parity_branch >= 0, args.checksums)

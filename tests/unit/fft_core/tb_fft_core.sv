@@ -3,6 +3,7 @@
 module tb_fft_core;
 
   parameter int NUM_CHECKSUMS = 2;
+  parameter int FIRST_AFTER_RESET = 255;
 
   localparam int MAX_FRAMES = 32;
   localparam int LAST_OUTPUT_DELAY = 148;
@@ -32,11 +33,14 @@ module tb_fft_core;
 
   longint      cycle = 0;
   longint      last_input_cycle [$];
+  int          completed_frames [$];
+  int          verdict_frames [$];
+  int          verdict_count = 0;
+  int          expected_verdicts = 0;
   longint      last_output_cycle;
-  int          output_frame = 0;
+  int          output_frame = -1;
   int          output_word = 0;
   longint      previous_output_cycle = -10;
-  int          verdict_frame = 0;
   int          word_errors = 0;
   int          frame_errors [MAX_FRAMES];
   int          applied_count [5];
@@ -105,13 +109,38 @@ module tb_fft_core;
       for (int k = 0; k < 5; k++) begin
         armed_count[k] += int'(control[k]);
       end
+      // a reset cuts this frame; the first frame after it starts at the first clock the fill allows
+      if (control[18]) begin
+        for (int n = 0; n < 46; n++) begin
+          br_valid <= 1'b1;
+          br_index <= 6'(n);
+          br_data <= input_words[1 + 64 * f + n];
+          @(posedge clk);
+          br_valid <= 1'b0;
+          repeat (3) @(posedge clk);
+        end
+        rst_n <= 1'b0;
+        repeat (3) @(posedge clk);
+        rst_n <= 1'b1;
+        repeat (252) @(posedge clk);
+        inject_arm <= control_words[2 + f][4:0];
+        @(posedge clk);
+        inject_arm <= 5'd0;
+        repeat (FIRST_AFTER_RESET - 253) @(posedge clk);
+        continue;
+      end
+      expected_verdicts++;
       for (int n = 0; n < 64; n++) begin
         br_valid <= 1'b1;
         br_index <= 6'(n);
         br_data <= input_words[1 + 64 * f + n];
         br_parity_error <= (n == parity_branch);
+        if (n == 63) begin
+          completed_frames.push_back(f);
+          verdict_frames.push_back(f);
+        end
         // faults for the next frame are armed while this one is still arriving
-        if (n == 60 && f + 1 < frame_count) begin
+        if (n == 60 && f + 1 < frame_count && !control_words[2 + f][18]) begin
           inject_arm <= control_words[2 + f][4:0];
         end
         @(posedge clk);
@@ -129,8 +158,8 @@ module tb_fft_core;
         error_total++;
       end
     end
-    if (verdict_frame != frame_count) begin
-      $display("%0d verdicts for %0d frames", verdict_frame, frame_count);
+    if (verdict_count != expected_verdicts) begin
+      $display("%0d verdicts for %0d whole frames", verdict_count, expected_verdicts);
       error_total++;
     end
     $display("skid buffer peak occupancy %0d of 20", skid_peak);
@@ -150,7 +179,11 @@ module tb_fft_core;
 
   // outputs: 64 consecutive words per frame, checked against the model
   always @(posedge clk) begin
+    longint last_input;
     if (out_valid) begin
+      if (output_word == 0) begin
+        output_frame = completed_frames.pop_front();
+      end
       if (output_word != 0 && previous_output_cycle != cycle - 1) begin
         $display("frame %0d: gap in the output window before word %0d", output_frame, output_word);
         frame_errors[output_frame]++;
@@ -168,13 +201,13 @@ module tb_fft_core;
       end
       previous_output_cycle = cycle;
       if (output_word == 63) begin
-        if (cycle - last_input_cycle[output_frame] != LAST_OUTPUT_DELAY) begin
-          $display("frame %0d: last output %0d clocks after branch 63", output_frame, cycle - last_input_cycle[output_frame]);
+        last_input = last_input_cycle.pop_front();
+        if (cycle - last_input != LAST_OUTPUT_DELAY) begin
+          $display("frame %0d: last output %0d clocks after branch 63", output_frame, cycle - last_input);
           frame_errors[output_frame]++;
         end
         last_output_cycle = cycle;
         output_word = 0;
-        output_frame++;
       end else begin
         output_word++;
       end
@@ -184,6 +217,8 @@ module tb_fft_core;
   // one verdict per frame
   always @(posedge clk) begin
     if (chk_valid) begin
+      int verdict_frame;
+      verdict_frame = verdict_frames.pop_front();
       if (chk_fail !== expect_words[65 * verdict_frame + 65][3:0]) begin
         $display("frame %0d: chk_fail %04b, expected %04b", verdict_frame, chk_fail, expect_words[65 * verdict_frame + 65][3:0]);
         frame_errors[verdict_frame]++;
@@ -192,7 +227,7 @@ module tb_fft_core;
         $display("frame %0d: verdict %0d clocks after the last output", verdict_frame, cycle - last_output_cycle);
         frame_errors[verdict_frame]++;
       end
-      verdict_frame++;
+      verdict_count++;
     end
   end
 
