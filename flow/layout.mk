@@ -87,9 +87,9 @@ $(RESULTS)/$(LAYOUT_DESIGN).lef: $(RESULTS)/6_detail_place.sum $(call stage_inpu
 	@mkdir -p $(LOGS)
 	$(LAYOUT_PNR) -no_init -exit -log $(LOGS)/abstract.log flow/$(LAYOUT_DESIGN)/abstract.tcl
 
-pictures: $(RESULTS)/6_detail_place.sum flow/$(LAYOUT_DESIGN)/pictures.tcl
+pictures: $(RESULTS)/6_detail_place.sum flow/pictures.tcl
 	@mkdir -p $(LOGS) $(RESULTS)/pictures
-	$(LAYOUT_VIEWER) -log $(LOGS)/pictures.log flow/$(LAYOUT_DESIGN)/pictures.tcl
+	$(LAYOUT_VIEWER) -log $(LOGS)/pictures.log flow/pictures.tcl
 
 check: $(RESULTS)/4_place.sum $(RESULTS)/6_detail_place.sum
 	python3 scripts/check_floorplan.py --placed $(RESULTS)/6_detail_place.def --first-placement $(RESULTS)/4_place.def \

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/common.tcl
 
 load_stage 1_floorplan
 
-# the twin has two pins more, so each flop is made anew under its own name and wired as before
+# the twin has two pins more, so each flop is made anew under its own name, wired and grouped as before
 set db [ord::get_db]
 set block [ord::get_db_block]
 set swapped 0
@@ -12,6 +12,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+  set group [$inst getGroup]
   set connections {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -23,6 +24,9 @@ foreach inst [$block getInsts] {
   set flop [odb::dbInst_create $block [$db findMaster $twin] $name]
   foreach {pin net} $connections {
     [$flop findITerm $pin] connect $net
+  }
+  if {$group ne "NULL"} {
+    $group addInst $flop
   }
   incr swapped
 }

@@ -266,10 +266,15 @@ class Checker:
                     "%.1f %% of the free core (target %.0f %%, within %.0f points)"
                     % (percent, target, UTILIZATION_TOLERANCE))
 
+    # centred a third in from the west and north edges
     def keepout(self):
-        if "KEEPOUT" not in self.settings:
+        if "KEEPOUT_SIZE" not in self.settings:
             return
-        x1, y1, x2, y2 = map(float, self.settings["KEEPOUT"].split())
+        left, bottom, right, top = self.layout.die
+        size = float(self.settings["KEEPOUT_SIZE"])
+        x = left + (right - left) / 3
+        y = top - (top - bottom) / 3
+        x1, y1, x2, y2 = x - size / 2, y - size / 2, x + size / 2, y + size / 2
         keepout = (x1, y1, x2, y2)
         inside = [name for name in self.layout.components
                   if overlap(box_of(self.layout, self.lef, name), keepout) > 0]
@@ -331,24 +336,25 @@ class Checker:
         self.report("pin sides", not wrong, "%d pins on their edges" % len(sides) if not wrong
                     else "%d misplaced, such as %s" % (len(wrong), wrong[0]))
 
-    # the SRAM column: orientation as set, and free room beyond each macro's pin edge
+    # SRAM orientations as set, and free room beyond each SRAM's pin edge
     def macro_orientation(self):
-        if "SRAM_COLUMN" not in self.settings:
+        partition = self.settings.get("PARTITION_MASTER")
+        srams = [name for name in self.macros() if self.layout.components[name]["master"] != partition]
+        if not srams:
             return
-        words = self.settings["SRAM_COLUMN"].split()
-        macros = self.macros()
         faults = []
+        words = self.settings.get("SRAM_COLUMN", "").split()
         for pattern, orientation in zip(words[0::2], words[1::2]):
-            matches = [name for name in macros if fnmatch.fnmatchcase(name, pattern)]
+            matches = [name for name in srams if fnmatch.fnmatchcase(name, pattern)]
             if len(matches) != 1:
                 faults.append("%s matches %d macros" % (pattern, len(matches)))
                 continue
-            name = matches[0]
-            component = self.layout.components[name]
+            component = self.layout.components[matches[0]]
             if component["orientation"] != DEF_ORIENTATION[orientation]:
-                faults.append("%s is %s, wanted %s" % (name, component["orientation"], orientation))
+                faults.append("%s is %s, wanted %s" % (matches[0], component["orientation"], orientation))
+        for name in srams:
             faults += self.pin_edge_faults(name)
-        self.report("macros", not faults, "%d macros with pins facing a band" % len(words[0::2]) if not faults
+        self.report("macros", not faults, "%d SRAMs with pins facing free room" % len(srams) if not faults
                     else "; ".join(faults))
 
     def pin_edge_faults(self, name):
@@ -405,9 +411,13 @@ class Checker:
                 along = min(a[2], b[2]) - max(a[0], b[0])
                 if across > 0 and along < 0:
                     gap = max(a[0], b[0]) - min(a[2], b[2])
+                    between = (min(a[2], b[2]), max(a[1], b[1]), max(a[0], b[0]), min(a[3], b[3]))
                 elif along > 0 and across < 0:
                     gap = max(a[1], b[1]) - min(a[3], b[3])
+                    between = (max(a[0], b[0]), min(a[3], b[3]), min(a[2], b[2]), max(a[1], b[1]))
                 else:
+                    continue
+                if any(overlap(boxes[other], between) > 0 for other in boxes if other not in (first, second)):
                     continue
                 widths.append(gap)
                 if gap > limit:
@@ -419,7 +429,7 @@ class Checker:
         if "FAULT_REGIONS" not in self.settings:
             return
         names = self.settings["FAULT_REGIONS"].split()
-        spacing = float(self.settings["FAULT_REGION_SPACING"])
+        spacing = float(self.settings["MIN_FAULT_REGION_SPACING"])
         faults = [name for name in names if name not in self.layout.regions]
         for first in names:
             for second in names:

@@ -1,6 +1,9 @@
-export NETLIST ?= build/synth/pfb_beam/pfb_beam.v
-export SDC_FILE ?= constraints/pfb_beam.sdc
-export DERATE_TCL ?= constraints/grade.tcl
+BEAM_NETLIST ?= build/synth/pfb_beam/pfb_beam.v
+BEAM_SDC ?= constraints/pfb_beam.sdc
+GRADE_TCL ?= constraints/grade.tcl
+export NETLIST = $(BEAM_NETLIST)
+export SDC_FILE = $(BEAM_SDC)
+export DERATE_TCL = $(GRADE_TCL)
 export SRAM_MASTERS = RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # floorplan
@@ -56,9 +59,10 @@ export SCAN_ENABLE_PORT = scan_en
 export SCAN_ROW_BIN = 30
 
 # detailed placement
-DETAIL_PLACE_SETTINGS = MAX_FANOUT MAX_DISPLACEMENT
+DETAIL_PLACE_SETTINGS = MAX_FANOUT MAX_DISPLACEMENT MAX_ROUTING_LAYER
 export MAX_FANOUT = 20
 export MAX_DISPLACEMENT = 100
+export MAX_ROUTING_LAYER = Metal5
 
 # abstract
 ABSTRACT_SETTINGS =

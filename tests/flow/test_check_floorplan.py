@@ -86,7 +86,7 @@ SETTINGS = {
     "SCAN_MAX_LENGTH": "1000",
     "MAX_ROUTING_LAYER": "Metal5",
     "FAULT_REGIONS": "copy_0 copy_1 copy_2",
-    "FAULT_REGION_SPACING": "50",
+    "MIN_FAULT_REGION_SPACING": "50",
 }
 
 
@@ -146,8 +146,8 @@ class CheckFloorplanTest(unittest.TestCase):
     def test_fault_regions_too_close(self):
         self.assert_fails("regions", layout_changes={"third_region_x": "560000"})
 
-    def test_cell_in_keepout(self):
-        self.assert_fails("keepout", settings_changes={"KEEPOUT": "0 0 100 100"})
+    def test_macro_in_keepout(self):
+        self.assert_fails("keepout", settings_changes={"KEEPOUT_SIZE": "200"})
 
     def test_wide_channel(self):
         self.assert_fails("channels", settings_changes={"PARTITION_MASTER": "RM_IHPSG13_2P_256x32_c2_bm_bist",
