@@ -37,8 +37,8 @@ module beam_registers_samp #(
   logic [31:0] sat_count;
   logic [3:0]  last_verdict;
 
-  // The configuration copies belong to the ring side, so they are reset by the clk_ring
-  // reset (synchronized into clk_samp) and keep their values through a clk_samp reset.
+  // the configuration copies follow the ring registers, so they take the clk_ring reset
+  // (synchronized into clk_samp) and keep their values through a clk_samp reset
   sync2 #(
     .WIDTH       (4),
     .RESET_VALUE (4'hF)

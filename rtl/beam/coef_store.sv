@@ -53,9 +53,8 @@ module coef_store (
     .sync_out (request_sync)
   );
 
-  // The toggle level is taken as reference, without a write, while the ring side is in
-  // reset and for three clocks after this side's reset, until the synchronizer holds a
-  // settled value.
+  // the toggle level is taken as reference, without a write, while the ring side is in
+  // reset and for three clocks after this side's reset, until the synchronizer has settled
   always_ff @(posedge clk_samp or negedge rst_samp_n) begin
     if (!rst_samp_n) begin
       settle <= 3'd0;

@@ -30,6 +30,7 @@ module filter_control #(
 );
 
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
+  localparam logic [POINTER_BITS:0] QUEUE_FULL = (POINTER_BITS + 1)'(QUEUE_DEPTH);
 
   logic        input_valid;
   logic        input_first;
@@ -106,15 +107,15 @@ module filter_control #(
   end
 
   // sample queue
-  // A rotation closed early by the distributor can deliver a sample less than four clocks
-  // after the previous one. It waits here until the lanes are free.
+  // a rotation closed early by the distributor can bring a sample less than four clocks
+  // after the previous one, so it waits here until the lanes are free
   assign queue_empty = (queue_count == '0);
   assign sequence_free = !sequence_active || (sequence_step == 2'd3);
   assign issue = sequence_free && (!queue_empty || accept);
   assign issue_entry = queue_empty ? {input_first, input_data} : queue_entry[queue_read];
   assign issue_first = issue_entry[24];
-  assign push = accept && !(issue && queue_empty);
   assign pop = issue && !queue_empty;
+  assign push = accept && !(issue && queue_empty) && (queue_count != QUEUE_FULL || pop);
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -142,9 +143,10 @@ module filter_control #(
     end
   end
 
+  // a sample that finds the queue full is dropped
   always_ff @(posedge clk) begin
-    if (push && !pop) begin
-      assert (queue_count != (POINTER_BITS + 1)'(QUEUE_DEPTH))
+    if (accept && !(issue && queue_empty)) begin
+      assert (queue_count != QUEUE_FULL || pop)
         else $error("filter_control: sample queue overflow");
     end
   end
