@@ -4,6 +4,7 @@ module tb_fft_core;
 
   parameter int NUM_CHECKSUMS = 2;
   parameter int FIRST_AFTER_RESET = 255;
+  parameter logic [3:0] CHECK_ENABLE = 4'hF;
 
   localparam int MAX_FRAMES = 32;
   localparam int LAST_OUTPUT_DELAY = 148;
@@ -65,7 +66,7 @@ module tb_fft_core;
     .br_index        (br_index),
     .br_data         (br_data),
     .br_parity_error (br_parity_error),
-    .check_enable    (4'hF),
+    .check_enable    (CHECK_ENABLE),
     .tol_energy      (TOL_ENERGY),
     .tol_checksum    (TOL_CHECKSUM),
     .inject_arm      (inject_arm),
@@ -162,7 +163,7 @@ module tb_fft_core;
       $display("%0d verdicts for %0d whole frames", verdict_count, expected_verdicts);
       error_total++;
     end
-    $display("skid buffer peak occupancy %0d of 20", skid_peak);
+    $display("check enable %04b, skid buffer peak occupancy %0d of 20", CHECK_ENABLE, skid_peak);
     begin
       int passed;
       passed = 0;
@@ -219,8 +220,8 @@ module tb_fft_core;
     if (chk_valid) begin
       int verdict_frame;
       verdict_frame = verdict_frames.pop_front();
-      if (chk_fail !== expect_words[65 * verdict_frame + 65][3:0]) begin
-        $display("frame %0d: chk_fail %04b, expected %04b", verdict_frame, chk_fail, expect_words[65 * verdict_frame + 65][3:0]);
+      if (chk_fail !== (expect_words[65 * verdict_frame + 65][3:0] & CHECK_ENABLE)) begin
+        $display("frame %0d: chk_fail %04b, expected %04b", verdict_frame, chk_fail, expect_words[65 * verdict_frame + 65][3:0] & CHECK_ENABLE);
         frame_errors[verdict_frame]++;
       end
       if (cycle - last_output_cycle != VERDICT_DELAY) begin
