@@ -3,8 +3,8 @@ import sys
 
 import numpy as np
 
-from .checks import checksum_residual, energy_residual
-from .fft import fft
+from .checks import CHECKSUM_SCALE, checksum_residual, checksum_weights, energy_residual
+from .fft import POINTS, REV4, STAGES, _stage_twiddles, fft
 from .polyphase import branch_outputs
 from .prototype import tap_matrix
 
@@ -65,22 +65,46 @@ def filtered_frames(rng, bank, frames):
     return (np.concatenate([o[0] for o in outputs]), np.concatenate([o[1] for o in outputs]))
 
 
-def climb(rng, x_i, x_q, score, rounds):
-    """Greedy search from a frame: keep random corner moves that raise score."""
-    best = score(x_i, x_q)
-    for _ in range(rounds):
-        trial_i = x_i.copy()
-        trial_q = x_q.copy()
-        branch = rng.integers(64, size=2)
-        trial_i[branch[0]] = rng.choice([-LIMIT, LIMIT])
-        trial_q[branch[1]] = rng.choice([-LIMIT, LIMIT])
-        value = score(trial_i, trial_q)
-        if value > best:
-            best, x_i, x_q = value, trial_i, trial_q
-    return best
+def search(rng, starts, steps, batch=128):
+    """Greedy search for large residuals from random full-scale frames.
+
+    Each step tries a batch of single-value changes and keeps the best one
+    if it raises the residual. Returns the worst energy and checksum 1
+    residuals found.
+    """
+    found = []
+    for target in (0, 1):
+        best = 0
+        for _ in range(starts):
+            x_i, x_q = random_frames(rng, 1)
+            x_i, x_q = x_i[0], x_q[0]
+            current = _scores(x_i[None], x_q[None])[target][0]
+            for _ in range(steps):
+                trial_i = np.repeat(x_i[None], batch, axis=0)
+                trial_q = np.repeat(x_q[None], batch, axis=0)
+                rows = np.arange(batch)
+                branch = rng.integers(64, size=batch)
+                value = rng.integers(-LIMIT, LIMIT + 1, size=batch)
+                on_q = rng.integers(2, size=batch).astype(bool)
+                trial_i[rows[~on_q], branch[~on_q]] = value[~on_q]
+                trial_q[rows[on_q], branch[on_q]] = value[on_q]
+                scores = _scores(trial_i, trial_q)[target]
+                pick = scores.argmax()
+                if scores[pick] > current:
+                    current, x_i, x_q = scores[pick], trial_i[pick], trial_q[pick]
+            best = max(best, int(current))
+        found.append(best)
+    return found[0], [found[1]]
 
 
-def study(random_count=20000, filtered_count=2000, climbs=8, climb_rounds=300, seed=2016, extra=()):
+def _scores(x_i, x_q):
+    out_i, out_q = fft(x_i, x_q)
+    energy = np.abs(energy_residual(x_i, x_q, out_i, out_q))
+    res_i, res_q = checksum_residual(x_i, x_q, out_i, out_q, 1)
+    return energy, np.maximum(np.abs(res_i), np.abs(res_q))
+
+
+def study(random_count=20000, filtered_count=2000, starts=0, steps=0, seed=2016, extra=()):
     """Worst fault-free residuals over each family of full-scale frames."""
     rng = np.random.default_rng(seed)
     families = {
@@ -92,26 +116,106 @@ def study(random_count=20000, filtered_count=2000, climbs=8, climb_rounds=300, s
     }
     families.update(extra)
     table = {name: worst(*frames) for name, frames in families.items()}
-
-    if climbs:
-        all_i = np.concatenate([frames[0] for frames in families.values()])
-        all_q = np.concatenate([frames[1] for frames in families.values()])
-        out_i, out_q = fft(all_i, all_q)
-        energy = np.abs(energy_residual(all_i, all_q, out_i, out_q))
-        res_i, res_q = checksum_residual(all_i, all_q, out_i, out_q, 1)
-        sums = np.maximum(np.abs(res_i), np.abs(res_q))
-        energy_best = 0
-        checksum_best = 0
-        for start in np.argsort(energy)[-climbs:]:
-            energy_best = max(energy_best, climb(
-                rng, all_i[start], all_q[start],
-                lambda a, b: worst(a[None], b[None], 1)[0], climb_rounds))
-        for start in np.argsort(sums)[-climbs:]:
-            checksum_best = max(checksum_best, climb(
-                rng, all_i[start], all_q[start],
-                lambda a, b: worst(a[None], b[None], 1)[1][0], climb_rounds))
-        table["search"] = (energy_best, [checksum_best])
+    if starts:
+        table["search"] = search(rng, starts, steps)
     return table
+
+
+def _propagate(data, first_stage):
+    """Stages first_stage..3 on complex floats with the table's twiddles, unrounded."""
+    for stage in range(first_stage, STAGES + 1):
+        span, quarter, w_i, w_q = _stage_twiddles(stage)
+        x = data.reshape(data.shape[:-1] + (POINTS // span, 4, quarter))
+        a, b, c, d = (x[..., k, :] for k in range(4))
+        t = np.stack([a + b + c + d, a - 1j * b - c + 1j * d, a - b + c - d, a + 1j * b - c - 1j * d], axis=-2)
+        data = (t / 4 * (w_i + 1j * w_q) / 16384).reshape(data.shape)
+    return data[..., np.argsort(REV4)]
+
+
+def _box(weights, low, high):
+    weights = np.asarray(weights)
+    top = np.where(weights > 0, weights * high, weights * low).sum()
+    bottom = np.where(weights > 0, weights * low, weights * high).sum()
+    return max(top, -bottom)
+
+
+def _word_twiddles(stage):
+    span, quarter, w_i, w_q = _stage_twiddles(stage)
+    return np.tile(w_i.reshape(-1), POINTS // span), np.tile(w_q.reshape(-1), POINTS // span)
+
+
+def checksum_bound(index):
+    """Upper bound of |checksum residual| over every input within +-16383.
+
+    The residual is the sum of a linear function of the input (twiddle
+    quantization) and linear functions of each stage's rounding errors,
+    which lie in [-1/4, 1/2] before the rotation and in [-1/2, 1/2] after
+    it. Each term is bounded over its box, so the sum is a true bound.
+    """
+    unit = np.eye(POINTS)
+    w_i, w_q = checksum_weights(index)
+    bounds = []
+    for part in (0, 1):
+        def response(first_stage):
+            out_from_i = _propagate(unit + 0j, first_stage)
+            out_from_q = _propagate(1j * unit, first_stage)
+            result = []
+            for out in (out_from_i, out_from_q):
+                total = (out.real * w_i + out.imag * w_q).sum(-1) if part == 0 else \
+                    (out.imag * w_i - out.real * w_q).sum(-1)
+                result.append(total)
+            return result
+
+        from_i, from_q = response(1)
+        direct = CHECKSUM_SCALE * unit[index]
+        linear = from_i - (direct if part == 0 else 0), from_q - (direct if part == 1 else 0)
+        bound = LIMIT * (np.abs(linear[0]).sum() + np.abs(linear[1]).sum())
+        for stage in range(1, STAGES + 1):
+            d_i, d_q = response(stage + 1)
+            t_i, t_q = _word_twiddles(stage)
+            before_i = (d_i * t_i + d_q * t_q) / 16384
+            before_q = (d_q * t_i - d_i * t_q) / 16384
+            bound += _box(np.concatenate([before_i, before_q]), -0.25, 0.5)
+            if stage < STAGES:
+                bound += _box(np.concatenate([d_i, d_q]), -0.5, 0.5)
+        bounds.append(bound)
+    return max(bounds)
+
+
+def energy_bound():
+    """Upper bound of |energy residual| over every input within +-16383.
+
+    Each output's distance from the exact DFT/64 is bounded as in
+    checksum_bound. With F the exact outputs and D the distances, the
+    residual is -(128 Re<F, D> + 64 |D|^2), and |F| is at most 16383 sqrt 2.
+    """
+    unit = np.eye(POINTS)
+    exact = np.fft.fft(unit, axis=-1) / POINTS
+    deviation = np.zeros((POINTS, 2))
+    for part in (0, 1):
+        def response(first_stage):
+            out_from_i = _propagate(unit + 0j, first_stage)
+            out_from_q = _propagate(1j * unit, first_stage)
+            pick = (lambda value: value.real) if part == 0 else (lambda value: value.imag)
+            return pick(out_from_i), pick(out_from_q)
+
+        from_i, from_q = response(1)
+        pick = (lambda value: value.real) if part == 0 else (lambda value: value.imag)
+        linear = LIMIT * (np.abs(from_i - pick(exact)).sum(0) + np.abs(from_q - pick(1j * exact)).sum(0))
+        deviation[:, part] = linear
+        stages = [response(stage + 1) for stage in range(1, STAGES + 1)]
+        for channel in range(POINTS):
+            for stage, (d_i, d_q) in enumerate(stages, start=1):
+                d_i = d_i[:, channel]
+                d_q = d_q[:, channel]
+                t_i, t_q = _word_twiddles(stage)
+                before_i = (d_i * t_i + d_q * t_q) / 16384
+                before_q = (d_q * t_i - d_i * t_q) / 16384
+                deviation[channel, part] += _box(np.concatenate([before_i, before_q]), -0.25, 0.5)
+                if stage < STAGES:
+                    deviation[channel, part] += _box(np.concatenate([d_i, d_q]), -0.5, 0.5)
+    distance = float(np.sqrt((deviation ** 2).sum()))
+    return 128 * LIMIT * math.sqrt(2) * distance + 64 * distance ** 2
 
 
 def summary(table):
@@ -120,11 +224,17 @@ def summary(table):
     return energy, checksum
 
 
-def main():
+def main(arguments=None):
+    import argparse
+
     from .gen_cases import full_scale_frames
     from .tolerances import TOL_CHECKSUM, TOL_ENERGY
 
-    table = study(extra={"full_scale case": full_scale_frames()})
+    parser = argparse.ArgumentParser(prog="python3 -m model.residuals")
+    parser.add_argument("--starts", type=int, default=4, help="search starts per residual")
+    parser.add_argument("--steps", type=int, default=2000, help="search steps per start")
+    options = parser.parse_args(arguments)
+    table = study(starts=options.starts, steps=options.steps, extra={"full_scale case": full_scale_frames()})
     print(f"{'frames':18} {'energy':>10} {'checksum 1':>11} {'checksum 2':>11} {'checksum 3':>11}")
     for name, (energy, sums) in table.items():
         print(f"{name:18} {energy:10d} " + " ".join(f"{value:11d}" for value in sums))
@@ -133,7 +243,12 @@ def main():
           f"margin {TOL_ENERGY / energy:.2f}")
     print(f"worst checksum residual {checksum} ({checksum / 16384:.2f} LSB), TOL_CHECKSUM {TOL_CHECKSUM}, "
           f"margin {TOL_CHECKSUM / checksum:.2f}")
-    return 0 if energy < TOL_ENERGY and checksum < TOL_CHECKSUM else 1
+    bound = max(checksum_bound(index) for index in (1, 2, 3))
+    print(f"checksum residual bound {bound:.0f} ({bound / 16384:.2f} LSB), margin {TOL_CHECKSUM / bound:.2f}")
+    print(f"energy residual bound {energy_bound():.0f} (2^{math.log2(energy_bound()):.2f})")
+    print(f"injected energy fault 2^30 is {(1 << 30) / TOL_ENERGY:.0f} x TOL_ENERGY, "
+          f"injected checksum fault 2^24 is {(1 << 24) / TOL_CHECKSUM:.0f} x TOL_CHECKSUM")
+    return 0 if 2 * energy < TOL_ENERGY and bound < TOL_CHECKSUM else 1
 
 
 if __name__ == "__main__":

@@ -3,7 +3,8 @@ import pytest
 
 from model import gen_cases
 from model.checks import ACCUMULATOR_PARITY, CHECKSUM, DELAY_LINE_PARITY, ENERGY, frame_verdict
-from model.residuals import corner_frames, filtered_frames, random_frames, study, summary, tone_frames, worst
+from model.residuals import (checksum_bound, corner_frames, filtered_frames, random_frames, study, summary,
+                             tone_frames, worst)
 from model.tolerances import TOL_CHECKSUM, TOL_ENERGY
 
 MARGIN = 2
@@ -15,10 +16,22 @@ def case_frames():
 
 
 def test_fault_free_residuals_leave_margin(case_frames):
-    table = study(random_count=2000, filtered_count=200, climbs=0, extra={"full_scale": case_frames})
+    table = study(random_count=2000, filtered_count=200, extra={"full_scale": case_frames})
     energy, checksum = summary(table)
     assert MARGIN * energy < TOL_ENERGY
     assert MARGIN * checksum < TOL_CHECKSUM
+
+
+def test_checksum_tolerance_is_above_the_bound():
+    for index in (1, 2, 3):
+        assert checksum_bound(index) < TOL_CHECKSUM
+
+
+def test_bound_holds_for_random_frames():
+    x_i, x_q = random_frames(np.random.default_rng(4), 500)
+    _, sums = worst(x_i, x_q)
+    for index, value in enumerate(sums, start=1):
+        assert value < checksum_bound(index)
 
 
 def verdicts(frames_i, frames_q, inject, **options):
