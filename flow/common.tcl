@@ -86,8 +86,8 @@ proc find_site {name} {
   error "no site $name"
 }
 
-# utilization of the free core, the densest bins and the slow-corner slack
-proc report_placement {stage} {
+# utilization of the free core and the densest bins
+proc report_density {stage} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set bin [um $::env(DENSITY_BIN)]
@@ -148,11 +148,13 @@ proc report_placement {stage} {
     lassign $entry density x y
     lappend report [format "  %.0f %% at x %.0f y %.0f um" [expr {100.0 * $density}] $x $y]
   }
+  write_report $stage.density.txt [join $report \n]
+}
 
+proc report_slack {stage} {
   estimate_parasitics -placement
-  lappend report [format "worst slack %.3f ns, total negative slack %.3f ns (slow corner, placement parasitics)" \
+  write_report $stage.slack.txt [format "worst slack %.3f ns, total negative slack %.3f ns (slow corner, placement parasitics)" \
     [sta::worst_slack -max] [sta::total_negative_slack -max]]
-  write_report $stage.txt [join $report \n]
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     > $::env(RESULTS_DIR)/reports/$stage.timing.txt
 }

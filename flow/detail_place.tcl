@@ -10,9 +10,14 @@ set_max_fanout $::env(MAX_FANOUT) [current_design]
 estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+
+# setup repair at the slow corner with ideal clocks
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 optimize_mirroring
 check_placement -verbose
 
 save_stage 6_detail_place
 
-report_placement 6_detail_place
+report_density 6_detail_place
+report_slack 6_detail_place

@@ -17,4 +17,4 @@ global_placement {*}$options
 
 save_stage 4_place
 
-report_placement 4_place
+report_density 4_place
