@@ -29,6 +29,11 @@ WORKLOAD_BEAMS = [
 ]
 
 
+def round_rotations(rounds):
+    # one more frame of beam 0 lets the reorder buffer emit the last round
+    return 64 * rounds + 64
+
+
 def beam_times(beam, rotations):
     """Beam sample times, 0 at the beam's first frame."""
     return range(-16 * beam, rotations - 16 * beam)
@@ -168,16 +173,12 @@ def full_scale_frames():
     return np.concatenate(frames_i), np.concatenate(frames_q)
 
 
-def round_rotations(rounds):
-    # one more frame of beam 0 lets the reorder buffer emit the last round
-    return 64 * rounds + 64
-
-
 def main():
     summary = generate()
     for name, results in summary.items():
+        rounds = min(len(result.channels_i) for result in results)
         saturated = sum(int(result.saturated.sum()) for result in results)
-        print(f"{name}: {len(results[0].channels_i)} frames of beam 0, {saturated} saturated branch outputs")
+        print(f"{name}: {rounds} rounds, {256 * rounds} channel words, {saturated} saturated branch outputs")
     return 0
 
 
