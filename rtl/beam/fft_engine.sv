@@ -423,6 +423,7 @@ module fft_engine (
   ) u_skid (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .push      (skid_push),
     .push_data (sample_data),
     .pop       (skid_pop),

@@ -3,6 +3,7 @@ module skid_buffer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        push,
   input  logic [31:0] push_data,
   input  logic        pop,
@@ -10,41 +11,25 @@ module skid_buffer #(
   output logic        empty
 );
 
-  localparam int POINTER_WIDTH = $clog2(DEPTH);
   localparam int LEVEL_WIDTH = $clog2(DEPTH + 1);
 
-  logic [31:0]              entries [DEPTH];
-  logic [POINTER_WIDTH-1:0] write_pointer;
-  logic [POINTER_WIDTH-1:0] read_pointer;
-  logic [LEVEL_WIDTH-1:0]   level;
+  logic                   push_clk;
+  logic [31:0]            entries [DEPTH];
+  logic [LEVEL_WIDTH-1:0] level;
+  logic [LEVEL_WIDTH-1:0] head_index;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
-    end
-  end
+  // entries shift on a clock that runs only for a push, so they need no load enables
+  clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (push),
+    .test_mode (test_mode),
+    .gated_clk (push_clk)
+  );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_pointer <= '0;
-    end else if (push) begin
-      if (write_pointer == POINTER_WIDTH'(DEPTH - 1)) begin
-        write_pointer <= '0;
-      end else begin
-        write_pointer <= write_pointer + 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_pointer <= '0;
-    end else if (pop) begin
-      if (read_pointer == POINTER_WIDTH'(DEPTH - 1)) begin
-        read_pointer <= '0;
-      end else begin
-        read_pointer <= read_pointer + 1'b1;
-      end
+  always_ff @(posedge push_clk) begin
+    entries[0] <= push_data;
+    for (int k = 1; k < DEPTH; k++) begin
+      entries[k] <= entries[k-1];
     end
   end
 
@@ -58,7 +43,9 @@ module skid_buffer #(
     end
   end
 
-  assign head_data = entries[read_pointer];
+  // the oldest entry sits at level - 1
+  assign head_index = level - 1'b1;
+  assign head_data = entries[head_index];
   assign empty = (level == '0);
 
   always_ff @(posedge clk) begin
