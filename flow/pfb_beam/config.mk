@@ -22,7 +22,7 @@ export MIN_BAND_HEIGHT = 100
 export MIN_LOGIC_COLUMN = 150
 export PIN_ORDER = clk_samp rst_samp_n in_data* in_valid in_first out_data* out_channel* out_valid chk_valid chk_fail* \
   coef_ack coef_req coef_addr* coef_data* clk_ring rst_ring_n ring_in_* ring_out_* scan_en test_mode scan_in* scan_out*
-export PIN_SPAN = 320
+export PIN_SPAN = 260
 export PIN_CORNER_AVOIDANCE = 20
 export PIN_MIN_DISTANCE = 4
 export IO_PLACER_H = Metal3

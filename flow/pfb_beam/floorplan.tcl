@@ -107,8 +107,8 @@ foreach entry $column {
   if {$previous eq "R0"} {
     set band_top [expr {$cursor - $halo_pin}]
     set cursor [expr {$band_top - [lindex $band_heights $band] - $halo_pin}]
-    lappend band_report [format "band %d: y %.2f to %.2f um, %.2f x %.2f um" \
-      $band [expr {$cursor + $halo_pin}] $band_top [expr {$core_right - $core_left}] [expr {$band_top - $cursor - $halo_pin}]]
+    lappend band_report [format "band %d: y %.2f to %.2f um, %.2f um high" \
+      $band [expr {$cursor + $halo_pin}] $band_top [expr {$band_top - $cursor - $halo_pin}]]
     incr band
   } elseif {$previous eq "MX"} {
     set cursor [expr {$cursor - $pair_gap}]

@@ -84,7 +84,8 @@ if {$keepout_bottom < $south_top + $channel} {
   error "keep-out reaches down to the partitions"
 }
 
-# reorder banks back to back at the top region's south-east corner, pins to the corridor and north
+# reorder banks back to back at the top region's south-east corner, pins to the corridor and north,
+# with room beside them for partition 3's pins
 set macro_halo $::env(MACRO_HALO)
 set banks {}
 foreach inst [macro_instances] {
@@ -103,7 +104,7 @@ foreach name $banks orientation $bank_orientations {
   set inst [$block findInst $name]
   set width [dbu [[$inst getMaster] getWidth]]
   set height [dbu [[$inst getMaster] getHeight]]
-  set x [snap [expr {$east_column - $channel - $macro_halo - $width}] $site_width]
+  set x [snap [expr {$east_column - $::env(REORDER_GAP) - $width}] $site_width]
   place_macro -macro_name $name -location [list $x $bank_bottom] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   lappend sram_places [list $inst $orientation]
