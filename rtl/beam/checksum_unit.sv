@@ -7,8 +7,6 @@ module checksum_unit #(
   input  logic        sample_valid,
   input  logic [5:0]  sample_index,
   input  logic [31:0] sample_data,
-  input  logic        stream_next_valid,
-  input  logic [5:0]  stream_next_word,
   input  logic        stream_valid,
   input  logic [5:0]  stream_word,
   input  logic [31:0] stream_data,
@@ -66,55 +64,54 @@ module checksum_unit #(
   end else begin : g_own
     logic [5:0]  channel;
     logic [5:0]  exponent;
-    logic [31:0] twiddle;
     logic [15:0] weight_i;
-    logic [15:0] weight_q;
-    logic [2:0]  delayed_valid;
-    logic [5:0]  delayed_word [3];
+    logic [16:0] weight_difference;
+    logic [16:0] weight_sum;
+    logic [3:0]  delayed_valid;
+    logic [5:0]  delayed_word [4];
 
     // conj(w[k m]) = w[-k m]
-    assign channel = {stream_next_word[1:0], stream_next_word[3:2], stream_next_word[5:4]};
+    assign channel = {stream_word[1:0], stream_word[3:2], stream_word[5:4]};
     assign exponent = 6'd0 - 6'(channel * INDEX);
 
     twiddle_table u_twiddle (
-      .exponent (exponent),
-      .twiddle  (twiddle)
+      .exponent          (exponent),
+      .weight_i          (weight_i),
+      .weight_difference (weight_difference),
+      .weight_sum        (weight_sum)
     );
 
-    always_ff @(posedge gated_clk) begin
-      weight_i <= twiddle[31:16];
-      weight_q <= twiddle[15:0];
-    end
-
     complex_multiplier u_multiplier (
-      .clk          (gated_clk),
-      .data_i       (stream_data[31:16]),
-      .data_q       (stream_data[15:0]),
-      .weight_i     (weight_i),
-      .weight_q     (weight_q),
-      .round_enable (1'b0),
-      .product_i    (product_i),
-      .product_q    (product_q)
+      .clk               (gated_clk),
+      .data_i            (stream_data[31:16]),
+      .data_q            (stream_data[15:0]),
+      .weight_i          (weight_i),
+      .weight_difference (weight_difference),
+      .weight_sum        (weight_sum),
+      .round_enable      (1'b0),
+      .product_i         (product_i),
+      .product_q         (product_q)
     );
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        delayed_valid <= 3'd0;
+        delayed_valid <= 4'd0;
       end else begin
-        delayed_valid <= {delayed_valid[1:0], stream_valid};
+        delayed_valid <= {delayed_valid[2:0], stream_valid};
       end
     end
 
     always_ff @(posedge clk) begin
       delayed_word[0] <= stream_word;
-      delayed_word[1] <= delayed_word[0];
-      delayed_word[2] <= delayed_word[1];
+      for (int k = 1; k < 4; k++) begin
+        delayed_word[k] <= delayed_word[k-1];
+      end
     end
 
-    assign product_valid = delayed_valid[2];
-    assign product_first = delayed_word[2] == 6'd0;
-    assign product_last = delayed_word[2] == 6'd63;
-    assign clock_enable = stream_next_valid || stream_valid || (|delayed_valid);
+    assign product_valid = delayed_valid[3];
+    assign product_first = delayed_word[3] == 6'd0;
+    assign product_last = delayed_word[3] == 6'd63;
+    assign clock_enable = stream_valid || (|delayed_valid);
   end
 
   clock_gate u_clock_gate (

@@ -38,8 +38,6 @@ module fft_core #(
   logic        frame_start;
   logic        frame_end;
 
-  logic        stream_next_valid;
-  logic [5:0]  stream_next_word;
   logic        stream_valid;
   logic [5:0]  stream_word;
   logic [31:0] stream_data;
@@ -48,6 +46,9 @@ module fft_core #(
   logic        product_last;
   logic [31:0] product_i;
   logic [31:0] product_q;
+  logic        output_valid;
+  logic [5:0]  output_word;
+  logic [31:0] output_data;
 
   logic [4:0]  inject_armed;
   logic [4:0]  inject_input;
@@ -122,8 +123,6 @@ module fft_core #(
     .corrupt_request   (inject_input[4]),
     .corrupt_applied   (corrupt_applied),
     .fill_done         (fill_done),
-    .stream_next_valid (stream_next_valid),
-    .stream_next_word  (stream_next_word),
     .stream_valid      (stream_valid),
     .stream_word       (stream_word),
     .stream_data       (stream_data),
@@ -134,6 +133,22 @@ module fft_core #(
     .product_q         (product_q)
   );
 
+  // one stage ahead of the output registers, as checksum 1 takes a clock longer in the multiplier
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_valid <= 1'b0;
+    end else begin
+      output_valid <= stream_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stream_valid) begin
+      output_word <= stream_word;
+      output_data <= stream_data;
+    end
+  end
+
   // output registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -141,10 +156,10 @@ module fft_core #(
       out_channel <= 6'd0;
       out_data <= 32'd0;
     end else begin
-      out_valid <= stream_valid;
-      if (stream_valid) begin
-        out_channel <= {stream_word[1:0], stream_word[3:2], stream_word[5:4]};
-        out_data <= stream_data;
+      out_valid <= output_valid;
+      if (output_valid) begin
+        out_channel <= {output_word[1:0], output_word[3:2], output_word[5:4]};
+        out_data <= output_data;
       end
     end
   end
@@ -156,9 +171,9 @@ module fft_core #(
     .sample_valid         (sample_valid),
     .sample_index         (branch_index),
     .sample_data          (branch_data),
-    .stream_valid         (stream_valid),
-    .stream_word          (stream_word),
-    .stream_data          (stream_data),
+    .stream_valid         (output_valid),
+    .stream_word          (output_word),
+    .stream_data          (output_data),
     .tolerance            (tol_energy),
     .flip_input_request   (inject_input[0]),
     .flip_parity_request  (inject_output[2]),
@@ -183,8 +198,6 @@ module fft_core #(
       .sample_valid             (sample_valid),
       .sample_index             (branch_index),
       .sample_data              (branch_data),
-      .stream_next_valid        (stream_next_valid),
-      .stream_next_word         (stream_next_word),
       .stream_valid             (stream_valid),
       .stream_word              (stream_word),
       .stream_data              (stream_data),
@@ -331,7 +344,7 @@ module fft_core #(
         else $error("fft_core: branch output while the frame memory is being cleared");
       assert (!(branch_valid && frame_open && branch_index != expected_index))
         else $error("fft_core: branch %0d out of order, %0d expected", branch_index, expected_index);
-      assert (!(stream_valid && pending_open == 1'b0))
+      assert (!(stream_valid && !pending_open))
         else $error("fft_core: output without a pending frame");
     end
   end

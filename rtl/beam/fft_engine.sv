@@ -9,8 +9,6 @@ module fft_engine (
   input  logic        corrupt_request,
   output logic        corrupt_applied,
   output logic        fill_done,
-  output logic        stream_next_valid,
-  output logic [5:0]  stream_next_word,
   output logic        stream_valid,
   output logic [5:0]  stream_word,
   output logic [31:0] stream_data,
@@ -23,8 +21,8 @@ module fft_engine (
 
   localparam int SKID_DEPTH = 20;
   localparam int STEP_STAGE2 = 6;
-  localparam int STEP_STAGE3 = 75;
-  localparam int STEP_LAST = 138;
+  localparam int STEP_STAGE3 = 74;
+  localparam int STEP_LAST = 137;
   localparam logic [1:0] STAGE1 = 2'd1;
   localparam logic [1:0] STAGE2 = 2'd2;
   localparam logic [1:0] STAGE3 = 2'd3;
@@ -70,11 +68,6 @@ module fft_engine (
   logic [3:0]  butterfly_index;
   logic        butterfly_bank;
   logic [5:0]  butterfly_word;
-  logic [5:0]  butterfly_exponent;
-  logic [5:0]  channel;
-  logic [3:0]  exponent_base;
-  logic [5:0]  exponent_product;
-  logic [31:0] twiddle;
   logic [15:0] scaled_i;
   logic [15:0] scaled_q;
 
@@ -83,14 +76,20 @@ module fft_engine (
   logic        rotate_bank;
   logic [5:0]  rotate_word;
   logic        rotate_corrupt;
-  logic [15:0] rotate_weight_i;
-  logic [15:0] rotate_weight_q;
+  logic [3:0]  exponent_base;
+  logic [1:0]  exponent_output;
+  logic [5:0]  exponent_product;
+  logic [5:0]  channel;
+  logic [5:0]  exponent;
+  logic [15:0] weight_i;
+  logic [16:0] weight_difference;
+  logic [16:0] weight_sum;
 
-  logic [2:0]  multiply_valid;
-  logic [1:0]  multiply_stage [3];
-  logic        multiply_bank [3];
-  logic [5:0]  multiply_word [3];
-  logic        multiply_corrupt [3];
+  logic [3:0]  multiply_valid;
+  logic [1:0]  multiply_stage [4];
+  logic        multiply_bank [4];
+  logic [5:0]  multiply_word [4];
+  logic        multiply_corrupt [4];
   logic [31:0] multiplier_i;
   logic [31:0] multiplier_q;
 
@@ -107,7 +106,7 @@ module fft_engine (
   logic [31:0] write_data;
 
   // clock gate for the datapath registers
-  assign engine_busy = (|read_valid) || butterfly_busy || rotate_valid || (|multiply_valid);
+  assign engine_busy = (|read_valid) || butterfly_busy || rotate_valid || (|multiply_valid[2:0]);
 
   clock_gate u_clock_gate (
     .clk       (clk),
@@ -296,46 +295,13 @@ module fft_engine (
     .result_q     (scaled_q)
   );
 
-  // result word and twiddle exponent of the output in progress
+  // result word of the output in progress
   always_comb begin
     case (butterfly_stage)
       STAGE1: butterfly_word = {butterfly_output, butterfly_index};
       STAGE2: butterfly_word = {butterfly_index[3:2], butterfly_output, butterfly_index[1:0]};
       default: butterfly_word = {butterfly_index, butterfly_output};
     endcase
-  end
-
-  // e = q n in stage 1 and 4 q n in stage 2
-  assign exponent_base = (butterfly_stage == STAGE1) ? butterfly_index : {2'd0, butterfly_index[1:0]};
-
-  always_comb begin
-    case (butterfly_output)
-      2'd0: exponent_product = 6'd0;
-      2'd1: exponent_product = {2'd0, exponent_base};
-      2'd2: exponent_product = {1'b0, exponent_base, 1'b0};
-      default: exponent_product = {2'd0, exponent_base} + {1'b0, exponent_base, 1'b0};
-    endcase
-  end
-
-  // in stage 3 every twiddle is 1, so the multiplier forms checksum 1 with conj(w[k]) = w[-k]
-  assign channel = {butterfly_word[1:0], butterfly_word[3:2], butterfly_word[5:4]};
-
-  always_comb begin
-    case (butterfly_stage)
-      STAGE1: butterfly_exponent = exponent_product;
-      STAGE2: butterfly_exponent = {exponent_product[3:0], 2'b00};
-      default: butterfly_exponent = 6'd0 - channel;
-    endcase
-  end
-
-  twiddle_table u_twiddle (
-    .exponent (butterfly_exponent),
-    .twiddle  (twiddle)
-  );
-
-  always_ff @(posedge gated_clk) begin
-    rotate_weight_i <= twiddle[31:16];
-    rotate_weight_q <= twiddle[15:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -355,29 +321,59 @@ module fft_engine (
     end
   end
 
-  assign stream_next_valid = butterfly_busy && butterfly_stage == STAGE3;
-  assign stream_next_word = butterfly_word;
   assign stream_valid = rotate_valid && rotate_stage == STAGE3;
   assign stream_word = rotate_word;
   assign stream_data = {scaled_i, scaled_q};
 
+  // twiddle exponent from the result word: e = q n in stage 1 and 4 q n in stage 2
+  assign exponent_base = (rotate_stage == STAGE1) ? rotate_word[3:0] : {2'd0, rotate_word[1:0]};
+  assign exponent_output = (rotate_stage == STAGE1) ? rotate_word[5:4] : rotate_word[3:2];
+
+  always_comb begin
+    case (exponent_output)
+      2'd0: exponent_product = 6'd0;
+      2'd1: exponent_product = {2'd0, exponent_base};
+      2'd2: exponent_product = {1'b0, exponent_base, 1'b0};
+      default: exponent_product = {2'd0, exponent_base} + {1'b0, exponent_base, 1'b0};
+    endcase
+  end
+
+  // in stage 3 every twiddle is 1, so the multiplier forms checksum 1 with conj(w[k]) = w[-k]
+  assign channel = {rotate_word[1:0], rotate_word[3:2], rotate_word[5:4]};
+
+  always_comb begin
+    case (rotate_stage)
+      STAGE1: exponent = exponent_product;
+      STAGE2: exponent = {exponent_product[3:0], 2'b00};
+      default: exponent = 6'd0 - channel;
+    endcase
+  end
+
+  twiddle_table u_twiddle (
+    .exponent          (exponent),
+    .weight_i          (weight_i),
+    .weight_difference (weight_difference),
+    .weight_sum        (weight_sum)
+  );
+
   // the one complex multiplier
   complex_multiplier u_multiplier (
-    .clk          (gated_clk),
-    .data_i       (scaled_i),
-    .data_q       (scaled_q),
-    .weight_i     (rotate_weight_i),
-    .weight_q     (rotate_weight_q),
-    .round_enable (rotate_stage != STAGE3),
-    .product_i    (multiplier_i),
-    .product_q    (multiplier_q)
+    .clk               (gated_clk),
+    .data_i            (scaled_i),
+    .data_q            (scaled_q),
+    .weight_i          (weight_i),
+    .weight_difference (weight_difference),
+    .weight_sum        (weight_sum),
+    .round_enable      (rotate_stage != STAGE3),
+    .product_i         (multiplier_i),
+    .product_q         (multiplier_q)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      multiply_valid <= 3'd0;
+      multiply_valid <= 4'd0;
     end else begin
-      multiply_valid <= {multiply_valid[1:0], rotate_valid};
+      multiply_valid <= {multiply_valid[2:0], rotate_valid};
     end
   end
 
@@ -386,7 +382,7 @@ module fft_engine (
     multiply_bank[0] <= rotate_bank;
     multiply_word[0] <= rotate_word;
     multiply_corrupt[0] <= rotate_corrupt;
-    for (int k = 1; k < 3; k++) begin
+    for (int k = 1; k < 4; k++) begin
       multiply_stage[k] <= multiply_stage[k-1];
       multiply_bank[k] <= multiply_bank[k-1];
       multiply_word[k] <= multiply_word[k-1];
@@ -394,9 +390,9 @@ module fft_engine (
     end
   end
 
-  assign product_valid = multiply_valid[2] && multiply_stage[2] == STAGE3;
-  assign product_first = multiply_word[2] == 6'd0;
-  assign product_last = multiply_word[2] == 6'd63;
+  assign product_valid = multiply_valid[3] && multiply_stage[3] == STAGE3;
+  assign product_first = multiply_word[3] == 6'd0;
+  assign product_last = multiply_word[3] == 6'd63;
   assign product_i = multiplier_i;
   assign product_q = multiplier_q;
 
@@ -415,7 +411,7 @@ module fft_engine (
 
   // branch outputs x[0] .. x[47] wait here while port B is busy
   assign skid_push = sample_valid && sample_index < 6'd48;
-  assign butterfly_write = multiply_valid[2] && multiply_stage[2] != STAGE3;
+  assign butterfly_write = multiply_valid[3] && multiply_stage[3] != STAGE3;
   assign skid_pop = !fill_active && !butterfly_write && !skid_empty;
 
   skid_buffer #(
@@ -441,7 +437,7 @@ module fft_engine (
     end
   end
 
-  assign corrupt_applied = butterfly_write && multiply_corrupt[2] && corrupt_request;
+  assign corrupt_applied = butterfly_write && multiply_corrupt[3] && corrupt_request;
 
   // write port: zero fill, then butterfly results ahead of the skid buffer
   always_ff @(posedge clk or negedge rst_n) begin
@@ -455,7 +451,7 @@ module fft_engine (
       write_data <= 32'd0;
     end else if (butterfly_write) begin
       write_enable <= 1'b1;
-      write_address <= {1'b0, multiply_bank[2], multiply_word[2]};
+      write_address <= {1'b0, multiply_bank[3], multiply_word[3]};
       write_data <= {multiplier_i[29:14] ^ {2'b00, corrupt_applied, 13'd0}, multiplier_q[29:14]};
     end else if (skid_pop) begin
       write_enable <= 1'b1;

@@ -1,76 +1,85 @@
 module twiddle_table (
   input  logic [5:0]  exponent,
-  output logic [31:0] twiddle
+  output logic [15:0] weight_i,
+  output logic [16:0] weight_difference,
+  output logic [16:0] weight_sum
 );
 
-  // round(16384 exp(-2 pi j e / 64)), I in the upper half
+  logic [49:0] weights;
+
+  // w = round(16384 exp(-2 pi j e / 64)) as w_I, w_Q - w_I and w_I + w_Q,
+  // the three factors that the complex multiplier uses
   always_comb begin
     case (exponent)
-      6'd0: twiddle = 32'h4000_0000;
-      6'd1: twiddle = 32'h3FB1_F9BA;
-      6'd2: twiddle = 32'h3EC5_F384;
-      6'd3: twiddle = 32'h3D3F_ED6C;
-      6'd4: twiddle = 32'h3B21_E782;
-      6'd5: twiddle = 32'h3871_E1D5;
-      6'd6: twiddle = 32'h3537_DC72;
-      6'd7: twiddle = 32'h3179_D766;
-      6'd8: twiddle = 32'h2D41_D2BF;
-      6'd9: twiddle = 32'h289A_CE87;
-      6'd10: twiddle = 32'h238E_CAC9;
-      6'd11: twiddle = 32'h1E2B_C78F;
-      6'd12: twiddle = 32'h187E_C4DF;
-      6'd13: twiddle = 32'h1294_C2C1;
-      6'd14: twiddle = 32'h0C7C_C13B;
-      6'd15: twiddle = 32'h0646_C04F;
-      6'd16: twiddle = 32'h0000_C000;
-      6'd17: twiddle = 32'hF9BA_C04F;
-      6'd18: twiddle = 32'hF384_C13B;
-      6'd19: twiddle = 32'hED6C_C2C1;
-      6'd20: twiddle = 32'hE782_C4DF;
-      6'd21: twiddle = 32'hE1D5_C78F;
-      6'd22: twiddle = 32'hDC72_CAC9;
-      6'd23: twiddle = 32'hD766_CE87;
-      6'd24: twiddle = 32'hD2BF_D2BF;
-      6'd25: twiddle = 32'hCE87_D766;
-      6'd26: twiddle = 32'hCAC9_DC72;
-      6'd27: twiddle = 32'hC78F_E1D5;
-      6'd28: twiddle = 32'hC4DF_E782;
-      6'd29: twiddle = 32'hC2C1_ED6C;
-      6'd30: twiddle = 32'hC13B_F384;
-      6'd31: twiddle = 32'hC04F_F9BA;
-      6'd32: twiddle = 32'hC000_0000;
-      6'd33: twiddle = 32'hC04F_0646;
-      6'd34: twiddle = 32'hC13B_0C7C;
-      6'd35: twiddle = 32'hC2C1_1294;
-      6'd36: twiddle = 32'hC4DF_187E;
-      6'd37: twiddle = 32'hC78F_1E2B;
-      6'd38: twiddle = 32'hCAC9_238E;
-      6'd39: twiddle = 32'hCE87_289A;
-      6'd40: twiddle = 32'hD2BF_2D41;
-      6'd41: twiddle = 32'hD766_3179;
-      6'd42: twiddle = 32'hDC72_3537;
-      6'd43: twiddle = 32'hE1D5_3871;
-      6'd44: twiddle = 32'hE782_3B21;
-      6'd45: twiddle = 32'hED6C_3D3F;
-      6'd46: twiddle = 32'hF384_3EC5;
-      6'd47: twiddle = 32'hF9BA_3FB1;
-      6'd48: twiddle = 32'h0000_4000;
-      6'd49: twiddle = 32'h0646_3FB1;
-      6'd50: twiddle = 32'h0C7C_3EC5;
-      6'd51: twiddle = 32'h1294_3D3F;
-      6'd52: twiddle = 32'h187E_3B21;
-      6'd53: twiddle = 32'h1E2B_3871;
-      6'd54: twiddle = 32'h238E_3537;
-      6'd55: twiddle = 32'h289A_3179;
-      6'd56: twiddle = 32'h2D41_2D41;
-      6'd57: twiddle = 32'h3179_289A;
-      6'd58: twiddle = 32'h3537_238E;
-      6'd59: twiddle = 32'h3871_1E2B;
-      6'd60: twiddle = 32'h3B21_187E;
-      6'd61: twiddle = 32'h3D3F_1294;
-      6'd62: twiddle = 32'h3EC5_0C7C;
-      6'd63: twiddle = 32'h3FB1_0646;
+      6'd0: weights = {16'h4000, 17'h1C000, 17'h04000};
+      6'd1: weights = {16'h3FB1, 17'h1BA09, 17'h0396B};
+      6'd2: weights = {16'h3EC5, 17'h1B4BF, 17'h03249};
+      6'd3: weights = {16'h3D3F, 17'h1B02D, 17'h02AAB};
+      6'd4: weights = {16'h3B21, 17'h1AC61, 17'h022A3};
+      6'd5: weights = {16'h3871, 17'h1A964, 17'h01A46};
+      6'd6: weights = {16'h3537, 17'h1A73B, 17'h011A9};
+      6'd7: weights = {16'h3179, 17'h1A5ED, 17'h008DF};
+      6'd8: weights = {16'h2D41, 17'h1A57E, 17'h00000};
+      6'd9: weights = {16'h289A, 17'h1A5ED, 17'h1F721};
+      6'd10: weights = {16'h238E, 17'h1A73B, 17'h1EE57};
+      6'd11: weights = {16'h1E2B, 17'h1A964, 17'h1E5BA};
+      6'd12: weights = {16'h187E, 17'h1AC61, 17'h1DD5D};
+      6'd13: weights = {16'h1294, 17'h1B02D, 17'h1D555};
+      6'd14: weights = {16'h0C7C, 17'h1B4BF, 17'h1CDB7};
+      6'd15: weights = {16'h0646, 17'h1BA09, 17'h1C695};
+      6'd16: weights = {16'h0000, 17'h1C000, 17'h1C000};
+      6'd17: weights = {16'hF9BA, 17'h1C695, 17'h1BA09};
+      6'd18: weights = {16'hF384, 17'h1CDB7, 17'h1B4BF};
+      6'd19: weights = {16'hED6C, 17'h1D555, 17'h1B02D};
+      6'd20: weights = {16'hE782, 17'h1DD5D, 17'h1AC61};
+      6'd21: weights = {16'hE1D5, 17'h1E5BA, 17'h1A964};
+      6'd22: weights = {16'hDC72, 17'h1EE57, 17'h1A73B};
+      6'd23: weights = {16'hD766, 17'h1F721, 17'h1A5ED};
+      6'd24: weights = {16'hD2BF, 17'h00000, 17'h1A57E};
+      6'd25: weights = {16'hCE87, 17'h008DF, 17'h1A5ED};
+      6'd26: weights = {16'hCAC9, 17'h011A9, 17'h1A73B};
+      6'd27: weights = {16'hC78F, 17'h01A46, 17'h1A964};
+      6'd28: weights = {16'hC4DF, 17'h022A3, 17'h1AC61};
+      6'd29: weights = {16'hC2C1, 17'h02AAB, 17'h1B02D};
+      6'd30: weights = {16'hC13B, 17'h03249, 17'h1B4BF};
+      6'd31: weights = {16'hC04F, 17'h0396B, 17'h1BA09};
+      6'd32: weights = {16'hC000, 17'h04000, 17'h1C000};
+      6'd33: weights = {16'hC04F, 17'h045F7, 17'h1C695};
+      6'd34: weights = {16'hC13B, 17'h04B41, 17'h1CDB7};
+      6'd35: weights = {16'hC2C1, 17'h04FD3, 17'h1D555};
+      6'd36: weights = {16'hC4DF, 17'h0539F, 17'h1DD5D};
+      6'd37: weights = {16'hC78F, 17'h0569C, 17'h1E5BA};
+      6'd38: weights = {16'hCAC9, 17'h058C5, 17'h1EE57};
+      6'd39: weights = {16'hCE87, 17'h05A13, 17'h1F721};
+      6'd40: weights = {16'hD2BF, 17'h05A82, 17'h00000};
+      6'd41: weights = {16'hD766, 17'h05A13, 17'h008DF};
+      6'd42: weights = {16'hDC72, 17'h058C5, 17'h011A9};
+      6'd43: weights = {16'hE1D5, 17'h0569C, 17'h01A46};
+      6'd44: weights = {16'hE782, 17'h0539F, 17'h022A3};
+      6'd45: weights = {16'hED6C, 17'h04FD3, 17'h02AAB};
+      6'd46: weights = {16'hF384, 17'h04B41, 17'h03249};
+      6'd47: weights = {16'hF9BA, 17'h045F7, 17'h0396B};
+      6'd48: weights = {16'h0000, 17'h04000, 17'h04000};
+      6'd49: weights = {16'h0646, 17'h0396B, 17'h045F7};
+      6'd50: weights = {16'h0C7C, 17'h03249, 17'h04B41};
+      6'd51: weights = {16'h1294, 17'h02AAB, 17'h04FD3};
+      6'd52: weights = {16'h187E, 17'h022A3, 17'h0539F};
+      6'd53: weights = {16'h1E2B, 17'h01A46, 17'h0569C};
+      6'd54: weights = {16'h238E, 17'h011A9, 17'h058C5};
+      6'd55: weights = {16'h289A, 17'h008DF, 17'h05A13};
+      6'd56: weights = {16'h2D41, 17'h00000, 17'h05A82};
+      6'd57: weights = {16'h3179, 17'h1F721, 17'h05A13};
+      6'd58: weights = {16'h3537, 17'h1EE57, 17'h058C5};
+      6'd59: weights = {16'h3871, 17'h1E5BA, 17'h0569C};
+      6'd60: weights = {16'h3B21, 17'h1DD5D, 17'h0539F};
+      6'd61: weights = {16'h3D3F, 17'h1D555, 17'h04FD3};
+      6'd62: weights = {16'h3EC5, 17'h1CDB7, 17'h04B41};
+      6'd63: weights = {16'h3FB1, 17'h1C695, 17'h045F7};
     endcase
   end
+
+  assign weight_i = weights[49:34];
+  assign weight_difference = weights[33:17];
+  assign weight_sum = weights[16:0];
 
 endmodule
