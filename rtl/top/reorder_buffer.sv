@@ -53,7 +53,8 @@ module reorder_buffer (
     end
   end
 
-  assign swap = first_output[0];
+  // a round is complete once beam 3 has written its last channel
+  assign swap = part_valid[3] && (part_channel[23:18] == 6'd63);
 
   // muting state per frame: up to two frames of a beam are between hand-over and output
   always_comb begin
@@ -85,7 +86,7 @@ module reorder_buffer (
   end
 
   // bank written flags: a bank is cleared when it becomes the write bank
-  assign target_bank = swap ? ~write_bank : write_bank;
+  assign target_bank = write_bank;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -100,7 +101,7 @@ module reorder_buffer (
         for (int b = 0; b < 4; b++) begin
           if (first_output[b] && target_bank == 1'(k)) begin
             written[k][b] <= emit_now[b];
-          end else if (swap && target_bank == 1'(k)) begin
+          end else if (swap && target_bank != 1'(k)) begin
             written[k][b] <= 1'b0;
           end
         end

@@ -100,14 +100,14 @@ module tb_reorder;
     end
   end
 
-  // expected stream: round f leaves after beam 0 of round f + 1 starts
+  // expected stream: round f leaves once beam 3 has written its last channel
   initial begin
-    for (int f = 0; f + 1 < ROUNDS; f++) begin
+    for (int f = 0; f < ROUNDS; f++) begin
       for (int b = 0; b < 4; b++) begin
         emitted[f][b] = loaded_at(b, window_start(f, b) - START_LEAD) && loaded_at(b, window_start(f, b));
         if (emitted[f][b]) begin
           for (int ch = 0; ch < 64; ch++) begin
-            expected_edge.push_back(window_start(f + 1, 0) + LATENCY + 64 * b + ch);
+            expected_edge.push_back(window_start(f, 3) + 63 + LATENCY + 64 * b + ch);
             expected_word.push_back({2'(b), 6'(ch), word_of(f, b, ch)});
           end
         end
