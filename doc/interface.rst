@@ -438,6 +438,14 @@ Partition registers (hops 1 to 4)
      - 0
      - [3:0] ``chk_fail`` of the last verdict
 
+The top's ``FAULT_FLAGS`` and ``FAULT_COUNT`` live in clk_samp. A write
+of ``FAULT_FLAGS`` or ``FAULT_MASK`` acts in clk_samp within 5 ring clocks
+and 3 ``clk_samp`` clocks, and a read reflects a clk_samp change within 8
+ring clocks, so a read in the packet right after a clearing write may
+still show the flag. Input fault flags are recorded whatever the muting;
+``FAULT_COUNT`` counts the failing verdicts that pass muting, whatever the
+mask. The passes-completed count wraps; the error counts saturate.
+
 The partition's counters live in clk_samp and are reset by ``rst_samp_n``;
 the ring reads a copy that follows them within 16 ring clocks. The
 configuration registers live in clk_ring and are reset by ``rst_ring_n``;
@@ -465,9 +473,14 @@ Contention and ordering
      - the write waits for a clock in which port A is on another address;
        the read returns the old or the new word, and the frame's verdict
        is unaffected because the word is whole in either case.
-   * - Bank switch or ring write to a bank in use, mid-pass
+   * - Bank switch mid-pass
      - takes effect at the start of the next pass; the beam is muted from
        then until the end of a pass that has written all 256 of its words.
+   * - Ring write to a golden bank in use, mid-pass
+     - the beams using that bank are muted at once, until the end of a
+       pass that started after the write and wrote all 256 of their words.
+   * - ``SCRUB_CTRL.enable`` cleared mid-pass
+     - the pass in progress finishes; no new pass starts.
    * - Double error during a pass
      - no write-back and no partition write at that address; the address
        is recorded; a muted beam stays muted until a pass without one.

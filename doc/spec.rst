@@ -76,11 +76,10 @@ Each valid sample with tag ``t`` is compared with the expected tag ``e``
        slots 0 to ``t-1`` get zero samples and fault flags, and the sample
        fills slot ``t``
 
-In the first three cases, when slot 3 has been filled the rotation is
-handed over and ``e`` returns to 0; otherwise ``e`` becomes ``t + 1``.
-A stopped beam therefore costs only its own slot, and the other beams keep
-their frame alignment. A stream in which one beam alone remains produces
-repeated samples only and completes no rotation.
+When slot 3 has been filled the rotation is handed over and ``e`` returns
+to 0; otherwise ``e`` becomes ``t + 1`` (in the last case as well, in the
+new rotation). A stopped beam therefore costs only its own slot, and the
+other beams keep their frame alignment.
 
 The source must not complete rotations faster than one in four clocks on
 average; a stopped beam's slot is normally sent with ``samp_valid`` low.
@@ -89,7 +88,9 @@ Frame alignment. Rotations are counted from 0 after reset. The sample of
 beam ``b`` in rotation ``r`` carries ``in_first`` when ``r mod 64 = 16 b``.
 A frame of beam ``b`` is the 64 samples of rotations ``64 f + 16 b`` to
 ``64 f + 16 b + 63``. The four partitions therefore finish their frames 16
-rotations apart, and their 64-clock output windows never overlap.
+rotations apart, and their 64-clock output windows never overlap. After a
+reset a partition ignores samples until its first ``in_first``, so beam
+``b``'s rotations 0 to ``16 b - 1`` belong to no frame.
 
 Start after reset. After ``rst_samp_n`` is released, the distributor takes
 no sample for 288 clocks, so that the partitions can clear their memories.
@@ -99,7 +100,10 @@ before it are dropped without a fault flag.
 Timing. The sample that completes a rotation is captured by the input
 registers at the west edge at clock edge ``E``. The partitions capture the
 handed-over samples at edge ``E + 4`` (input register, gather register and
-two corridor register stages).
+two corridor register stages). A partition needs four clocks for each
+branch, so a rotation that the tag rules close early waits in a four-entry
+queue at the partition's input; the latencies given below hold in steady
+traffic, and a sample that waits is later by its wait.
 
 Polyphase filter
 ----------------
@@ -340,16 +344,19 @@ Top
 Reorder buffer. Partition outputs are written into one of two 256-word
 banks at address ``{beam, channel}``, while the other bank is read in
 natural order, address 0 to 255, one word per clock. The banks swap when
-beam 0's output window starts. A word is emitted with ``chan_valid`` only
+beam 3 has written the last channel of a round, so a round leaves as soon
+as it is complete, also at the end of a burst. A word is emitted with ``chan_valid`` only
 if its beam's frame was written into that bank and not muted.
 ``chan_tag = {beam, channel}`` and ``chan_data`` is the FFT output word.
 In steady traffic the stream carries 1,000 words per 1,000 clocks. An
 assertion fires if two partitions ever write in one clock.
 
 Muting. A beam is muted while its coefficients are not known to be whole:
-after a ``rst_ring_n`` reset, after a change of its bank select, and after
-a ring write to the golden bank that it uses, until a scrub pass has
-written all 256 of its words. A frame of a beam is emitted, and its
+after a ``rst_ring_n`` reset, from the start of the first pass with a new
+bank select, and from a ring write to the golden bank that it uses, until
+the end of a scrub pass that started after that event and wrote all 256
+of its words. A ring write mutes at once, because the pass in progress may
+carry the new word to the partition. A frame of a beam is emitted, and its
 verdict passed to the fault collector, only if the beam was unmuted both
 when the frame's first sample was handed over and when its first output
 reached the top.
@@ -383,10 +390,13 @@ stored bits:
    * - 0
      - 0
      - no error
-   * - any
+   * - 0 to 38
      - 1
      - single error: ``s = 0`` is ``c[6]``, ``s = 2^k`` is ``c[k]``,
        otherwise the data bit at position ``s``; corrected
+   * - 39 to 63
+     - 1
+     - no single bit gives this: treated as a double error
    * - not 0
      - 0
      - double error
@@ -430,4 +440,5 @@ the other running.
      - ring nodes, ring registers (tolerances, enables, mask, bank
        selects), the scrubber and its counters restart; every beam is
        muted until a full pass. Packets in flight are lost. The clk_samp
-       datapath keeps running with the tolerances it last received.
+       datapath keeps running, and its copies of the enables and
+       tolerances return to the reset values with the registers.

@@ -47,12 +47,13 @@ def decode(word):
     if overall == 0:
         return ("none" if syndrome == 0 else "double"), data, check
 
-    # a syndrome above 38 cannot come from one flipped bit, so nothing is
-    # flipped and the word is passed on as read
+    # a syndrome above 38 names no bit, so the word is uncorrectable
     if syndrome == 0:
         check ^= 1 << 6
     elif syndrome & (syndrome - 1) == 0:
         check ^= syndrome
     elif syndrome in POSITION_TO_BIT:
         data ^= 1 << POSITION_TO_BIT[syndrome]
+    else:
+        return "double", data, check
     return "single", data, check
