@@ -524,6 +524,32 @@ class Checker:
         self.report("chains", not faults, "%d chains of %s flops" % (len(lengths), ", ".join(map(str, lengths)))
                     if not faults else "; ".join(faults[:5]))
 
+        enable = self.settings.get("SCAN_ENABLE_PORT", "scan_en")
+        wrong = [flop for flop in sorted(scan_flops)
+                 if self.enable_source(net_of.get((flop, "SCE")), driver, net_of) != (enable, 0)]
+        self.report("scan enable", not wrong, "%d scan flops on %s" % (len(scan_flops), enable) if not wrong
+                    else "%d scan flops not on %s, such as %s" % (len(wrong), enable, wrong[0]))
+
+    # the port behind a net through buffers and inverters, and the inversions on the way
+    def enable_source(self, net, driver, net_of):
+        inversions = 0
+        for _ in range(64):
+            if net not in driver:
+                return None
+            instance, pin = driver[net]
+            if instance == "PIN":
+                return pin, inversions % 2
+            inputs = self.inputs(instance)
+            if len(inputs) != 1 or len(self.outputs(instance)) != 1:
+                return None
+            if self.is_inverter(instance):
+                inversions += 1
+            net = net_of.get((instance, inputs[0]))
+        return None
+
+    def is_inverter(self, instance):
+        return re.match(r"sg13g2_inv_", self.layout.components[instance]["master"]) is not None
+
     # loads of a net, and of the buffers that repair put on it
     def through_buffers(self, net, loads, net_of):
         reached = []

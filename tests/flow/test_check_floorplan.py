@@ -48,7 +48,7 @@ END PINS
 NETS 9 ;
     - clk_samp ( PIN clk_samp ) ( flop_a CLK ) {flop_b_clock_samp} ;
     - clk_ring ( PIN clk_ring ) ( flop_c CLK ) {flop_b_clock_ring} ;
-    - scan_en ( PIN scan_en ) ( flop_a SCE ) ( flop_b SCE ) ( flop_c SCE ) ;
+    - scan_en ( PIN scan_en ) ( flop_a SCE ) ( flop_b SCE ) {flop_c_enable} ;
     - scan_in[0] ( PIN scan_in[0] ) ( flop_a SCD ) ;
     - scan_in[1] ( PIN scan_in[1] ) ( flop_c SCD ) ;
     - link ( flop_a Q ) ( buffer A ) {flop_b_data_samp} ;
@@ -73,6 +73,7 @@ GOOD = {
     "flop_b_data_ring": "",
     "link_route": "",
     "third_region_x": "600000",
+    "flop_c_enable": "( flop_c SCE )",
 }
 
 SETTINGS = {
@@ -118,7 +119,7 @@ class CheckFloorplanTest(unittest.TestCase):
     def test_good_layout_passes(self):
         code, output = self.run_check()
         self.assertEqual(code, 0, output)
-        for check in ("utilization", "pin sides", "macros", "chains", "layers", "regions"):
+        for check in ("utilization", "pin sides", "macros", "chains", "scan enable", "layers", "regions"):
             self.assertRegex(output, r"%s\s+PASS" % check)
 
     def test_utilization_off_target(self):
@@ -135,6 +136,9 @@ class CheckFloorplanTest(unittest.TestCase):
 
     def test_chain_ending_on_synchronizer(self):
         self.assert_fails("chains", layout_changes={"flop_b_data_samp": "", "flop_b_data_ring": "( flop_b D )"})
+
+    def test_flop_off_scan_enable(self):
+        self.assert_fails("scan enable", layout_changes={"flop_c_enable": ""})
 
     def test_chain_too_long(self):
         self.assert_fails("chains", settings_changes={"SCAN_MAX_LENGTH": "1"})
