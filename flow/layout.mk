@@ -11,10 +11,11 @@ layout-top: pfb_top-detail_place
 layout-pictures: pfb_beam-pictures pfb_top-pictures
 
 # each design runs in a make of its own, which reads that design's settings
+LAYOUT_INPUTS = LAYOUT_PNR LAYOUT_DIR BEAM_NETLIST BEAM_SDC TOP_NETLIST TOP_SDC GRADE_TCL THREADS
 define design_target
 .PHONY: $(1)-$(2)
 $(1)-$(2):
-	$$(MAKE) -f flow/layout.mk LAYOUT_DESIGN=$(1) LAYOUT_PNR='$$(LAYOUT_PNR)' LAYOUT_DIR='$$(LAYOUT_DIR)' $(2)
+	$$(MAKE) -f flow/layout.mk LAYOUT_DESIGN=$(1) $$(foreach name,$$(LAYOUT_INPUTS),$$(if $$($$(name)),$$(name)='$$($$(name))')) $(2)
 endef
 $(foreach design,pfb_beam pfb_top,$(foreach target,$(LAYOUT_STAGES) abstract pictures check,\
   $(eval $(call design_target,$(design),$(target)))))
@@ -44,6 +45,8 @@ export LIB_FILES = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.
   $(foreach macro,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) $(PARTITION_LIBS)
 
 # a stage reruns when its inputs, its script or its own settings change in content
+uppercase = $(shell echo $(1) | tr a-z A-Z)
+
 define write_if_changed
 	@mkdir -p $(dir $@)
 	@$(1) > $@.new
@@ -59,8 +62,6 @@ $(RESULTS)/settings/%.txt: always
 
 $(RESULTS)/%.sum: $(RESULTS)/%.odb
 	$(call write_if_changed,md5sum < $(RESULTS)/$*.def)
-
-uppercase = $(shell echo $(1) | tr a-z A-Z)
 
 # a design's own script for a stage, else the one both levels share
 stage_script = $(firstword $(wildcard flow/$(LAYOUT_DESIGN)/$(1).tcl) flow/$(1).tcl)
