@@ -190,8 +190,9 @@ Frame memory port schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Port A reads and port B writes. Clock 0 is the edge at which the partition
-captures the last sample of frame ``m`` (steady traffic, one sample every
-four clocks).
+captures the last sample of frame ``m`` in steady traffic, and the times are
+the edges at which the macro samples its ports. Frame ``m`` uses one
+64-word half of the memory and frame ``m+1`` the other.
 
 .. list-table::
    :header-rows: 1
@@ -199,29 +200,38 @@ four clocks).
    * - Clocks
      - Port A (read)
      - Port B (write)
-   * - -241 .. -53
-     - stage 3 of frame ``m-1`` (clocks -172 .. -109), then idle
-     - skid buffer drain, then branch outputs ``x[0] .. x[47]`` of frame
-       ``m`` as they arrive
-   * - -49 .. 19
-     - stage 1 of frame ``m``: three reads for each of the 16 butterflies,
-       paced by the filter outputs ``x[48] .. x[63]``
-     - stage 1 results, four words per butterfly
-   * - 20 .. 83
-     - stage 2: one read per clock, 16 butterflies of four reads
-     - stage 2 results, from clock ``20 + D``
-   * - 84 .. 147
-     - stage 3: one read per clock
-     - stage 2 results until clock ``83 + D``, then the skid buffer
-       drains ``x[0] ..`` of frame ``m+1``
-   * - 148 .. 180
+   * - -167 .. -104
+     - stage 3 of frame ``m-1``
+     - stage 2 results of ``m-1`` until -160; the skid buffer drains
+       ``x[2] .. x[25]`` of ``m`` from -159 to -136; then ``x[k]`` at
+       ``4 k - 236``
+   * - -103 .. -46
      - idle
-     - branch outputs of frame ``m+1`` as they arrive
+     - ``x[k]`` of ``m`` as it arrives, ``x[47]`` at -48
+   * - -45 .. 17
+     - stage 1: butterfly ``n`` reads words ``n``, ``n+16``, ``n+32`` at
+       ``4 n - 45 .. 4 n - 43``
+     - stage 1 results at ``4 n - 33 + q``, from -33 to 30
+   * - 21 .. 84
+     - stage 2, one read per clock
+     - 31 and 32: the skid buffer drains ``x[0]``, ``x[1]`` of ``m+1``;
+       33 .. 96: stage 2 results
+   * - 89 .. 152
+     - stage 3: word ``p`` at ``89 + p``
+     - 97 .. 120: the skid buffer drains ``x[2] .. x[25]`` of ``m+1``;
+       then ``x[k]`` at ``4 k + 20``
+   * - 153 .. 210
+     - idle
+     - ``x[k]`` of ``m+1`` as it arrives
 
-``D`` is the butterfly's read-to-write latency. While port B is held by
-stage 2, the branch outputs of frame ``m+1`` (one every four clocks) wait
-in a skid buffer of 20 entries, which covers ``16 + ceil(D / 4)`` for
-``D`` up to 16. An assertion fires if it ever overflows. No port pair of
+Output word ``p`` is loaded into ``out_*`` at clock ``97 + p``, the last at
+160, and the verdict at 165.
+
+``D`` is the butterfly's read-to-write latency, 12 clocks. While port B
+is held by stage 2, the branch outputs of frame ``m+1`` (one every four
+clocks) wait in a skid buffer of 20 entries, against ``16 + ceil(D / 4)``
+= 19; two entries drain in the gap between the stage 1 and stage 2 writes,
+so 18 are used in steady traffic. An assertion fires if it ever overflows. No port pair of
 any SRAM is ever on one address in the same clock; every SRAM wrapper
 asserts this.
 
@@ -243,7 +253,8 @@ last input, because the next frame's first branch outputs arrive before the
 verdict. The bounds ``E_in - TOL_ENERGY`` and ``E_in + TOL_ENERGY`` are
 computed while stage 3 runs, so the final compare takes one clock.
 
-Weighted checksums. ``NUM_CHECKSUMS`` (default 2, range 1 to 3) checksums
+Weighted checksums. ``NUM_CHECKSUMS`` (range 1 to 3; 1 in this
+implementation, chosen at the first synthesis) checksums
 compare the FFT outputs with FFT inputs. Checksum ``j`` (``j = 1 ..
 NUM_CHECKSUMS``) uses ``m_j = j``:
 
@@ -264,8 +275,11 @@ tone frames, with margin. The model records those residuals
 Accumulator parity. Every accumulator and latched check register (the two
 energy accumulators, the latched ``E_in``, the checksum accumulators and
 the latched ``x[m_j]``) carries an even parity bit written with every
-update. A mismatch in any clock between the frame's first input and its
-verdict flags the frame.
+update and checked in every clock. A mismatch flags the frame whose values
+the register holds: the ``E_in`` accumulator and the staged ``x[m_j]``
+flag the frame being input, and the latched ``E_in`` and ``x[m_j]``, the
+``E_out`` accumulator and the checksum accumulators flag the frame waiting
+for its verdict. Frames overlap, so one upset fails one frame only.
 
 Delay-line parity. A parity mismatch on any tap read of a frame flags
 that frame.
@@ -336,7 +350,11 @@ frame that starts after the write reaches the clk_samp domain:
      - bit 13 of I of one stage 1 result is inverted
      - energy or checksum, whichever the data gives
 
-An armed bit reads as 1 until the fault is applied.
+An armed bit reads as 1 until the fault is applied. Bits 0 and 1 act at
+the frame's first update of that accumulator, bit 2 at the first update of
+``E_out`` (the mismatch lasts one clock), and bit 4 on stage 1 result
+word 0. A fault still armed across a ``rst_samp_n`` reset is applied after
+it.
 
 Top
 ---

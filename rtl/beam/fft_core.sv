@@ -1,5 +1,5 @@
 module fft_core #(
-  parameter int NUM_CHECKSUMS = 2
+  parameter int NUM_CHECKSUMS = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,5 +1,5 @@
 module pfb_beam #(
-  parameter int NUM_CHECKSUMS = 2,
+  parameter int NUM_CHECKSUMS = 1,
   parameter logic [31:0] TOL_ENERGY_RESET = 32'd16777216,
   parameter logic [31:0] TOL_CHECKSUM_RESET = 32'd1048576
 ) (
