@@ -1,4 +1,3 @@
-// port A reads, port B writes, both on one clock
 module sram_2p_256x32 (
   input  logic        clk,
   input  logic        scan_en,
