@@ -4,10 +4,11 @@ proc read_libraries {} {
   }
 }
 
+# the grade is sourced apart only for constraints that leave it out
 proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
-  if {[info exists ::env(DERATE_TCL)] && $::env(DERATE_TCL) ne ""} {
-    source $::env(DERATE_TCL)
+  if {[info exists ::env(GRADE_TCL)] && $::env(GRADE_TCL) ne ""} {
+    source $::env(GRADE_TCL)
   }
   source $::env(SET_RC_TCL)
 }
@@ -16,7 +17,6 @@ proc load_stage {name} {
   set_thread_count $::env(THREADS)
   read_libraries
   read_db $::env(RESULTS_DIR)/$name.odb
-  read_constraints
 }
 
 proc save_stage {name} {

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 
 load_stage 5_scan_stitch
+read_constraints
 
 # a tie cell for each tied pin, placed beside it
 repair_tie_fanout

@@ -32,6 +32,7 @@ export RESULTS_DIR := $(RESULTS)
 export FLOW_DIR := flow
 export DESIGN_NAME := $(LAYOUT_DESIGN)
 export THREADS ?= 4
+export GRADE_TCL ?=
 
 # kit views
 KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -55,7 +56,7 @@ endef
 
 .PHONY: always
 $(RESULTS)/inputs.sum: always
-	$(call write_if_changed,md5sum $(NETLIST) $(SDC_FILE) $(DERATE_TCL) $(ADDITIONAL_LEFS) $(LIB_FILES))
+	$(call write_if_changed,md5sum $(NETLIST) $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl) $(GRADE_TCL) $(ADDITIONAL_LEFS) $(LIB_FILES))
 
 $(RESULTS)/settings/%.txt: always
 	$(call write_if_changed,printf '%s\n' $(foreach name,$($(call uppercase,$*)_SETTINGS),'$(name)=$($(name))'))

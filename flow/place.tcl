@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 
 load_stage 3_pdn
+read_constraints
 
 # synthesis buffers go, repair adds its own once cells have places
 remove_buffers

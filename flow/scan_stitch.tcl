@@ -244,6 +244,7 @@ proc stitch_scan_chains {} {
 }
 
 load_stage 4_place
+read_constraints
 
 stitch_scan_chains
 

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 
 load_stage 6_detail_place
+read_constraints
 
 # every layer the partition uses is closed over its whole area, but for the pins
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

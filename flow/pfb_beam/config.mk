@@ -1,9 +1,7 @@
 BEAM_NETLIST ?= build/synth/pfb_beam/pfb_beam.v
-BEAM_SDC ?= constraints/pfb_beam.sdc
-GRADE_TCL ?= constraints/grade.tcl
+BEAM_SDC ?= constraints/pfb_beam_func.sdc
 export NETLIST = $(BEAM_NETLIST)
 export SDC_FILE = $(BEAM_SDC)
-export DERATE_TCL = $(GRADE_TCL)
 export SRAM_MASTERS = RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # floorplan
