@@ -1,0 +1,104 @@
+# clocks
+create_clock -name clk_samp -period 7.407 [get_ports clk_samp]
+set_clock_uncertainty -setup 0.22 [get_clocks clk_samp]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_samp]
+
+create_clock -name clk_ring -period 40.0 [get_ports clk_ring]
+set_clock_uncertainty -setup 1.0 [get_clocks clk_ring]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_ring]
+
+# functional mode: scan shift and test mode off
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+source [file join [file dirname [info script]] grade.tcl]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set samp_outside [at_mean_arrival clk_samp]
+set ring_outside [at_mean_arrival clk_ring]
+
+# sample bus, west edge
+set samp_inputs [get_ports {samp_data[*] samp_beam[*] samp_valid}]
+set_input_delay {*}$samp_outside -max 2.6 $samp_inputs
+set_input_delay {*}$samp_outside -min 0.0 $samp_inputs
+
+# channel stream, east edge
+set chan_outputs [get_ports {chan_data[*] chan_tag[*] chan_valid}]
+set_output_delay {*}$samp_outside -max 3.7 $chan_outputs
+set_output_delay {*}$samp_outside -min 0.0 $chan_outputs
+
+# fault interrupt, south edge
+set_output_delay {*}$samp_outside -max 3.3 [get_ports fault_irq]
+set_output_delay {*}$samp_outside -min 0.0 [get_ports fault_irq]
+
+# register ring, south edge
+set_input_delay {*}$ring_outside -max 16.0 [get_ports {ring_in_data[*] ring_in_frame}]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports {ring_in_data[*] ring_in_frame}]
+set_output_delay {*}$ring_outside -max 16.0 [get_ports {ring_out_data[*] ring_out_frame}]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports {ring_out_data[*] ring_out_frame}]
+
+# scan chains, south edge: the sixth chain of each partition and the top's last are on clk_ring
+set samp_chains {}
+set samp_chain_ends {}
+set ring_chains {}
+set ring_chain_ends {}
+for {set bit 0} {$bit < 28} {incr bit} {
+  if {$bit % 6 == 5 || $bit == 27} {
+    lappend ring_chains [get_ports scan_in[$bit]]
+    lappend ring_chain_ends [get_ports scan_out[$bit]]
+  } else {
+    lappend samp_chains [get_ports scan_in[$bit]]
+    lappend samp_chain_ends [get_ports scan_out[$bit]]
+  }
+}
+set_input_delay {*}$samp_outside -max 2.6 $samp_chains
+set_input_delay {*}$samp_outside -min 0.0 $samp_chains
+set_output_delay {*}$samp_outside -max 3.7 $samp_chain_ends
+set_output_delay {*}$samp_outside -min 0.0 $samp_chain_ends
+set_input_delay {*}$ring_outside -max 16.0 $ring_chains
+set_input_delay {*}$ring_outside -min 0.0 $ring_chains
+set_output_delay {*}$ring_outside -max 16.0 $ring_chain_ends
+set_output_delay {*}$ring_outside -min 0.0 $ring_chain_ends
+
+# resets
+set resets [get_ports {rst_samp_n rst_ring_n}]
+# the resets are asserted asynchronously and released through the reset synchronizers of
+# each level, so only the wires to the synchronizers' first stages are bounded.
+set_max_delay -ignore_clock_latency 6.0 -from $resets
+# the release is retimed by the synchronizers, so no hold check applies at their inputs
+set_false_path -hold -from $resets
+set partition_resets [get_pins {u_beam*/rst_samp_n u_beam*/rst_ring_n}]
+# the partitions' reset pins lead only to their own reset synchronizers
+set_max_delay -ignore_clock_latency 6.0 -to $partition_resets
+
+# clk_ring to clk_samp crossings
+set samp_synchronizers [get_cells {u_config_transfer/u_request_sync/stage1* u_status_transfer/u_acknowledge_sync/stage1*
+  u_loaded_sync/stage1*}]
+# toggles and the loaded flags of the beams enter two-flop synchronizers. The bound keeps
+# the bits of one word within a clk_samp period of each other.
+set_max_delay -ignore_clock_latency 6.0 -from [get_clocks clk_ring] -to $samp_synchronizers
+# the first synchronizer stage takes no hold check from the other clock
+set_false_path -hold -from [get_clocks clk_ring] -to $samp_synchronizers
+set samp_words [get_cells u_config_transfer/dest_data*]
+# the fault mask and configuration word is held by clk_ring from its toggle to the
+# acknowledge, and is loaded only once the synchronized toggle is seen.
+set_max_delay -ignore_clock_latency 6.0 -from [get_clocks clk_ring] -to $samp_words
+# a held word is stable when loaded, so no hold check applies
+set_false_path -hold -from [get_clocks clk_ring] -to $samp_words
+
+# clk_samp to clk_ring crossings
+set ring_synchronizers [get_cells {u_config_transfer/u_acknowledge_sync/stage1* u_status_transfer/u_request_sync/stage1*
+  u_scrubber/u_ack_sync/stage1*}]
+# toggles, among them the partitions' coefficient acknowledge, enter two-flop synchronizers.
+set_max_delay -ignore_clock_latency 6.0 -from [get_clocks clk_samp] -to $ring_synchronizers
+# the first synchronizer stage takes no hold check from the other clock
+set_false_path -hold -from [get_clocks clk_samp] -to $ring_synchronizers
+set ring_words [get_cells u_status_transfer/dest_data*]
+# the fault status word is held by clk_samp from its toggle to the acknowledge, and is
+# loaded only once the synchronized toggle is seen.
+set_max_delay -ignore_clock_latency 6.0 -from [get_clocks clk_samp] -to $ring_words
+# a held word is stable when loaded, so no hold check applies
+set_false_path -hold -from [get_clocks clk_samp] -to $ring_words
