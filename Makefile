@@ -1,0 +1,111 @@
+BUILD := build
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+GRADE := constraints/grade.tcl
+
+.PHONY: all synth synth-beam synth-top eqcheck early bench ci always
+all: synth eqcheck
+
+include tools/tools.mk
+
+# a stamp file changes only when the content of the files or the words given change, so a
+# stage that depends on it reruns on a change of content, whatever the files' dates.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && printf '%s\n' '$(strip $(2))'; } > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# kit views at the slow corner, macros last
+STDCELL_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_2P_SLOW := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_1P_SLOW := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+SYNTH_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+# the RTL of a level, as its design file lists it
+design_files = $(filter rtl/%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null))
+
+# partition
+pfb_beam_FILES ?= $(call design_files,designs/pfb_beam.json)
+pfb_beam_SDC := constraints/pfb_beam_func.sdc
+pfb_beam_LIBS := $(STDCELL_SLOW) $(SRAM_2P_SLOW)
+pfb_beam_PARAMETERS ?=
+pfb_beam_BLACKBOXES :=
+pfb_beam_CLOCKS := clk_samp clk_ring
+
+# top, with the partition as a hardened block
+pfb_top_FILES ?= $(call design_files,design.json)
+pfb_top_SDC := constraints/pfb_top_func.sdc
+pfb_top_LIBS := $(STDCELL_SLOW) $(SRAM_2P_SLOW) $(SRAM_1P_SLOW)
+pfb_top_PARAMETERS ?=
+pfb_top_BLACKBOXES := pfb_beam
+pfb_top_CLOCKS := clk_samp clk_ring
+
+# synthesis
+$(eval $(call synthesis_rule,pfb_beam))
+$(eval $(call synthesis_rule,pfb_top))
+synth-beam: $(BUILD)/synth/pfb_beam/pfb_beam.v
+synth-top: $(BUILD)/synth/pfb_top/pfb_top.v
+synth: synth-beam synth-top
+
+# equivalence of the synthesized netlists with the RTL
+$(eval $(call equivalence_rule,pfb_beam,pfb_beam,$(BUILD)/synth/pfb_beam/pfb_beam.v))
+$(eval $(call equivalence_rule,pfb_top,pfb_top,$(BUILD)/synth/pfb_top/pfb_top.v))
+eqcheck: $(BUILD)/eqcheck/pfb_beam/passed $(BUILD)/eqcheck/pfb_top/passed
+
+# layout, from the layout make include
+ifneq ($(wildcard flow/layout.mk),)
+include flow/layout.mk
+PLACED_BEAM := $(BUILD)/layout/pfb_beam/6_detail_place
+$(PLACED_BEAM).odb: synth-beam
+	$(MAKE) pfb_beam-detail_place
+$(PLACED_BEAM).def: $(PLACED_BEAM).odb ;
+$(eval $(call equivalence_rule,pfb_beam,pfb_beam_placed,$(PLACED_BEAM).v))
+EARLY_pfb_beam ?= $(PLACED_BEAM).def
+else
+EARLY_pfb_beam ?= $(BUILD)/synth/pfb_beam/pfb_beam.v
+endif
+EARLY_pfb_top ?= $(BUILD)/synth/pfb_top/pfb_top.v
+
+# constraints and taps of each level before routing
+early: early-pfb_beam early-pfb_top
+early-%: always
+	$(MAKE) $(EARLY_$*)
+	signoff run signoff/$*.toml --early $(EARLY_$*) --out $(BUILD)/early/$*
+
+# testbench
+bench:
+	python3 scripts/run_bench.py
+
+# continuous integration: every step runs, and the make fails if any of them failed
+CI_STEPS := signoff-bench synth layout eqcheck early floorplan
+ci:
+	@mkdir -p $(BUILD)/ci
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step > $(BUILD)/ci/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); verdict=passed; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAILED; tail -40 $(BUILD)/ci/$$step.log; \
+	  fi; \
+	  echo "ci: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: $(addprefix ci-,$(CI_STEPS))
+ci-signoff-bench:
+	signoff run signoff/pfb_top.toml --only lock,design,bench --out $(BUILD)/ci/signoff_bench
+ci-synth: synth
+ci-early: early
+
+ifneq ($(wildcard flow/layout.mk),)
+ci-layout: $(PLACED_BEAM).odb
+ci-eqcheck: $(BUILD)/eqcheck/pfb_beam_placed/passed
+ci-floorplan: $(PLACED_BEAM).odb
+	$(MAKE) pfb_beam-check
+else
+ci-layout ci-floorplan:
+	@echo "no layout make include: the layout steps are not run"
+ci-eqcheck: $(BUILD)/eqcheck/pfb_beam/passed
+endif
