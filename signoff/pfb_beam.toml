@@ -1,0 +1,115 @@
+include = "signoff/pfb_beam.limits.toml"
+design = "designs/pfb_beam.json"
+patience = 2
+
+[files]
+synth = "build/synth/pfb_beam/pfb_beam.v"
+def = "build/layout/pfb_beam/pfb_beam.def"
+gds = "build/layout/pfb_beam/pfb_beam.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pfb_beam_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pfb_beam_shift.sdc"]
+
+# port budgets of the partition, from the top's corridor registers
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+output_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "chk_*"
+modes = ["func"]
+output_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "coef_ack"
+modes = ["func"]
+output_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "coef_*"
+modes = ["func"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_samp_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released by a two-flop reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_samp_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds both resets steady through scan shift"
+
+# coefficient crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_filter/u_coef_store/request_ring*"]
+reason = "coef_req toggle, registered in clk_ring and synchronized into clk_samp"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_filter/u_coef_store/address_ring*", "u_filter/u_coef_store/data_ring*"]
+reason = "coefficient address and data, held by the scrubber from coef_req to coef_ack and loaded only after the synchronized toggle"
+
+# configuration registers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_filter/u_registers/check_enable*", "u_filter/u_registers/inject_armed*"]
+reason = "CHECK_ENABLE and INJECT bits, each a static level between ring writes, synchronized bit by bit; the frame in progress may use either value"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_filter/u_registers/tolerance_toggle*"]
+reason = "toggled by every ring write of TOL_ENERGY or TOL_CHECKSUM"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_filter/u_registers/tol_energy*", "u_filter/u_registers/tol_checksum*"]
+reason = "tolerances, static between ring writes and loaded into clk_samp only after the synchronized tolerance toggle"
+
+# counter copies
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_filter/u_registers/count_request*", "u_filter/u_registers_samp/count_ack*", "u_filter/u_registers_samp/inject_done*"]
+reason = "counter copy request and acknowledge toggles, and the fault-applied flags, each synchronized into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_filter/u_registers_samp/frame_snapshot*", "u_filter/u_registers_samp/fail_snapshot*",
+        "u_filter/u_registers_samp/sat_snapshot*", "u_filter/u_registers_samp/verdict_snapshot*"]
+reason = "counter snapshots, held by clk_samp from the acknowledge to the next request and copied only after the synchronized acknowledge"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; the RTL ties scan_out low"

@@ -1,0 +1,72 @@
+include = "signoff/pfb_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/pfb_top/pfb_top.v"
+def = "build/layout/pfb_top/pfb_top.def"
+gds = "build/layout/pfb_top/pfb_top.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "pfb_beam"
+lef = "build/layout/pfb_beam/pfb_beam.lef"
+gds = "build/layout/pfb_beam/pfb_beam.gds"
+lib = { slow = "build/layout/pfb_beam/pfb_beam_slow.lib", typical = "build/layout/pfb_beam/pfb_beam_typ.lib", fast = "build/layout/pfb_beam/pfb_beam_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pfb_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pfb_top_shift.sdc"]
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_samp_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released by a two-flop reset synchronizer in each clock domain of each level"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_samp_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds both resets steady through scan shift"
+
+# coefficient crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_beam*/coef_ack"]
+reason = "coef_ack toggles of the partitions, synchronized into clk_ring by the scrubber"
+
+# fault registers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_transfer/request*", "u_config_transfer/acknowledge*", "u_status_transfer/request*",
+        "u_status_transfer/acknowledge*"]
+reason = "request and acknowledge toggles of the fault mask and fault status transfers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_transfer/hold*", "u_status_transfer/hold*"]
+reason = "fault mask and status words, held from the request toggle to the acknowledge and loaded only after the synchronized toggle"
+
+# loaded beams
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_scrubber/loaded*"]
+reason = "loaded flag of each beam, a level that changes once a pass has written all 256 words; the muting rule reads each beam alone"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; the RTL ties scan_out low"
