@@ -21,34 +21,40 @@ sdc = ["constraints/pfb_beam_shift.sdc"]
 # port budgets of the partition, from the top's corridor registers
 [[timing.port]]
 name = "in_*"
-modes = ["func"]
 input_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = "out_*"
-modes = ["func"]
 output_ns = [0.0, 1.5]
 
 [[timing.port]]
 name = "chk_*"
-modes = ["func"]
 output_ns = [0.0, 1.5]
 
 [[timing.port]]
 name = "coef_ack"
-modes = ["func"]
 output_ns = [0.0, 1.5]
 
 [[timing.port]]
 name = "coef_*"
-modes = ["func"]
 input_ns = [0.0, 16.0]
 
 [[timing.port]]
 name = "ring_*"
-modes = ["func"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
 
 [[timing.port]]
 name = "*"

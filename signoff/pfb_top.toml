@@ -27,6 +27,41 @@ sdc = ["constraints/pfb_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/pfb_top_shift.sdc"]
 
+# in scan shift the functional ports keep their functional budgets
+[[timing.port]]
+name = "samp_*"
+modes = ["shift"]
+input_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = "chan_*"
+modes = ["shift"]
+output_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "fault_irq"
+modes = ["shift"]
+output_ns = [0.0, 3.3]
+
+# scan chains, which the specification gives no budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
 # resets
 [[crossing]]
 scheme = "reset"
