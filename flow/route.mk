@@ -1,0 +1,174 @@
+ROUTE_DIR ?= build/route
+LAYOUT_DIR ?= build/layout
+ROUTE_PNR ?= $(PNR)
+ROUTE_VIEWER ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+ROUTE_PYTHON ?= $(PYTHON_EXE)
+ROUTE_STAGES = cts route finish gds views
+
+ifndef ROUTE_DESIGN
+
+.PHONY: route-beam route-top
+route-beam: pfb_beam-gds pfb_beam-views
+route-top: pfb_top-gds pfb_top-views
+
+# each design runs in a make of its own, which reads that design's settings
+ROUTE_INPUTS = ROUTE_PNR ROUTE_VIEWER ROUTE_PYTHON ROUTE_DIR LAYOUT_DIR BEAM_NETLIST BEAM_SDC TOP_NETLIST TOP_SDC \
+  GRADE_TCL THREADS
+define route_target
+.PHONY: $(1)-$(2)
+$(1)-$(2):
+	$$(MAKE) -f flow/route.mk ROUTE_DESIGN=$(1) $$(foreach name,$$(ROUTE_INPUTS),$$(if $$($$(name)),$$(name)='$$($$(name))')) $(2)
+endef
+$(foreach design,pfb_beam pfb_top,$(foreach target,$(ROUTE_STAGES) trunks,\
+  $(eval $(call route_target,$(design),$(target)))))
+
+pfb_top-cts pfb_top-route pfb_top-finish pfb_top-gds pfb_top-views: pfb_beam-views pfb_beam-gds
+
+else
+
+include flow/$(ROUTE_DESIGN)/config.mk
+
+.DELETE_ON_ERROR:
+
+RESULTS := $(ROUTE_DIR)/$(ROUTE_DESIGN)
+PLACED := $(LAYOUT_DIR)/$(ROUTE_DESIGN)
+LOGS := $(RESULTS)/logs
+export RESULTS_DIR := $(RESULTS)
+export FLOW_DIR := flow
+export DESIGN_NAME := $(ROUTE_DESIGN)
+export THREADS ?= 4
+
+# kit views, and the routed partition's own views at the top
+KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+PARTITIONS := $(if $(PARTITION_MASTER),$(ROUTE_DIR)/$(PARTITION_MASTER)/$(PARTITION_MASTER))
+export TECH_LEF = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export SC_LEF = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef) \
+  $(addsuffix .lef,$(PARTITIONS))
+export SET_RC_TCL = $(PLATFORM)/setRC.tcl
+export RCX_RULES = $(PLATFORM)/rcx_patterns.rules
+export SLOW_LIB_FILES = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) $(addsuffix _slow.lib,$(PARTITIONS))
+export TYP_LIB_FILES = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib) $(addsuffix _typ.lib,$(PARTITIONS))
+export FAST_LIB_FILES = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib) $(addsuffix _fast.lib,$(PARTITIONS))
+GDS_FILES = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach macro,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds) $(addsuffix .gds,$(PARTITIONS))
+export ROUTER_SETTINGS_TCL = tools/router_settings.tcl
+export CORNERS = slow fast
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* \
+  sg13g2_decap_*
+export CLOCK_CELLS = sg13g2_buf_* sg13g2_inv_* sg13g2_slgcp_* sg13g2_lgcp_*
+
+# clock tree
+CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_MAX_SLEW CTS_ROOT_BUFFER CTS_BUFFERS CTS_SETUP_MARGIN HOLD_MARGIN \
+  SRAM_HOLD_MARGIN MAX_DISPLACEMENT TRUNK_RULE TRUNK_WIDTH TRUNK_SPACING TRUNK_MIN_LAYER TRUNK_MAX_LAYER
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW = 0.15
+export CTS_MAX_SLEW = 0.22
+export CTS_ROOT_BUFFER = sg13g2_buf_16
+export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_SETUP_MARGIN = 0.1
+export HOLD_MARGIN = 0.05
+export SRAM_HOLD_MARGIN = 0.1
+export MAX_DISPLACEMENT = 100
+export TRUNK_RULE = clock_trunk
+export TRUNK_WIDTH = Metal4:Metal5 *2
+export TRUNK_SPACING = Metal4:Metal5 *2
+export TRUNK_MIN_LAYER = Metal4
+export TRUNK_MAX_LAYER = Metal5
+
+# global and detailed routing
+ROUTE_SETTINGS = $(CTS_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS TRUNK_PADDING EDGE_DIODES \
+  DIODE_CELL DIODE_PIN ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ANTENNA_MARGIN
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export TRUNK_PADDING = 4
+export EDGE_DIODES = $(if $(PARTITION_MASTER),0,1)
+export DIODE_CELL = sg13g2_antennanp
+export DIODE_PIN = A
+export ROUTE_SETUP_MARGIN = 0.05
+export ROUTE_SLEW_MARGIN = 10
+export ANTENNA_MARGIN = 10
+
+# fill and final views
+FINISH_SETTINGS = FILL_CELLS
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PICTURE_WIDTH = 1000
+VIEWS_SETTINGS =
+GDS_SETTINGS =
+
+# a stage reruns when its inputs, its script or its own settings change in content
+uppercase = $(shell echo $(1) | tr a-z A-Z)
+
+define write_if_changed
+	@mkdir -p $(dir $@)
+	@$(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: always
+$(RESULTS)/inputs.sum: always
+	$(call write_if_changed,md5sum $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) \
+	  $(TYP_LIB_FILES) $(FAST_LIB_FILES) $(ROUTER_SETTINGS_TCL))
+
+$(RESULTS)/settings/%.txt: always
+	$(call write_if_changed,printf '%s\n' $(foreach name,$($(call uppercase,$*)_SETTINGS),'$(name)=$($(name))'))
+
+$(RESULTS)/%.sum: $(RESULTS)/%.odb
+	$(call write_if_changed,md5sum < $(RESULTS)/$*.def)
+
+stage_inputs = $(RESULTS)/inputs.sum $(RESULTS)/settings/$(1).txt flow/$(1).tcl flow/route_common.tcl flow/common.tcl
+
+# stage, checkpoint it writes, checkpoint it reads
+define stage_rule
+$(RESULTS)/$(2).odb: $(3).sum $(call stage_inputs,$(1))
+	@mkdir -p $(LOGS)
+	STAGE_INPUT=$(3).odb $(ROUTE_PNR) -no_init -exit -log $(LOGS)/$(2).log flow/$(1).tcl
+.PHONY: $(1)
+$(1): $(RESULTS)/$(2).odb
+endef
+
+$(eval $(call stage_rule,cts,7_cts,$(PLACED)/6_detail_place))
+$(eval $(call stage_rule,route,8_route,$(RESULTS)/7_cts))
+$(eval $(call stage_rule,finish,9_final,$(RESULTS)/8_route))
+
+finish: $(RESULTS)/pictures/routed.png
+$(RESULTS)/pictures/routed.png: $(RESULTS)/9_final.sum flow/route_pictures.tcl
+	$(ROUTE_VIEWER) -log $(LOGS)/pictures.log flow/route_pictures.tcl
+
+.PHONY: trunks gds views
+# the report stays for reading when the check fails
+trunks: $(RESULTS)/reports/9_final.trunks.passed
+$(RESULTS)/reports/9_final.trunks.passed: $(RESULTS)/9_final.sum scripts/trunk_report.py
+	python3 scripts/trunk_report.py $(RESULTS)/9_final.def $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)) \
+	  > $(RESULTS)/reports/9_final.trunks.txt || { tail -1 $(RESULTS)/reports/9_final.trunks.txt; exit 1; }
+	@tail -1 $(RESULTS)/reports/9_final.trunks.txt
+	@touch $@
+
+gds: $(RESULTS)/$(ROUTE_DESIGN).gds
+$(RESULTS)/$(ROUTE_DESIGN).gds: $(RESULTS)/9_final.sum scripts/gds_merge.py $(GDS_FILES)
+	$(ROUTE_PYTHON) scripts/gds_merge.py $(RESULTS)/9_final.def --top $(ROUTE_DESIGN) --tech $(PLATFORM)/sg13g2.lyt \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_FILES) \
+	  --allow-empty 'RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  -o $@ > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+
+# Each corner's view comes from a session of its own, timed by constraints without the
+# driving cells, which the model would count into every arc.
+VIEW_CORNERS = slow typ fast
+views: $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/$(ROUTE_DESIGN)_$(corner).lib)
+SDC_SCRIPTS = $(wildcard $(dir $(SDC_FILE))*.tcl)
+$(RESULTS)/views/$(notdir $(SDC_FILE)): $(SDC_FILE) $(SDC_SCRIPTS)
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $(SDC_FILE) > $@
+	cp $(SDC_SCRIPTS) $(@D)/
+
+$(RESULTS)/$(ROUTE_DESIGN)_%.lib: $(RESULTS)/9_final.sum $(RESULTS)/views/$(notdir $(SDC_FILE)) $(call stage_inputs,views)
+	@mkdir -p $(LOGS)
+	STAGE_INPUT=$(RESULTS)/9_final.odb VIEW_CORNER=$* VIEW_SDC=$(RESULTS)/views/$(notdir $(SDC_FILE)) CORNERS='$(VIEW_CORNERS)' \
+	  $(ROUTE_PNR) -no_init -exit -log $(LOGS)/views_$*.log flow/views.tcl
+
+endif

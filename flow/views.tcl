@@ -1,0 +1,26 @@
+source $::env(FLOW_DIR)/route_common.tcl
+
+# One corner in a session of its own, since a session with several gives every view the
+# slow corner's clock-to-output. The constraints have no driving cells, which the model
+# would otherwise count into every arc.
+set corner $::env(VIEW_CORNER)
+set ::SIGNOFF_ROLE $corner
+set_thread_count $::env(THREADS)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(STAGE_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+source $::env(SET_RC_TCL)
+set_propagated_clock [all_clocks]
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/views/$corner.spef
+read_spef $::env(RESULTS_DIR)/views/$corner.spef
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+
+# the abstract is the same at every corner
+if {$corner eq [lindex $::env(CORNERS) 0]} {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+}
