@@ -32,13 +32,11 @@ foreach net $network {
   }
 }
 
-set_propagated_clock [all_clocks]
 assign_trunk_rules
 
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_route_constraints
-set_propagated_clock [all_clocks]
 
 # limits, then setup and hold at both corners
 estimate_parasitics -placement

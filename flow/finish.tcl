@@ -2,7 +2,6 @@ source $::env(FLOW_DIR)/route_common.tcl
 
 set ::clock_tree_built 1
 load_checkpoint $::env(STAGE_INPUT)
-set_propagated_clock [all_clocks]
 
 # plain fill, since the decap cells break the Metal1 spacing rule
 filler_placement $::env(FILL_CELLS)

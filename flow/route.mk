@@ -58,6 +58,7 @@ GDS_FILES = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach macro,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds) $(addsuffix .gds,$(PARTITIONS))
 export ROUTER_SETTINGS_TCL = tools/router_settings.tcl
 export CORNERS = slow fast
+export MODE_SDC_FILES = func $(SDC_FILE) shift $(subst _func.sdc,_shift.sdc,$(SDC_FILE))
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* \
   sg13g2_decap_*
 export CLOCK_CELLS = sg13g2_buf_* sg13g2_inv_* sg13g2_slgcp_* sg13g2_lgcp_*
@@ -112,7 +113,7 @@ endef
 
 .PHONY: always
 $(RESULTS)/inputs.sum: always
-	$(call write_if_changed,md5sum $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) \
+	$(call write_if_changed,md5sum $(wordlist 2,2,$(MODE_SDC_FILES)) $(wordlist 4,4,$(MODE_SDC_FILES)) $(wildcard $(dir $(SDC_FILE))*.tcl) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) \
 	  $(TYP_LIB_FILES) $(FAST_LIB_FILES) $(ROUTER_SETTINGS_TCL))
 
 $(RESULTS)/settings/%.txt: always
@@ -157,13 +158,14 @@ $(RESULTS)/$(ROUTE_DESIGN).gds: $(RESULTS)/9_final.sum scripts/gds_merge.py $(GD
 	  -o $@ > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 
 # Each corner's view comes from a session of its own, timed by constraints without the
-# driving cells, which the model would count into every arc.
+# driving cells, which the model would count into every arc. The scan pins are left
+# free, so that one model serves the top in both modes.
 VIEW_CORNERS = slow typ fast
 views: $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/$(ROUTE_DESIGN)_$(corner).lib)
 SDC_SCRIPTS = $(wildcard $(dir $(SDC_FILE))*.tcl)
 $(RESULTS)/views/$(notdir $(SDC_FILE)): $(SDC_FILE) $(SDC_SCRIPTS)
 	@mkdir -p $(@D)
-	sed '/set_driving_cell/d' $(SDC_FILE) > $@
+	sed -e '/set_driving_cell/d' -e '/set_case_analysis .*scan_en test_mode/d' $(SDC_FILE) > $@
 	cp $(SDC_SCRIPTS) $(@D)/
 
 $(RESULTS)/$(ROUTE_DESIGN)_%.lib: $(RESULTS)/9_final.sum $(RESULTS)/views/$(notdir $(SDC_FILE)) $(call stage_inputs,views)

@@ -2,27 +2,53 @@ source $::env(FLOW_DIR)/route_common.tcl
 
 set ::clock_tree_built 1
 load_checkpoint $::env(STAGE_INPUT)
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# A diode stands beside each signal input, because the top's wires reach these pins over
-# an abstract that carries no antenna areas.
+proc place_diode {net name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(DIODE_CELL)] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm $::env(DIODE_PIN)] connect $net
+}
+
+# A partition's abstract carries no antenna areas, so a diode stands beside each of its
+# signal inputs, and at the top beside each gate that a partition drives.
+set diodes 0
 if {$::env(EDGE_DIODES)} {
-  set diode [[ord::get_db] findMaster $::env(DIODE_CELL)]
-  set count 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
     set box [$bterm getBBox]
-    set inst [odb::dbInst_create $block $diode [$bterm getName]_diode]
-    $inst setLocation [expr {max([$box xMax], [[$block getCoreArea] xMin])}] [$box yMin]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm $::env(DIODE_PIN)] connect $net
-    incr count
+    place_diode $net [$bterm getName]_diode [expr {max([$box xMax], [[$block getCoreArea] xMin])}] [$box yMin]
+    incr diodes
   }
-  puts "diodes beside $count input pins"
+}
+if {[info exists ::env(PARTITION_MASTER)] && $::env(PARTITION_MASTER) ne ""} {
+  foreach partition [$block getInsts] {
+    if {[[$partition getMaster] getName] ne $::env(PARTITION_MASTER)} {
+      continue
+    }
+    foreach output [$partition getITerms] {
+      set net [$output getNet]
+      if {![$output isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        place_diode $net [$inst getName]_[[$load getMTerm] getName]_diode {*}[$inst getLocation]
+        incr diodes
+      }
+    }
+  }
+}
+if {$diodes} {
+  puts "diodes placed: $diodes"
   global_connect
   detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
   check_placement -verbose

@@ -1,34 +1,47 @@
 source $::env(FLOW_DIR)/common.tcl
 
-proc read_corner_libraries {corners} {
-  define_corners {*}$corners
-  foreach corner $corners {
+# Every mode at every corner is a scene of its own, so that repairs see the scan shift
+# paths as well as the functional ones.
+proc define_scenes {} {
+  foreach corner $::env(CORNERS) {
     foreach lib $::env([string toupper $corner]_LIB_FILES) {
-      read_liberty -corner $corner $lib
+      read_liberty $lib
+    }
+  }
+  foreach {mode sdc} $::env(MODE_SDC_FILES) {
+    set_mode $mode
+    foreach corner $::env(CORNERS) {
+      define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
     }
   }
 }
 
 proc read_route_constraints {} {
-  read_constraints
+  foreach {mode sdc} $::env(MODE_SDC_FILES) {
+    read_sdc -mode $mode $sdc
+  }
+  foreach {mode sdc} $::env(MODE_SDC_FILES) {
+    set_mode $mode
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_propagated_clock [all_clocks]
+    }
 
-  # The flow's own session times scan shift paths in the functional clocks too, so that
-  # hold repair covers the chains. Sign-off holds these pins by case analysis in each mode.
-  unset_case_analysis [get_ports {scan_en test_mode}]
-
-  # The SRAMs' input hold windows read short of silicon, so their clock pins carry extra
-  # hold uncertainty in the flow alone.
-  set macro_clocks {}
-  foreach inst [macro_instances] {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [string match *CLK [[$iterm getMTerm] getName]]} {
-        lappend macro_clocks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    # The SRAMs' input hold windows read short of silicon, so their clock pins carry
+    # extra hold uncertainty in the flow alone.
+    set macro_clocks {}
+    foreach inst [macro_instances] {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [string match *CLK [[$iterm getMTerm] getName]]} {
+          lappend macro_clocks [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        }
       }
     }
+    if {[llength $macro_clocks]} {
+      set_clock_uncertainty -hold [expr {0.05 + $::env(SRAM_HOLD_MARGIN)}] $macro_clocks
+    }
   }
-  if {[llength $macro_clocks]} {
-    set_clock_uncertainty -hold [expr {0.05 + $::env(SRAM_HOLD_MARGIN)}] $macro_clocks
-  }
+  set_mode [lindex $::env(MODE_SDC_FILES) 0]
+  source $::env(SET_RC_TCL)
 
   if {[info exists ::env(ROUTER_SETTINGS_TCL)] && $::env(ROUTER_SETTINGS_TCL) ne ""} {
     source $::env(ROUTER_SETTINGS_TCL)
@@ -40,7 +53,7 @@ proc read_route_constraints {} {
 
 proc load_checkpoint {path} {
   set_thread_count $::env(THREADS)
-  read_corner_libraries $::env(CORNERS)
+  define_scenes
   read_db $path
   read_route_constraints
 }
@@ -135,10 +148,13 @@ proc trunk_cells {trunks} {
 
 proc report_corners {stage} {
   set lines {}
-  foreach corner $::env(CORNERS) {
-    lappend lines [format "%s: setup worst %.3f ns, total %.3f ns; hold worst %.3f ns, total %.3f ns" $corner \
-      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  foreach {mode sdc} $::env(MODE_SDC_FILES) {
+    foreach corner $::env(CORNERS) {
+      set scene ${mode}_$corner
+      lappend lines [format "%s: setup worst %.3f ns, total %.3f ns; hold worst %.3f ns, total %.3f ns" $scene \
+        [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+        [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    }
   }
   write_report $stage.slack.txt [join $lines \n]
 }
