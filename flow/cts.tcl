@@ -1,6 +1,37 @@
 source $::env(FLOW_DIR)/route_common.tcl
 
 load_checkpoint $::env(STAGE_INPUT)
+
+# A buffer at every port, kept through the repairs. Inputs under case analysis are
+# skipped by the port buffering and get theirs one by one.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] != 1 || ![string match $::env(PORT_BUFFER) [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set box [$bterm getBBox]
+    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) \
+      -location [list [dbu [$box xMax]] [dbu [$box yMin]]] \
+      -buffer_name [$bterm getName]_buffer -net_name [$bterm getName]_buffered
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match $::env(PORT_BUFFER) [[[$iterm getInst] getMaster] getName]]} {
+      set_dont_touch [$iterm getInst]
+    }
+  }
+}
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+
 estimate_parasitics -placement
 report_corners 7_cts_before
 
