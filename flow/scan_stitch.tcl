@@ -102,6 +102,7 @@ proc flops_by_clock {} {
 proc scan_units {flops clock_of} {
   set follower [dict create]
   set taken [dict create]
+  set first_stages [dict create]
   foreach flop $flops {
     set data [[$flop findITerm D] getNet]
     if {$data eq "NULL"} {
@@ -120,6 +121,7 @@ proc scan_units {flops clock_of} {
     if {!$crossing} {
       continue
     }
+    dict set first_stages [$flop getName] 1
     set output [[$flop findITerm Q] getNet]
     if {$output eq "NULL"} {
       continue
@@ -148,7 +150,45 @@ proc scan_units {flops clock_of} {
     }
     lappend units $unit
   }
-  return [list $units [dict size $follower]]
+  return [list $units [dict size $follower] $first_stages]
+}
+
+# the reset pin traced back through buffers and inverters: a tie cell or an open pin means no reset
+proc has_reset {flop} {
+  set iterm [$flop findITerm RESET_B]
+  if {$iterm eq "NULL"} {
+    return 0
+  }
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 1
+      }
+    }
+    set source [driver_of $net]
+    if {$source eq "NULL"} {
+      return 0
+    }
+    set inputs [input_pins $source]
+    if {[llength $inputs] != 1} {
+      return [expr {[llength $inputs] > 1}]
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return 0
+}
+
+# the last lone flop with a reset is moved to the end of its chain, because a chain that ends
+# on a flop without one leaves scan_out unknown through reset.
+proc end_on_reset {units first_stages} {
+  for {set position [expr {[llength $units] - 1}]} {$position >= 0} {incr position -1} {
+    set unit [lindex $units $position]
+    if {[llength $unit] == 1 && ![dict exists $first_stages [[lindex $unit 0] getName]] && [has_reset [lindex $unit 0]]} {
+      return [concat [lreplace $units $position $position] [list $unit]]
+    }
+  }
+  return ""
 }
 
 proc input_pins {inst} {
@@ -191,29 +231,30 @@ proc stitch_scan_chains {} {
       error "no scan flops on $clock"
     }
     set flops [dict get $domains $clock]
-    lassign [scan_units $flops $clock_of] units pairs
+    lassign [scan_units $flops $clock_of] units pairs first_stages
     set ordered [serpentine $units]
 
     # cut the order into chains of nearly equal length, never inside a unit
     set chains [llength $indexes]
     set target [expr {double([llength $flops]) / $chains}]
     set chain 0
-    set length 0
     set members [dict create]
     set done 0
     foreach unit $ordered {
       if {$chain < $chains - 1 && $done + [llength $unit] / 2.0 > ($chain + 1) * $target} {
         incr chain
       }
-      foreach flop $unit {
-        dict lappend members $chain $flop
-      }
+      dict lappend members $chain $unit
       incr done [llength $unit]
     }
 
     for {set chain 0} {$chain < $chains} {incr chain} {
       set index [lindex $indexes $chain]
-      set flops_in_chain [dict get $members $chain]
+      set chain_units [end_on_reset [dict get $members $chain] $first_stages]
+      if {$chain_units eq ""} {
+        error "chain $index on $clock holds no flop with a reset to end on"
+      }
+      set flops_in_chain [concat {*}$chain_units]
       if {[llength $flops_in_chain] > $::env(SCAN_MAX_LENGTH)} {
         error "chain $index on $clock holds [llength $flops_in_chain] flops"
       }

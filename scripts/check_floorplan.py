@@ -516,6 +516,8 @@ class Checker:
                 faults.append("chain %d runs on %s, wanted %s" % (index, sorted(map(str, clocks)), clock))
             if chain and self.first_stage(chain[-1], net_of, driver, clock_of):
                 faults.append("chain %d ends on the synchronizer stage %s" % (index, chain[-1]))
+            if chain and not self.has_reset(chain[-1], net_of, driver):
+                faults.append("chain %d ends on %s, which has no reset" % (index, chain[-1]))
         left_out = scan_flops - visited
         if left_out:
             faults.append("%d scan flops in no chain, such as %s" % (len(left_out), sorted(left_out)[0]))
@@ -587,6 +589,21 @@ class Checker:
             else:
                 return None
         return None
+
+    # a reset pin traced back to a port or a gate, not to a tie cell or nothing
+    def has_reset(self, flop, net_of, driver):
+        net = net_of.get((flop, "RESET_B"))
+        for _ in range(64):
+            if net not in driver:
+                return False
+            instance, pin = driver[net]
+            if instance == "PIN":
+                return True
+            inputs = self.inputs(instance)
+            if len(inputs) != 1:
+                return len(inputs) > 1
+            net = net_of.get((instance, inputs[0]))
+        return False
 
     def first_stage(self, flop, net_of, driver, clock_of):
         source = driver.get(net_of.get((flop, "D")))

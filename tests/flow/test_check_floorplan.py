@@ -12,7 +12,7 @@ LEFS = [
     os.path.join(KIT, "sg13g2_sram", "lef", "RM_IHPSG13_2P_256x32_c2_bm_bist.lef"),
 ]
 
-# two rows of 40 um, three scan flops and a buffer, two SRAMs 163 um apart with their pins down
+# two rows of 40 um, three scan flops, a buffer and a tie cell, two SRAMs 163 um apart with their pins down
 LAYOUT = """VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -21,19 +21,22 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 1000000 600000 ) ;
 ROW ROW_0 CoreSite 10080 11340 FS DO 84 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 10080 15120 N DO 84 BY 1 STEP 480 0 ;
-COMPONENTS 6 ;
+COMPONENTS 7 ;
     - u_ram RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 250000 400000 ) {ram_orientation} ;
     - u_spare_ram RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 250000 100000 ) N ;
     - flop_a sg13g2_sdfrbpq_1 + PLACED ( 10080 11340 ) FS ;
     - flop_b sg13g2_sdfrbpq_1 + PLACED ( 30240 11340 ) FS ;
     - flop_c sg13g2_sdfrbpq_1 + PLACED ( 10080 15120 ) N ;
     - buffer sg13g2_buf_1 + PLACED ( 30240 15120 ) N ;
+    - tie sg13g2_tiehi + PLACED ( 40320 15120 ) N ;
 END COMPONENTS
-PINS 7 ;
+PINS 8 ;
     - clk_samp + NET clk_samp + DIRECTION INPUT + USE SIGNAL
       + PORT + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 100 580000 ) N ;
     - clk_ring + NET clk_ring + DIRECTION INPUT + USE SIGNAL
       + PORT + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 100 575000 ) N ;
+    - rst_n + NET rst_n + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 100 545000 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + PORT + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 100 570000 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
@@ -45,9 +48,11 @@ PINS 7 ;
     - scan_out[1] + NET ring_end + DIRECTION OUTPUT + USE SIGNAL
       + PORT + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 100 550000 ) N ;
 END PINS
-NETS 9 ;
+NETS 11 ;
     - clk_samp ( PIN clk_samp ) ( flop_a CLK ) {flop_b_clock_samp} ;
     - clk_ring ( PIN clk_ring ) ( flop_c CLK ) {flop_b_clock_ring} ;
+    - rst_n ( PIN rst_n ) ( flop_c RESET_B ) {flop_b_reset_live} ;
+    - tied ( tie L_HI ) ( flop_a RESET_B ) {flop_b_reset_tied} ;
     - scan_en ( PIN scan_en ) ( flop_a SCE ) ( flop_b SCE ) {flop_c_enable} ;
     - scan_in[0] ( PIN scan_in[0] ) ( flop_a SCD ) ;
     - scan_in[1] ( PIN scan_in[1] ) ( flop_c SCD ) ;
@@ -74,13 +79,15 @@ GOOD = {
     "link_route": "",
     "third_region_x": "600000",
     "flop_c_enable": "( flop_c SCE )",
+    "flop_b_reset_live": "( flop_b RESET_B )",
+    "flop_b_reset_tied": "",
 }
 
 SETTINGS = {
-    "CORE_UTILIZATION": "63",
+    "CORE_UTILIZATION": "67",
     "SRAM_COLUMN": "u_ram R0",
     "MIN_BAND_HEIGHT": "100",
-    "PIN_ORDER": "clk_* scan_*",
+    "PIN_ORDER": "clk_* rst_* scan_*",
     "PIN_SPAN": "320",
     "PIN_CORNER_AVOIDANCE": "20",
     "SCAN_CHAINS": "clk_samp:0 clk_ring:1",
@@ -136,6 +143,9 @@ class CheckFloorplanTest(unittest.TestCase):
 
     def test_chain_ending_on_synchronizer(self):
         self.assert_fails("chains", layout_changes={"flop_b_data_samp": "", "flop_b_data_ring": "( flop_b D )"})
+
+    def test_chain_ending_without_reset(self):
+        self.assert_fails("chains", layout_changes={"flop_b_reset_live": "", "flop_b_reset_tied": "( flop_b RESET_B )"})
 
     def test_flop_off_scan_enable(self):
         self.assert_fails("scan enable", layout_changes={"flop_c_enable": ""})
