@@ -105,6 +105,7 @@ proc report_density {stage} {
     lappend boxes [$blockage getBBox]
   }
   set cell_area 0.0
+  set cells {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$inst isPlaced]} {
@@ -115,6 +116,7 @@ proc report_density {stage} {
     set column [expr {([$box xCenter] - [$core xMin]) / $bin}]
     set row [expr {([$box yCenter] - [$core yMin]) / $bin}]
     dict incr filled "$column $row" [expr {[$box dx] * [$box dy]}]
+    lappend cells [list [$box xCenter] [$box yCenter] [expr {double([$box dx]) * [$box dy]}]]
   }
 
   # free area of each bin, less macros and halos, which may overlap
@@ -147,6 +149,25 @@ proc report_density {stage} {
   foreach entry [lrange $hot 0 4] {
     lassign $entry density x y
     lappend report [format "  %.0f %% at x %.0f y %.0f um" [expr {100.0 * $density}] $x $y]
+  }
+
+  # regions that the floorplan recorded, each cell counted where its centre lies
+  set regions [odb::dbStringProperty_find $block utilization_regions]
+  if {$regions ne "NULL"} {
+    foreach region [$regions getValue] {
+      lassign $region name x1 y1 x2 y2
+      lassign [lmap value [lrange $region 1 4] {um $value}] left bottom right top
+      set area 0.0
+      foreach cell $cells {
+        lassign $cell x y size
+        if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+          set area [expr {$area + $size}]
+        }
+      }
+      set free [free_area $left $bottom $right $top $boxes]
+      lappend report [format "%s (x %.0f to %.0f, y %.0f to %.0f um): cells %.0f um2, free %.0f um2, utilization %.1f %%" \
+        $name $x1 $x2 $y1 $y2 [expr {$area / 1e6}] [expr {$free / 1e6}] [expr {100.0 * $area / $free}]]
+    }
   }
   write_report $stage.density.txt [join $report \n]
 }

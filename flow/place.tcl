@@ -3,9 +3,6 @@ source $::env(FLOW_DIR)/common.tcl
 load_stage 3_pdn
 read_constraints
 
-# synthesis buffers go, repair adds its own once cells have places
-remove_buffers
-
 # the scan pins are open until the chains are stitched, so placement is not timing driven
 set options [list -density $::env(PLACE_DENSITY)]
 if {$::env(GPL_TIMING_DRIVEN)} {

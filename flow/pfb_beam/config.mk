@@ -6,7 +6,7 @@ export SRAM_MASTERS = RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # floorplan
 FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN SRAM_COLUMN MACRO_HALO_WEST MACRO_HALO_PIN \
-  MACRO_PAIR_GAP BAND_SHARE MIN_BAND_HEIGHT MIN_LOGIC_COLUMN PIN_ORDER PIN_SPAN PIN_CORNER_AVOIDANCE \
+  MACRO_PAIR_GAP BAND_UNITS MIN_BAND_HEIGHT MIN_LOGIC_COLUMN PIN_ORDER PIN_SPAN PIN_CORNER_AVOIDANCE \
   PIN_MIN_DISTANCE IO_PLACER_H IO_PLACER_V
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 1.0
@@ -15,7 +15,9 @@ export SRAM_COLUMN = *frame_memory* R0 *delay_line*lane1* MX *coef_store* R0 *de
 export MACRO_HALO_WEST = 20
 export MACRO_HALO_PIN = 20
 export MACRO_PAIR_GAP = 10
-export BAND_SHARE = 0.5
+export BAND_UNITS = {u_fft/u_engine/u_frame_memory/* u_fft/u_engine/u_butterfly/* u_fft/u_engine/u_skid/* \
+  u_filter/u_delay_line/u_lane1/* u_filter/u_lane1/*} \
+  {u_filter/u_coef_store/* u_filter/u_delay_line/u_lane0/* u_filter/u_lane0/*}
 export MIN_BAND_HEIGHT = 100
 export MIN_LOGIC_COLUMN = 150
 export PIN_ORDER = clk_samp rst_samp_n in_data* in_valid in_first out_data* out_channel* out_valid chk_valid chk_fail* \

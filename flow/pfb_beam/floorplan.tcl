@@ -11,13 +11,17 @@ read_verilog $::env(NETLIST)
 link_design $::env(DESIGN_NAME)
 read_constraints
 
+# synthesis buffers go before the core is sized, so that first placement sees the same cells
+remove_buffers
+
 set block [ord::get_db_block]
 set site [find_site $::env(PLACE_SITE)]
 set site_width [dbu [$site getWidth]]
 set row_height [dbu [$site getHeight]]
 
-# standard-cell area, flops counted at their scan twin's size
+# standard-cell area, flops counted at their scan twin's size, in all and by band
 set cell_area 0.0
+set band_cell_area [lrepeat [llength $::env(BAND_UNITS)] 0.0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -27,7 +31,18 @@ foreach inst [$block getInsts] {
   if {$twin ne ""} {
     set master [[ord::get_db] findMaster $twin]
   }
-  set cell_area [expr {$cell_area + [dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+  set area [expr {[dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  set band 0
+  foreach patterns $::env(BAND_UNITS) {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lset band_cell_area $band [expr {[lindex $band_cell_area $band] + $area}]
+        break
+      }
+    }
+    incr band
+  }
 }
 
 # memory column, listed from north to south as pattern and orientation
@@ -73,9 +88,23 @@ set core_height [expr {ceil($aspect * $core_width / $row_height) * $row_height}]
 if {$core_width < $column_width + $::env(MIN_LOGIC_COLUMN)} {
   error "core of $core_width um leaves the west logic column under $::env(MIN_LOGIC_COLUMN) um"
 }
+
+# band heights in proportion to the area of the units that face the band's SRAM pins
+if {[llength $::env(BAND_UNITS)] != $bands} {
+  error "BAND_UNITS lists [llength $::env(BAND_UNITS)] bands, the column has $bands"
+}
 set band_space [expr {$core_height - $column_height}]
-if {$band_space < $bands * $::env(MIN_BAND_HEIGHT)} {
-  error "core of $core_height um leaves bands under $::env(MIN_BAND_HEIGHT) um"
+set band_units_area [tcl::mathop::+ {*}$band_cell_area]
+if {$band_units_area <= 0.0} {
+  error "no cells match BAND_UNITS"
+}
+set band_heights {}
+foreach area $band_cell_area {
+  set height [expr {floor($band_space * $area / $band_units_area / $row_height) * $row_height}]
+  if {$height < $::env(MIN_BAND_HEIGHT)} {
+    error "band of $height um, under $::env(MIN_BAND_HEIGHT) um"
+  }
+  lappend band_heights $height
 }
 
 # the core's corner on the site and row grid
@@ -89,12 +118,13 @@ initialize_floorplan -site $::env(PLACE_SITE) \
 
 source $::env(TRACKS_TCL)
 
-# macros flush with the east edge, band heights split by BAND_SHARE from north
+# macros flush with the east edge, bands from north to south
 set core_left $margin_x
 set core_right [expr {$margin_x + $core_width}]
 set core_bottom $margin_y
 set core_top [expr {$margin_y + $core_height}]
-set band_heights [list [expr {$band_space * $::env(BAND_SHARE)}] [expr {$band_space * (1.0 - $::env(BAND_SHARE))}]]
+set column_left [expr {$core_right - $column_width}]
+set regions [list [list west_column $core_left $core_bottom $column_left $core_top]]
 set cursor $core_top
 set previous ""
 set band 0
@@ -106,9 +136,13 @@ foreach entry $column {
   set height [dbu [$master getHeight]]
   if {$previous eq "R0"} {
     set band_top [expr {$cursor - $halo_pin}]
-    set cursor [expr {$band_top - [lindex $band_heights $band] - $halo_pin}]
-    lappend band_report [format "band %d: y %.2f to %.2f um, %.2f um high" \
-      $band [expr {$cursor + $halo_pin}] $band_top [expr {$band_top - $cursor - $halo_pin}]]
+    set band_bottom [expr {$band_top - [lindex $band_heights $band]}]
+    set cursor [expr {$band_bottom - $halo_pin}]
+    set band_area [expr {($core_right - $column_left) * ($band_top - $band_bottom)}]
+    lappend band_report [format "band %d: y %.2f to %.2f um, %.2f um high, its units %.0f um2 (%.1f %% of the band)" \
+      $band $band_bottom $band_top [lindex $band_heights $band] [lindex $band_cell_area $band] \
+      [expr {100.0 * [lindex $band_cell_area $band] / $band_area}]]
+    lappend regions [list band_$band $column_left $band_bottom $core_right $band_top]
     incr band
   } elseif {$previous eq "MX"} {
     set cursor [expr {$cursor - $pair_gap}]
@@ -135,6 +169,9 @@ foreach entry $column {
   odb::dbBlockage_create $block [um $x1] [um $y1] [um $x2] [um $y2]
 }
 cut_rows -halo_width_x $halo_west -halo_width_y $halo_pin
+
+# the west column and the bands, for the utilization reports of later stages
+odb::dbStringProperty_create $block utilization_regions $regions
 
 # pins in one ordered group on the northern part of the west edge
 set pin_names {}

@@ -11,6 +11,9 @@ read_verilog $::env(NETLIST)
 link_design $::env(DESIGN_NAME)
 read_constraints
 
+# synthesis buffers go, repair adds its own once cells have places
+remove_buffers
+
 set block [ord::get_db_block]
 set site [find_site $::env(PLACE_SITE)]
 set site_width [dbu [$site getWidth]]
