@@ -40,7 +40,8 @@ set partition_height [dbu [$master getHeight]]
 
 # three by two tiles in a 3:2 die: partitions 0 to 2 along the south edge, 3 above partition 2
 set margin $::env(PARTITION_MARGIN)
-set channel $::env(CHANNEL)
+# channels on the site grid, so that the partitions' tracks line up with the top's
+set channel [expr {floor($::env(CHANNEL) / $site_width) * $site_width}]
 if {$channel > $::env(MAX_CHANNEL)} {
   error "channel of $channel um over $::env(MAX_CHANNEL) um"
 }
@@ -63,7 +64,7 @@ source $::env(TRACKS_TCL)
 set west [snap [expr {($die_width - 3 * $partition_width - 2 * $channel) / 2}] $site_width]
 set south [snap $margin $row_height]
 set south_top [expr {$south + $partition_height}]
-set north_bottom [snap [expr {$south_top + $channel}] $row_height]
+set north_bottom [expr {$south_top + floor($channel / $row_height) * $row_height}]
 set locations {}
 for {set index 0} {$index < 3} {incr index} {
   lappend locations [list [expr {$west + $index * ($partition_width + $channel)}] $south R0]
@@ -257,8 +258,8 @@ set report [list [format "die %.2f x %.2f um, partitions %.2f x %.2f um" $die_wi
 foreach inst $partitions location $locations {
   lappend report [format "%s %s at x %.2f y %.2f" [$inst getName] [lindex $location 2] {*}[lrange $location 0 1]]
 }
-lappend report [format "channels %.1f um, corridor %.1f um from the partitions to the keep-out" \
-  $channel [expr {$keepout_bottom - $south_top}]]
+lappend report [format "channels %.2f um between the south partitions, %.2f um below partition 3, corridor %.1f um from the partitions to the keep-out" \
+  $channel [expr {$north_bottom - $south_top}] [expr {$keepout_bottom - $south_top}]]
 lappend report [format "keep-out x %.1f to %.1f, y %.1f to %.1f um" $keepout_left $keepout_right $keepout_bottom $keepout_top]
 foreach entry $sram_places {
   set box [[lindex $entry 0] getBBox]
