@@ -1,6 +1,7 @@
 LAYOUT_DIR ?= build/layout
 LAYOUT_PNR ?= $(PNR)
 LAYOUT_VIEWER ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+LAYOUT_PICTURE_COLORS ?= 32
 LAYOUT_STAGES = floorplan scan_swap pdn place scan_stitch detail_place
 
 ifndef LAYOUT_DESIGN
@@ -92,6 +93,7 @@ $(RESULTS)/$(LAYOUT_DESIGN).lef: $(RESULTS)/6_detail_place.sum $(call stage_inpu
 pictures: $(RESULTS)/6_detail_place.sum flow/pictures.tcl
 	@mkdir -p $(LOGS) $(RESULTS)/pictures
 	$(LAYOUT_VIEWER) -log $(LOGS)/pictures.log flow/pictures.tcl
+	for picture in $(RESULTS)/pictures/*.png; do magick $$picture -colors $(LAYOUT_PICTURE_COLORS) $$picture || exit 1; done
 
 check: $(RESULTS)/4_place.sum $(RESULTS)/6_detail_place.sum
 	python3 scripts/check_floorplan.py --placed $(RESULTS)/6_detail_place.def --first-placement $(RESULTS)/4_place.def \

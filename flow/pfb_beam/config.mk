@@ -69,4 +69,4 @@ export MAX_ROUTING_LAYER = Metal5
 ABSTRACT_SETTINGS =
 
 # pictures
-export PICTURE_WIDTH = 1600
+export PICTURE_WIDTH = 800

@@ -85,4 +85,4 @@ export SETUP_MARGIN = 0.1
 export MAX_ROUTING_LAYER = Metal5
 
 # pictures
-export PICTURE_WIDTH = 2400
+export PICTURE_WIDTH = 1000
