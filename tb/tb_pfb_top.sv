@@ -1,0 +1,1320 @@
+module tb_pfb_top;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import tb_pfb_pkg::*;
+
+  logic        clk_samp;
+  logic        clk_ring;
+  logic        rst_samp_n;
+  logic        rst_ring_n;
+  longint      samp_edge;
+  longint      ring_edge;
+  logic [23:0] samp_data;
+  logic [1:0]  samp_beam;
+  logic        samp_valid;
+  logic [31:0] chan_data;
+  logic [7:0]  chan_tag;
+  logic        chan_valid;
+  logic [7:0]  ring_in_data;
+  logic        ring_in_frame;
+  logic [7:0]  ring_out_data;
+  logic        ring_out_frame;
+  logic        fault_irq;
+  logic [27:0] scan_out;
+
+  tb_clock_reset clocks (
+    .clk_samp   (clk_samp),
+    .clk_ring   (clk_ring),
+    .rst_samp_n (rst_samp_n),
+    .rst_ring_n (rst_ring_n),
+    .samp_edge  (samp_edge),
+    .ring_edge  (ring_edge)
+  );
+
+  tb_sample_driver driver (
+    .clk_samp   (clk_samp),
+    .samp_edge  (samp_edge),
+    .samp_data  (samp_data),
+    .samp_beam  (samp_beam),
+    .samp_valid (samp_valid)
+  );
+
+  tb_ring_if ring_port (
+    .clk_ring   (clk_ring),
+    .rst_ring_n (rst_ring_n),
+    .ring_edge  (ring_edge)
+  );
+
+  assign ring_in_data = ring_port.in_data;
+  assign ring_in_frame = ring_port.in_frame;
+  assign ring_port.out_data = ring_out_data;
+  assign ring_port.out_frame = ring_out_frame;
+
+  tb_channel_scoreboard scoreboard (
+    .clk_samp   (clk_samp),
+    .samp_edge  (samp_edge),
+    .rst_samp_n (rst_samp_n),
+    .chan_data  (chan_data),
+    .chan_tag   (chan_tag),
+    .chan_valid (chan_valid)
+  );
+
+  tb_fault_monitor monitor (
+    .clk_samp   (clk_samp),
+    .samp_edge  (samp_edge),
+    .rst_samp_n (rst_samp_n),
+    .fault_irq  (fault_irq),
+    .chan_valid (chan_valid)
+  );
+
+  pfb_top dut (
+    .clk_samp       (clk_samp),
+    .rst_samp_n     (rst_samp_n),
+    .samp_data      (samp_data),
+    .samp_beam      (samp_beam),
+    .samp_valid     (samp_valid),
+    .chan_data      (chan_data),
+    .chan_tag       (chan_tag),
+    .chan_valid     (chan_valid),
+    .clk_ring       (clk_ring),
+    .rst_ring_n     (rst_ring_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame),
+    .fault_irq      (fault_irq),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (28'b0),
+    .scan_out       (scan_out)
+  );
+
+  tb_ring_agent ring;
+
+  string test_name = "";
+  int errors = 0;
+  real watchdog_us = 1000.0;
+
+  logic [63:0] golden [0:512];
+  logic [31:0] reset_tol_energy = '0;
+  logic [31:0] reset_tol_checksum = '0;
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= 30)
+      $display("ERROR %0.3f ns samp edge %0d: %s", $realtime, samp_edge, message);
+  endtask
+
+  task automatic finish();
+    int total;
+    total = errors + driver.errors + ring.errors + scoreboard.errors + monitor.errors;
+    $display("INFO run %s: %0d frames compared, %0d frames not compared, %0d ring packets",
+             test_name, scoreboard.frames_checked, scoreboard.frames_unchecked, ring.packets_sent);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in run %s", total, test_name);
+    $finish;
+  endtask
+
+  function automatic real edge_ns(longint number);
+    return clocks.samp_period_ns * real'(number);
+  endfunction
+
+  // register access
+
+  task automatic read_tolerances();
+    int handle;
+    int count;
+    string name;
+    longint value;
+    handle = $fopen("tests/cases/tolerances.txt", "r");
+    if (handle == 0) begin
+      fail("cannot open tests/cases/tolerances.txt");
+      return;
+    end
+    for (int i = 0; i < 2; i++) begin
+      count = $fscanf(handle, "%s %d", name, value);
+      if (count != 2)
+        fail("tests/cases/tolerances.txt: unreadable line");
+      else if (name == "TOL_ENERGY")
+        reset_tol_energy = 32'(value);
+      else if (name == "TOL_CHECKSUM")
+        reset_tol_checksum = 32'(value);
+    end
+    $fclose(handle);
+  endtask
+
+  // golden copy
+
+  task automatic read_golden_file();
+    int handle;
+    handle = $fopen("tests/cases/golden.hex", "r");
+    if (handle == 0) begin
+      fail("cannot open tests/cases/golden.hex");
+      return;
+    end
+    $fclose(handle);
+    for (int i = 0; i <= 512; i++)
+      golden[i] = '0;
+    $readmemh("tests/cases/golden.hex", golden);
+    if (golden[0] != 64'd512)
+      fail($sformatf("tests/cases/golden.hex holds %0d words", golden[0]));
+    for (int a = 0; a < 512; a++) begin
+      golden[a] = golden[a + 1];
+      if (golden[a] != golden_word(golden[a][31:0]))
+        fail($sformatf("golden.hex word %0d is %016h, not a SEC-DED code word", a, golden[a]));
+    end
+  endtask
+
+  task automatic load_golden(int first, int count);
+    ring.write(HOP_TOP, GOLD_ADDR, 32'(first));
+    for (int a = first; a < first + count; a++)
+      ring.write(HOP_TOP, GOLD_WDATA, golden[a][31:0]);
+    ring.expect_register(HOP_TOP, GOLD_ADDR, 32'h1FF, 32'((first + count) % 512));
+    ring.expect_golden(first, golden[first], "loaded");
+    ring.expect_golden(first + count - 1, golden[first + count - 1], "loaded");
+  endtask
+
+  // scrubber
+
+  task automatic scrub_enable(logic [3:0] banks);
+    ring.write(HOP_TOP, SCRUB_CTRL, {24'b0, banks, 3'b0, 1'b1});
+  endtask
+
+  // poll SCRUB_STATUS until the loaded beams and the pass count are reached
+  task automatic wait_status(logic [3:0] loaded, int passes, real timeout_us, string why,
+                             output longint seen_edge, output longint before_edge,
+                             output logic [31:0] status);
+    realtime limit;
+    limit = $realtime + timeout_us * 1000.0;
+    before_edge = samp_edge;
+    forever begin
+      ring.read(HOP_TOP, SCRUB_STATUS, status);
+      if (status[3:0] == loaded && int'(status[31:16]) >= passes) begin
+        seen_edge = samp_edge;
+        return;
+      end
+      before_edge = samp_edge;
+      if ($realtime > limit) begin
+        fail($sformatf("%s: SCRUB_STATUS %08h after %0.1f us, waiting for beams %b loaded and %0d passes",
+                       why, status, timeout_us, loaded, passes));
+        seen_edge = samp_edge;
+        return;
+      end
+      ring.idle(4);
+    end
+  endtask
+
+  task automatic prepare_golden(output real pass_ns);
+    longint seen;
+    longint earlier;
+    longint start;
+    logic [31:0] status;
+    load_golden(0, 512);
+    start = samp_edge;
+    scrub_enable(4'b0000);
+    wait_status(4'hF, 1, 150.0, "first scrub pass", seen, earlier, status);
+    pass_ns = edge_ns(seen - start);
+  endtask
+
+  // sample stream and frame timing
+
+  task automatic start_stream(bit loop, bit sequential);
+    clocks.wait_samp_edge(clocks.samp_release_edge + START_CLOCKS + 16);
+    driver.play(loop);
+    if (sequential)
+      scoreboard.start_sequential();
+    else
+      scoreboard.start_timed(driver.start_edge, loop ? driver.loop_lines / 256 : 0);
+  endtask
+
+  task automatic end_stream();
+    while (driver.playing())
+      @(posedge clk_samp);
+    clocks.wait_samp(1000);
+    scoreboard.stop();
+  endtask
+
+  task automatic stop_stream();
+    driver.stop();
+    clocks.wait_samp(1000);
+    scoreboard.stop();
+  endtask
+
+  function automatic longint rotation_edge(longint rotation);
+    return driver.predicted_edge(rotation);
+  endfunction
+
+  function automatic longint handover_edge(int frame, int beam);
+    return rotation_edge(64 * frame + 16 * beam) + CAPTURE_TO_PARTITION;
+  endfunction
+
+  function automatic longint last_output_edge(int frame, int beam);
+    return rotation_edge(64 * frame + 16 * beam + 63) + LAST_OUTPUT_AFTER_E;
+  endfunction
+
+  function automatic longint first_output_edge(int frame, int beam);
+    return last_output_edge(frame, beam) - 63;
+  endfunction
+
+  function automatic int frame_after(int beam, longint after);
+    int frame;
+    frame = 0;
+    while (handover_edge(frame, beam) <= after)
+      frame++;
+    return frame;
+  endfunction
+
+  // rounds that the stream played so far lets the top emit
+  function automatic int rounds_emitted();
+    int rounds;
+    rounds = driver.rotations / 64 - 1;
+    return rounds < 0 ? 0 : rounds;
+  endfunction
+
+  function automatic int frames_done(int beam);
+    if (driver.rotations < 16 * beam + 64)
+      return 0;
+    return (driver.rotations - 16 * beam - 64) / 64 + 1;
+  endfunction
+
+  task automatic check_counters();
+    for (int b = 0; b < 4; b++) begin
+      ring.expect_register(HOP_BEAM0 + b, FRAME_COUNT, 32'hFFFF_FFFF, 32'(frames_done(b)));
+      ring.expect_register(HOP_BEAM0 + b, FAIL_COUNT, 32'hFFFF_FFFF, 32'h0);
+      ring.expect_register(HOP_BEAM0 + b, LAST_VERDICT, 32'hF, 32'h0);
+    end
+  endtask
+
+  task automatic check_clean_faults();
+    ring.expect_register(HOP_TOP, FAULT_FLAGS, 32'h001F_FFFF, 32'h0);
+    ring.expect_register(HOP_TOP, FAULT_COUNT, 32'hFFFF_FFFF, 32'h0);
+  endtask
+
+  task automatic report_saturation(output longint total);
+    logic [31:0] count;
+    total = 0;
+    for (int b = 0; b < 4; b++) begin
+      ring.read(HOP_BEAM0 + b, SAT_COUNT, count);
+      total += count;
+      $display("INFO partition %0d SAT_COUNT %0d", b, count);
+    end
+  endtask
+
+  // every expected round must come out whole and equal to the model
+  task automatic check_whole_stream(string why, output int rounds);
+    int matched;
+    rounds = rounds_emitted();
+    if (rounds > scoreboard.expect_rounds[0])
+      rounds = scoreboard.expect_rounds[0];
+    scoreboard.require_frames(4'hF, 0, rounds - 1, why);
+    matched = scoreboard.whole_rounds_matched(0, rounds - 1, 2'b01);
+    $display("INFO %0d of %0d rounds compared whole", matched, rounds);
+    if (matched != rounds)
+      fail($sformatf("%0d of %0d rounds matched whole (%s)", matched, rounds, why));
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    real pass_ns;
+    int rounds;
+    longint rate;
+    longint saturated;
+    prepare_golden(pass_ns);
+    scoreboard.load(0, "workload_expect");
+    driver.load("workload");
+    start_stream(0, 0);
+    end_stream();
+    check_whole_stream("continuous traffic", rounds);
+    if (rounds < 10)
+      fail($sformatf("only %0d rounds, fewer than 8 in steady state", rounds));
+    rate = scoreboard.words_per_kilocycle(1, rounds - 2);
+    $display("FIGURE channel_words_per_kcycle %0d", rate);
+    if (rate != 1000)
+      fail($sformatf("%0d channel words per 1,000 clocks in steady traffic, expected 1000", rate));
+    $display("FIGURE steady_start_ns %0d", longint'(edge_ns(scoreboard.first_edge[1][0])));
+    $display("FIGURE steady_end_ns %0d", longint'(edge_ns(scoreboard.first_edge[rounds - 1][0])));
+    check_counters();
+    check_clean_faults();
+    ring.expect_register(HOP_TOP, SCRUB_ERRORS, 32'hFFFF_FFFF, 32'h0);
+    ring.expect_register(HOP_TOP, DED_ADDR, 32'hFFFF_FFFF, 32'h0);
+    report_saturation(saturated);
+  endtask
+
+  task automatic run_full_scale();
+    real pass_ns;
+    int rounds;
+    longint saturated;
+    prepare_golden(pass_ns);
+    scoreboard.load(0, "full_scale_expect");
+    driver.load("full_scale");
+    start_stream(0, 0);
+    end_stream();
+    check_whole_stream("full-scale traffic", rounds);
+    check_counters();
+    check_clean_faults();
+    report_saturation(saturated);
+    if (saturated == 0)
+      fail("SAT_COUNT is 0 in every partition after full-scale traffic");
+  endtask
+
+  task automatic run_input_faults();
+    real pass_ns;
+    int rounds;
+    int handle;
+    logic [31:0] inflags [0:1];
+    logic [31:0] flags;
+    logic [31:0] expected_flags;
+    bit low;
+    prepare_golden(pass_ns);
+    handle = $fopen("tests/cases/input_faults_inflags.hex", "r");
+    if (handle == 0) begin
+      fail("cannot open tests/cases/input_faults_inflags.hex");
+      return;
+    end
+    $fclose(handle);
+    $readmemh("tests/cases/input_faults_inflags.hex", inflags);
+    scoreboard.load(0, "input_faults_expect");
+    driver.load("input_faults");
+    monitor.allow(1);
+    start_stream(0, 1);
+    end_stream();
+    if (driver.input_flags != inflags[1][3:0])
+      fail($sformatf("the distributor rules give input faults on beams %b, the case file %b",
+                     driver.input_flags, inflags[1][3:0]));
+    if (driver.rotations < 64 * scoreboard.expect_rounds[0] + 64)
+      fail($sformatf("the stimulus completes %0d rotations, too few to emit %0d rounds",
+                     driver.rotations, scoreboard.expect_rounds[0]));
+    if (scoreboard.rounds_sequenced() != scoreboard.expect_rounds[0])
+      fail($sformatf("%0d of %0d rounds received", scoreboard.rounds_sequenced(), scoreboard.expect_rounds[0]));
+    $display("INFO %0d frames matched in order", scoreboard.frames_checked);
+
+    expected_flags = '0;
+    for (int b = 0; b < 4; b++)
+      if (inflags[1][b])
+        expected_flags[flag_bit(b, CLASS_INPUT)] = 1'b1;
+    ring.expect_register(HOP_TOP, FAULT_FLAGS, 32'h001F_FFFF, expected_flags);
+    ring.expect_register(HOP_TOP, FAULT_COUNT, 32'hFFFF_FFFF, 32'h0);
+    for (int b = 0; b < 4; b++)
+      ring.expect_register(HOP_BEAM0 + b, FAIL_COUNT, 32'hFFFF_FFFF, 32'h0);
+    if (expected_flags != 0 && fault_irq !== 1'b1)
+      fail("fault_irq low with input fault flags set");
+    ring.write(HOP_TOP, FAULT_FLAGS, expected_flags);
+    monitor.wait_low(samp_edge + 400, low);
+    if (!low)
+      fail("fault_irq still high after the input flags were cleared");
+    monitor.allow(0);
+    ring.idle(20);
+    ring.expect_register(HOP_TOP, FAULT_FLAGS, 32'h001F_FFFF, 32'h0);
+  endtask
+
+  // fault injection through INJECT, with the verdict's latency at the pin
+
+  int fail_counts [0:3];
+  int fault_count = 0;
+  longint worst_latency = -1;
+
+  task automatic arm_fault(int beam, logic [4:0] bits, bit split, output int frame);
+    longint handover;
+    logic [31:0] value;
+    frame = frame_after(beam, samp_edge + 260);
+    handover = handover_edge(frame, beam);
+    clocks.wait_samp_edge(handover - 220);
+    if (split) begin
+      for (int i = 0; i < 5; i++)
+        if (bits[i])
+          ring.write(HOP_BEAM0 + beam, INJECT, 32'(1) << i);
+    end else begin
+      ring.write(HOP_BEAM0 + beam, INJECT, {27'b0, bits});
+    end
+    if (samp_edge > handover - 60)
+      fail("bench: INJECT write ended too close to the frame start");
+    ring.read(HOP_BEAM0 + beam, INJECT, value);
+    if ((value[4:0] & bits) != bits)
+      fail($sformatf("partition %0d INJECT reads %02h right after arming %02h", beam, value[4:0], bits));
+  endtask
+
+  task automatic clear_flags(logic [31:0] flags);
+    bit low;
+    ring.write(HOP_TOP, FAULT_FLAGS, 32'(1) << FLAG_DOUBLE_ERROR);
+    ring.idle(20);
+    ring.expect_register(HOP_TOP, FAULT_FLAGS, 32'h001F_FFFF, flags);
+    if (fault_irq !== 1'b1)
+      fail("fault_irq fell after writing 1 to a flag that was not set");
+    ring.write(HOP_TOP, FAULT_FLAGS, flags);
+    monitor.wait_low(samp_edge + 400, low);
+    if (!low)
+      fail($sformatf("fault_irq still high after writing %08h to FAULT_FLAGS", flags));
+    monitor.allow(0);
+    ring.idle(20);
+    ring.expect_register(HOP_TOP, FAULT_FLAGS, 32'h001F_FFFF, 32'h0);
+  endtask
+
+  task automatic check_fault(int beam, logic [4:0] bits, string what);
+    int frame;
+    int failing;
+    longint last_output;
+    longint rise;
+    longint latency;
+    logic [31:0] flags;
+    logic [31:0] verdict;
+    logic [31:0] value;
+    logic [31:0] beam_flags;
+    logic [3:0] classes;
+    int repeats;
+
+    monitor.allow(1);
+    arm_fault(beam, bits, $countones(bits) > 1, frame);
+    failing = frame + (bits == 5'b01000 ? 1 : 0);
+    repeats = (bits == 5'b01000) ? 7 : 1;
+    if (bits[4])
+      scoreboard.set_exempt(failing, beam);
+    last_output = last_output_edge(failing, beam);
+    monitor.wait_rise(last_output + 60, rise);
+    if (rise < 0) begin
+      fail($sformatf("%s: no fault_irq for frame %0d of beam %0d, whose last output is at edge %0d",
+                     what, failing, beam, last_output));
+      return;
+    end
+    latency = rise - last_output;
+    $display("INFO %s: frame %0d of beam %0d, last output at edge %0d, fault_irq at edge %0d, %0d clocks",
+             what, failing, beam, last_output, rise, latency);
+    if (latency < 0 || latency > VERDICT_LIMIT)
+      fail($sformatf("%s: fault_irq %0d clocks after the last output of frame %0d, expected 0 to %0d",
+                     what, latency, failing, VERDICT_LIMIT));
+    if (latency > worst_latency)
+      worst_latency = latency;
+
+    clocks.wait_ring(17);
+    ring.read(HOP_BEAM0 + beam, LAST_VERDICT, verdict);
+    ring.read(HOP_TOP, FAULT_FLAGS, flags);
+    classes = bits[4] ? 4'b0011 : bits[3:0];
+    beam_flags = flags >> (5 * beam);
+    if (bits[4] ? (verdict[3:0] == 0 || (verdict[3:0] & ~classes) != 0) : verdict[3:0] != classes)
+      fail($sformatf("%s: LAST_VERDICT %01h", what, verdict[3:0]));
+    if ((flags & ~(32'h1F << (5 * beam))) != 0 || (bits[4] ? (beam_flags[3:0] == 0 || (beam_flags[4:0] & ~5'b00011) != 0)
+                                                          : beam_flags[4:0] != {1'b0, classes}))
+      fail($sformatf("%s: FAULT_FLAGS %08h", what, flags));
+    ring.expect_register(HOP_BEAM0 + beam, INJECT, 32'h1F, 32'h0);
+
+    if (repeats > 1)
+      clocks.wait_samp_edge(last_output_edge(frame + repeats + 1, beam) + 60);
+    fail_counts[beam] += repeats;
+    fault_count += repeats;
+    ring.expect_register(HOP_BEAM0 + beam, FAIL_COUNT, 32'hFFFF_FFFF, 32'(fail_counts[beam]));
+    ring.expect_register(HOP_TOP, FAULT_COUNT, 32'hFFFF_FFFF, 32'(fault_count));
+    clear_flags(flags);
+  endtask
+
+  task automatic check_masked_fault(int beam);
+    int frame;
+    longint rise;
+    logic [31:0] flag;
+    flag = 32'(1) << flag_bit(beam, 0);
+    ring.write(HOP_TOP, FAULT_MASK, flag);
+    monitor.allow(0);
+    arm_fault(beam, 5'b00001, 0, frame);
+    clocks.wait_samp_edge(last_output_edge(frame, beam) + 60);
+    clocks.wait_ring(17);
+    ring.expect_register(HOP_TOP, FAULT_FLAGS, 32'h001F_FFFF, flag);
+    fail_counts[beam]++;
+    fault_count++;
+    monitor.allow(1);
+    ring.write(HOP_TOP, FAULT_MASK, 32'h0);
+    monitor.wait_rise(samp_edge + 400, rise);
+    if (rise < 0)
+      fail("fault_irq stays low after the mask of a set flag was cleared");
+    clear_flags(flag);
+  endtask
+
+  task automatic check_disabled_fault(int beam);
+    int frame;
+    ring.write(HOP_BEAM0 + beam, CHECK_ENABLE, 32'hD);
+    monitor.allow(0);
+    arm_fault(beam, 5'b00010, 0, frame);
+    clocks.wait_samp_edge(last_output_edge(frame, beam) + 60);
+    clocks.wait_ring(17);
+    ring.expect_register(HOP_BEAM0 + beam, INJECT, 32'h1F, 32'h0);
+    ring.expect_register(HOP_BEAM0 + beam, LAST_VERDICT, 32'hF, 32'h0);
+    ring.expect_register(HOP_TOP, FAULT_FLAGS, 32'h001F_FFFF, 32'h0);
+    ring.expect_register(HOP_BEAM0 + beam, FAIL_COUNT, 32'hFFFF_FFFF, 32'(fail_counts[beam]));
+    ring.write(HOP_BEAM0 + beam, CHECK_ENABLE, 32'hF);
+  endtask
+
+  task automatic run_faults();
+    real pass_ns;
+    int rounds;
+    int frame;
+    for (int b = 0; b < 4; b++)
+      fail_counts[b] = 0;
+    prepare_golden(pass_ns);
+    scoreboard.load(0, "workload_expect");
+    driver.load("workload");
+    start_stream(1, 0);
+    clocks.wait_samp_edge(scoreboard.start_edge + 1200);
+
+    check_fault(0, 5'b00001, "energy fault on partition 0");
+    check_fault(1, 5'b00010, "checksum fault on partition 1");
+    check_fault(2, 5'b00100, "accumulator parity fault on partition 2");
+    check_fault(3, 5'b01000, "delay-line parity fault on partition 3");
+    check_fault(0, 5'b10000, "stage 1 fault on partition 0");
+    check_fault(3, 5'b00011, "energy and checksum faults armed together on partition 3");
+    check_masked_fault(1);
+    check_disabled_fault(2);
+
+    stop_stream();
+    rounds = rounds_emitted();
+    scoreboard.require_frames(4'hF, 0, rounds - 1, "no beam is muted");
+    for (int f = 0; f < rounds; f++)
+      if (scoreboard.exempt[f][0] && scoreboard.matched_bank[f][0] >= 0)
+        fail($sformatf("round %0d of beam 0 is unchanged by the stage 1 fault", f));
+    $display("FIGURE verdict_latency_cycles %0d", worst_latency);
+  endtask
+
+  // rst_samp_n alone in mid-traffic
+
+  task automatic run_reset_samp();
+    real pass_ns;
+    int rounds;
+    longint assert_edge;
+    longint release_edge;
+    logic [31:0] status;
+    logic [31:0] value;
+    prepare_golden(pass_ns);
+    ring.write(HOP_TOP, FAULT_MASK, 32'(1) << flag_bit(3, CLASS_INPUT));
+    ring.write(HOP_BEAM0 + 3, TOL_ENERGY, reset_tol_energy + 32'd1);
+    scoreboard.load(0, "workload_expect");
+    driver.load("workload");
+    start_stream(0, 0);
+    clocks.wait_samp_edge(scoreboard.start_edge + 612 + 256 * 3 + 100);
+
+    driver.garbage();
+    clocks.samp_mid_cycle();
+    clocks.samp_reset_assert();
+    assert_edge = samp_edge;
+    clocks.wait_samp(3);
+    rounds = 0;
+    while (scoreboard.received[rounds][3] && rounds < 8)
+      rounds++;
+    scoreboard.require_frames(4'hF, 0, rounds - 1, "before the reset");
+    if (rounds < 2)
+      fail($sformatf("only %0d whole rounds before the reset", rounds));
+    scoreboard.abandon();
+
+    ring.expect_register(HOP_TOP, SCRUB_STATUS, 32'hF, 32'hF);
+    ring.expect_register(HOP_TOP, TOP_ID, 32'hFFFF_FFFF, TOP_ID_VALUE);
+    for (int b = 0; b < 4; b++)
+      ring.expect_register(HOP_BEAM0 + b, BEAM_ID, 32'hFFFF_FFFF, BEAM_ID_VALUE);
+    clocks.wait_ring(17);
+    for (int b = 0; b < 4; b++)
+      ring.expect_register(HOP_BEAM0 + b, FRAME_COUNT, 32'hFFFF_FFFF, 32'h0);
+    ring.expect_register(HOP_TOP, FAULT_MASK, 32'h001F_FFFF, 32'(1) << flag_bit(3, CLASS_INPUT));
+
+    clocks.samp_mid_cycle();
+    driver.garbage_tag = 0;
+    clocks.samp_mid_cycle();
+    clocks.samp_reset_release();
+    release_edge = clocks.samp_release_edge;
+    clocks.wait_samp_edge(release_edge + START_CLOCKS - 3);
+    #(clocks.samp_period_ns * 0.4);
+    driver.stop();
+
+    clocks.wait_samp_edge(release_edge + START_CLOCKS + 3);
+    #(clocks.samp_period_ns * 0.4);
+    driver.play(0);
+    scoreboard.start_timed(driver.start_edge, 0);
+    $display("INFO rst_samp_n from edge %0d, released before edge %0d, stream again from edge %0d",
+             assert_edge, release_edge, driver.start_edge);
+
+    // no verdict yet in the new stream; the ring registers kept their values
+    for (int b = 0; b < 4; b++)
+      ring.expect_register(HOP_BEAM0 + b, FRAME_COUNT, 32'hFFFF_FFFF, 32'h0);
+    ring.expect_register(HOP_TOP, FAULT_MASK, 32'h001F_FFFF, 32'(1) << flag_bit(3, CLASS_INPUT));
+    ring.expect_register(HOP_BEAM0 + 3, TOL_ENERGY, 32'hFFFF_FFFF, reset_tol_energy + 32'd1);
+    ring.read(HOP_TOP, SCRUB_STATUS, status);
+    if (status[3:0] != 4'hF)
+      fail($sformatf("SCRUB_STATUS %08h after rst_samp_n: beams muted", status));
+    end_stream();
+    check_whole_stream("after rst_samp_n", rounds);
+    check_counters();
+    check_clean_faults();
+    ring.expect_register(HOP_TOP, SCRUB_STATUS, 32'hF, 32'hF);
+  endtask
+
+  // rst_ring_n alone in mid-traffic
+
+  task automatic run_reset_ring();
+    real pass_ns;
+    longint mute_edge;
+    longint enable_edge;
+    longint unmute_edge;
+    longint muted_until;
+    longint end_edge;
+    logic [31:0] status;
+    logic [8:0] packet [$];
+    int first_required;
+    int last_round;
+    int compared;
+    prepare_golden(pass_ns);
+    ring.write(HOP_TOP, FAULT_MASK, 32'h0008_0000);
+    ring.write(HOP_BEAM0 + 2, CHECK_ENABLE, 32'h7);
+    ring.write(HOP_BEAM0 + 3, TOL_CHECKSUM, reset_tol_checksum + 32'd5);
+    scoreboard.load(0, "workload_expect");
+    driver.load("workload");
+    start_stream(1, 0);
+    clocks.wait_samp_edge(scoreboard.start_edge + 612 + 256 * 3 + 100);
+
+    clocks.ring_mid_cycle();
+    clocks.ring_reset_assert();
+    mute_edge = samp_edge;
+    clocks.wait_ring(6);
+
+    // a write whose header reaches the top node in the first clock after release
+    ring.build(packet, ring.header(1, 0, HOP_TOP), FAULT_MASK, 32'h001F_FFFF);
+    clocks.ring_mid_cycle();
+    ring.queue_bytes(packet);
+    clocks.ring_mid_cycle();
+    clocks.ring_reset_release();
+    clocks.wait_ring(8);
+
+    ring.expect_register(HOP_TOP, FAULT_MASK, 32'h001F_FFFF, 32'h0);
+    ring.expect_register(HOP_TOP, SCRUB_CTRL, 32'hF1, 32'h0);
+    ring.expect_register(HOP_TOP, SCRUB_STATUS, 32'hFFFF_FFFF, 32'h0);
+    ring.expect_register(HOP_TOP, SCRUB_ERRORS, 32'hFFFF_FFFF, 32'h0);
+    ring.expect_register(HOP_BEAM0 + 2, CHECK_ENABLE, 32'hF, 32'hF);
+    ring.expect_register(HOP_BEAM0 + 3, TOL_CHECKSUM, 32'hFFFF_FFFF, reset_tol_checksum);
+    clocks.wait_samp(256 * 2);
+
+    enable_edge = samp_edge;
+    scrub_enable(4'b0000);
+    wait_status(4'hF, 1, 150.0, "pass after rst_ring_n", unmute_edge, muted_until, status);
+    $display("INFO rst_ring_n at edge %0d, scrubbing again from edge %0d, beams loaded by edge %0d",
+             mute_edge, enable_edge, unmute_edge);
+
+    // run on until two rounds after the unmute can be compared with the model
+    first_required = frame_after(0, unmute_edge + 16);
+    last_round = first_required;
+    compared = 0;
+    while (compared < 2) begin
+      if (scoreboard.expected_round(last_round, 0) >= 0 && scoreboard.expected_round(last_round, 3) >= 0)
+        compared++;
+      last_round++;
+    end
+    end_edge = scoreboard.frame_edge(last_round, 0) + 64;
+    clocks.wait_samp_edge(end_edge);
+    stop_stream();
+
+    for (int f = 0; f < last_round; f++)
+      for (int b = 0; b < 4; b++) begin
+        if (first_output_edge(f, b) < mute_edge - 16)
+          scoreboard.require_frames(4'(1 << b), f, f, "first output before rst_ring_n");
+        else if ((handover_edge(f, b) > mute_edge + 16 && handover_edge(f, b) < muted_until - 60)
+                 || (first_output_edge(f, b) > mute_edge + 16 && first_output_edge(f, b) < muted_until - 60))
+          scoreboard.forbid_frames(4'(1 << b), f, f, "beams muted after rst_ring_n");
+        else if (handover_edge(f, b) > unmute_edge + 16)
+          scoreboard.require_frames(4'(1 << b), f, f, "beams loaded again");
+      end
+    compared = scoreboard.whole_rounds_matched(first_required, last_round - 1, 2'b01);
+    $display("INFO %0d whole rounds compared after the beams were loaded again", compared);
+    if (compared < 2)
+      fail($sformatf("%0d whole rounds compared after rst_ring_n, expected 2", compared));
+    check_clean_faults();
+  endtask
+
+  // scrubbing: corrections, double errors, ring writes racing write-backs
+
+  int trials [0:15];
+
+  task automatic plant_trials();
+    logic [63:0] planted;
+    int address;
+    for (int k = 0; k < 16; k++) begin
+      address = 256 + trials[k];
+      planted = golden_word(golden[address][31:0] ^ 32'h0000_0100);
+      ring.write(HOP_TOP, GOLD_CHECK, {1'b1, 24'b0, planted[38:32]});
+      ring.write(HOP_TOP, GOLD_ADDR, 32'(address));
+      ring.write(HOP_TOP, GOLD_WDATA, planted[31:0] ^ 32'h0000_0020);
+    end
+    ring.write(HOP_TOP, GOLD_CHECK, 32'h0);
+  endtask
+
+  task automatic run_scrub();
+    longint start;
+    longint seen;
+    longint earlier;
+    longint pass_start;
+    longint period;
+    longint longest;
+    longint visit [0:15];
+    longint sample;
+    longint previous_sample;
+    longint land;
+    logic [31:0] status;
+    logic [31:0] count;
+    int visited;
+    int after_read;
+    int double_address;
+    logic [63:0] double_word;
+    realtime limit;
+    int compared;
+    int last_round;
+    bit low;
+
+    load_golden(0, 512);
+    for (int k = 0; k < 16; k++)
+      trials[k] = 128 + 8 * k;
+
+    // single errors: a data bit, check bit c[2], and c[6] in bank 1
+    ring.golden_write_raw(10, golden[10][31:0] ^ 32'h0002_0000, golden[10][38:32]);
+    ring.golden_write_raw(77, golden[77][31:0], golden[77][38:32] ^ 7'h04);
+    ring.golden_write_raw(289, golden[289][31:0], golden[289][38:32] ^ 7'h40);
+
+    start = samp_edge;
+    scrub_enable(4'b0000);
+    wait_status(4'hF, 1, 150.0, "first scrub pass", seen, earlier, status);
+    pass_start = seen;
+    longest = seen - start;
+
+    scoreboard.load(0, "workload_expect");
+    driver.load("workload");
+    start_stream(1, 0);
+
+    // bank 1 words, which no beam uses, that hold a single error of another
+    // code word; the second pass times the scrubber's visit to each
+    plant_trials();
+    visited = 0;
+    previous_sample = samp_edge;
+    limit = $realtime + 100000.0;
+    while (visited < 16 && $realtime < limit) begin
+      sample = samp_edge + 16;
+      ring.read(HOP_TOP, SCRUB_ERRORS, count);
+      while (visited < int'(count[15:0]) - 3 && visited < 16) begin
+        visit[visited] = (previous_sample + sample) / 2;
+        visited++;
+      end
+      previous_sample = sample;
+    end
+    if (visited < 16)
+      fail($sformatf("SCRUB_ERRORS %08h: the second pass corrected %0d of 16 planted single errors", count, visited));
+    wait_status(4'hF, 2, 150.0, "second scrub pass", seen, earlier, status);
+    period = seen - pass_start;
+    if (period > longest)
+      longest = period;
+    pass_start = seen;
+    ring.expect_register(HOP_TOP, SCRUB_ERRORS, 32'hFFFF_FFFF, 32'd19);
+
+    // the same words again, each rewritten by the ring with its true word
+    // at another offset from the scrubber's visit in the third pass
+    plant_trials();
+    for (int k = 0; k < 16; k++) begin
+      land = visit[k] + period + longint'((k - 8) * 3 * 40.0 / clocks.samp_period_ns);
+      if (samp_edge > land - 66)
+        fail($sformatf("bench: write-back trial %0d scheduled in the past", k));
+      clocks.wait_samp_edge(land - 66);
+      ring.write(HOP_TOP, GOLD_ADDR, 32'(256 + trials[k]));
+      ring.write(HOP_TOP, GOLD_WDATA, golden[256 + trials[k]][31:0]);
+    end
+    wait_status(4'hF, 3, 150.0, "third scrub pass", seen, earlier, status);
+    if (seen - pass_start > longest)
+      longest = seen - pass_start;
+
+    // a double error in bank 1 ahead of the scrubber
+    monitor.allow(1);
+    double_address = 256 + 60;
+    double_word = {25'b0, golden[double_address][38:32], golden[double_address][31:0] ^ 32'h0000_0011};
+    ring.golden_write_raw(double_address, double_word[31:0], double_word[38:32]);
+
+    ring.read(HOP_TOP, SCRUB_ERRORS, count);
+    after_read = int'(count[15:0]) - 19;
+    $display("INFO write-back trials: %0d of 16 ring writes came after the scrubber's read", after_read);
+    if (count[31:16] != 0 || after_read < 0 || after_read > 16)
+      fail($sformatf("SCRUB_ERRORS %08h after the write-back trials", count));
+    else if (after_read == 0 || after_read == 16)
+      fail("bench: the write-back trials did not straddle the scrubber's reads");
+    ring.expect_golden(10, golden[10], "single data error corrected");
+    ring.expect_golden(77, golden[77], "single check error corrected");
+    ring.expect_golden(289, golden[289], "single c[6] error corrected");
+    for (int k = 0; k < 16; k++)
+      ring.expect_golden(256 + trials[k], golden[256 + trials[k]], "ring write during a pending write-back");
+
+    limit = $realtime + 100000.0;
+    while (count[31:16] == 0 && $realtime < limit)
+      ring.read(HOP_TOP, SCRUB_ERRORS, count);
+    if (count[31:16] != 1)
+      fail($sformatf("SCRUB_ERRORS %08h: expected one double error", count));
+    ring.expect_golden(double_address, double_word, "double error neither corrected nor written back");
+    ring.write(HOP_TOP, GOLD_ADDR, 32'(double_address));
+    ring.write(HOP_TOP, GOLD_WDATA, golden[double_address][31:0]);
+    ring.expect_register(HOP_TOP, DED_ADDR, 32'h8000_01FF, 32'h8000_0000 | 32'(double_address));
+    ring.expect_register(HOP_TOP, FAULT_FLAGS, 32'h001F_FFFF, 32'(1) << FLAG_DOUBLE_ERROR);
+    if (fault_irq !== 1'b1)
+      fail("fault_irq low with the golden double error flag set");
+    ring.expect_register(HOP_TOP, SCRUB_STATUS, 32'hF, 32'hF);
+    ring.write(HOP_TOP, FAULT_FLAGS, 32'(1) << FLAG_DOUBLE_ERROR);
+    monitor.wait_low(samp_edge + 400, low);
+    if (!low)
+      fail("fault_irq still high after the double error flag was cleared");
+    monitor.allow(0);
+
+    // the partitions kept good words: two more rounds compared
+    last_round = frame_after(0, samp_edge);
+    compared = 0;
+    while (compared < 2) begin
+      if (scoreboard.expected_round(last_round, 0) >= 0 && scoreboard.expected_round(last_round, 3) >= 0)
+        compared++;
+      last_round++;
+    end
+    clocks.wait_samp_edge(scoreboard.frame_edge(last_round, 0) + 64);
+    stop_stream();
+    scoreboard.require_frames(4'hF, 0, last_round - 1, "no beam is muted");
+    compared = scoreboard.whole_rounds_matched(0, last_round - 1, 2'b01);
+    $display("INFO %0d whole rounds compared while scrubbing", compared);
+
+    $display("FIGURE scrub_pass_ns %0d", longint'(edge_ns(longest)));
+    if (edge_ns(longest) > 100000.0)
+      fail($sformatf("scrub pass takes %0.0f ns, limit 100 us", edge_ns(longest)));
+  endtask
+
+  // bank switch of a running beam in mid-pass
+
+  task automatic run_bank_switch();
+    longint start;
+    longint seen;
+    longint earlier;
+    longint pass_edges;
+    longint switch_edge;
+    longint switched_before;
+    longint switched_seen;
+    longint unmute_edge;
+    longint muted_until;
+    logic [31:0] status;
+    int first_required;
+    int last_round;
+    int compared;
+
+    load_golden(0, 512);
+    start = samp_edge;
+    scrub_enable(4'b0000);
+    wait_status(4'hF, 1, 150.0, "first scrub pass", seen, earlier, status);
+    pass_edges = seen - start;
+    scoreboard.load(0, "workload_expect");
+    scoreboard.load(1, "workload_expect_bank1");
+    driver.load("workload");
+    start_stream(1, 0);
+    scoreboard.set_accept(1, 2'b11);
+
+    clocks.wait_samp_edge(seen + pass_edges / 2);
+    scrub_enable(4'b0010);
+    switch_edge = samp_edge;
+    wait_status(4'hD, 2, 150.0, "pass after the bank switch starts", switched_seen, switched_before, status);
+    wait_status(4'hF, 3, 150.0, "pass with bank 1 for beam 1", unmute_edge, muted_until, status);
+    $display("INFO bank switch at edge %0d, beam 1 muted by edge %0d, loaded again by edge %0d",
+             switch_edge, switched_seen, unmute_edge);
+
+    first_required = frame_after(1, unmute_edge + 16);
+    last_round = first_required;
+    compared = 0;
+    while (compared < 2) begin
+      if (scoreboard.expected_round(last_round, 0) >= 0 && scoreboard.expected_round(last_round, 3) >= 0)
+        compared++;
+      last_round++;
+    end
+    clocks.wait_samp_edge(scoreboard.frame_edge(last_round, 0) + 64);
+    stop_stream();
+
+    scoreboard.require_frames(4'b1101, 0, last_round - 1, "beams that keep bank 0");
+    for (int b = 0; b < 4; b++)
+      if (b != 1)
+        scoreboard.require_bank(b, 0, 0, last_round - 1, "beams that keep bank 0");
+    for (int f = 0; f < last_round; f++) begin
+      if (first_output_edge(f, 1) < switched_before - 60) begin
+        scoreboard.require_frames(4'b0010, f, f, "beam 1 before the pass that switches");
+        scoreboard.require_bank(1, 0, f, f, "beam 1 before the pass that switches");
+      end
+      else if ((handover_edge(f, 1) > switched_seen + 16 && handover_edge(f, 1) < muted_until - 60)
+               || (first_output_edge(f, 1) > switched_seen + 16 && first_output_edge(f, 1) < muted_until - 60))
+        scoreboard.forbid_frames(4'b0010, f, f, "beam 1 muted until bank 1 is whole");
+      else if (handover_edge(f, 1) > unmute_edge + 16) begin
+        scoreboard.require_frames(4'b0010, f, f, "beam 1 loaded with bank 1");
+        scoreboard.require_bank(1, 1, f, f, "beam 1 loaded with bank 1");
+      end
+    end
+    for (int f = first_required; f < last_round; f++)
+      if (scoreboard.expected_round(f, 1) >= 0 && scoreboard.matched_bank[f][1] != 1)
+        fail($sformatf("round %0d of beam 1 not compared with bank 1", f));
+    compared = scoreboard.whole_rounds_matched(first_required, last_round - 1, 2'b11);
+    $display("INFO %0d whole rounds compared after the switch", compared);
+    if (compared < 2)
+      fail($sformatf("%0d whole rounds compared after the switch, expected 2", compared));
+    check_clean_faults();
+  endtask
+
+  // resets of either domain at several phases of the coefficient handshake
+
+  task automatic run_handshake();
+    longint seen;
+    longint earlier;
+    longint start;
+    logic [31:0] status;
+    int rounds;
+
+    load_golden(0, 512);
+
+    // passes cut short by rst_ring_n, each at another phase
+    for (int k = 0; k < 6; k++) begin
+      scrub_enable(4'b0000);
+      #(500.0 + 47.0 * k);
+      clocks.ring_reset_assert();
+      #(3 * 40.0 + 7.0 * k);
+      clocks.ring_reset_release();
+      clocks.wait_ring(4);
+    end
+
+    // one whole pass with rst_samp_n pulses at several phases
+    start = samp_edge;
+    scrub_enable(4'b0000);
+    for (int k = 0; k < 6; k++) begin
+      clocks.wait_samp_edge(start + longint'((3000.0 + 5300.0 * k + 29.0 * k) / clocks.samp_period_ns));
+      #(0.5 + 0.9 * k);
+      clocks.samp_reset_assert();
+      #(3 * clocks.samp_period_ns + 11.0 * k);
+      clocks.samp_reset_release();
+    end
+    wait_status(4'hF, 1, 150.0, "pass with rst_samp_n pulses", seen, earlier, status);
+    ring.write(HOP_TOP, SCRUB_CTRL, 32'h0);
+    if (status[31:16] != 1)
+      fail($sformatf("SCRUB_STATUS %08h: expected exactly one whole pass", status));
+
+    scoreboard.load(0, "workload_expect");
+    driver.load("workload");
+    start_stream(0, 0);
+    end_stream();
+    check_whole_stream("coefficients after one pass", rounds);
+    check_clean_faults();
+  endtask
+
+  // every register of both levels
+
+  task automatic check_reset_values();
+    ring.expect_register(HOP_TOP, TOP_ID, 32'hFFFF_FFFF, TOP_ID_VALUE);
+    ring.expect_register(HOP_TOP, SCRUB_CTRL, 32'hF1, 32'h0);
+    ring.expect_register(HOP_TOP, SCRUB_STATUS, 32'hFFFF_FFFF, 32'h0);
+    ring.expect_register(HOP_TOP, SCRUB_ERRORS, 32'hFFFF_FFFF, 32'h0);
+    ring.expect_register(HOP_TOP, DED_ADDR, 32'hFFFF_FFFF, 32'h0);
+    ring.expect_register(HOP_TOP, GOLD_ADDR, 32'h1FF, 32'h0);
+    ring.expect_register(HOP_TOP, GOLD_CHECK, 32'h8000_007F, 32'h0);
+    ring.expect_register(HOP_TOP, GOLD_RDATA, 32'hFFFF_FFFF, 32'h0);
+    ring.expect_register(HOP_TOP, GOLD_RCHECK, 32'h7F, 32'h0);
+    ring.expect_register(HOP_TOP, FAULT_FLAGS, 32'h001F_FFFF, 32'h0);
+    ring.expect_register(HOP_TOP, FAULT_MASK, 32'h001F_FFFF, 32'h0);
+    ring.expect_register(HOP_TOP, FAULT_COUNT, 32'hFFFF_FFFF, 32'h0);
+    for (int b = 0; b < 4; b++) begin
+      ring.expect_register(HOP_BEAM0 + b, BEAM_ID, 32'hFFFF_FFFF, BEAM_ID_VALUE);
+      ring.expect_register(HOP_BEAM0 + b, CHECK_ENABLE, 32'hF, 32'hF);
+      ring.expect_register(HOP_BEAM0 + b, TOL_ENERGY, 32'hFFFF_FFFF, reset_tol_energy);
+      ring.expect_register(HOP_BEAM0 + b, TOL_CHECKSUM, 32'hFFFF_FFFF, reset_tol_checksum);
+      ring.expect_register(HOP_BEAM0 + b, INJECT, 32'h1F, 32'h0);
+      ring.expect_register(HOP_BEAM0 + b, FRAME_COUNT, 32'hFFFF_FFFF, 32'h0);
+      ring.expect_register(HOP_BEAM0 + b, FAIL_COUNT, 32'hFFFF_FFFF, 32'h0);
+      ring.expect_register(HOP_BEAM0 + b, SAT_COUNT, 32'hFFFF_FFFF, 32'h0);
+      ring.expect_register(HOP_BEAM0 + b, LAST_VERDICT, 32'hF, 32'h0);
+    end
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [7:0] head;
+    logic [8:0] packet [$];
+    logic [8:0] cut [$];
+    logic [31:0] flag;
+    logic [7:0] unused_top [0:8];
+    logic [7:0] unused_beam [0:6];
+    longint rise;
+    bit low;
+
+    check_reset_values();
+
+    // read and write
+    ring.write_read(HOP_TOP, SCRUB_CTRL, 32'hF1, 32'hF0);
+    ring.write_read(HOP_TOP, SCRUB_CTRL, 32'hF1, 32'h50);
+    ring.write_read(HOP_TOP, SCRUB_CTRL, 32'hF1, 32'hA0);
+    ring.write_read(HOP_TOP, SCRUB_CTRL, 32'hF1, 32'h00);
+    ring.write_read(HOP_TOP, GOLD_ADDR, 32'h1FF, 32'h1A5);
+    ring.write_read(HOP_TOP, GOLD_ADDR, 32'h1FF, 32'h05A);
+    ring.write_read(HOP_TOP, GOLD_ADDR, 32'h1FF, 32'h000);
+    ring.write_read(HOP_TOP, GOLD_CHECK, 32'h8000_007F, 32'h8000_0055);
+    ring.write_read(HOP_TOP, GOLD_CHECK, 32'h8000_007F, 32'h0000_002A);
+    ring.write_read(HOP_TOP, GOLD_CHECK, 32'h8000_007F, 32'h0);
+    ring.write_read(HOP_TOP, FAULT_MASK, 32'h001F_FFFF, 32'h0015_5555);
+    ring.write_read(HOP_TOP, FAULT_MASK, 32'h001F_FFFF, 32'h000A_AAAA);
+    ring.write_read(HOP_TOP, FAULT_MASK, 32'h001F_FFFF, 32'h0);
+    for (int b = 0; b < 4; b++) begin
+      ring.write(HOP_BEAM0 + b, CHECK_ENABLE, 32'(b + 3) & 32'hF);
+      ring.write(HOP_BEAM0 + b, TOL_ENERGY, 32'h1234_5678 ^ (32'(b) << 28));
+      ring.write(HOP_BEAM0 + b, TOL_CHECKSUM, 32'hEDCB_A987 ^ (32'(b) << 4));
+    end
+    for (int b = 0; b < 4; b++) begin
+      ring.expect_register(HOP_BEAM0 + b, CHECK_ENABLE, 32'hF, 32'(b + 3) & 32'hF);
+      ring.expect_register(HOP_BEAM0 + b, TOL_ENERGY, 32'hFFFF_FFFF, 32'h1234_5678 ^ (32'(b) << 28));
+      ring.expect_register(HOP_BEAM0 + b, TOL_CHECKSUM, 32'hFFFF_FFFF, 32'hEDCB_A987 ^ (32'(b) << 4));
+    end
+    for (int b = 0; b < 4; b++) begin
+      ring.write_read(HOP_BEAM0 + b, CHECK_ENABLE, 32'hF, 32'hF);
+      ring.write_read(HOP_BEAM0 + b, TOL_ENERGY, 32'hFFFF_FFFF, reset_tol_energy);
+      ring.write_read(HOP_BEAM0 + b, TOL_CHECKSUM, 32'hFFFF_FFFF, reset_tol_checksum);
+    end
+
+    // read-only registers ignore writes
+    ring.write(HOP_TOP, TOP_ID, 32'hFFFF_FFFF);
+    ring.write(HOP_TOP, SCRUB_STATUS, 32'hFFFF_FFFF);
+    ring.write(HOP_TOP, SCRUB_ERRORS, 32'hFFFF_FFFF);
+    ring.write(HOP_TOP, DED_ADDR, 32'hFFFF_FFFF);
+    ring.write(HOP_TOP, GOLD_RDATA, 32'hFFFF_FFFF);
+    ring.write(HOP_TOP, GOLD_RCHECK, 32'hFFFF_FFFF);
+    ring.write(HOP_TOP, FAULT_COUNT, 32'hFFFF_FFFF);
+    for (int b = 0; b < 4; b++) begin
+      ring.write(HOP_BEAM0 + b, BEAM_ID, 32'hFFFF_FFFF);
+      ring.write(HOP_BEAM0 + b, FRAME_COUNT, 32'hFFFF_FFFF);
+      ring.write(HOP_BEAM0 + b, FAIL_COUNT, 32'hFFFF_FFFF);
+      ring.write(HOP_BEAM0 + b, SAT_COUNT, 32'hFFFF_FFFF);
+      ring.write(HOP_BEAM0 + b, LAST_VERDICT, 32'hFFFF_FFFF);
+    end
+
+    // unused addresses read 0 and ignore writes
+    unused_top = '{8'h0B, 8'h0C, 8'h0F, 8'h13, 8'h1F, 8'h20, 8'h7F, 8'h80, 8'hFF};
+    unused_beam = '{8'h09, 8'h0F, 8'h10, 8'h12, 8'h40, 8'h80, 8'hFF};
+    foreach (unused_top[i]) begin
+      ring.write(HOP_TOP, unused_top[i], 32'hFFFF_FFFF);
+      ring.expect_register(HOP_TOP, unused_top[i], 32'hFFFF_FFFF, 32'h0);
+    end
+    for (int b = 0; b < 4; b++)
+      foreach (unused_beam[i]) begin
+        ring.write(HOP_BEAM0 + b, unused_beam[i], 32'hFFFF_FFFF);
+        ring.expect_register(HOP_BEAM0 + b, unused_beam[i], 32'hFFFF_FFFF, 32'h0);
+      end
+    check_reset_values();
+
+    // packets that no node serves
+    for (int hop = 5; hop < 8; hop++) begin
+      ring.read_header(ring.header(0, 0, hop), TOP_ID, data, head);
+      if (head[6] !== 1'b0 || int'(head[5:3]) != hop - 5 || data !== 32'h0)
+        fail($sformatf("read with hop %0d returned header %02h data %08h", hop, head, data));
+      ring.write(hop, CHECK_ENABLE, 32'h0);
+      ring.write(hop, SCRUB_CTRL, 32'hF0);
+    end
+    ring.read_header(ring.header(0, 1, 0), TOP_ID, data, head);
+    if (head !== ring.header(0, 1, 0) || data !== 32'h0)
+      fail($sformatf("read with done set returned header %02h data %08h", head, data));
+    ring.build(packet, ring.header(1, 1, 0), SCRUB_CTRL, 32'hF0);
+    ring.send(packet);
+    ring.build(packet, ring.header(1, 1, 1), CHECK_ENABLE, 32'h0);
+    ring.send(packet);
+
+    // a write cut by the next header has no effect
+    for (int keep = 2; keep < 6; keep++) begin
+      ring.build(cut, ring.header(1, 0, HOP_BEAM0 + 1), CHECK_ENABLE, 32'h0);
+      ring.build(packet, ring.header(1, 0, HOP_TOP), GOLD_ADDR, 32'(keep));
+      while (cut.size() > keep)
+        void'(cut.pop_back());
+      foreach (packet[i])
+        cut.push_back(packet[i]);
+      ring.send(cut);
+    end
+    ring.build(cut, ring.header(1, 0, HOP_TOP), SCRUB_CTRL, 32'hF0);
+    void'(cut.pop_back());
+    ring.build(packet, ring.header(0, 0, HOP_TOP), TOP_ID, 32'h0);
+    foreach (packet[i])
+      cut.push_back(packet[i]);
+    ring.send(cut);
+    ring.expect_register(HOP_TOP, GOLD_ADDR, 32'h1FF, 32'd5);
+    ring.write(HOP_TOP, GOLD_ADDR, 32'h0);
+    check_reset_values();
+
+    // golden copy access: coded writes, raw writes, raw reads, address steps
+    ring.write(HOP_TOP, GOLD_ADDR, 32'h010);
+    ring.write(HOP_TOP, GOLD_WDATA, 32'hDEAD_BEEF);
+    ring.write(HOP_TOP, GOLD_WDATA, 32'h0000_0001);
+    ring.write(HOP_TOP, GOLD_WDATA, 32'h8000_0000);
+    ring.expect_register(HOP_TOP, GOLD_ADDR, 32'h1FF, 32'h013);
+    ring.write(HOP_TOP, GOLD_CHECK, 32'h8000_0055);
+    ring.write(HOP_TOP, GOLD_WDATA, 32'h1357_9BDF);
+    ring.write(HOP_TOP, GOLD_CHECK, 32'h0000_002A);
+    ring.write(HOP_TOP, GOLD_WDATA, 32'h2468_ACE0);
+    ring.write(HOP_TOP, GOLD_ADDR, 32'h010);
+    ring.write(HOP_TOP, GOLD_CMD, 32'h1);
+    ring.idle(8);
+    ring.expect_register(HOP_TOP, GOLD_RDATA, 32'hFFFF_FFFF, 32'hDEAD_BEEF);
+    ring.expect_register(HOP_TOP, GOLD_RCHECK, 32'h7F, 32'(secded_check(32'hDEAD_BEEF)));
+    ring.expect_register(HOP_TOP, GOLD_ADDR, 32'h1FF, 32'h011);
+    ring.write(HOP_TOP, GOLD_CMD, 32'h0);
+    ring.idle(8);
+    ring.expect_register(HOP_TOP, GOLD_ADDR, 32'h1FF, 32'h011);
+    ring.expect_register(HOP_TOP, GOLD_RDATA, 32'hFFFF_FFFF, 32'hDEAD_BEEF);
+    ring.expect_golden(32'h011, golden_word(32'h0000_0001), "coded write");
+    ring.expect_golden(32'h012, golden_word(32'h8000_0000), "coded write");
+    ring.expect_golden(32'h013, {25'b0, 7'h55, 32'h1357_9BDF}, "raw write");
+    ring.expect_golden(32'h014, golden_word(32'h2468_ACE0), "coded write with raw mode off");
+    ring.write(HOP_TOP, GOLD_ADDR, 32'h1FF);
+    ring.write(HOP_TOP, GOLD_WDATA, 32'h0F0F_0F0F);
+    ring.expect_register(HOP_TOP, GOLD_ADDR, 32'h1FF, 32'h000);
+    ring.expect_golden(32'h1FF, golden_word(32'h0F0F_0F0F), "coded write at the last address");
+    ring.expect_register(HOP_TOP, GOLD_ADDR, 32'h1FF, 32'h000);
+    ring.write(HOP_TOP, GOLD_CHECK, 32'h0);
+
+    // an input fault flag: fault_irq, mask, write 1 to clear
+    driver.load("workload");
+    clocks.wait_samp_edge(clocks.samp_release_edge + START_CLOCKS + 16);
+    monitor.allow(1);
+    driver.stim[1 + 4] = driver.stim[1 + 3];
+    driver.stim[1 + 3] = driver.stim[1 + 2];
+    driver.lines = 5;
+    driver.play(0);
+    clocks.wait_samp(8);
+    flag = 32'(1) << flag_bit(2, CLASS_INPUT);
+    monitor.wait_rise(samp_edge + 40, rise);
+    if (rise < 0)
+      fail("no fault_irq after a repeated sample of beam 2");
+    clocks.wait_ring(17);
+    ring.expect_register(HOP_TOP, FAULT_FLAGS, 32'h001F_FFFF, flag);
+    ring.expect_register(HOP_TOP, FAULT_COUNT, 32'hFFFF_FFFF, 32'h0);
+    ring.write(HOP_TOP, FAULT_MASK, flag);
+    clocks.wait_samp(60);
+    if (fault_irq !== 1'b0)
+      fail("fault_irq high with its only flag masked");
+    ring.write_read(HOP_TOP, FAULT_MASK, 32'h001F_FFFF, 32'h001F_FFFF ^ flag);
+    clocks.wait_samp(60);
+    if (fault_irq !== 1'b1)
+      fail("fault_irq low with an unmasked flag set");
+    ring.write(HOP_TOP, FAULT_MASK, 32'h0);
+    ring.write(HOP_TOP, FAULT_FLAGS, 32'h000F_BFFF);
+    ring.idle(20);
+    ring.expect_register(HOP_TOP, FAULT_FLAGS, 32'h001F_FFFF, flag);
+    ring.write(HOP_TOP, FAULT_FLAGS, flag);
+    monitor.wait_low(samp_edge + 400, low);
+    if (!low)
+      fail("fault_irq still high after its flag was cleared");
+    monitor.allow(0);
+    ring.idle(20);
+    ring.expect_register(HOP_TOP, FAULT_FLAGS, 32'h001F_FFFF, 32'h0);
+  endtask
+
+  // each run is a process of its own, started once both resets are released
+  bit ready = 0;
+
+  initial begin
+    ring = new(ring_port);
+    ring.start();
+    for (int b = 0; b < 4; b++)
+      fail_counts[b] = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("INFO run %s, clk_samp period %0.3f ns", test_name, clocks.samp_period_ns);
+    read_tolerances();
+    read_golden_file();
+
+    clocks.wait_ring(3);
+    clocks.ring_mid_cycle();
+    clocks.ring_reset_release();
+    clocks.wait_samp(3);
+    clocks.samp_mid_cycle();
+    clocks.samp_reset_release();
+    clocks.wait_samp(4);
+    monitor.start();
+    clocks.wait_ring_edge(clocks.ring_release_edge + 4);
+    if (!(test_name inside {"workload", "faults", "reset_samp", "reset_ring", "scrub", "bank_switch",
+                            "input_faults", "full_scale", "registers", "handshake"})) begin
+      fail({"unknown run ", test_name});
+      finish();
+    end
+    ready = 1;
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "workload") begin
+      run_workload();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "faults") begin
+      run_faults();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "reset_samp") begin
+      run_reset_samp();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "reset_ring") begin
+      run_reset_ring();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "scrub") begin
+      run_scrub();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "bank_switch") begin
+      run_bank_switch();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "input_faults") begin
+      run_input_faults();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "full_scale") begin
+      run_full_scale();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "registers") begin
+      run_registers();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "handshake") begin
+      run_handshake();
+      finish();
+    end
+  end
+
+  initial begin
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, watchdog_us));
+    finish();
+  end
+
+endmodule
