@@ -72,7 +72,7 @@ read_route_constraints
 # limits, then setup and hold at both corners
 estimate_parasitics -placement
 report_corners 7_cts_tree
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)

@@ -62,6 +62,7 @@ export MODE_SDC_FILES = func $(SDC_FILE) shift $(subst _func.sdc,_shift.sdc,$(SD
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* \
   sg13g2_decap_*
 export CLOCK_CELLS = sg13g2_buf_* sg13g2_inv_* sg13g2_slgcp_* sg13g2_lgcp_*
+export TEST_CONTROL_PORTS = scan_en test_mode
 
 # clock tree
 CTS_SETTINGS = PORT_BUFFER CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_MAX_SLEW CTS_ROOT_BUFFER CTS_BUFFERS CTS_SETUP_MARGIN HOLD_MARGIN \

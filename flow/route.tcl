@@ -74,7 +74,7 @@ report_corners 8_global_route_before
 
 # repair on global routes, rerouting the nets that it touched
 global_route -start_incremental
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
@@ -84,7 +84,7 @@ global_route -end_incremental
 # are repaired once more on the new routes, and hold after them.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+repair_limits -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/reports/8_congestion_repaired.rpt
@@ -113,7 +113,7 @@ write_spef $::env(RESULTS_DIR)/8_route.spef
 read_spef $::env(RESULTS_DIR)/8_route.spef
 report_corners 8_route_extracted
 global_route -start_incremental
-repair_design
+repair_limits
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)

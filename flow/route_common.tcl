@@ -51,6 +51,17 @@ proc read_route_constraints {} {
   }
 }
 
+# Sign-off holds slew and load limits also on nets that case analysis keeps constant,
+# so the limits are repaired with the test controls free.
+proc repair_limits {args} {
+  foreach {mode sdc} $::env(MODE_SDC_FILES) {
+    set_mode $mode
+    unset_case_analysis [get_ports $::env(TEST_CONTROL_PORTS)]
+  }
+  repair_design {*}$args
+  read_route_constraints
+}
+
 proc load_checkpoint {path} {
   set_thread_count $::env(THREADS)
   define_scenes
