@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Writes the equivalence job of a netlist against the RTL reference, and the netlist copy
-that it reads. The reference, its boxes and the synthesis stages are already in FOLDER/in."""
+"""Writes the equivalence job of a netlist and the netlist copy that it reads. The golden side
+is the RTL reference, whose boxes and synthesis stages are already in FOLDER/in, or another
+netlist of the same level."""
 
 import argparse
 import os
@@ -34,6 +35,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--golden", help="a netlist in place of the RTL reference")
     parser.add_argument("--folder", required=True)
     parser.add_argument("--remove-port", nargs="*", default=[])
     parser.add_argument("--clock", nargs="+", required=True)
@@ -63,25 +65,35 @@ def main():
     constants = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in arguments.constant))
     libraries = ", ".join(f"'{os.path.realpath(path)}'" for path in arguments.liberty)
     clocks = ", ".join(f"'{clock}'" for clock in arguments.clock)
-    job = [
-        "input_paths:",
-        "  - ['in/ref.v', 'in/ref.v.boxes']",
-        "  - ['in/netlist.v', 'in/ref.v.boxes']",
+    if arguments.golden:
+        job = [
+            "input_paths:",
+            "  - ['in/golden.v']",
+            "  - ['in/netlist.v']",
+        ]
+    else:
+        job = [
+            "input_paths:",
+            "  - ['in/ref.v', 'in/ref.v.boxes']",
+            "  - ['in/netlist.v', 'in/ref.v.boxes']",
+        ]
+    job += [
         f"verilog_design1_top: '{arguments.top}'",
         f"verilog_design2_top: '{arguments.top}'",
         f"liberty_files: [{libraries}]",
         "mode: replace",
-        f"golden_x: {'dont_care' if loose else 'free'}",
-        "coarse_cells: true",
         f"clock: [{clocks}]",
     ]
+    if not arguments.golden:
+        job += [f"golden_x: {'dont_care' if loose else 'free'}", "coarse_cells: true"]
     # several clocks leave pulses at clocks and crossings to the crossing and timing checks
     if len(arguments.clock) > 1:
         job.append("control_rule: off")
     if constants:
         job.append(f"constants: {{{constants}}}")
+    if not arguments.golden:
+        job.append("hints: ['in/stages']")
     job += [
-        "hints: ['in/stages']",
         f"threads: {arguments.threads}",
         f"budget_wall_s: {arguments.wall}",
         "report_json: report.json",
