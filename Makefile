@@ -59,7 +59,7 @@ PLACED_BEAM := $(BUILD)/layout/pfb_beam/6_detail_place
 $(PLACED_BEAM).odb: synth-beam
 	$(MAKE) pfb_beam-detail_place
 $(PLACED_BEAM).def: $(PLACED_BEAM).odb ;
-$(eval $(call equivalence_rule,pfb_beam,pfb_beam_placed,$(PLACED_BEAM).v))
+$(eval $(call netlist_equivalence_rule,pfb_beam,pfb_beam_placed,$(BUILD)/synth/pfb_beam/pfb_beam.v,$(PLACED_BEAM).v))
 EARLY_pfb_beam ?= $(PLACED_BEAM).def
 else
 EARLY_pfb_beam ?= $(BUILD)/synth/pfb_beam/pfb_beam.v
@@ -101,7 +101,7 @@ ci-early: early
 
 ifneq ($(wildcard flow/layout.mk),)
 ci-layout: $(PLACED_BEAM).odb
-ci-eqcheck: $(BUILD)/eqcheck/pfb_beam_placed/passed
+ci-eqcheck: $(BUILD)/eqcheck/pfb_beam/passed $(BUILD)/eqcheck/pfb_beam_placed/passed
 ci-floorplan: $(PLACED_BEAM).odb
 	$(MAKE) pfb_beam-check
 else
