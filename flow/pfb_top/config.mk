@@ -56,7 +56,9 @@ export PDN_STRAP_PITCH = 50.4
 export PDN_STRAP_OFFSET = 10
 export PDN_TOP_STRAP_WIDTH = 5.0
 export PDN_TOP_STRAP_PITCH = 100.8
-export PDN_TOP_STRAP_OFFSET = 20
+# a TopMetal2 strap across the end of a partition's or the top's TopMetal1 straps gets no via, so the
+# offset is chosen for the partitions' places: 20 left 23 such crossings at partition 3's south edge
+export PDN_TOP_STRAP_OFFSET = 10
 export PDN_SRAM_STRAP_WIDTH = 2.0
 export PDN_SRAM_STRAP_PITCH = 20
 export PDN_SRAM_STRAP_OFFSET = 5
