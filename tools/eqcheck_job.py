@@ -45,20 +45,25 @@ def main():
     parser.add_argument("--wall", type=int, default=1800, help="seconds")
     arguments = parser.parse_args()
 
-    with open(arguments.netlist) as source:
-        text = source.read()
-    if arguments.remove_port:
-        text = drop_ports(text, arguments.top, arguments.remove_port)
-    with open(os.path.join(arguments.folder, "in", "netlist.v"), "w") as copy:
-        copy.write(text)
+    copies = [(arguments.netlist, "netlist.v")]
+    if arguments.golden:
+        copies.append((arguments.golden, "golden.v"))
+    for path, name in copies:
+        with open(path) as source:
+            text = source.read()
+        if arguments.remove_port:
+            text = drop_ports(text, arguments.top, arguments.remove_port)
+        with open(os.path.join(arguments.folder, "in", name), "w") as copy:
+            copy.write(text)
 
-    # An x of the RTL (a read past an array's end, say) may take any value in the netlist.
+    # an x of the RTL (a read past an array's end, say) may take any value in the netlist
     loose = []
-    with open(os.path.join(arguments.folder, "in", "ref.findings")) as findings:
-        for line in findings:
-            kind, _, place = line.strip().partition(" ")
-            if kind in ("x", "undriven", "full_case", "parallel_case"):
-                loose.append(f"{kind} {place}")
+    if not arguments.golden:
+        with open(os.path.join(arguments.folder, "in", "ref.findings")) as findings:
+            for line in findings:
+                kind, _, place = line.strip().partition(" ")
+                if kind in ("x", "undriven", "full_case", "parallel_case"):
+                    loose.append(f"{kind} {place}")
     for item in loose:
         print(f"unknown value in the RTL, taken as free: {item}")
 
