@@ -79,7 +79,7 @@ bench:
 # continuous integration: every step runs, and the make fails if any of them failed
 CI_STEPS := signoff-bench synth layout eqcheck early floorplan
 ci:
-	@mkdir -p $(BUILD)/ci
+	@mkdir -p $(BUILD)/ci && rm -f $(BUILD)/ci/summary.txt
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
@@ -90,7 +90,7 @@ ci:
 	  fi; \
 	  echo "ci: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci/summary.txt; \
 	test $$failed -eq 0
 
 .PHONY: $(addprefix ci-,$(CI_STEPS))
