@@ -2,7 +2,7 @@ First placement of both levels
 ==============================
 
 Both levels were placed again from the first synthesis with one weighted
-checksum, with the layout scripts of commit 8a3ae3b, four threads and the
+checksum, with the layout scripts of commit 9857df6, four threads and the
 committed functional constraints::
 
    make BUILD=build/layout/synth_run synth-beam synth-top
@@ -109,12 +109,14 @@ Top
    * - Corridor
      - 345.8 um from the south partitions to the keep-out
    * - Standard cells after repair
-     - 223,634 um2, 10,295 cells
+     - 224,038 um2, 10,332 cells
 
 The channels were 40 um in the run before. They are now at the 50 um limit
 and on the site grid, because the top's global route overflowed at their
 north ends and the 40 um channel left partitions 1 to 3 off the top's
-track grid.
+track grid. With partition 3 at its new place, the TopMetal2 straps at an
+offset of 20 um crossed the ends of its TopMetal1 straps, and 23 vias were
+left out. The offset is now 10 um, and the power grid has every via.
 
 Timing
 ------
@@ -135,8 +137,8 @@ timing model written from its placed database, so they are estimates.
      - 0
      - coefficient SRAM to its output register
    * - ``pfb_top``, constraints as committed
-     - -6.039 ns
-     - -10.502 ns
+     - -5.972 ns
+     - -10.467 ns
      - ``scan_in[26]`` to its first flop, timed on clk_samp
    * - ``pfb_top``, scan bit 26 on clk_ring
      - +0.124 ns
