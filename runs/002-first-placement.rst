@@ -12,11 +12,11 @@ committed functional constraints::
 
 The synthesis went to a folder of the layout's own because ``make
 synth-beam`` first stopped with no source files: the design files
-``designs/pfb_beam.json`` and ``design.json`` were not in the checkout. A
-first run with the file lists given on the command line and a second with
-the design files, once they were present, gave the same netlists of 24,597
-cells (4,260 registers) for the partition and 7,265 cells (2,371 registers)
-for the top.
+``designs/pfb_beam.json`` and ``design.json`` were not yet in the checkout.
+The netlists have 24,597 cells (4,260 registers) for the partition and 7,265
+cells (2,371 registers) for the top. Once the design files were committed,
+``make synth-beam synth-top`` gave the same netlists byte for byte, and
+``make pfb_beam-check pfb_top-check`` from them repeated every figure below.
 
 Partition
 ---------
