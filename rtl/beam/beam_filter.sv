@@ -34,6 +34,8 @@ module beam_filter #(
 );
 
   logic        ring_rst_n;
+  logic        samp_ring_rst_n;
+  logic        counts_rst_n;
   logic        config_rst_n;
 
   logic [23:0] new_sample;
@@ -97,6 +99,16 @@ module beam_filter #(
     .test_mode (test_mode),
     .rst_n_out (ring_rst_n)
   );
+
+  // the clk_samp reset as seen in clk_ring
+  reset_sync u_reset_samp_ring (
+    .clk       (clk_ring),
+    .rst_n_in  (rst_samp_n),
+    .test_mode (test_mode),
+    .rst_n_out (samp_ring_rst_n)
+  );
+
+  assign counts_rst_n = ring_rst_n & samp_ring_rst_n;
 
   // the clk_ring reset as seen in clk_samp
   reset_sync u_reset_ring_samp (
@@ -231,6 +243,7 @@ module beam_filter #(
   ) u_registers (
     .clk              (clk_ring),
     .rst_n            (ring_rst_n),
+    .counts_rst_n     (counts_rst_n),
     .ring_in_data     (ring_in_data),
     .ring_in_frame    (ring_in_frame),
     .ring_out_data    (ring_out_data),

@@ -4,6 +4,7 @@ module beam_registers #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        counts_rst_n,
   input  logic [7:0]  ring_in_data,
   input  logic        ring_in_frame,
   output logic [7:0]  ring_out_data,
@@ -127,7 +128,8 @@ module beam_registers #(
     end
   end
 
-  // counter copies: request toggle, copy taken when the acknowledge matches
+  // counter copies: request toggle, copy taken when the acknowledge matches;
+  // the copies clear while clk_samp is in reset, since no copy can arrive then
   sync2 #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
@@ -138,8 +140,8 @@ module beam_registers #(
     .sync_out (ack_sync)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge counts_rst_n) begin
+    if (!counts_rst_n) begin
       count_request <= 1'b0;
       frame_copy <= 32'd0;
       fail_copy <= 32'd0;
