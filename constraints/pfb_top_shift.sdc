@@ -40,13 +40,13 @@ set_input_delay {*}$ring_outside -min 0.0 [get_ports {ring_in_data[*] ring_in_fr
 set_output_delay {*}$ring_outside -max 16.0 [get_ports {ring_out_data[*] ring_out_frame}]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {ring_out_data[*] ring_out_frame}]
 
-# scan chains, south edge: the sixth chain of each partition and the top's last are on clk_ring
+# scan chains, south edge: the sixth chain of each partition and the top's last two are on clk_ring
 set samp_chains {}
 set samp_chain_ends {}
 set ring_chains {}
 set ring_chain_ends {}
 for {set bit 0} {$bit < 28} {incr bit} {
-  if {$bit % 6 == 5 || $bit == 27} {
+  if {$bit % 6 == 5 || $bit >= 26} {
     lappend ring_chains [get_ports scan_in[$bit]]
     lappend ring_chain_ends [get_ports scan_out[$bit]]
   } else {
