@@ -236,7 +236,27 @@ All pins are on the northern part of the west edge.
      - scan chains, five on clk_samp and one on clk_ring
 
 Scan ports stand in the RTL with ``scan_out`` driven low; the chains are
-stitched in the layout.
+stitched in the layout. Every chain ends on a flop with an asynchronous
+reset, so ``scan_out`` is known after reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``pfb_top`` scan bits
+     - Chains
+     - Clock
+   * - 0 to 4, 6 to 10, 12 to 16, 18 to 22
+     - partitions 0 to 3, chains 0 to 4
+     - ``clk_samp``
+   * - 5, 11, 17, 23
+     - partitions 0 to 3, chain 5
+     - ``clk_ring``
+   * - 24, 25
+     - top
+     - ``clk_samp``
+   * - 26, 27
+     - top
+     - ``clk_ring``
 
 Sample stream
 -------------
