@@ -66,6 +66,14 @@ EARLY_pfb_beam ?= $(BUILD)/synth/pfb_beam/pfb_beam.v
 endif
 EARLY_pfb_top ?= $(BUILD)/synth/pfb_top/pfb_top.v
 
+# routing, hand-off views and the project's own sign-off scripts
+ifneq ($(wildcard flow/route.mk),)
+include flow/route.mk
+endif
+ifneq ($(wildcard flow/signoff_scripts.mk),)
+include flow/signoff_scripts.mk
+endif
+
 # constraints and taps of each level before routing
 early: early-pfb_beam early-pfb_top
 early-%: always
