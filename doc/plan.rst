@@ -190,3 +190,45 @@ synchronized into clk_samp (two clocks of 7.4 ns), a write within a few
 clk_samp clocks, and the acknowledge synchronized back (two clk_ring
 clocks). About four clk_ring clocks per address give 1,024 clocks, or
 41 us at 25 MHz.
+
+Partition port budgets. The top launches ``in_*`` from the second stage of
+its corridor pipe, at most one corridor stage (1 mm) from the partition's
+pins, and captures ``out_*`` and ``chk_*`` in the first stage of its return
+pipe, placed beside the pins. The partition's budgets follow from that
+path at the slow corner with the grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the partition
+     - Made up of
+     - Left to the partition
+   * - ``in_*``
+     - input 2.5 ns
+     - clock to output of the corridor flop 0.42 ns, 1 mm of buffered
+       wire about 1.0 ns, clock skew between the levels 0.3 ns, 0.8 ns spare
+     - 4.69 ns from pin to register
+   * - ``out_*``, ``chk_*``, ``coef_ack``
+     - output 1.5 ns
+     - wire of up to 100 um 0.1 ns, setup of the capture flop 0.17 ns,
+       clock skew 0.3 ns, 0.9 ns spare
+     - 5.69 ns from clock to pin
+   * - ``coef_*`` in, ``ring_*``
+     - 16 ns, as the top's ring pins
+     - up to 3 mm between the scrubber or the previous ring node and the
+       pins, about 3 ns
+     - 23 ns
+   * - ``scan_*`` in shift
+     - 20 ns
+     - the top's scan budget of 16 ns and up to 4 ns from the south edge to
+       the partition's pins
+     - 19 ns
+
+``coef_ack`` is synchronized by the scrubber, so at the top it is bounded
+as a crossing. The resets are bounded to 6 ns from the pins to the reset
+synchronizers (20 ns in scan shift, where the synchronizers are bypassed
+and the pins drive every register). Every path between ``clk_samp`` and
+``clk_ring`` is bounded to 6 ns, less than one ``clk_samp`` period, so that
+the bits of a synchronized word and a handshake toggle arrive within one
+``clk_samp`` clock of each other.
