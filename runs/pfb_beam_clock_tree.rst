@@ -72,4 +72,8 @@ repaired in both modes (383 hold buffers):
 
 Hold slacks include the flow's extra 0.1 ns at the SRAM clock pins.
 
+The same settings on the redone placement (1,178 x 1,183 um) gave 615 + 57
+buffers, 10 to 11 levels on clk_samp and 7 on clk_ring, a clk_samp latency of
+1.83 to 1.92 ns, 86 ps of skew and 141 ps at the worst register pin.
+
 .. image:: img/pfb_beam_clock.png

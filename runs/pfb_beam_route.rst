@@ -11,20 +11,24 @@ cell pins and rails and is left out of the signal range.
 Global route
 ------------
 
-The first global route ended with one gcell edge one track over its adjusted
-capacity, with free tracks left in it, so nothing overflows. Metal2 is 38 %
-used, Metal3 31 %, Metal4 27 % and Metal5 19 %. The tightest region, in the west column at (130, 878 um),
-is at 104 % of what detailed routing can fill. Setup and hold were judged here first and were met:
+On the first placement (1,267 um square) the global route ended with one gcell
+edge one track over its adjusted capacity, with free tracks left in it. After
+the netlist and floorplan were redone (1,178 x 1,183 um), no gcell edge is
+over. Metal2 is 39 % used, Metal3 29 %, Metal4 25 % and Metal5 16 %, and the
+tightest region, at (403, 446 um), is at 103 % of what detailed routing can
+fill. Setup and hold were judged here first and were met:
 
 .. code-block:: text
 
-   func_slow: setup worst 0.251 ns, total 0.000 ns; hold worst 0.197 ns, total 0.000 ns
-   func_fast: setup worst 3.993 ns, total 0.000 ns; hold worst 0.050 ns, total 0.000 ns
+   func_slow: setup worst 0.393 ns, total 0.000 ns; hold worst 0.197 ns, total 0.000 ns
+   func_fast: setup worst 3.961 ns, total 0.000 ns; hold worst 0.052 ns, total 0.000 ns
+   shift_slow: setup worst 4.420 ns, total 0.000 ns; hold worst 0.197 ns, total 0.000 ns
+   shift_fast: setup worst 5.359 ns, total 0.000 ns; hold worst 0.052 ns, total 0.000 ns
 
-After the repair on global routes, the rerouted nets between the two bands
-went round the SRAM column, and a leaving-word register at (1084, 459 um)
-drove a load at (1094, 807 um) with a 1.3 ns slew. The limits are now repaired
-a second time on the new routes, and hold after them.
+On the first placement the rerouted nets between the two bands went round
+the SRAM column after the repair on global routes, and a leaving-word register
+at (1084, 459 um) drove a load at (1094, 807 um) with a 1.3 ns slew. The limits
+are now repaired a second time on the new routes, and hold after them.
 
 Detailed route
 --------------
@@ -40,21 +44,24 @@ there. The finishing step now writes the SPEF and reads it back.
 Final figures
 -------------
 
+Flow figures on extracted parasitics, with the aging derate at the slow corner
+and the flow's extra 0.1 ns of hold at the SRAM clock pins:
+
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Result
    * - Setup, func, slow corner
-     - +0.250 ns worst, 0 total
+     - +0.400 ns worst, 0 total
    * - Setup, func, fast corner
-     - +4.012 ns
+     - +3.991 ns
    * - Setup, shift, slow corner
-     - +4.627 ns
+     - +4.415 ns
    * - Hold, slow corner (both modes)
-     - +0.281 ns
+     - +0.301 ns
    * - Hold, fast corner (both modes)
-     - +0.081 ns
+     - +0.093 ns
    * - Slew, capacitance and fanout limits
      - no violation
    * - Router rule check
@@ -64,13 +71,11 @@ Final figures
    * - Wiring check (opens, dead ends)
      - 0 faults
    * - Area, cells and macros
-     - 1,038,029 um2, 64 % of the core
+     - 898,092 um2, 67 % of the core
    * - Wire length
-     - 1,796 mm, 300,000 vias
+     - 1,304 mm, 220,000 vias
 
-Timing is the flow's own, on extracted parasitics with the aging derate at
-the slow corner. Hold slacks include the flow's extra 0.1 ns at the SRAM clock
-pins.
+Sign-off figures are in the record of the sign-off runs.
 
 Clock trunks
 ------------
@@ -79,10 +84,10 @@ The trunk report on the final DEF fails:
 
 .. code-block:: text
 
-   trunk nets 134, segments with violations 465
+   trunk nets 136, segments with violations 413
 
-All 40.6 mm of trunk wiring between the tree's cells (21.0 mm on Metal5,
-19.6 mm on Metal4) is at 0.4 um width with 0.42 um spacing. The violations
+All 34.5 mm of trunk wiring between the tree's cells (18.6 mm on Metal5,
+15.9 mm on Metal4) is at 0.4 um width with 0.42 um spacing. The violations
 all sit where a trunk drops onto a buffer's Metal1 pin:
 
 .. list-table::
@@ -94,36 +99,31 @@ all sit where a trunk drops onto a buffer's Metal1 pin:
      - Total
      - Kind
    * - Metal2
-     - 109
-     - 0.96 um
-     - 46 um
+     - 84
+     - 0.84 um
+     - 35 um
      - via landings and their minimum-area extensions
    * - Metal3
-     - 162
-     - 1.20 um
-     - 44 um
+     - 123
+     - 0.85 um
+     - 31 um
      - via landings and jogs of one or two tracks
    * - Metal4
-     - 189
-     - 14.3 um
-     - 201 um
+     - 204
+     - 2.31 um
+     - 200 um
      - single-width tapers next to a pin
    * - Metal5
-     - 5
+     - 2
      - 0.44 um
      - 1 um
      - single-width tapers next to a pin
 
-The two longest tapers (14.3 and 10.1 um) are on the root nets at the clk_samp
-and clk_ring pins, which sit on Metal3 at the partition edge. Holding the
-trunks to Metal4 and Metal5 up to the pins cut the count from 908 to 479, and
-free sites beside the tree's cells to 465. Routing the trunks alone, before
-any other net, still left 439, so the stubs come from the way into the pins
-and not from crowding. Whether such pin access counts as a trunk segment is
-for the report's owner to decide. Clock pins on Metal5 would take the
-root tapers away.
+On the first placement, holding the trunks to Metal4 and Metal5 up to the pins
+cut the count from 908 to 479, and free sites beside the tree's cells to 465.
+Routing the trunks alone, before any other net, still left 439, and keeping
+other nets' global routes off the tree's cells 438, so the stubs come from the
+way into the pins and not from crowding. Whether such pin access counts as a
+trunk segment is for the report's owner to decide.
 
 .. image:: img/pfb_beam_routed.png
-
-Not run: the sign-off command, since the partition's design file did not exist
-yet.

@@ -4,10 +4,11 @@ pfb_top clock tree and global route
 The top was taken from its detailed placement of 19 December 2026 through the
 clock tree and into global routing (``make -f flow/route.mk pfb_top-route``),
 with the routed partition's abstract and its slow, typical and fast timing
-views.
+views. It was run twice: on the first floorplan, with 40 um channels between
+the south partitions, and on the second, with 50 um channels.
 
-Clock tree
-----------
+Clock tree, first floorplan
+---------------------------
 
 The tree builder balanced the top's registers and SRAMs against the
 partitions' own insertion delay of about 1.6 ns. clk_samp got 228 buffers in up
@@ -45,8 +46,8 @@ No path within one clock fails. Repair spent about 550 buffers on these
 crossings, on top of about 300 from placement. Hold is met at both corners after 262 hold buffers, and the shift
 mode meets setup by 12.6 ns.
 
-Global route
-------------
+Global route, first floorplan
+-----------------------------
 
 Global routing does not finish. With the adjustments of the partition (0.65,
 0.5, 0.15) 447 nets must leave the area of the three south partitions across
@@ -79,6 +80,48 @@ Each partition brings about 150 pins within the top 280 um of its west edge,
 and the 0/1 channel also carries the ring, fault and scan nets from the pins at
 its south end up to the corridor. A 40 um channel offers about 83 tracks on
 each vertical layer, so the two vertical layers of one channel cannot take one
-partition's pins and those nets together. The channels need the plan's full
-50 um and fewer nets through the 0/1 channel, or the partitions' pins need to
-reach the corridor another way. The top was not routed further.
+partition's pins and those nets together.
+
+Second floorplan
+----------------
+
+With 50 um channels the constraints had also gained their crossings, and
+setup in the functional mode fails only at scan_out[0] to scan_out[2], by
+0.11 ns on placement estimates: the partition's clock-to-output of 3.67 ns
+plus 2.4 mm of wire to the south pins, against a budget of 3.7 ns. The clock
+tree has 231 and 192 buffers in up to 14 and 13 levels, since the top's
+registers wait for the partitions' insertion delay.
+
+Global routing still does not finish:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustments (Metal2, Metal3, above)
+     - Nets across the 0/1 channel's edge
+     - Tracks
+     - Gcell edges over capacity
+     - Worst gcell
+   * - 0.65, 0.5, 0.15
+     - 261
+     - 228
+     - 2,235
+     - 216 %
+   * - 0.15 on every layer
+     - over the tracks
+     -
+     - 758
+     - 214 %
+   * - none
+     - over the tracks
+     -
+     - 171
+     - 214 %
+
+The worst gcell is at (1296, 1195 um), where partition 1's pins meet the mouth
+of the 0/1 channel. About 148 of the 261 nets are partition 1's pins and
+about 80 come from the ring, fault and scan pins at the channel's south end,
+so the channel has to carry the length of the die for the test pins as well.
+Moving the 58 scan and test pins out of the 0/1 channel (to the south end of
+the west margin, say) would leave about 180 nets for the 228 tracks. The top
+was not routed further.
