@@ -24,6 +24,12 @@ $(foreach design,pfb_beam pfb_top,$(foreach target,$(ROUTE_STAGES) trunks,\
 
 pfb_top-cts pfb_top-route pfb_top-finish pfb_top-gds pfb_top-views: pfb_beam-views pfb_beam-gds
 
+# the placed checkpoints come from the layout make include, where that is loaded too
+ifneq ($(filter %flow/layout.mk,$(MAKEFILE_LIST)),)
+pfb_beam-cts: pfb_beam-detail_place
+pfb_top-cts: pfb_top-detail_place
+endif
+
 else
 
 include flow/$(ROUTE_DESIGN)/config.mk
