@@ -1,0 +1,3 @@
+run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
+001,2026-12-19,pfb_beam,synthesis,-1.312,-79.70,,,,789266,24713
+001,2026-12-19,pfb_top,synthesis,-0.070,-0.21,,,,502866,7265
