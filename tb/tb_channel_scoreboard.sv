@@ -15,9 +15,9 @@ module tb_channel_scoreboard (
   localparam int MAX_ROUNDS = 512;
 
   // round f of beam b starts at the top, nominally, this many clocks after
-  // the stream start: its last sample ends rotation 64 f + 16 b + 63, the
-  // partition's last output follows 164 clocks after that, and the round is
-  // read out once beam 0's next window starts
+  // the stream start: beam 3's last sample of round f ends rotation
+  // 64 f + 111, its last output follows 164 clocks later, and the round is
+  // read out from the next clock
   localparam longint NOMINAL_OFFSET = 612;
 
   // frames of a looped stream depend on the seven frames before them

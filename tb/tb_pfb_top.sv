@@ -266,11 +266,11 @@ module tb_pfb_top;
     return frame;
   endfunction
 
-  // rounds that the stream played so far lets the top emit
+  // rounds whose last frame, beam 3's, the stream played so far completes
   function automatic int rounds_emitted();
-    int rounds;
-    rounds = driver.rotations / 64 - 1;
-    return rounds < 0 ? 0 : rounds;
+    if (driver.rotations < 112)
+      return 0;
+    return (driver.rotations - 112) / 64 + 1;
   endfunction
 
   function automatic int frames_done(int beam);
@@ -727,34 +727,29 @@ module tb_pfb_top;
 
   int trials [0:15];
 
-  task automatic plant_trials();
-    logic [63:0] planted;
-    int address;
-    for (int k = 0; k < 16; k++) begin
-      address = 256 + trials[k];
-      planted = golden_word(golden[address][31:0] ^ 32'h0000_0100);
-      ring.write(HOP_TOP, GOLD_CHECK, {1'b1, 24'b0, planted[38:32]});
-      ring.write(HOP_TOP, GOLD_ADDR, 32'(address));
-      ring.write(HOP_TOP, GOLD_WDATA, planted[31:0] ^ 32'h0000_0020);
-    end
-    ring.write(HOP_TOP, GOLD_CHECK, 32'h0);
-  endtask
-
+  // the scrubber's visits follow the enable write at fixed distances, so a
+  // pass timed once is repeated after a ring reset and a new enable
   task automatic run_scrub();
     longint start;
     longint seen;
     longint earlier;
-    longint pass_start;
-    longint period;
     longint longest;
-    longint visit [0:15];
+    longint enable_edge;
     longint sample;
     longint previous_sample;
-    longint land;
+    real middle [0:15];
+    real mean_address;
+    real mean_middle;
+    real spread;
+    real slope;
+    real intercept;
+    longint target;
+    bit late;
     logic [31:0] status;
     logic [31:0] count;
+    logic [63:0] planted;
+    int address;
     int visited;
-    int after_read;
     int double_address;
     logic [63:0] double_word;
     realtime limit;
@@ -764,82 +759,105 @@ module tb_pfb_top;
 
     load_golden(0, 512);
     for (int k = 0; k < 16; k++)
-      trials[k] = 128 + 8 * k;
+      trials[k] = 128 + 4 * k;
 
     // single errors: a data bit, check bit c[2], and c[6] in bank 1
     ring.golden_write_raw(10, golden[10][31:0] ^ 32'h0002_0000, golden[10][38:32]);
     ring.golden_write_raw(77, golden[77][31:0], golden[77][38:32] ^ 7'h04);
     ring.golden_write_raw(289, golden[289][31:0], golden[289][38:32] ^ 7'h40);
 
+    // single errors in bank 1, which no beam uses, to time the scrubber
+    for (int k = 0; k < 16; k++)
+      ring.golden_write_raw(256 + trials[k], golden[256 + trials[k]][31:0] ^ 32'h0000_0004, golden[256 + trials[k]][38:32]);
+
     start = samp_edge;
     scrub_enable(4'b0000);
-    wait_status(4'hF, 1, 150.0, "first scrub pass", seen, earlier, status);
-    pass_start = seen;
-    longest = seen - start;
-
-    scoreboard.load(0, "workload_expect");
-    driver.load("workload");
-    start_stream(1, 0);
-
-    // bank 1 words, which no beam uses, that hold a single error of another
-    // code word; the second pass times the scrubber's visit to each
-    plant_trials();
+    enable_edge = ring.header_capture_edge;
     visited = 0;
-    previous_sample = samp_edge;
+    previous_sample = enable_edge;
     limit = $realtime + 100000.0;
     while (visited < 16 && $realtime < limit) begin
-      sample = samp_edge + 16;
       ring.read(HOP_TOP, SCRUB_ERRORS, count);
+      sample = ring.header_capture_edge + 2;
       while (visited < int'(count[15:0]) - 3 && visited < 16) begin
-        visit[visited] = (previous_sample + sample) / 2;
+        middle[visited] = real'(previous_sample + sample) / 2.0 - real'(enable_edge);
         visited++;
       end
       previous_sample = sample;
     end
     if (visited < 16)
-      fail($sformatf("SCRUB_ERRORS %08h: the second pass corrected %0d of 16 planted single errors", count, visited));
-    wait_status(4'hF, 2, 150.0, "second scrub pass", seen, earlier, status);
-    period = seen - pass_start;
-    if (period > longest)
-      longest = period;
-    pass_start = seen;
-    ring.expect_register(HOP_TOP, SCRUB_ERRORS, 32'hFFFF_FFFF, 32'd19);
-
-    // the same words again, each rewritten by the ring with its true word
-    // at another offset from the scrubber's visit in the third pass
-    plant_trials();
+      fail($sformatf("SCRUB_ERRORS %08h: the first pass corrected %0d of 16 planted single errors in bank 1", count, visited));
+    mean_address = 0.0;
+    mean_middle = 0.0;
     for (int k = 0; k < 16; k++) begin
-      land = visit[k] + period + longint'((k - 8) * 3 * 40.0 / clocks.samp_period_ns);
-      if (samp_edge > land - 66)
-        fail($sformatf("bench: write-back trial %0d scheduled in the past", k));
-      clocks.wait_samp_edge(land - 66);
-      ring.write(HOP_TOP, GOLD_ADDR, 32'(256 + trials[k]));
-      ring.write(HOP_TOP, GOLD_WDATA, golden[256 + trials[k]][31:0]);
+      mean_address += real'(trials[k]) / 16.0;
+      mean_middle += middle[k] / 16.0;
     end
-    wait_status(4'hF, 3, 150.0, "third scrub pass", seen, earlier, status);
-    if (seen - pass_start > longest)
-      longest = seen - pass_start;
+    slope = 0.0;
+    spread = 0.0;
+    for (int k = 0; k < 16; k++) begin
+      slope += (real'(trials[k]) - mean_address) * (middle[k] - mean_middle);
+      spread += (real'(trials[k]) - mean_address) * (real'(trials[k]) - mean_address);
+    end
+    slope = slope / spread;
+    intercept = mean_middle - slope * mean_address;
+    $display("INFO scrubber corrects golden address a about %0.1f + %0.2f a ring clocks after its enable", intercept, slope);
 
-    // a double error in bank 1 ahead of the scrubber
-    monitor.allow(1);
-    double_address = 256 + 60;
-    double_word = {25'b0, golden[double_address][38:32], golden[double_address][31:0] ^ 32'h0000_0011};
-    ring.golden_write_raw(double_address, double_word[31:0], double_word[38:32]);
-
-    ring.read(HOP_TOP, SCRUB_ERRORS, count);
-    after_read = int'(count[15:0]) - 19;
-    $display("INFO write-back trials: %0d of 16 ring writes came after the scrubber's read", after_read);
-    if (count[31:16] != 0 || after_read < 0 || after_read > 16)
-      fail($sformatf("SCRUB_ERRORS %08h after the write-back trials", count));
-    else if (after_read == 0 || after_read == 16)
-      fail("bench: the write-back trials did not straddle the scrubber's reads");
+    wait_status(4'hF, 1, 150.0, "first scrub pass", seen, earlier, status);
+    longest = seen - start;
+    ring.expect_register(HOP_TOP, SCRUB_ERRORS, 32'hFFFF_FFFF, 32'd19);
     ring.expect_golden(10, golden[10], "single data error corrected");
     ring.expect_golden(77, golden[77], "single check error corrected");
     ring.expect_golden(289, golden[289], "single c[6] error corrected");
+    ring.expect_golden(256 + trials[15], golden[256 + trials[15]], "single data error corrected");
+
+    // a ring reset, then words that hold a single error of another code
+    // word, each rewritten by the ring with its true word at another
+    // distance from the scrubber's write-back
+    clocks.ring_mid_cycle();
+    clocks.ring_reset_assert();
+    clocks.wait_ring(3);
+    clocks.ring_mid_cycle();
+    clocks.ring_reset_release();
+    clocks.wait_ring(4);
+    for (int k = 0; k < 16; k++) begin
+      address = 256 + trials[k];
+      planted = golden_word(golden[address][31:0] ^ 32'h0000_0100);
+      ring.golden_write_raw(address, planted[31:0] ^ 32'h0000_0020, planted[38:32]);
+    end
+    start = samp_edge;
+    scrub_enable(4'b0000);
+    enable_edge = ring.header_capture_edge;
+    for (int k = 0; k < 16; k++) begin
+      target = enable_edge + longint'(intercept + slope * real'(trials[k])) + longint'(k - 8) - 6;
+      ring.write(HOP_TOP, GOLD_ADDR, 32'(256 + trials[k]));
+      ring.write_at(HOP_TOP, GOLD_WDATA, golden[256 + trials[k]][31:0], target, late);
+      if (late)
+        fail($sformatf("bench: write-back trial %0d could not be sent at ring edge %0d", k, target));
+    end
+    wait_status(4'hF, 1, 150.0, "pass after the ring reset", seen, earlier, status);
+    if (seen - start > longest)
+      longest = seen - start;
+    ring.read(HOP_TOP, SCRUB_ERRORS, count);
+    $display("INFO write-back trials: %0d of 16 ring writes came after the scrubber's read", count[15:0]);
+    if (count[31:16] != 0 || count[15:0] > 16)
+      fail($sformatf("SCRUB_ERRORS %08h after the write-back trials", count));
+    else if (count[15:0] == 0 || count[15:0] == 16)
+      fail("bench: the write-back trials did not straddle the scrubber's reads");
     for (int k = 0; k < 16; k++)
       ring.expect_golden(256 + trials[k], golden[256 + trials[k]], "ring write during a pending write-back");
 
+    // a double error in bank 1 ahead of the scrubber, with traffic running
+    scoreboard.load(0, "workload_expect");
+    driver.load("workload");
+    start_stream(1, 0);
+    monitor.allow(1);
+    double_address = 256 + 60;
+    double_word = {25'b0, golden[double_address][38:32], golden[double_address][31:0] ^ 32'h0000_0011};
+    wait_status(4'hF, 2, 150.0, "second pass after the ring reset", seen, earlier, status);
+    ring.golden_write_raw(double_address, double_word[31:0], double_word[38:32]);
     limit = $realtime + 100000.0;
+    count = '0;
     while (count[31:16] == 0 && $realtime < limit)
       ring.read(HOP_TOP, SCRUB_ERRORS, count);
     if (count[31:16] != 1)
@@ -877,7 +895,25 @@ module tb_pfb_top;
       fail($sformatf("scrub pass takes %0.0f ns, limit 100 us", edge_ns(longest)));
   endtask
 
-  // bank switch of a running beam in mid-pass
+  // bank switch of a running beam in mid-pass, then a ring write to the bank it uses
+
+  // frames of a beam handed over or reaching the top while it is surely
+  // muted must be absent, and those handed over after it is loaded again
+  // must be present and match the bank
+  task automatic check_muting(int beam, int first, int last, longint mute_edge, longint muted_until,
+                              longint unmute_edge, longint next_mute_edge, int bank, string why);
+    for (int f = first; f < last; f++) begin
+      if ((handover_edge(f, beam) > mute_edge + 16 && handover_edge(f, beam) < muted_until - 60)
+          || (first_output_edge(f, beam) > mute_edge + 16 && first_output_edge(f, beam) < muted_until - 60))
+        scoreboard.forbid_frames(4'(1 << beam), f, f, why);
+      else if (handover_edge(f, beam) > unmute_edge + 16 && first_output_edge(f, beam) < next_mute_edge - 16) begin
+        scoreboard.require_frames(4'(1 << beam), f, f, why);
+        scoreboard.require_bank(beam, bank, f, f, why);
+        if (scoreboard.expected_round(f, beam) >= 0 && scoreboard.matched_bank[f][beam] != bank)
+          fail($sformatf("round %0d of beam %0d not compared with bank %0d (%s)", f, beam, bank, why));
+      end
+    end
+  endtask
 
   task automatic run_bank_switch();
     longint start;
@@ -889,7 +925,11 @@ module tb_pfb_top;
     longint switched_seen;
     longint unmute_edge;
     longint muted_until;
+    longint write_edge;
+    longint rewritten_unmute_edge;
+    longint rewritten_muted_until;
     logic [31:0] status;
+    int passes;
     int first_required;
     int last_round;
     int compared;
@@ -905,6 +945,7 @@ module tb_pfb_top;
     start_stream(1, 0);
     scoreboard.set_accept(1, 2'b11);
 
+    // the switch takes effect with the next pass, which mutes beam 1
     clocks.wait_samp_edge(seen + pass_edges / 2);
     scrub_enable(4'b0010);
     switch_edge = samp_edge;
@@ -913,7 +954,23 @@ module tb_pfb_top;
     $display("INFO bank switch at edge %0d, beam 1 muted by edge %0d, loaded again by edge %0d",
              switch_edge, switched_seen, unmute_edge);
 
-    first_required = frame_after(1, unmute_edge + 16);
+    // a ring write to bank 1 mutes beam 1 at once, past the end of the
+    // pass in progress, until a pass that started after it has ended
+    clocks.wait_samp_edge(unmute_edge + pass_edges / 4);
+    ring.write(HOP_TOP, GOLD_ADDR, 32'(256 + 77));
+    ring.write(HOP_TOP, GOLD_WDATA, golden[256 + 77][31:0]);
+    write_edge = samp_edge;
+    ring.read(HOP_TOP, SCRUB_STATUS, status);
+    passes = int'(status[31:16]);
+    if (status[3:0] != 4'hD)
+      fail($sformatf("SCRUB_STATUS %08h right after a ring write to bank 1: beam 1 not muted", status));
+    wait_status(4'hD, passes + 1, 150.0, "end of the pass during the ring write", seen, earlier, status);
+    wait_status(4'hF, passes + 2, 150.0, "pass after the ring write", rewritten_unmute_edge,
+                rewritten_muted_until, status);
+    $display("INFO ring write to bank 1 at edge %0d, beam 1 loaded again by edge %0d",
+             write_edge, rewritten_unmute_edge);
+
+    first_required = frame_after(1, rewritten_unmute_edge + 16);
     last_round = first_required;
     compared = 0;
     while (compared < 2) begin
@@ -928,22 +985,15 @@ module tb_pfb_top;
     for (int b = 0; b < 4; b++)
       if (b != 1)
         scoreboard.require_bank(b, 0, 0, last_round - 1, "beams that keep bank 0");
-    for (int f = 0; f < last_round; f++) begin
+    for (int f = 0; f < last_round; f++)
       if (first_output_edge(f, 1) < switched_before - 60) begin
         scoreboard.require_frames(4'b0010, f, f, "beam 1 before the pass that switches");
         scoreboard.require_bank(1, 0, f, f, "beam 1 before the pass that switches");
       end
-      else if ((handover_edge(f, 1) > switched_seen + 16 && handover_edge(f, 1) < muted_until - 60)
-               || (first_output_edge(f, 1) > switched_seen + 16 && first_output_edge(f, 1) < muted_until - 60))
-        scoreboard.forbid_frames(4'b0010, f, f, "beam 1 muted until bank 1 is whole");
-      else if (handover_edge(f, 1) > unmute_edge + 16) begin
-        scoreboard.require_frames(4'b0010, f, f, "beam 1 loaded with bank 1");
-        scoreboard.require_bank(1, 1, f, f, "beam 1 loaded with bank 1");
-      end
-    end
-    for (int f = first_required; f < last_round; f++)
-      if (scoreboard.expected_round(f, 1) >= 0 && scoreboard.matched_bank[f][1] != 1)
-        fail($sformatf("round %0d of beam 1 not compared with bank 1", f));
+    check_muting(1, 0, last_round, switched_seen, muted_until, unmute_edge, write_edge,
+                 1, "beam 1 muted until bank 1 is whole");
+    check_muting(1, 0, last_round, write_edge, rewritten_muted_until, rewritten_unmute_edge,
+                 scoreboard.frame_edge(last_round, 0) + 1000, 1, "beam 1 muted after a ring write to bank 1");
     compared = scoreboard.whole_rounds_matched(first_required, last_round - 1, 2'b11);
     $display("INFO %0d whole rounds compared after the switch", compared);
     if (compared < 2)
@@ -972,7 +1022,8 @@ module tb_pfb_top;
       clocks.wait_ring(4);
     end
 
-    // one whole pass with rst_samp_n pulses at several phases
+    // one whole pass with rst_samp_n pulses at several phases; clearing the
+    // enable lets that pass finish and starts no other
     start = samp_edge;
     scrub_enable(4'b0000);
     for (int k = 0; k < 6; k++) begin
@@ -981,11 +1032,12 @@ module tb_pfb_top;
       clocks.samp_reset_assert();
       #(3 * clocks.samp_period_ns + 11.0 * k);
       clocks.samp_reset_release();
+      if (k == 0)
+        ring.write(HOP_TOP, SCRUB_CTRL, 32'h0);
     end
     wait_status(4'hF, 1, 150.0, "pass with rst_samp_n pulses", seen, earlier, status);
-    ring.write(HOP_TOP, SCRUB_CTRL, 32'h0);
-    if (status[31:16] != 1)
-      fail($sformatf("SCRUB_STATUS %08h: expected exactly one whole pass", status));
+    clocks.wait_ring(40);
+    ring.expect_register(HOP_TOP, SCRUB_STATUS, 32'hFFFF_001F, 32'h0001_000F);
 
     scoreboard.load(0, "workload_expect");
     driver.load("workload");

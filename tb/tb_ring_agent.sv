@@ -182,6 +182,20 @@ class tb_ring_agent;
       transmit.push_back(packet[i]);
   endfunction
 
+  // a write whose header the first node captures at the given edge
+  task write_at(int hop, logic [7:0] address, logic [31:0] data, longint capture_edge, output bit late);
+    logic [8:0] packet [$];
+    longint captured_at;
+    build(packet, header(1, 0, hop), address, data);
+    acquire();
+    while (vif.ring_edge < capture_edge - 2 || vif.clk_ring == 1'b0)
+      @(posedge vif.clk_ring);
+    late = vif.ring_edge != capture_edge - 2;
+    send_bytes(packet, captured_at);
+    busy = 0;
+    late = late || captured_at != capture_edge;
+  endtask
+
   task write(int hop, logic [7:0] address, logic [31:0] data);
     logic [8:0] packet [$];
     build(packet, header(1, 0, hop), address, data);
