@@ -6,7 +6,6 @@ THREADS := 4
 
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
-PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
 
 # cells left to the layout: clock gates only where the RTL places them, scan flops from the
 # scan swap, delay cells for hold repair, and no three-state or latch cells
