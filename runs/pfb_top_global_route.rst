@@ -92,36 +92,49 @@ plus 2.4 mm of wire to the south pins, against a budget of 3.7 ns. The clock
 tree has 231 and 192 buffers in up to 14 and 13 levels, since the top's
 registers wait for the partitions' insertion delay.
 
-Global routing still does not finish:
+Global routing still does not finish. With the partition's adjustments the
+router finds 261 nets that must leave the area of partitions 0 and 1 across
+228 tracks, and with less or no adjustment the overflow shrinks but stays:
 
 .. list-table::
    :header-rows: 1
 
    * - Adjustments (Metal2, Metal3, above)
-     - Nets across the 0/1 channel's edge
-     - Tracks
      - Gcell edges over capacity
      - Worst gcell
    * - 0.65, 0.5, 0.15
-     - 261
-     - 228
      - 2,235
      - 216 %
    * - 0.15 on every layer
-     - over the tracks
-     -
      - 758
      - 214 %
    * - none
-     - over the tracks
-     -
      - 171
      - 214 %
 
 The worst gcell is at (1296, 1195 um), where partition 1's pins meet the mouth
-of the 0/1 channel. About 148 of the 261 nets are partition 1's pins and
-about 80 come from the ring, fault and scan pins at the channel's south end,
-so the channel has to carry the length of the die for the test pins as well.
-Moving the 58 scan and test pins out of the 0/1 channel (to the south end of
-the west margin, say) would leave about 180 nets for the 228 tracks. The top
-was not routed further.
+of the 0/1 channel, and the mouth of the 1/2 channel is next:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (100 um squares, lower left corner)
+     - Gcell edges over capacity
+     - Tracks over
+   * - x 1200, y 1000 to 1200 (0/1 channel, partition 1's pins)
+     - 229
+     - 1,606
+   * - x 2400 to 2500, y 1100 to 1200 (1/2 channel, partition 2's pins)
+     - 123
+     - 597
+
+A 50 um channel offers about 104 tracks on each vertical layer. Partition 1
+brings 148 pins into the 0/1 channel, and the 21 ring, fault and ring clock
+and reset nets from the pins at its south end climb the same channel, so the
+mouth needs about 170 of its 208 vertical tracks before any detour. The 1/2
+channel carries partition 2's pins and the 58 scan and test nets in the same
+way. The plan's pin placement leaves too few tracks at the channel mouths:
+part of each partition's pins on its north edge next to the west corner, or
+the ring and test pins elsewhere, would relieve them.
+
+The top was not routed further.
