@@ -43,10 +43,18 @@ module skid_buffer #(
     end
   end
 
-  // the oldest entry sits at level - 1
+  // the oldest entry sits at level - 1; an empty buffer reads 0
   assign head_index = level - 1'b1;
-  assign head_data = entries[head_index];
   assign empty = (level == '0);
+
+  always_comb begin
+    head_data = 32'd0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (!empty && head_index == LEVEL_WIDTH'(k)) begin
+        head_data = entries[k];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
