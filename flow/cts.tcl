@@ -3,12 +3,20 @@ source $::env(FLOW_DIR)/route_common.tcl
 load_checkpoint $::env(STAGE_INPUT)
 
 # A buffer at every port, kept through the repairs. Inputs under case analysis are
-# skipped by the port buffering and get theirs one by one.
+# skipped by the port buffering and get theirs one by one, and the clock ports get
+# the root of their tree.
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"
+      || [$bterm getName] in $clock_ports} {
     continue
   }
   set loads [$net getITerms]

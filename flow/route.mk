@@ -95,6 +95,11 @@ ROUTE_SETTINGS = $(CTS_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJ
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+ifdef PARTITION_MASTER
+# The top's cells stand far apart and its channels carry the partitions' pins, so less
+# capacity is held back there.
+export ROUTING_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1
+endif
 export TRUNK_PADDING = 4
 export EDGE_DIODES = $(if $(PARTITION_MASTER),0,1)
 export DIODE_CELL = sg13g2_antennanp

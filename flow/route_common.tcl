@@ -1,7 +1,8 @@
 source $::env(FLOW_DIR)/common.tcl
 
 # Every mode at every corner is a scene of its own, so that repairs see the scan shift
-# paths as well as the functional ones.
+# paths as well as the functional ones. The constraints give every scene the slow
+# corner's aging derate, which leaves hold at the fast corner a little pessimistic.
 proc define_scenes {} {
   foreach corner $::env(CORNERS) {
     foreach lib $::env([string toupper $corner]_LIB_FILES) {
