@@ -25,7 +25,7 @@ def read_file_list(path):
     return files
 
 
-def build(files, threads):
+def build(files, threads, random_start):
     os.makedirs(BUILD, exist_ok=True)
     missing = [name for name in files if not os.path.isfile(name)]
     if missing:
@@ -39,15 +39,18 @@ def build(files, threads):
         "verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "--assert",
         "-DFUNCTIONAL", "-Wno-fatal", "-Wno-lint", "-Wno-style",
         "-j", str(threads), "--top-module", BINARY,
-        "-f", list_path, "--Mdir", os.path.join(BUILD, "obj"), "-o", BINARY,
+        "-f", list_path, "--Mdir", os.path.join(BUILD, object_folder(random_start)), "-o", BINARY,
     ]
+    # unknown bits start random, as in the sign-off's runs from random starts
+    if random_start is not None:
+        command[1:1] = ["--x-initial", "unique", "--x-assign", "unique"]
     log_path = os.path.join(BUILD, "build.log")
     start = time.time()
     with open(log_path, "w") as log:
         log.write(shlex.join(command) + "\n")
         log.flush()
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
-    binary = os.path.join(BUILD, "obj", BINARY)
+    binary = os.path.join(BUILD, object_folder(random_start), BINARY)
     if result.returncode != 0 or not os.path.isfile(binary):
         print(f"build failed (exit {result.returncode}), see {log_path}")
         with open(log_path) as log:
@@ -57,6 +60,10 @@ def build(files, threads):
         return None
     print(f"built {binary} in {time.time() - start:.0f} s")
     return binary
+
+
+def object_folder(random_start):
+    return "obj" if random_start is None else "obj_random"
 
 
 def run_name(plusargs):
@@ -76,9 +83,11 @@ def judge(output, returncode):
     return passed, problems
 
 
-def run(binary, plusargs, period_ns):
+def run(binary, plusargs, period_ns, random_start):
     name = run_name(plusargs)
     command = [os.path.abspath(binary)] + plusargs.split() + [f"+period_ns={period_ns}"]
+    if random_start is not None:
+        command[1:1] = ["+verilator+rand+reset+2", f"+verilator+seed+{random_start}"]
     start = time.time()
     try:
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
@@ -102,6 +111,8 @@ def main():
     parser.add_argument("--files", default=os.path.join("tb", "files.f"), help="source list of the bench build")
     parser.add_argument("--threads", type=int, default=4, help="compiler jobs for the build")
     parser.add_argument("--only", nargs="*", default=None, help="run names (test=NAME) to run")
+    parser.add_argument("--random-start", type=int, default=None, metavar="SEED",
+                        help="start every register and memory bit at random, from this seed")
     arguments = parser.parse_args()
     os.chdir(ROOT)
 
@@ -127,7 +138,7 @@ def main():
     if arguments.only:
         runs = [plusargs for plusargs in runs if run_name(plusargs) in arguments.only]
 
-    binary = build(files, arguments.threads)
+    binary = build(files, arguments.threads, arguments.random_start)
     if binary is None:
         print(f"0 passed, {len(runs)} failed")
         return 1
@@ -135,7 +146,7 @@ def main():
     passed_count = 0
     total_seconds = 0.0
     for plusargs in runs:
-        name, passed, problems, figures, seconds = run(binary, plusargs, period_ns)
+        name, passed, problems, figures, seconds = run(binary, plusargs, period_ns, arguments.random_start)
         total_seconds += seconds
         print(f"{'PASS' if passed else 'FAIL'} {name} ({seconds:.1f} s)")
         for line in figures:
