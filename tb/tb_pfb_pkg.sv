@@ -41,7 +41,7 @@ package tb_pfb_pkg;
   localparam int FLAG_DOUBLE_ERROR = 20;
   localparam int CLASS_INPUT = 4;
 
-  // frame timing from the specification, in clk_samp edges
+  // frame timing in clk_samp edges
   localparam int CAPTURE_TO_PARTITION = 4;
   localparam int LAST_OUTPUT_AFTER_E = 164;
   localparam int VERDICT_LIMIT = 11;

@@ -76,7 +76,7 @@ module tb_sample_driver (
              name, lines, continuous_lines, loop_lines / 256);
   endtask
 
-  // distributor rules of the specification, to know when rotations end
+  // the distributor's tag rules, to know when rotations end
   task automatic track(int tag, longint capture_edge);
     if (tag == expected_tag) begin
       complete_or_advance(tag, capture_edge);
