@@ -10,6 +10,10 @@ gds = "build/layout/pfb_beam/pfb_beam.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the partition is tested where it stands, in the top's bench, beside the top's golden copy
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 # the layout is built on the kit's own views, whose via rules the database names
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
