@@ -74,6 +74,35 @@ ifneq ($(wildcard flow/signoff_scripts.mk),)
 include flow/signoff_scripts.mk
 endif
 
+# sign-off: both levels from the committed files to GDS, the sign-off command on each, the
+# trunk reports, the testbench and the project's own checks. Every step runs, and the make
+# fails if any of them failed.
+SIGNOFF_STEPS := synth route-beam signoff-pfb_beam route-top signoff-pfb_top trunks bench own-checks
+.PHONY: signoff $(addprefix signoff-step-,$(SIGNOFF_STEPS)) signoff-pfb_beam signoff-pfb_top trunks
+signoff:
+	@mkdir -p $(BUILD)/signoff
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); verdict=passed; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAILED; tail -20 $(BUILD)/signoff/$$step.log; \
+	  fi; \
+	  grep -h '^SIGNOFF ' $(BUILD)/signoff/$$step.log || true; \
+	  echo "signoff: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee $(BUILD)/signoff/summary.txt; \
+	test $$failed -eq 0
+
+signoff-pfb_beam:
+	signoff run signoff/pfb_beam.toml --out $(BUILD)/signoff/pfb_beam
+
+signoff-pfb_top:
+	signoff run signoff/pfb_top.toml --out $(BUILD)/signoff/pfb_top
+
+trunks: pfb_beam-trunks pfb_top-trunks
+
 # constraints and taps of each level before routing
 early: early-pfb_beam early-pfb_top
 early-%: always

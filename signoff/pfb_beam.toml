@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/synth/pfb_beam/pfb_beam.v"
-def = "build/layout/pfb_beam/pfb_beam.def"
-gds = "build/layout/pfb_beam/pfb_beam.gds"
+def = "build/route/pfb_beam/9_final.def"
+gds = "build/route/pfb_beam/pfb_beam.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/synth/pfb_top/pfb_top.v"
-def = "build/layout/pfb_top/pfb_top.def"
-gds = "build/layout/pfb_top/pfb_top.gds"
+def = "build/route/pfb_top/9_final.def"
+gds = "build/route/pfb_top/pfb_top.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -20,9 +20,9 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
 
 [[macro]]
 name = "pfb_beam"
-lef = "build/layout/pfb_beam/pfb_beam.lef"
-gds = "build/layout/pfb_beam/pfb_beam.gds"
-lib = { slow = "build/layout/pfb_beam/pfb_beam_slow.lib", typical = "build/layout/pfb_beam/pfb_beam_typ.lib", fast = "build/layout/pfb_beam/pfb_beam_fast.lib" }
+lef = "build/route/pfb_beam/pfb_beam.lef"
+gds = "build/route/pfb_beam/pfb_beam.gds"
+lib = { slow = "build/route/pfb_beam/pfb_beam_slow.lib", typical = "build/route/pfb_beam/pfb_beam_typ.lib", fast = "build/route/pfb_beam/pfb_beam_fast.lib" }
 
 [[mode]]
 name = "func"
