@@ -114,7 +114,7 @@ bench:
 	python3 scripts/run_bench.py
 
 # continuous integration: every step runs, and the make fails if any of them failed
-CI_STEPS := signoff-bench synth layout eqcheck early floorplan
+CI_STEPS := unit-tests signoff-function synth layout eqcheck early floorplan
 ci:
 	@mkdir -p $(BUILD)/ci && rm -f $(BUILD)/ci/summary.txt
 	@passed=0; failed=0; \
@@ -131,8 +131,11 @@ ci:
 	test $$failed -eq 0
 
 .PHONY: $(addprefix ci-,$(CI_STEPS))
-ci-signoff-bench:
-	signoff run signoff/pfb_top.toml --only lock,design,bench --out $(BUILD)/ci/signoff_bench
+ci-unit-tests:
+	python3 -m pytest -q tests/model tests/flow
+
+ci-signoff-function:
+	signoff run signoff/pfb_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff_function
 ci-synth: synth
 ci-early: early
 
