@@ -72,8 +72,31 @@ repaired in both modes (383 hold buffers):
 
 Hold slacks include the flow's extra 0.1 ns at the SRAM clock pins.
 
-The same settings on the redone placement (1,178 x 1,183 um) gave 615 + 57
-buffers, 10 to 11 levels on clk_samp and 7 on clk_ring, a clk_samp latency of
-1.83 to 1.92 ns, 86 ps of skew and 141 ps at the worst register pin.
+On the redone placement (1,178 x 1,183 um) the tree first had 10 to 11 levels
+on clk_samp and a latency of 1.83 to 1.92 ns. The new port buffering had put a
+four-times buffer on each clock port as well, so every tree hung behind a weak
+cell. The clock ports now keep the tree's root as their buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Redone placement
+     - Buffers
+     - Levels
+     - clk_samp latency (slow)
+     - Skew
+     - Worst register slew
+   * - port buffer on the clocks
+     - 615 + 57
+     - 10 to 11
+     - 1.83 to 1.92 ns
+     - 86 ps
+     - 141 ps
+   * - root as the port buffer (kept)
+     - 607 + 56
+     - 5 to 7
+     - 1.46 to 1.55 ns
+     - 94 ps
+     - 144 ps
 
 .. image:: img/pfb_beam_clock.png

@@ -15,15 +15,15 @@ On the first placement (1,267 um square) the global route ended with one gcell
 edge one track over its adjusted capacity, with free tracks left in it. After
 the netlist and floorplan were redone (1,178 x 1,183 um), no gcell edge is
 over. Metal2 is 39 % used, Metal3 29 %, Metal4 25 % and Metal5 16 %, and the
-tightest region, at (403, 446 um), is at 103 % of what detailed routing can
+tightest region, at (403, 446 um), is at 102 % of what detailed routing can
 fill. Setup and hold were judged here first and were met:
 
 .. code-block:: text
 
-   func_slow: setup worst 0.393 ns, total 0.000 ns; hold worst 0.197 ns, total 0.000 ns
-   func_fast: setup worst 3.961 ns, total 0.000 ns; hold worst 0.052 ns, total 0.000 ns
-   shift_slow: setup worst 4.420 ns, total 0.000 ns; hold worst 0.197 ns, total 0.000 ns
-   shift_fast: setup worst 5.359 ns, total 0.000 ns; hold worst 0.052 ns, total 0.000 ns
+   func_slow: setup worst 0.288 ns, total 0.000 ns; hold worst 0.205 ns, total 0.000 ns
+   func_fast: setup worst 4.027 ns, total 0.000 ns; hold worst 0.052 ns, total 0.000 ns
+   shift_slow: setup worst 4.394 ns, total 0.000 ns; hold worst 0.205 ns, total 0.000 ns
+   shift_fast: setup worst 5.350 ns, total 0.000 ns; hold worst 0.052 ns, total 0.000 ns
 
 On the first placement the rerouted nets between the two bands went round
 the SRAM column after the repair on global routes, and a leaving-word register
@@ -53,15 +53,15 @@ and the flow's extra 0.1 ns of hold at the SRAM clock pins:
    * - Item
      - Result
    * - Setup, func, slow corner
-     - +0.400 ns worst, 0 total
+     - +0.355 ns worst, 0 total
    * - Setup, func, fast corner
-     - +3.991 ns
+     - +4.084 ns
    * - Setup, shift, slow corner
-     - +4.415 ns
+     - +4.381 ns
    * - Hold, slow corner (both modes)
-     - +0.301 ns
+     - +0.297 ns
    * - Hold, fast corner (both modes)
-     - +0.093 ns
+     - +0.090 ns
    * - Slew, capacitance and fanout limits
      - no violation
    * - Router rule check
@@ -71,9 +71,9 @@ and the flow's extra 0.1 ns of hold at the SRAM clock pins:
    * - Wiring check (opens, dead ends)
      - 0 faults
    * - Area, cells and macros
-     - 898,092 um2, 67 % of the core
+     - 897,348 um2, 67 % of the core
    * - Wire length
-     - 1,304 mm, 220,000 vias
+     - 1,301 mm, 219,000 vias
 
 Sign-off figures are in the record of the sign-off runs.
 
@@ -84,10 +84,10 @@ The trunk report on the final DEF fails:
 
 .. code-block:: text
 
-   trunk nets 136, segments with violations 413
+   trunk nets 125, segments with violations 394
 
-All 34.5 mm of trunk wiring between the tree's cells (18.6 mm on Metal5,
-15.9 mm on Metal4) is at 0.4 um width with 0.42 um spacing. The violations
+All 35.3 mm of trunk wiring between the tree's cells (18.5 mm on Metal5,
+16.8 mm on Metal4) is at 0.4 um width with 0.42 um spacing. The violations
 all sit where a trunk drops onto a buffer's Metal1 pin:
 
 .. list-table::
@@ -99,27 +99,29 @@ all sit where a trunk drops onto a buffer's Metal1 pin:
      - Total
      - Kind
    * - Metal2
-     - 84
+     - 80
      - 0.84 um
-     - 35 um
+     - 32 um
      - via landings and their minimum-area extensions
    * - Metal3
-     - 123
-     - 0.85 um
-     - 31 um
+     - 129
+     - 1.20 um
+     - 36 um
      - via landings and jogs of one or two tracks
    * - Metal4
-     - 204
-     - 2.31 um
-     - 200 um
+     - 180
+     - 11.8 um
+     - 191 um
      - single-width tapers next to a pin
    * - Metal5
-     - 2
+     - 5
      - 0.44 um
      - 1 um
      - single-width tapers next to a pin
 
-On the first placement, holding the trunks to Metal4 and Metal5 up to the pins
+The two longest tapers (11.8 and 8.8 um) are on the root nets at the clk_samp
+and clk_ring pins, which sit on Metal3 at the partition's edge; clock pins on
+Metal5 would take them away. On the first placement, holding the trunks to Metal4 and Metal5 up to the pins
 cut the count from 908 to 479, and free sites beside the tree's cells to 465.
 Routing the trunks alone, before any other net, still left 439, and keeping
 other nets' global routes off the tree's cells 438, so the stubs come from the

@@ -35,20 +35,21 @@ limits with the test controls free and then reads the constraints again.
 Final runs
 ----------
 
-Both groups pass on the unchanged DEF with the kit's views:
+Both groups pass on the final DEF, whose clock ports keep the tree's root as
+their buffer, read with the kit's views:
 
 .. code-block:: text
 
-   PASS  electrical   19 of 19 items passed, 101 s
-   PASS  slack        39 of 39 items passed, 101 s
-   PASS  clocks       16 of 16 items passed, 200 s
-   figures: period_ns=7.407 setup_slack_ns=0.3866 hold_slack_ns=0.12765
+   PASS  electrical   19 of 19 items passed, 91 s
+   PASS  slack        39 of 39 items passed, 92 s
+   PASS  clocks       16 of 16 items passed, 180 s
+   figures: period_ns=7.407 setup_slack_ns=0.34255 hold_slack_ns=0.10508
 
-   PASS  placement    3 of 3 items passed, 15 s
-   PASS  grid         7 of 7 items passed, 30 s
-   PASS  macros       7 of 7 items passed, 32 s
-   PASS  antenna      1 of 1 items passed, 51 s
-   PASS  routing      6 of 6 items passed, 216 s
+   PASS  placement    3 of 3 items passed, 12 s
+   PASS  grid         7 of 7 items passed, 26 s
+   PASS  macros       7 of 7 items passed, 27 s
+   PASS  antenna      1 of 1 items passed, 44 s
+   PASS  routing      6 of 6 items passed, 198 s
 
 .. list-table::
    :header-rows: 1
@@ -57,28 +58,30 @@ Both groups pass on the unchanged DEF with the kit's views:
      - Setup slack
      - Hold slack
    * - func, slow
-     - 0.387 ns
-     - 0.328 ns
+     - 0.343 ns
+     - 0.314 ns
    * - func, typical
-     - 3.442 ns
-     - 0.227 ns
+     - 3.390 ns
+     - 0.212 ns
    * - func, fast
-     - 4.089 ns
-     - 0.128 ns
+     - 4.166 ns
+     - 0.105 ns
    * - shift, slow
-     - 4.368 ns
-     - 0.328 ns
+     - 4.324 ns
+     - 0.314 ns
    * - shift, typical
-     - 5.083 ns
-     - 0.227 ns
+     - 5.057 ns
+     - 0.212 ns
    * - shift, fast
-     - 5.417 ns
-     - 0.128 ns
+     - 5.406 ns
+     - 0.105 ns
 
-Clock latency 1.76 ns at the slow corner, skew 0.12 ns, clock pin slew 71 ps
-at the typical corner, port skew 0.04 ns. The routing group measured
-1,307 mm of signal wire and noted that its checker held nets with a
-non-default rule to the LEF's spacing rather than to the rule's.
+Clock latency 1.35 ns at the slow corner, skew 0.24 ns, clock pin slew 73 ps
+at the typical corner, port skew 0.10 ns. On the DEF before, with a port
+buffer behind each clock root, the figures were 0.387 ns of setup and
+0.128 ns of hold slack, 1.76 ns of latency and 0.12 ns of skew. The routing
+group measured 1,303 mm of signal wire and noted that its checker held nets
+with a non-default rule to the LEF's spacing rather than to the rule's.
 
 Not run here: drc and lvs on the merged GDS, power and IR drop, and the
 trunk report, which fails at the buffers' pins (see the routing record).
