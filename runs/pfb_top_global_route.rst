@@ -87,8 +87,8 @@ Second floorplan
 
 With 50 um channels the constraints had also gained their crossings, and
 setup in the functional mode fails only at scan_out[0] to scan_out[2], by
-0.11 ns on placement estimates: the partition's clock-to-output of 3.67 ns
-plus 2.4 mm of wire to the south pins, against a budget of 3.7 ns. The clock
+0.09 to 0.11 ns on placement estimates: the partition's clock-to-output of
+3.67 ns plus 2.4 mm of wire to the south pins, against a budget of 3.7 ns. The clock
 tree has 231 and 192 buffers in up to 14 and 13 levels, since the top's
 registers wait for the partitions' insertion delay.
 
@@ -105,6 +105,9 @@ router finds 261 nets that must leave the area of partitions 0 and 1 across
    * - 0.65, 0.5, 0.15
      - 2,235
      - 216 %
+   * - 0.3, 0.3, 0.1 (now the top's setting)
+     - 927
+     - 214 %
    * - 0.15 on every layer
      - 758
      - 214 %
