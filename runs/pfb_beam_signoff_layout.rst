@@ -7,8 +7,9 @@ the redone floorplan) was given to the sign-off command in two groups::
    signoff run signoff/pfb_beam.toml --only slack,electrical,clocks --out build/route/signoff_timing
    signoff run signoff/pfb_beam.toml --only placement,macros,grid,routing,antenna --out build/route/signoff_layout
 
-The configuration names the DEF as ``build/layout/pfb_beam/pfb_beam.def``,
-which pointed at the routed DEF for these runs.
+The configuration then named the DEF as ``build/layout/pfb_beam/pfb_beam.def``,
+which pointed at the routed DEF for these runs. It now names the routed DEF
+and GDS directly.
 
 First runs
 ----------
