@@ -26,8 +26,8 @@ pfb_top-cts pfb_top-route pfb_top-finish pfb_top-gds pfb_top-views: pfb_beam-vie
 
 # the placed checkpoints come from the layout make include, where that is loaded too
 ifneq ($(filter %flow/layout.mk,$(MAKEFILE_LIST)),)
-pfb_beam-cts: pfb_beam-detail_place
-pfb_top-cts: pfb_top-detail_place
+$(foreach target,$(ROUTE_STAGES) trunks,pfb_beam-$(target)): pfb_beam-detail_place
+$(foreach target,$(ROUTE_STAGES) trunks,pfb_top-$(target)): pfb_top-detail_place
 endif
 
 else
