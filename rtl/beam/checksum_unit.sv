@@ -114,9 +114,10 @@ module checksum_unit #(
     assign clock_enable = stream_valid || (|delayed_valid);
   end
 
+  // open during reset, so that the accumulators behind the gate are cleared also where rst_n starts low and never falls
   clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (clock_enable),
+    .enable    (clock_enable || !rst_n),
     .test_mode (test_mode),
     .gated_clk (gated_clk)
   );
