@@ -24,7 +24,7 @@ foreach bterm [$block getBTerms] {
     set box [$bterm getBBox]
     insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) \
       -location [list [dbu [$box xMax]] [dbu [$box yMin]]] \
-      -buffer_name [$bterm getName]_buffer -net_name [$bterm getName]_buffered
+      -buffer_name input_buffer_ -net_name input_buffered_
   }
 }
 foreach bterm [$block getBTerms] {
@@ -67,7 +67,7 @@ foreach net $network {
   if {[llength $sinks] && ([llength [$net getBTerms]] || [lsearch -exact $trunks $net] >= 0)} {
     puts "clock net [$net getName]: [llength $sinks] sinks beside the tree get a buffer"
     insert_buffer -load_pins $sinks -buffer_cell $::env(CTS_ROOT_BUFFER) \
-      -buffer_name [$net getName]_sinks -net_name [$net getName]_sinks
+      -buffer_name clock_sinks_buffer_ -net_name clock_sinks_
   }
 }
 

@@ -13,7 +13,9 @@ proc place_diode {net name x y} {
 }
 
 # A partition's abstract carries no antenna areas, so a diode stands beside each of its
-# signal inputs, and at the top beside each gate that a partition drives.
+# signal inputs, and at the top beside each gate that a partition drives. Inserted cells
+# are numbered rather than named after ports or pins, whose brackets the parasitics
+# readers take apart differently.
 set diodes 0
 if {$::env(EDGE_DIODES)} {
   foreach bterm [$block getBTerms] {
@@ -22,7 +24,10 @@ if {$::env(EDGE_DIODES)} {
       continue
     }
     set box [$bterm getBBox]
-    place_diode $net [$bterm getName]_diode [expr {max([$box xMax], [[$block getCoreArea] xMin])}] [$box yMin]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [um 2])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [um 4])}]
+    place_diode $net input_diode_$diodes $x $y
     incr diodes
   }
 }
@@ -41,7 +46,7 @@ if {[info exists ::env(PARTITION_MASTER)] && $::env(PARTITION_MASTER) ne ""} {
         if {![$load isInputSignal] || [[$inst getMaster] isBlock]} {
           continue
         }
-        place_diode $net [$inst getName]_[[$load getMTerm] getName]_diode {*}[$inst getLocation]
+        place_diode $net partition_load_diode_$diodes {*}[$inst getLocation]
         incr diodes
       }
     }
