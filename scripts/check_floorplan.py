@@ -311,17 +311,28 @@ class Checker:
             distance = {"west": pin["x"] - left, "east": right - pin["x"], "south": pin["y"] - bottom,
                         "north": top - pin["y"]}
             sides[name] = (min(distance, key=distance.get), pin)
+        if "PIN_SIDES" not in self.settings:
+            self.report("pin sides", False, "no PIN_SIDES setting")
+            return
         wanted = {}
-        if "PIN_SIDES" in self.settings:
-            side = None
-            for word in self.settings["PIN_SIDES"].split():
-                if word.endswith(":"):
-                    side = word[:-1]
-                else:
-                    wanted[word] = side
-        else:
-            for pattern in self.settings["PIN_ORDER"].split():
-                wanted[pattern] = "west"
+        side = None
+        for word in self.settings["PIN_SIDES"].split():
+            if word.endswith(":"):
+                side = word[:-1]
+            else:
+                wanted[word] = side
+
+        # each edge's pins within their span of the north-west corner
+        corner = float(self.settings.get("PIN_CORNER_AVOIDANCE", 0))
+        reach = {}
+        if "PIN_WEST_SPAN" in self.settings:
+            reach["west"] = lambda pin: top - pin["y"] - corner - float(self.settings["PIN_WEST_SPAN"])
+        if "PIN_NORTH_SPAN" in self.settings:
+            reach["north"] = lambda pin: pin["x"] - left - corner - float(self.settings["PIN_NORTH_SPAN"])
+        clocks = self.settings.get("CLOCK_PINS", "").split()
+        clock_layer = self.settings.get("CLOCK_PIN_LAYER")
+        channels = self.vertical_channels()
+
         wrong = []
         for name, (side, pin) in sorted(sides.items()):
             base = name.split("[")[0]
@@ -329,12 +340,28 @@ class Checker:
                          if fnmatch.fnmatchcase(name, pattern) or fnmatch.fnmatchcase(base, pattern)), None)
             if rule != side:
                 wrong.append("%s on %s, wanted %s" % (name, side, rule))
-            elif "PIN_SPAN" in self.settings and "PIN_SIDES" not in self.settings:
-                span = float(self.settings["PIN_SPAN"]) + float(self.settings.get("PIN_CORNER_AVOIDANCE", 0))
-                if top - pin["y"] > span:
-                    wrong.append("%s %.0f um below the north edge" % (name, top - pin["y"]))
+            elif side in reach and reach[side](pin) > 0:
+                wrong.append("%s %.0f um beyond its span from the north-west corner" % (name, reach[side](pin)))
+            elif clock_layer and name in clocks and pin["layers"] != [clock_layer]:
+                wrong.append("clock pin %s on %s, wanted %s" % (name, " ".join(pin["layers"]), clock_layer))
+            elif side in ("south", "north") and any(x1 < pin["x"] < x2 for x1, x2 in channels):
+                wrong.append("%s faces a channel between partitions" % name)
         self.report("pin sides", not wrong, "%d pins on their edges" % len(sides) if not wrong
                     else "%d misplaced, such as %s" % (len(wrong), wrong[0]))
+
+    # x ranges of the channels between partitions side by side
+    def vertical_channels(self):
+        master = self.settings.get("PARTITION_MASTER")
+        if not master:
+            return []
+        boxes = [box_of(self.layout, self.lef, name) for name, component in self.layout.components.items()
+                 if component["master"] == master]
+        channels = []
+        for first in boxes:
+            for second in boxes:
+                if first[2] < second[0] and min(first[3], second[3]) > max(first[1], second[1]):
+                    channels.append((first[2], second[0]))
+        return channels
 
     # SRAM orientations as set, and free room beyond each SRAM's pin edge
     def macro_orientation(self):

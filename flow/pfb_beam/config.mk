@@ -6,8 +6,9 @@ export SRAM_MASTERS = RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # floorplan
 FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN SRAM_COLUMN MACRO_HALO_WEST MACRO_HALO_PIN \
-  MACRO_PAIR_GAP BAND_UNITS MIN_BAND_HEIGHT MIN_LOGIC_COLUMN PIN_ORDER PIN_SPAN PIN_CORNER_AVOIDANCE \
-  PIN_MIN_DISTANCE IO_PLACER_H IO_PLACER_V
+  MACRO_PAIR_GAP BAND_UNITS MIN_BAND_HEIGHT MIN_LOGIC_COLUMN PINS_WEST PINS_NORTH PIN_SIDES PIN_WEST_SPAN \
+  PIN_NORTH_SPAN PIN_CORNER_AVOIDANCE CLOCK_PINS CLOCK_PIN_LAYER CLOCK_PIN_PLACES PIN_MIN_DISTANCE IO_PLACER_H \
+  IO_PLACER_V
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 1.0
 export CORE_MARGIN = 10.08
@@ -20,10 +21,16 @@ export BAND_UNITS = {u_fft/u_engine/u_frame_memory/* u_fft/u_engine/u_butterfly/
   {u_filter/u_coef_store/* u_filter/u_delay_line/u_lane0/* u_filter/u_lane0/*}
 export MIN_BAND_HEIGHT = 100
 export MIN_LOGIC_COLUMN = 150
-export PIN_ORDER = clk_samp rst_samp_n in_data* in_valid in_first out_data* out_channel* out_valid chk_valid chk_fail* \
-  coef_ack coef_req coef_addr* coef_data* clk_ring rst_ring_n ring_in_* ring_out_* scan_en test_mode scan_in* scan_out*
-export PIN_SPAN = 260
+export PINS_WEST = in_data* in_valid in_first rst_samp_n clk_samp out_data* out_channel* out_valid chk_valid chk_fail* \
+  coef_ack coef_req coef_addr* coef_data* clk_ring
+export PINS_NORTH = rst_ring_n ring_in_* ring_out_* scan_en test_mode scan_in* scan_out*
+export PIN_SIDES = west: $(PINS_WEST) north: $(PINS_NORTH)
+export PIN_WEST_SPAN = 200
+export PIN_NORTH_SPAN = 80
 export PIN_CORNER_AVOIDANCE = 20
+export CLOCK_PINS = clk_samp clk_ring
+export CLOCK_PIN_LAYER = Metal5
+export CLOCK_PIN_PLACES = 0.25 0.98
 export PIN_MIN_DISTANCE = 4
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2

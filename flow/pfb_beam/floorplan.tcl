@@ -173,22 +173,58 @@ cut_rows -halo_width_x $halo_west -halo_width_y $halo_pin
 # the west column and the bands, for the utilization reports of later stages
 odb::dbStringProperty_create $block utilization_regions $regions
 
-# pins in one ordered group on the northern part of the west edge
-set pin_names {}
-foreach pattern $::env(PIN_ORDER) {
-  foreach name [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]] {
-    if {[lsearch -exact $pin_names $name] < 0} {
-      lappend pin_names $name
+# Pins sit in the north-west corner, half on the west edge and half on the north edge,
+# so that at the top no channel mouth takes a whole partition's pins. Each edge holds one
+# ordered group: the sample bus, the channel bus and the coefficient and verdict pins on
+# the west edge from south to north, the ring and scan pins on the north edge from west
+# to east.
+proc pin_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach name [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]] {
+      if {[lsearch -exact $names $name] < 0} {
+        lappend names $name
+      }
     }
+  }
+  return $names
+}
+set clock_pins [pin_names $::env(CLOCK_PINS)]
+set west_pins {}
+foreach name [pin_names $::env(PINS_WEST)] {
+  if {$name ni $clock_pins} {
+    lappend west_pins $name
+  }
+}
+set north_pins {}
+foreach name [pin_names $::env(PINS_NORTH)] {
+  if {$name ni $clock_pins} {
+    lappend north_pins $name
   }
 }
 set all_ports [get_ports *]
-if {[llength $pin_names] != [llength $all_ports]} {
-  error "PIN_ORDER covers [llength $pin_names] of [llength $all_ports] ports"
+if {[llength $clock_pins] + [llength $west_pins] + [llength $north_pins] != [llength $all_ports]} {
+  error "pin groups cover [expr {[llength $clock_pins] + [llength $west_pins] + [llength $north_pins]}] of [llength $all_ports] ports"
 }
-set pins_top [expr {$die_height - $::env(PIN_CORNER_AVOIDANCE)}]
-set pins_bottom [expr {$pins_top - $::env(PIN_SPAN)}]
-set_io_pin_constraint -pin_names [lreverse $pin_names] -region left:$pins_bottom-$pins_top -group -order
+set corner $::env(PIN_CORNER_AVOIDANCE)
+set west_top [expr {$die_height - $corner}]
+set west_bottom [expr {$west_top - $::env(PIN_WEST_SPAN)}]
+set north_left $corner
+set north_right [expr {$north_left + $::env(PIN_NORTH_SPAN)}]
+
+# Clock pins on Metal5 at double width let the trunk leave the pin at its own width and
+# layer. They stand at the given fractions of the west group's span from its south end.
+set clock_layer [[ord::get_db_tech] findLayer $::env(CLOCK_PIN_LAYER)]
+set clock_width [expr {2 * [dbu [$clock_layer getWidth]]}]
+set clock_length [expr {4 * $clock_width}]
+foreach name $clock_pins fraction $::env(CLOCK_PIN_PLACES) {
+  set y [expr {round(($west_bottom + $fraction * ($west_top - $west_bottom)) / $row_height) * $row_height}]
+  place_pin -pin_name $name -layer $::env(CLOCK_PIN_LAYER) -location [list [expr {$clock_length / 2}] $y] \
+    -pin_size [list $clock_length $clock_width] -force_to_die_boundary
+}
+
+set_io_pin_constraint -pin_names $west_pins -region left:$west_bottom-$west_top -group -order
+set_io_pin_constraint -pin_names $north_pins -region top:$north_left-$north_right -group -order
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
   -min_distance $::env(PIN_MIN_DISTANCE) -min_distance_in_tracks
 
@@ -200,4 +236,6 @@ write_report floorplan.txt [join [list \
   [format "utilization of the free core %.1f %%" \
     [expr {100.0 * $cell_area / ($core_width * $core_height - $column_width * $column_height)}]] \
   {*}$band_report \
-  [format "pins %d on the west edge, y %.2f to %.2f um" [llength $pin_names] $pins_bottom $pins_top]] \n]
+  [format "pins %d on the west edge, y %.2f to %.2f um, %d on the north edge, x %.2f to %.2f um, clocks on %s" \
+    [expr {[llength $west_pins] + [llength $clock_pins]}] $west_bottom $west_top [llength $north_pins] \
+    $north_left $north_right $::env(CLOCK_PIN_LAYER)]] \n]

@@ -12,18 +12,19 @@ LEFS = [
     os.path.join(KIT, "sg13g2_sram", "lef", "RM_IHPSG13_2P_256x32_c2_bm_bist.lef"),
 ]
 
-# two rows of 40 um, three scan flops, a buffer and a tie cell, two SRAMs 163 um apart with their pins down
+# two rows of 40 um, three scan flops, a buffer and a tie cell, two SRAMs 163 um apart with their pins down,
+# pins near the north-west corner on the west and north edges
 LAYOUT = """VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN small ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 1000000 600000 ) ;
+DIEAREA ( 0 0 ) ( {die_width} 600000 ) ;
 ROW ROW_0 CoreSite 10080 11340 FS DO 84 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 10080 15120 N DO 84 BY 1 STEP 480 0 ;
 COMPONENTS 7 ;
     - u_ram RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 250000 400000 ) {ram_orientation} ;
-    - u_spare_ram RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 250000 100000 ) N ;
+    - u_spare_ram RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( {spare_ram_place} ) N ;
     - flop_a sg13g2_sdfrbpq_1 + PLACED ( 10080 11340 ) FS ;
     - flop_b sg13g2_sdfrbpq_1 + PLACED ( 30240 11340 ) FS ;
     - flop_c sg13g2_sdfrbpq_1 + PLACED ( 10080 15120 ) N ;
@@ -32,11 +33,11 @@ COMPONENTS 7 ;
 END COMPONENTS
 PINS 8 ;
     - clk_samp + NET clk_samp + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 100 580000 ) N ;
+      + PORT + LAYER {clock_layer} ( -100 -100 ) ( 100 100 ) + FIXED ( 100 580000 ) N ;
     - clk_ring + NET clk_ring + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 100 575000 ) N ;
+      + PORT + LAYER Metal5 ( -100 -100 ) ( 100 100 ) + FIXED ( 100 575000 ) N ;
     - rst_n + NET rst_n + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 100 545000 ) N ;
+      + PORT + LAYER Metal2 ( -100 -100 ) ( 100 100 ) + PLACED ( {reset_place} ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + PORT + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 100 570000 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
@@ -70,6 +71,10 @@ END DESIGN
 """
 
 GOOD = {
+    "die_width": "1000000",
+    "spare_ram_place": "250000 100000",
+    "clock_layer": "Metal5",
+    "reset_place": "50000 599900",
     "ram_orientation": "N",
     "out_x": "100",
     "flop_b_clock_samp": "( flop_b CLK )",
@@ -87,9 +92,12 @@ SETTINGS = {
     "CORE_UTILIZATION": "67",
     "SRAM_COLUMN": "u_ram R0",
     "MIN_BAND_HEIGHT": "100",
-    "PIN_ORDER": "clk_* rst_* scan_*",
-    "PIN_SPAN": "320",
+    "PIN_SIDES": "west: clk_* scan_* north: rst_*",
+    "PIN_WEST_SPAN": "40",
+    "PIN_NORTH_SPAN": "40",
     "PIN_CORNER_AVOIDANCE": "20",
+    "CLOCK_PINS": "clk_samp clk_ring",
+    "CLOCK_PIN_LAYER": "Metal5",
     "SCAN_CHAINS": "clk_samp:0 clk_ring:1",
     "SCAN_MAX_LENGTH": "1000",
     "MAX_ROUTING_LAYER": "Metal5",
@@ -137,6 +145,30 @@ class CheckFloorplanTest(unittest.TestCase):
 
     def test_pin_on_east_edge(self):
         self.assert_fails("pin sides", layout_changes={"out_x": "999900"})
+
+    def test_west_pin_beyond_span(self):
+        self.assert_fails("pin sides", settings_changes={"PIN_WEST_SPAN": "20"})
+
+    def test_north_pin_beyond_span(self):
+        self.assert_fails("pin sides", layout_changes={"reset_place": "70000 599900"})
+
+    def test_north_pin_on_west_edge(self):
+        self.assert_fails("pin sides", layout_changes={"reset_place": "100 540000"})
+
+    def test_clock_pin_off_its_layer(self):
+        self.assert_fails("pin sides", layout_changes={"clock_layer": "Metal3"})
+
+    def test_without_pin_sides(self):
+        self.assert_fails("pin sides", settings_changes={"PIN_SIDES": None})
+
+    def test_south_pin_facing_channel(self):
+        side_by_side = {"die_width": "2000000", "spare_ram_place": "990000 400000", "reset_place": "970000 100"}
+        settings = {"PARTITION_MASTER": "RM_IHPSG13_2P_256x32_c2_bm_bist", "MAX_CHANNEL": "50",
+                    "PIN_SIDES": "west: clk_* scan_* south: rst_*"}
+        self.assert_fails("pin sides", layout_changes=side_by_side, settings_changes=settings)
+        code, output = self.run_check(layout_changes=dict(side_by_side, reset_place="100000 100"),
+                                      settings_changes=settings)
+        self.assertRegex(output, r"pin sides\s+PASS", output)
 
     def test_chain_mixing_clocks(self):
         self.assert_fails("chains", layout_changes={"flop_b_clock_samp": "", "flop_b_clock_ring": "( flop_b CLK )"})
