@@ -13,7 +13,7 @@ module tb_fft_core;
   localparam logic [31:0] TOL_CHECKSUM = 32'h0004_0000;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        br_valid = 1'b0;
   logic [5:0]  br_index = 6'd0;
   logic [31:0] br_data = 32'd0;
@@ -97,6 +97,10 @@ module tb_fft_core;
     if (frame_count < 1 || frame_count > MAX_FRAMES || int'(input_words[0]) != 64 * frame_count || int'(expect_words[0]) != 65 * frame_count) begin
       $fatal(1, "vector files in %s are missing or inconsistent", vector_folder);
     end
+    // the reset falls before the first clock edge, as a reset that starts low acts only at that edge,
+    // after the output checks and the memory's port check have seen the registers' start values
+    #1;
+    rst_n = 1'b0;
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
     repeat (280) @(posedge clk);
