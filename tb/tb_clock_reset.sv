@@ -29,10 +29,18 @@ module tb_clock_reset (
     clk_ring = 1'b0;
     samp_edge = 1;
     ring_edge = 1;
-    rst_samp_n = 1'b0;
-    rst_ring_n = 1'b0;
+    rst_samp_n = 1'b1;
+    rst_ring_n = 1'b1;
     if (!$value$plusargs("period_ns=%f", samp_period_ns))
       samp_period_ns = 7.407;
+  end
+
+  // both resets fall before the first clock edge, so that every register with a reset
+  // sees an edge of it, whatever its start value
+  initial begin
+    #0.001;
+    rst_samp_n = 1'b0;
+    rst_ring_n = 1'b0;
   end
 
   initial begin
