@@ -74,6 +74,36 @@ def channel_stream(results):
     return words
 
 
+def saturation_counts(rotations, banks=("A",) * BEAMS):
+    """Saturated branch outputs of each beam over every sample it filters.
+
+    A beam filters every sample from its first frame on, so the samples of
+    a frame that the stream leaves incomplete count as well.
+    """
+    counts = []
+    for beam in range(BEAMS):
+        start = 16 * beam
+        samples = max(0, len(rotations) - start)
+        count = -(-samples // FRAME)
+        frames = np.zeros((count, FRAME, 2), dtype=np.int64)
+        for index in range(samples):
+            frames[index // FRAME, index % FRAME] = unpack_sample(rotations[start + index].samples[beam])
+        _, _, limited = branch_outputs(frames[..., 0], frames[..., 1], tap_matrix(banks[beam]), per_branch=True)
+        counts.append(int(limited.reshape(-1)[:samples].sum()))
+    return counts
+
+
+def verdict_residuals(result):
+    """|E_in - 64 E_out| and the larger of |C_1,I - 2^14 x_I[1]| and the Q one, per frame.
+
+    These are the smallest tolerances with which each frame passes its
+    energy and checksum checks, with one checksum.
+    """
+    energy, sums = frame_residuals(result, num_checksums=1)
+    res_i, res_q = sums[0]
+    return np.abs(energy), np.maximum(np.abs(res_i), np.abs(res_q))
+
+
 def frame_residuals(result, num_checksums=3):
     """Fault-free energy and checksum residuals of every frame of a beam."""
     energy = energy_residual(result.branch_i, result.branch_q, result.channels_i, result.channels_q)

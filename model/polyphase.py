@@ -4,11 +4,12 @@ from .arith import SAMPLE_LIMIT
 from .prototype import BRANCHES, TAPS_PER_BRANCH
 
 
-def branch_outputs(frames_i, frames_q, taps):
+def branch_outputs(frames_i, frames_q, taps, per_branch=False):
     """Filter a beam's frames, shape (M, 64), with c[p][n] of shape (8, 64).
 
     Frames before the first are zero. Returns the branch outputs x[m][n]
-    (I, Q) and the number of saturated branch outputs of each frame.
+    (I, Q) and the number of saturated branch outputs of each frame, or
+    with per_branch whether each branch output was limited.
     """
     frames_i = np.asarray(frames_i, dtype=np.int64)
     frames_q = np.asarray(frames_q, dtype=np.int64)
@@ -26,6 +27,8 @@ def branch_outputs(frames_i, frames_q, taps):
     out_i = np.clip(rounded_i, -SAMPLE_LIMIT, SAMPLE_LIMIT)
     out_q = np.clip(rounded_q, -SAMPLE_LIMIT, SAMPLE_LIMIT)
     limited = (out_i != rounded_i) | (out_q != rounded_q)
+    if per_branch:
+        return out_i, out_q, limited
     return out_i, out_q, limited.sum(axis=1)
 
 

@@ -80,3 +80,55 @@ def aligned_signs(times, taps, channel=1, amplitude=2047, phase=math.pi / 64):
         samples.append((weight * amplitude * _sign(math.cos(angle)),
                         weight * amplitude * _sign(math.sin(angle))))
     return samples
+
+
+def _extended_gcd(a, b):
+    if b == 0:
+        return (abs(a), 1 if a >= 0 else -1, 0)
+    g, u, v = _extended_gcd(b, a % b)
+    return g, v, u - (a // b) * v
+
+
+def _nearest_quotient(value, divisor):
+    return (2 * value + divisor) // (2 * divisor) if divisor > 0 else _nearest_quotient(-value, -divisor)
+
+
+def exact_taps(coefficients, total, generator, low=-2048, high=2047, attempts=200):
+    """Eight samples within [low, high] whose sum of products is exactly total.
+
+    The larger taps are set by coordinate descent from a random start, and
+    the two smallest coprime taps then absorb the remainder exactly.
+    """
+    taps = [int(value) for value in coefficients]
+    by_size = sorted((p for p in range(len(taps)) if taps[p]), key=lambda p: abs(taps[p]))
+    pairs = [(a, b) for i, a in enumerate(by_size) for b in by_size[i + 1:]
+             if _extended_gcd(taps[a], taps[b])[0] == 1]
+    if not pairs:
+        raise ValueError("no coprime pair of taps")
+    a, b = pairs[0]
+    others = sorted((p for p in range(len(taps)) if p not in (a, b)), key=lambda p: -abs(taps[p]))
+    _, u, v = _extended_gcd(taps[a], taps[b])
+    for _ in range(attempts):
+        samples = [low + generator.below(high - low + 1) for _ in taps]
+        samples[a] = samples[b] = 0
+        for _ in range(4):
+            for p in others:
+                if taps[p]:
+                    rest = total - sum(taps[q] * samples[q] for q in others if q != p)
+                    samples[p] = max(low, min(high, _nearest_quotient(rest, taps[p])))
+        remainder = total - sum(taps[q] * samples[q] for q in others)
+
+        # x_a = u r + k c_b and x_b = v r - k c_a solve c_a x_a + c_b x_b = r
+        base_a, base_b = u * remainder, v * remainder
+        bounds = []
+        for base, step in ((base_a, taps[b]), (base_b, -taps[a])):
+            first, last = sorted(((low - base) / step, (high - base) / step))
+            bounds.append((math.ceil(first), math.floor(last)))
+        k_low = max(bound[0] for bound in bounds)
+        k_high = min(bound[1] for bound in bounds)
+        if k_low <= k_high:
+            k = k_low + generator.below(k_high - k_low + 1)
+            samples[a] = base_a + k * taps[b]
+            samples[b] = base_b - k * taps[a]
+            return samples
+    raise ValueError(f"no samples reach {total}")
