@@ -77,7 +77,7 @@ endif
 # sign-off: both levels from the committed files to GDS, the sign-off command on each, the
 # trunk reports, the testbench and the project's own checks. Every step runs, and the make
 # fails if any of them failed.
-SIGNOFF_STEPS := synth route-beam signoff-pfb_beam route-top signoff-pfb_top trunks bench own-checks
+SIGNOFF_STEPS := synth layout-beam route-beam signoff-pfb_beam layout-top route-top signoff-pfb_top trunks bench own-checks
 .PHONY: signoff $(addprefix signoff-step-,$(SIGNOFF_STEPS)) signoff-pfb_beam signoff-pfb_top trunks
 signoff:
 	@mkdir -p $(BUILD)/signoff
