@@ -167,6 +167,52 @@ module tb_pfb_top;
     end
   endtask
 
+  // per-frame residuals and saturation counts of a case
+
+  localparam int MAX_RESIDUALS = 256;
+
+  logic [63:0] residuals [0:MAX_RESIDUALS];
+  int residual_count = 0;
+
+  task automatic read_residuals(string name);
+    string path;
+    int handle;
+    path = {"tests/cases/", name, "_residuals.hex"};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail({"cannot open ", path});
+      residual_count = 0;
+      return;
+    end
+    $fclose(handle);
+    for (int i = 0; i <= MAX_RESIDUALS; i++)
+      residuals[i] = '0;
+    $readmemh(path, residuals);
+    residual_count = int'(residuals[0]);
+    if (residual_count != scoreboard.expect_frames[0]) begin
+      fail($sformatf("%s holds %0d frames, the expected stream %0d", path, residual_count, scoreboard.expect_frames[0]));
+      residual_count = 0;
+    end
+  endtask
+
+  task automatic check_saturation(string name);
+    string path;
+    int handle;
+    logic [31:0] counts [0:4];
+    path = {"tests/cases/", name, "_saturation.hex"};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail({"cannot open ", path});
+      return;
+    end
+    $fclose(handle);
+    $readmemh(path, counts);
+    if (counts[0] != 32'd4)
+      fail($sformatf("%s holds %0d counts", path, counts[0]));
+    for (int b = 0; b < 4; b++)
+      ring.expect_register(HOP_BEAM0 + b, SAT_COUNT, 32'hFFFF_FFFF, counts[b + 1]);
+  endtask
+
   task automatic load_golden(int first, int count);
     ring.write(HOP_TOP, GOLD_ADDR, 32'(first));
     for (int a = first; a < first + count; a++)
@@ -292,16 +338,6 @@ module tb_pfb_top;
     ring.expect_register(HOP_TOP, FAULT_COUNT, 32'hFFFF_FFFF, 32'h0);
   endtask
 
-  task automatic report_saturation(output longint total);
-    logic [31:0] count;
-    total = 0;
-    for (int b = 0; b < 4; b++) begin
-      ring.read(HOP_BEAM0 + b, SAT_COUNT, count);
-      total += count;
-      $display("INFO partition %0d SAT_COUNT %0d", b, count);
-    end
-  endtask
-
   // every expected round must come out whole and equal to the model
   task automatic check_whole_stream(string why, output int rounds);
     int matched;
@@ -321,7 +357,6 @@ module tb_pfb_top;
     real pass_ns;
     int rounds;
     longint rate;
-    longint saturated;
     prepare_golden(pass_ns);
     scoreboard.load(0, "workload_expect");
     driver.load("workload");
@@ -340,13 +375,12 @@ module tb_pfb_top;
     check_clean_faults();
     ring.expect_register(HOP_TOP, SCRUB_ERRORS, 32'hFFFF_FFFF, 32'h0);
     ring.expect_register(HOP_TOP, DED_ADDR, 32'hFFFF_FFFF, 32'h0);
-    report_saturation(saturated);
+    check_saturation("workload");
   endtask
 
   task automatic run_full_scale();
     real pass_ns;
     int rounds;
-    longint saturated;
     prepare_golden(pass_ns);
     scoreboard.load(0, "full_scale_expect");
     driver.load("full_scale");
@@ -355,19 +389,142 @@ module tb_pfb_top;
     check_whole_stream("full-scale traffic", rounds);
     check_counters();
     check_clean_faults();
-    report_saturation(saturated);
-    if (saturated == 0)
-      fail("SAT_COUNT is 0 in every partition after full-scale traffic");
+    check_saturation("full_scale");
+  endtask
+
+  // each stream twice, after a rst_samp_n, with exact tolerances; the limits
+  // case also holds branch sums at the limit
+  task automatic play_with_tolerances(string name, bit second);
+    int rounds;
+    int failing;
+    scoreboard.load(0, {name, "_expect"});
+    read_residuals(name);
+    driver.load(name);
+    start_stream(0, 0);
+    start_tolerance_tests(second);
+    end_stream();
+    end_tolerance_tests();
+    check_whole_stream(name, rounds);
+    check_saturation(name);
+    for (int b = 0; b < 4; b++)
+      ring.expect_register(HOP_BEAM0 + b, FRAME_COUNT, 32'hFFFF_FFFF, 32'(frames_done(b)));
+    check_tolerance_verdicts(failing);
+    $display("INFO %s: %0d failing verdicts under the test tolerances", name, failing);
+    for (int b = 0; b < 4; b++) begin
+      ring.write(HOP_BEAM0 + b, TOL_ENERGY, reset_tol_energy);
+      ring.write(HOP_BEAM0 + b, TOL_CHECKSUM, reset_tol_checksum);
+    end
+  endtask
+
+  task automatic samp_reset_pulse();
+    clocks.samp_mid_cycle();
+    clocks.samp_reset_assert();
+    clocks.wait_samp(4);
+    clocks.samp_mid_cycle();
+    clocks.samp_reset_release();
+  endtask
+
+  task automatic run_limits();
+    real pass_ns;
+    string cases [0:2];
+    prepare_golden(pass_ns);
+    monitor.allow(1);
+    for (int b = 0; b < 4; b++) begin
+      verdicts_checked[b] = 0;
+      verdicts_unread[b] = 0;
+    end
+    cases = '{"limits", "full_scale", "workload"};
+    foreach (cases[i])
+      for (int second = 0; second < 2; second++) begin
+        if (i > 0 || second > 0)
+          samp_reset_pulse();
+        play_with_tolerances(cases[i], second[0]);
+      end
+    for (int b = 0; b < 4; b++) begin
+      $display("INFO partition %0d: %0d verdicts read and checked against exact tolerances, %0d reads skipped",
+               b, verdicts_checked[b], verdicts_unread[b]);
+      if (verdicts_checked[b] < 16)
+        fail($sformatf("bench: only %0d verdicts of partition %0d checked against exact tolerances", verdicts_checked[b], b));
+    end
+  endtask
+
+  // each group of input fault events raises exactly its beams' flags and
+  // fault_irq, which are cleared before the next group arrives
+  localparam int EVENT_GROUP_LINES = 100;
+
+  task automatic check_input_events(output logic [3:0] all_beams);
+    logic [31:0] events [0:256];
+    int handle;
+    int count;
+    int i;
+    int rises;
+    int groups;
+    longint margin;
+    longint first_line;
+    longint last_line;
+    logic [3:0] beams;
+    logic [31:0] flags;
+    logic [31:0] expected;
+    bit low;
+    all_beams = '0;
+    handle = $fopen("tests/cases/input_faults_events.hex", "r");
+    if (handle == 0) begin
+      fail("cannot open tests/cases/input_faults_events.hex");
+      return;
+    end
+    $fclose(handle);
+    $readmemh("tests/cases/input_faults_events.hex", events);
+    count = int'(events[0]);
+    i = 1;
+    groups = 0;
+    margin = 1 << 30;
+    rises = monitor.rises;
+    while (i <= count) begin
+      beams = events[i][3:0];
+      first_line = longint'(events[i] >> 4);
+      last_line = first_line;
+      while (i < count && longint'(events[i + 1] >> 4) - last_line < EVENT_GROUP_LINES) begin
+        i++;
+        beams |= events[i][3:0];
+        last_line = longint'(events[i] >> 4);
+      end
+      all_beams |= beams;
+      expected = '0;
+      for (int b = 0; b < 4; b++)
+        if (beams[b])
+          expected[flag_bit(b, CLASS_INPUT)] = 1'b1;
+
+      clocks.wait_samp_edge(driver.start_edge + last_line + 16);
+      clocks.wait_ring(9);
+      ring.read(HOP_TOP, FAULT_FLAGS, flags);
+      if ((flags & 32'h001F_FFFF) != expected)
+        fail($sformatf("input fault events at stimulus lines %0d to %0d: FAULT_FLAGS %08h, expected %08h",
+                       first_line, last_line, flags, expected));
+      if (monitor.rises != rises + 1 || fault_irq !== 1'b1)
+        fail($sformatf("input fault events at stimulus lines %0d to %0d: fault_irq rose %0d times and is %b",
+                       first_line, last_line, monitor.rises - rises, fault_irq));
+      ring.write(HOP_TOP, FAULT_FLAGS, expected);
+      monitor.wait_low(samp_edge + 100, low);
+      if (!low)
+        fail($sformatf("fault_irq still high after clearing %08h", expected));
+      rises = monitor.rises;
+      groups++;
+      i++;
+      if (i <= count && driver.start_edge + longint'(events[i] >> 4) - samp_edge < margin)
+        margin = driver.start_edge + longint'(events[i] >> 4) - samp_edge;
+      if (i <= count && driver.start_edge + longint'(events[i] >> 4) <= samp_edge + 4)
+        fail($sformatf("bench: input fault events at lines %0d and %0d too close to check apart",
+                       last_line, events[i] >> 4));
+    end
+    $display("INFO %0d groups of input fault events checked one by one, the next event at least %0d clocks after a clear",
+             groups, margin);
   endtask
 
   task automatic run_input_faults();
     real pass_ns;
-    int rounds;
     int handle;
     logic [31:0] inflags [0:1];
-    logic [31:0] flags;
-    logic [31:0] expected_flags;
-    bit low;
+    logic [3:0] event_beams;
     prepare_golden(pass_ns);
     handle = $fopen("tests/cases/input_faults_inflags.hex", "r");
     if (handle == 0) begin
@@ -380,10 +537,13 @@ module tb_pfb_top;
     driver.load("input_faults");
     monitor.allow(1);
     start_stream(0, 1);
-    end_stream();
-    if (driver.input_flags != inflags[1][3:0])
-      fail($sformatf("the distributor rules give input faults on beams %b, the case file %b",
-                     driver.input_flags, inflags[1][3:0]));
+    fork
+      check_input_events(event_beams);
+      end_stream();
+    join
+    if (driver.input_flags != inflags[1][3:0] || event_beams != inflags[1][3:0])
+      fail($sformatf("input faults on beams %b by the distributor rules, %b by the events, %b by the case file",
+                     driver.input_flags, event_beams, inflags[1][3:0]));
     if (driver.rotations < 64 * scoreboard.expect_rounds[0] + 64)
       fail($sformatf("the stimulus completes %0d rotations, too few to emit %0d rounds",
                      driver.rotations, scoreboard.expect_rounds[0]));
@@ -391,23 +551,14 @@ module tb_pfb_top;
       fail($sformatf("%0d of %0d rounds received", scoreboard.rounds_sequenced(), scoreboard.expect_rounds[0]));
     $display("INFO %0d frames matched in order", scoreboard.frames_checked);
 
-    expected_flags = '0;
-    for (int b = 0; b < 4; b++)
-      if (inflags[1][b])
-        expected_flags[flag_bit(b, CLASS_INPUT)] = 1'b1;
-    ring.expect_register(HOP_TOP, FAULT_FLAGS, 32'h001F_FFFF, expected_flags);
+    ring.expect_register(HOP_TOP, FAULT_FLAGS, 32'h001F_FFFF, 32'h0);
     ring.expect_register(HOP_TOP, FAULT_COUNT, 32'hFFFF_FFFF, 32'h0);
     for (int b = 0; b < 4; b++)
       ring.expect_register(HOP_BEAM0 + b, FAIL_COUNT, 32'hFFFF_FFFF, 32'h0);
-    if (expected_flags != 0 && fault_irq !== 1'b1)
-      fail("fault_irq low with input fault flags set");
-    ring.write(HOP_TOP, FAULT_FLAGS, expected_flags);
-    monitor.wait_low(samp_edge + 400, low);
-    if (!low)
-      fail("fault_irq still high after the input flags were cleared");
+    if (fault_irq !== 1'b0)
+      fail("fault_irq high with every input fault flag cleared");
+    check_saturation("input_faults");
     monitor.allow(0);
-    ring.idle(20);
-    ring.expect_register(HOP_TOP, FAULT_FLAGS, 32'h001F_FFFF, 32'h0);
   endtask
 
   // fault injection through INJECT, with the verdict's latency at the pin
@@ -573,6 +724,226 @@ module tb_pfb_top;
     $display("FIGURE verdict_latency_cycles %0d", worst_latency);
   endtask
 
+  // tolerances set to a frame's exact residuals through the ring
+
+  // a LAST_VERDICT read that starts this long after a verdict surely holds
+  // it: one clock to the counter and 16 ring clocks to its copy
+  localparam int VERDICT_COPY_CLOCKS = 96;
+
+  // two tolerance writes, from their start until clk_samp uses the values
+  localparam int TOLERANCE_WRITE_CLOCKS = 110;
+
+  localparam int MAX_BURSTS = 64;
+
+  // tolerance writes of each partition: span in samp edges and values
+  longint burst_start [0:3][0:MAX_BURSTS-1];
+  longint burst_end [0:3][0:MAX_BURSTS-1];
+  logic [31:0] burst_energy [0:3][0:MAX_BURSTS-1];
+  logic [31:0] burst_checksum [0:3][0:MAX_BURSTS-1];
+  int bursts [0:3];
+  logic [31:0] initial_energy [0:3];
+  logic [31:0] initial_checksum [0:3];
+  int verdicts_checked [0:3];
+  int verdicts_unread [0:3];
+  int tolerance_processes = 0;
+  int first_bursts = 0;
+
+  function automatic longint verdict_edge(int frame, int beam);
+    return last_output_edge(frame, beam) + 5;
+  endfunction
+
+  function automatic int residual_index(int frame, int beam);
+    int index;
+    index = scoreboard.expected_frame(0, frame, beam);
+    return (index >= 0 && index < residual_count) ? index : -1;
+  endfunction
+
+  // -1 while a tolerance write overlaps the frame, which may then use either value
+  function automatic int frame_burst(int frame, int beam);
+    longint first;
+    longint last;
+    int chosen;
+    first = handover_edge(frame, beam) - 8;
+    last = verdict_edge(frame, beam) + 2;
+    chosen = MAX_BURSTS;
+    for (int k = 0; k < bursts[beam]; k++) begin
+      if (burst_end[beam][k] >= first && burst_start[beam][k] <= last)
+        return -1;
+      if (burst_end[beam][k] < first)
+        chosen = k;
+    end
+    return chosen;
+  endfunction
+
+  function automatic logic [3:0] expected_verdict(int frame, int beam, int burst);
+    logic [31:0] energy;
+    logic [31:0] checksum;
+    logic [63:0] residual;
+    residual = residuals[1 + residual_index(frame, beam)];
+    energy = (burst < MAX_BURSTS) ? burst_energy[beam][burst] : initial_energy[beam];
+    checksum = (burst < MAX_BURSTS) ? burst_checksum[beam][burst] : initial_checksum[beam];
+    return {2'b00, residual[31:0] > checksum, residual[63:32] > energy};
+  endfunction
+
+  // test values from a frame's residuals: in the second play of a stream each
+  // tolerance is the residual where the first play had one less, and the
+  // other way round, so every tested frame is held to its exact residuals
+  function automatic logic [63:0] test_values(int frame, int beam, bit second);
+    logic [63:0] residual;
+    logic [31:0] energy;
+    logic [31:0] checksum;
+    int pattern;
+    residual = residuals[1 + residual_index(frame, beam)];
+    energy = residual[63:32];
+    checksum = residual[31:0];
+    pattern = frame / 3 + beam;
+    if (pattern % 8 == 7)
+      return second ? {32'd0, 32'hFFFF_FFFF} : {32'hFFFF_FFFF, 32'd0};
+    if ((pattern % 2 == 1) != second && energy != 0)
+      energy = energy - 32'd1;
+    if ((pattern / 2 % 2 == 1) != second && checksum != 0)
+      checksum = checksum - 32'd1;
+    return {energy, checksum};
+  endfunction
+
+  // a LAST_VERDICT read takes the copy when byte 2 passes the node, 20 to
+  // 50 clocks before the read returns
+  task automatic check_verdict_read(int beam, longint finish_edge, logic [3:0] value);
+    int frame;
+    int burst;
+    logic [3:0] expected;
+    frame = -1;
+    while (verdict_edge(frame + 1, beam) + VERDICT_COPY_CLOCKS <= finish_edge - 50)
+      frame++;
+    if (frame < 0 || verdict_edge(frame + 1, beam) + 1 < finish_edge - 20 || residual_index(frame, beam) < 0) begin
+      verdicts_unread[beam]++;
+      return;
+    end
+    burst = frame_burst(frame, beam);
+    if (burst < 0) begin
+      verdicts_unread[beam]++;
+      return;
+    end
+    expected = expected_verdict(frame, beam, burst);
+    verdicts_checked[beam]++;
+    if (value !== expected)
+      fail($sformatf("partition %0d frame %0d: LAST_VERDICT %01h with TOL_ENERGY %0d and TOL_CHECKSUM %0d, expected %01h (residuals %0d and %0d)",
+                     beam, frame, value,
+                     (burst < MAX_BURSTS) ? burst_energy[beam][burst] : initial_energy[beam],
+                     (burst < MAX_BURSTS) ? burst_checksum[beam][burst] : initial_checksum[beam],
+                     expected, residuals[1 + residual_index(frame, beam)][63:32],
+                     residuals[1 + residual_index(frame, beam)][31:0]));
+  endtask
+
+  task automatic tolerance_burst(int beam, int frame, bit second);
+    longint begin_edge;
+    logic [63:0] values;
+    values = test_values(frame, beam, second);
+    begin_edge = samp_edge;
+    ring.write_pair(HOP_BEAM0 + beam, TOL_ENERGY, values[63:32], TOL_CHECKSUM, values[31:0]);
+    clocks.wait_ring(HOP_BEAM0 + beam + 3);
+    burst_start[beam][bursts[beam]] = begin_edge;
+    burst_end[beam][bursts[beam]] = samp_edge + 5;
+    burst_energy[beam][bursts[beam]] = values[63:32];
+    burst_checksum[beam][bursts[beam]] = values[31:0];
+    bursts[beam]++;
+  endtask
+
+  // partitions test every third frame, at phases that keep their ring
+  // accesses 192 clocks apart: a read of the verdict, then the tolerances
+  // for the frame three ahead
+  task automatic tolerance_tests(int beam, bit second);
+    int phase;
+    int frame;
+    logic [31:0] value;
+    phase = (3 - beam) % 3;
+
+    // the first writes go in the order of their first frames: 3, 2, 1, 0
+    while (first_bursts != 3 - beam)
+      @(posedge clk_samp);
+    frame = 0;
+    while (frame % 3 != phase || handover_edge(frame, beam) - 8 - TOLERANCE_WRITE_CLOCKS <= samp_edge)
+      frame++;
+    if (residual_index(frame, beam) >= 0)
+      tolerance_burst(beam, frame, second);
+    first_bursts++;
+    while (residual_index(frame, beam) >= 0 && bursts[beam] < MAX_BURSTS) begin
+      clocks.wait_samp_edge(verdict_edge(frame, beam) + VERDICT_COPY_CLOCKS);
+      ring.read(HOP_BEAM0 + beam, LAST_VERDICT, value);
+      check_verdict_read(beam, samp_edge, value[3:0]);
+      frame += 3;
+      if (residual_index(frame, beam) >= 0)
+        tolerance_burst(beam, frame, second);
+    end
+    tolerance_processes--;
+  endtask
+
+  task automatic start_tolerance_tests(bit second);
+    for (int b = 0; b < 4; b++) begin
+      initial_energy[b] = reset_tol_energy;
+      initial_checksum[b] = reset_tol_checksum;
+      bursts[b] = 0;
+    end
+    tolerance_processes = 4;
+    first_bursts = 0;
+    for (int b = 0; b < 4; b++) begin
+      fork
+        automatic int beam = b;
+        tolerance_tests(beam, second);
+      join_none
+    end
+  endtask
+
+  task automatic end_tolerance_tests();
+    while (tolerance_processes > 0)
+      @(posedge clk_samp);
+  endtask
+
+  // every verdict of the stream: those that no write overlapped are known,
+  // the others may pass or fail
+  task automatic check_tolerance_verdicts(output int failing);
+    int burst;
+    int known_failing;
+    int open;
+    int count;
+    logic [3:0] verdict;
+    logic [31:0] flags;
+    logic [31:0] allowed;
+    logic [31:0] required;
+    longint total;
+    failing = 0;
+    allowed = '0;
+    required = '0;
+    total = 0;
+    ring.read(HOP_TOP, FAULT_FLAGS, flags);
+    for (int b = 0; b < 4; b++) begin
+      known_failing = 0;
+      open = 0;
+      for (int f = 0; f < frames_done(b); f++) begin
+        burst = (residual_index(f, b) < 0) ? -1 : frame_burst(f, b);
+        if (burst < 0) begin
+          open++;
+          allowed[5 * b +: 2] = 2'b11;
+        end else begin
+          verdict = expected_verdict(f, b, burst);
+          known_failing += (verdict != 0);
+          allowed[5 * b +: 2] |= verdict[1:0];
+          required[5 * b +: 2] |= verdict[1:0];
+        end
+      end
+      ring.read(HOP_BEAM0 + b, FAIL_COUNT, count);
+      total += count;
+      $display("INFO partition %0d: %0d tolerance writes, FAIL_COUNT %0d, %0d known failing verdicts and %0d open",
+               b, bursts[b], count, known_failing, open);
+      if (count < known_failing || count > known_failing + open)
+        fail($sformatf("partition %0d FAIL_COUNT %0d, expected %0d to %0d", b, count, known_failing, known_failing + open));
+      failing += count;
+    end
+    if ((flags & 32'h001F_FFFF & ~allowed) != 0 || (flags & required) != required)
+      fail($sformatf("FAULT_FLAGS %08h, expected every flag of %08h and none outside %08h", flags, required, allowed));
+    ring.expect_register(HOP_TOP, FAULT_COUNT, 32'hFFFF_FFFF, 32'(total));
+  endtask
+
   // rst_samp_n alone in mid-traffic
 
   task automatic run_reset_samp();
@@ -612,16 +983,25 @@ module tb_pfb_top;
       ring.expect_register(HOP_BEAM0 + b, FRAME_COUNT, 32'hFFFF_FFFF, 32'h0);
     ring.expect_register(HOP_TOP, FAULT_MASK, 32'h001F_FFFF, 32'(1) << flag_bit(3, CLASS_INPUT));
 
+    // a delay-line fault armed while no frame runs stays armed until the
+    // first frame after the reset
+    ring.write(HOP_BEAM0, INJECT, 32'h8);
+    clocks.wait_samp(40);
+    ring.expect_register(HOP_BEAM0, INJECT, 32'h1F, 32'h8);
+
     clocks.samp_mid_cycle();
     driver.garbage_tag = 0;
     clocks.samp_mid_cycle();
     clocks.samp_reset_release();
     release_edge = clocks.samp_release_edge;
+    ring.expect_register(HOP_BEAM0, INJECT, 32'h1F, 32'h8);
     clocks.wait_samp_edge(release_edge + START_CLOCKS - 3);
     #(clocks.samp_period_ns * 0.4);
     driver.stop();
 
     clocks.wait_samp_edge(release_edge + START_CLOCKS + 3);
+    ring.expect_register(HOP_BEAM0, INJECT, 32'h1F, 32'h8);
+    monitor.allow(1);
     #(clocks.samp_period_ns * 0.4);
     driver.play(0);
     scoreboard.start_timed(driver.start_edge, 0);
@@ -638,8 +1018,18 @@ module tb_pfb_top;
       fail($sformatf("SCRUB_STATUS %08h after rst_samp_n: beams muted", status));
     end_stream();
     check_whole_stream("after rst_samp_n", rounds);
-    check_counters();
-    check_clean_faults();
+
+    // frames 1 to 7 of beam 0 read the word with the inverted parity
+    ring.expect_register(HOP_BEAM0, INJECT, 32'h1F, 32'h0);
+    for (int b = 0; b < 4; b++) begin
+      ring.expect_register(HOP_BEAM0 + b, FRAME_COUNT, 32'hFFFF_FFFF, 32'(frames_done(b)));
+      ring.expect_register(HOP_BEAM0 + b, FAIL_COUNT, 32'hFFFF_FFFF, (b == 0) ? 32'd7 : 32'd0);
+      ring.expect_register(HOP_BEAM0 + b, LAST_VERDICT, 32'hF, 32'h0);
+    end
+    ring.expect_register(HOP_TOP, FAULT_COUNT, 32'hFFFF_FFFF, 32'd7);
+    ring.expect_register(HOP_TOP, FAULT_FLAGS, 32'h001F_FFFF, 32'(1) << flag_bit(0, 3));
+    clear_flags(32'(1) << flag_bit(0, 3));
+    check_saturation("workload");
     ring.expect_register(HOP_TOP, SCRUB_STATUS, 32'hF, 32'hF);
   endtask
 
@@ -810,6 +1200,9 @@ module tb_pfb_top;
     ring.expect_golden(77, golden[77], "single check error corrected");
     ring.expect_golden(289, golden[289], "single c[6] error corrected");
     ring.expect_golden(256 + trials[15], golden[256 + trials[15]], "single data error corrected");
+
+    // ring reads of the bank in use mute no beam
+    ring.expect_register(HOP_TOP, SCRUB_STATUS, 32'hF, 32'hF);
 
     // a ring reset, then words that hold a single error of another code
     // word, each rewritten by the ring with its true word at another
@@ -1001,6 +1394,41 @@ module tb_pfb_top;
     check_clean_faults();
   endtask
 
+  // rst_ring_n falls in the clock after the top node passed on a header, so
+  // no node may see that frame bit after the release
+  task automatic assert_behind_header(int k);
+    longint capture_edge;
+    logic [8:0] packet [$];
+    ring.build(packet, ring.header(0, 0, HOP_BEAM0 + 1), BEAM_ID, 32'h0);
+    capture_edge = ring_edge + 3;
+    clocks.wait_ring_edge(capture_edge - 2);
+    ring.queue_bytes(packet);
+    clocks.wait_ring_edge(capture_edge);
+    #(4.0 + 5.0 * k);
+    clocks.ring_reset_assert();
+  endtask
+
+  // the top node captures the header k - 1 clocks after the first edge with
+  // rst_ring_n high; the first three meet it in reset and must vanish
+  task automatic release_around_header(int k);
+    longint release_edge;
+    logic [8:0] packet [$];
+    ring.build(packet, ring.header(0, 0, HOP_TOP), TOP_ID, 32'h0);
+    release_edge = ring_edge + 3;
+    fork
+      begin
+        clocks.wait_ring_edge(release_edge);
+        #(3.0 + 2.0 * k);
+        clocks.ring_reset_release();
+      end
+      begin
+        clocks.wait_ring_edge(release_edge + k - 2);
+        ring.queue_bytes(packet);
+      end
+    join
+    clocks.wait_ring(12);
+  endtask
+
   // resets of either domain at several phases of the coefficient handshake
 
   task automatic run_handshake();
@@ -1012,13 +1440,14 @@ module tb_pfb_top;
 
     load_golden(0, 512);
 
-    // passes cut short by rst_ring_n, each at another phase
+    // passes cut short by rst_ring_n, each at another phase, and released
+    // around a read header
     for (int k = 0; k < 6; k++) begin
       scrub_enable(4'b0000);
       #(500.0 + 47.0 * k);
-      clocks.ring_reset_assert();
+      assert_behind_header(k);
       #(3 * 40.0 + 7.0 * k);
-      clocks.ring_reset_release();
+      release_around_header(k);
       clocks.wait_ring(4);
     end
 
@@ -1276,7 +1705,7 @@ module tb_pfb_top;
     monitor.start();
     clocks.wait_ring_edge(clocks.ring_release_edge + 4);
     if (!(test_name inside {"workload", "faults", "reset_samp", "reset_ring", "scrub", "bank_switch",
-                            "input_faults", "full_scale", "registers", "handshake"})) begin
+                            "input_faults", "full_scale", "registers", "handshake", "limits"})) begin
       fail({"unknown run ", test_name});
       finish();
     end
@@ -1359,6 +1788,14 @@ module tb_pfb_top;
     wait (ready);
     if (test_name == "handshake") begin
       run_handshake();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "limits") begin
+      run_limits();
       finish();
     end
   end

@@ -196,6 +196,22 @@ class tb_ring_agent;
     late = late || captured_at != capture_edge;
   endtask
 
+  // two writes back to back, with no other packet between them
+  task write_pair(int hop, logic [7:0] first_address, logic [31:0] first_data,
+                  logic [7:0] second_address, logic [31:0] second_data);
+    logic [8:0] packet [$];
+    logic [8:0] second [$];
+    longint capture_edge;
+    build(packet, header(1, 0, hop), first_address, first_data);
+    build(second, header(1, 0, hop), second_address, second_data);
+    foreach (second[i])
+      packet.push_back(second[i]);
+    acquire();
+    send_bytes(packet, capture_edge);
+    packets_sent++;
+    busy = 0;
+  endtask
+
   task write(int hop, logic [7:0] address, logic [31:0] data);
     logic [8:0] packet [$];
     build(packet, header(1, 0, hop), address, data);
