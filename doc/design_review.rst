@@ -153,3 +153,14 @@ flow run (``runs/``).
      - Port B is clocked by clk_samp; clk_ring ends at the partitions'
        ``coef_*`` input registers.
      - Sign-off crossings check lists the handshake as qualified
+   * - DR-16
+     - With every partition pin on the northern part of the west edge, one
+       partition's 148 pins and the top's ring and fault nets need 261
+       tracks at the mouth of the 0/1 channel, which has 228, and the top's
+       global route overflows. Found by the first top routing run, after the
+       plan was fixed.
+     - serious
+     - The pins are split between the northern part of the west edge and
+       the western part of the north edge, which faces the corridor; the
+       clock pins are on Metal5.
+     - Top global route without overflow, in its run record

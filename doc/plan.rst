@@ -125,12 +125,12 @@ fault pins use the south end of the channel between partitions 0 and 1.
 The three fault-collector copies are placed in separate regions at least
 50 um apart.
 
-Partitions 0 to 2 are placed R0, so their pins open into the west margin
-and the north ends of the 0/1 and 1/2 channels, each within about 150 um of
-the corridor. Partition 3 is placed MX, so its pins sit at the south end
-of its west edge, facing the east end of the corridor. No channel carries
-the pins of two partitions, and the 2/3 channel carries only the channel
-stream.
+Partitions 0 to 2 are placed R0, so their pins open into the north ends of
+the west margin and of the 0/1 and 1/2 channels and onto the corridor.
+Partition 3 is placed MX, so its pins sit at the south end of its west edge
+and the west end of its south edge, facing the east end of the corridor. No
+channel carries the pins of two partitions, and the 2/3 channel carries
+only the channel stream.
 
 Partition. The four macros stand in a column on the east side, in two
 back-to-back pairs with their pins on horizontal edges, so that each logic
@@ -140,8 +140,17 @@ delay line 1 (pins up), coefficients (pins down), a band with lane 0, and
 delay line 0 (pins up). The bands hold only the logic that faces the SRAM
 pins, and their height is set from the first synthesis. A logic column on
 the west side runs the full height and holds the checkers, the input
-register, the ring node, the crossing and the output registers. Pins are
-on the northern part of the west edge. Partitions start at 52%
+register, the ring node, the crossing and the output registers.
+
+The pins are in the partition's north-west corner. The sample bus, the
+channel bus and the coefficient and verdict pins take the northern 200 um
+of the west edge, and the ring, scan and test pins the western 80 um of the
+north edge, which faces the corridor. Placed on the west edge alone, one
+partition's 148 pins and the top's ring and fault nets needed 261 tracks at
+the mouth of the 0/1 channel, which has 228, and the top's global route
+overflowed (``runs/pfb_top_global_route.rst``). The clock pins are on
+Metal5 at double width, so the clock trunk leaves the pin at its own layer
+and width. Partitions start at 52%
 utilization: standard-cell area over the core less macros and halos.
 
 Signals use Metal1 to Metal5.
