@@ -74,7 +74,7 @@ $(RESULTS)/$(2).odb: $(3) $(call stage_inputs,$(1))
 	@mkdir -p $(LOGS)
 	$(LAYOUT_PNR) -no_init -exit -log $(LOGS)/$(2).log $(call stage_script,$(1))
 .PHONY: $(1)
-$(1): $(RESULTS)/$(2).odb
+$(1): $(RESULTS)/$(2).sum
 endef
 
 $(eval $(call stage_rule,floorplan,1_floorplan,flow/tracks.tcl))
