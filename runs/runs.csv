@@ -1,4 +1,7 @@
 run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 001,2026-12-19,pfb_beam,synthesis,-1.312,-79.70,,,,789266,24713
 001,2026-12-19,pfb_top,synthesis,-0.070,-0.21,,,,502866,7265
+002,2026-12-19,pfb_beam,detailed placement,0.574,0.00,,,,,
+002,2026-12-19,pfb_top,detailed placement,-5.972,-10.47,,,,,
+002,2026-12-19,pfb_top,detailed placement (scan bits 26 and 27 on clk_ring),0.124,0.00,,,,,
 003,2026-12-20,pfb_beam,signoff (routed),0.343,0.00,0.105,0,0,512280,24593
