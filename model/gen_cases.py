@@ -56,8 +56,8 @@ def full_scale_content(rotations):
     ]
 
 
-# branch sums just inside and outside the limit, as (rounded value, offset of
-# the exact sum from 4096 times it); None is a random offset
+# branch sums just inside and outside the limit: the rounded value and the
+# offset of the exact sum from 4096 times it, or None for a random offset
 LIMIT_TARGETS_I = [(16382, None), (16383, 2047), (-16383, -2048), (-16384, 2047),
                    (16384, -2048), (-16382, None), (16383, None), (-16384, None)]
 LIMIT_TARGETS_Q = [(-16384, 2047), (16382, None), (16383, 2047), (-16383, -2048),
