@@ -424,12 +424,12 @@ Partition registers (hops 1 to 4)
    * - 0x02
      - ``TOL_ENERGY``
      - RW
-     - from the model
+     - 0x0100_0000
      - energy tolerance, 32 bits
    * - 0x03
      - ``TOL_CHECKSUM``
      - RW
-     - from the model
+     - 0x0010_0000
      - checksum tolerance, 32 bits, in units of 2^-14 of a sample LSB
    * - 0x04
      - ``INJECT``

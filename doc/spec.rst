@@ -267,10 +267,12 @@ accumulated in 40 bits. Since ``X' = X / 64``, ``C_j`` equals
 ``x[m_j]`` is latched, with parity, at the frame's last input. Checksum 1
 uses the FFT's complex multiplier, which is idle in stage 3.
 
-Tolerances. Both tolerance registers reset to the values set from the
-reference model: the largest fault-free residual over full-scale random and
-tone frames, with margin. The model records those residuals
-(``model/README.rst``).
+Tolerances. Both tolerance registers reset to values set from the
+reference model: ``TOL_ENERGY`` to 2^24, against a largest fault-free
+residual of about 2^22.6 found over full-scale random, tone and searched
+frames, and ``TOL_CHECKSUM`` to 2^20 (64 LSB), above the bound of 57.8 LSB
+that holds for any input with one checksum. The study is in
+``model/README.rst``.
 
 Accumulator parity. Every accumulator and latched check register (the two
 energy accumulators, the latched ``E_in``, the checksum accumulators and
