@@ -90,8 +90,8 @@ export TRUNK_MIN_LAYER = Metal4
 export TRUNK_MAX_LAYER = Metal5
 
 # global and detailed routing
-ROUTE_SETTINGS = $(CTS_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS TRUNK_PADDING EDGE_DIODES \
-  DIODE_CELL DIODE_PIN ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ANTENNA_MARGIN
+ROUTE_SETTINGS = $(CTS_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS TRUNK_PADDING TRUNK_STUB \
+  EDGE_DIODES DIODE_CELL DIODE_PIN ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ANTENNA_MARGIN
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
@@ -101,6 +101,7 @@ ifdef PARTITION_MASTER
 export ROUTING_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1
 endif
 export TRUNK_PADDING = 4
+export TRUNK_STUB = 0.96
 export EDGE_DIODES = $(if $(PARTITION_MASTER),0,1)
 export DIODE_CELL = sg13g2_antennanp
 export DIODE_PIN = A
@@ -135,7 +136,8 @@ $(RESULTS)/settings/%.txt: always
 $(RESULTS)/%.sum: $(RESULTS)/%.odb
 	$(call write_if_changed,md5sum < $(RESULTS)/$*.def)
 
-stage_inputs = $(RESULTS)/inputs.sum $(RESULTS)/settings/$(1).txt flow/$(1).tcl flow/route_common.tcl flow/common.tcl
+stage_inputs = $(RESULTS)/inputs.sum $(RESULTS)/settings/$(1).txt flow/$(1).tcl flow/route_common.tcl flow/common.tcl \
+  flow/trunk_pins.tcl
 
 # stage, checkpoint it writes, checkpoint it reads
 define stage_rule

@@ -96,7 +96,8 @@ global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/report
 
 repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
 check_placement -verbose
-assign_trunk_rules
+source $::env(FLOW_DIR)/trunk_pins.tcl
+build_trunk_stacks [assign_trunk_rules]
 
 save_checkpoint 8_global_route
 estimate_parasitics -global_routing
