@@ -526,7 +526,7 @@ Resets and the first access
      - the sample is dropped; samples are taken from 288 clocks after the
        synchronized release, from the first sample tagged 0.
    * - ``rst_ring_n`` low
-     - ring nodes output idle bytes (frame bit clear); packets in flight
+     - ring nodes output zero bytes with the frame bit clear; packets in flight
        are lost; every beam is muted.
    * - First ``clk_ring`` edge after ``rst_ring_n`` rises, with a header
      - the packet is lost if its header arrives before the node's
