@@ -97,8 +97,9 @@ export MAX_ROUTING_LAYER = Metal5
 export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 ifdef PARTITION_MASTER
 # The top's cells stand far apart and its channels carry the partitions' pins, so less
-# capacity is held back there.
-export ROUTING_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1
+# capacity is held back there. At 0.3 on Metal3 the global route left one or two gcell
+# edges in the corridor above the channel mouths one track over, all with free tracks.
+export ROUTING_ADJUSTMENTS = Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1
 endif
 export TRUNK_PADDING = 4
 export TRUNK_STUB = 0.96

@@ -144,6 +144,22 @@ foreach entry $sram_places {
 }
 cut_rows -halo_width_x $::env(PARTITION_HALO) -halo_width_y $::env(PARTITION_HALO)
 
+# The channels and the west margin beside partition 0 hold no cells up to a little beyond
+# their mouths, so that all their tracks serve the pins that open into them and the nets
+# that pass them to the corridor.
+set mouth [um $::env(CHANNEL_MOUTH)]
+set first_box [[lindex $partitions 0] getBBox]
+odb::dbBlockage_create $block [[$block getCoreArea] xMin] [$first_box yMin] [$first_box xMin] \
+  [expr {[$first_box yMax] + $mouth}]
+for {set index 0} {$index < 2} {incr index} {
+  set left_box [[lindex $partitions $index] getBBox]
+  set right_box [[lindex $partitions [expr {$index + 1}]] getBBox]
+  odb::dbBlockage_create $block [$left_box xMax] [$left_box yMin] [$right_box xMin] [expr {[$left_box yMax] + $mouth}]
+}
+set lower_box [[lindex $partitions 2] getBBox]
+set upper_box [[lindex $partitions 3] getBBox]
+odb::dbBlockage_create $block [expr {[$upper_box xMin] - $mouth}] [$lower_box yMax] [$upper_box xMax] [$upper_box yMin]
+
 # no cells and no routing below TopMetal1 in the keep-out
 odb::dbBlockage_create $block {*}[lmap value $keepout {um $value}]
 foreach layer [[ord::get_db_tech] getLayers] {
@@ -217,8 +233,10 @@ foreach pattern $::env(FAULT_COLLECTOR_PATTERNS) name $::env(FAULT_REGIONS) side
   set x [snap [expr {$x + $side + $spacing}] $site_width]
 }
 
-# pins by edge: samples into the corridor, channel stream through the 2/3 channel,
-# ring and fault at the 0/1 channel, scan and test at the 1/2 channel
+# Pins by edge: samples into the corridor and the channel stream through the 2/3 channel.
+# The ring, fault, scan and test pins stand at the south end of the west margin beside
+# partition 0, so that each channel between partitions carries only its partition's pins.
+# They take both vertical layers there, and a group keeps to one layer.
 proc pin_names {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -231,14 +249,14 @@ proc pin_names {patterns} {
   return $names
 }
 set reach $::env(PIN_REACH)
-set channel_01 [expr {$west + $partition_width + $channel / 2.0}]
-set channel_12 [expr {$west + 2 * $partition_width + 1.5 * $channel}]
 set channel_23 [expr {($south_top + $north_bottom) / 2.0}]
+set west_margin bottom:$margin_x-[expr {$west - $::env(PARTITION_HALO)}]
 set pin_groups [list \
   $::env(PINS_WEST) left:[expr {$south_top + $channel}]-[expr {$keepout_bottom - $channel}] \
   $::env(PINS_EAST) right:[expr {$channel_23 - $reach}]-[expr {$channel_23 + $reach}] \
-  $::env(PINS_RING) bottom:[expr {$channel_01 - $reach}]-[expr {$channel_01 + $reach}] \
-  $::env(PINS_TEST) bottom:[expr {$channel_12 - $reach}]-[expr {$channel_12 + $reach}]]
+  $::env(PINS_RING) $west_margin \
+  $::env(PINS_TEST_IN) $west_margin \
+  $::env(PINS_TEST_OUT) $west_margin]
 set placed_pins 0
 foreach {patterns region} $pin_groups {
   set names [pin_names $patterns]
