@@ -17,6 +17,10 @@ proc picture {name settings} {
 gui::show {
   gui::save_display_controls
   picture routed {}
+  picture signals {
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+  }
   picture clock {
     gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Nets/Clock" visible true
