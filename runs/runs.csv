@@ -5,3 +5,7 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 002,2026-12-19,pfb_top,detailed placement,-5.972,-10.47,,,,,
 002,2026-12-19,pfb_top,detailed placement (scan bits 26 and 27 on clk_ring),0.124,0.00,,,,,
 003,2026-12-20,pfb_beam,signoff (routed),0.343,0.00,0.105,0,0,512280,24593
+004,2026-12-20,pfb_beam,signoff groups (routed),0.516,0.00,0.107,0,0,512163,29784
+005,2026-12-20,pfb_beam,signoff groups (routed; trunk pin stacks),0.507,0.00,0.090,0,0,512163,29784
+006,2026-12-20,pfb_top,global route (first trial of the split pins),,,,165,,,
+006,2026-12-20,pfb_top,signoff groups (routed),0.549,0.00,0.118,0,0,242026,11829
