@@ -79,7 +79,7 @@ class tb_ring_agent;
   endfunction
 
   // every byte must leave five clocks after it entered, changed only as the
-  // ring protocol allows; bytes that met a node in reset leave as idle bytes
+  // ring protocol allows; bytes that met a node in reset leave as zero bytes
   task monitor();
     longint n;
     int slot;
@@ -129,6 +129,8 @@ class tb_ring_agent;
         if (reset_within(n - 7, n)) begin
           if (byte_out[8] !== 1'b0)
             fail("frame bit at ring_out from a byte that met a node in reset");
+          else if (byte_out[7:0] !== 8'h00)
+            fail($sformatf("byte %02h at ring_out from a node in reset, expected a zero byte", byte_out[7:0]));
         end else if (expected_known[old_slot] && byte_out !== expected[old_slot]) begin
           fail($sformatf("byte %03h entered at edge %0d: expected %03h at ring_out five clocks later, seen %03h",
                          captured[old_slot], n - tb_pfb_pkg::RING_NODES, expected[old_slot], byte_out));
