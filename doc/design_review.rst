@@ -2,6 +2,7 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began,
+and its floorplan again after the pin plan changed (DR-16 onwards),
 by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. Each finding below was shown
@@ -164,3 +165,44 @@ flow run (``runs/``).
        the western part of the north edge, which faces the corridor; the
        clock pins are on Metal5.
      - Top global route without overflow, in its run record
+   * - DR-17
+     - A 50 um channel has 104 tracks on each of Metal2 and Metal4, 208 in
+       all. With the pins split, partition 1's west window still sends 112
+       nets up the 0/1 channel, and the top's ring and fault nets at its
+       south end add about 113: 108% of the mouth.
+     - serious
+     - The top's ring, fault, scan and test pins moved to the south edge in
+       the west margin beside partition 0; no cells in the channels, the
+       margin or their mouths.
+     - Top global route with no edge over capacity and detailed route
+       clean (``runs/006-pfb_top-route.rst``)
+   * - DR-18
+     - Partition 2's north window and partition 3's mirrored south window
+       face each other across the west end of the 2/3 channel, which the
+       plan said carries only the channel stream; about 120 of 238 tracks
+       there.
+     - minor
+     - Plan corrected; the count fits.
+     - ``runs/006-pfb_top-route.rst``
+   * - DR-19
+     - The two windows hold 144 of the 148 pins: the clocks and resets had
+       no place, and a Metal5 clock pin on the north edge would leave in
+       the wrong direction.
+     - minor
+     - ``clk_samp`` and ``rst_samp_n`` in the west window, ``clk_ring`` and
+       ``rst_ring_n`` with the north window's group; the Metal5 clock pins
+       on the west edge.
+     - Floorplan check (pin sides, clock pin layer)
+   * - DR-20
+     - Under MX a pin at height ``y`` moves to ``H - y``; with ``H`` not a
+       whole number of 0.42 um tracks, partition 3's pins fall off the top's
+       tracks.
+     - minor
+     - None needed: the outline is 2,454 x 0.48 um by 2,817 x 0.42 um.
+     - Top routed clean with partition 3 placed MX
+   * - DR-21
+     - The west margin's width was not given; at 25 um it holds 104
+       tracks against up to 120 nets of partition 0.
+     - minor
+     - The plan gives the margin (about 60 um), and it holds no cells.
+     - ``runs/006-pfb_top-route.rst``

@@ -120,17 +120,23 @@ register stage at least every millimetre, and the clock trunks. The
 reorder banks sit near the top region's south-east corner, beside the pins
 of partitions 2 and 3, and the channel stream leaves through the channel
 between partitions 2 and 3 to the east edge, registered beside the pins.
-The golden copy and the scrubber sit in the north-west tile. Ring and
-fault pins use the south end of the channel between partitions 0 and 1.
+The golden copy and the scrubber sit in the north-west tile. The ring,
+fault, scan and test pins are on the south edge in the west margin beside
+partition 0, which is about 60 um wide, and no cells are placed in the
+channels, the west margin or their mouths, so that their tracks are left to
+the partitions' nets.
 The three fault-collector copies are placed in separate regions at least
 50 um apart.
 
 Partitions 0 to 2 are placed R0, so their pins open into the north ends of
 the west margin and of the 0/1 and 1/2 channels and onto the corridor.
 Partition 3 is placed MX, so its pins sit at the south end of its west edge
-and the west end of its south edge, facing the east end of the corridor. No
-channel carries the pins of two partitions, and the 2/3 channel carries
-only the channel stream.
+and the west end of its south edge, facing the east end of the corridor.
+Its south window and partition 2's north window face each other across the
+west end of the 2/3 channel, beside the channel stream; no other channel
+carries the pins of two partitions. The partition's outline is a whole
+number of tracks (2,454 x 0.48 um by 2,817 x 0.42 um), so the mirrored pins
+of partition 3 stay on the top's tracks.
 
 Partition. The four macros stand in a column on the east side, in two
 back-to-back pairs with their pins on horizontal edges, so that each logic
@@ -144,8 +150,9 @@ register, the ring node, the crossing and the output registers.
 
 The pins are in the partition's north-west corner. The sample bus, the
 channel bus and the coefficient and verdict pins take the northern 200 um
-of the west edge, and the ring, scan and test pins the western 80 um of the
-north edge, which faces the corridor. Placed on the west edge alone, one
+of the west edge with ``clk_samp`` and ``rst_samp_n``, and the ring, scan
+and test pins the western 80 um of the north edge with ``clk_ring`` and
+``rst_ring_n``. The north edge faces the corridor. Placed on the west edge alone, one
 partition's 148 pins and the top's ring and fault nets needed 261 tracks at
 the mouth of the 0/1 channel, which has 228, and the top's global route
 overflowed (``runs/pfb_top_global_route.rst``). The clock pins are on
