@@ -69,6 +69,13 @@ output_ns = [0.0, 16.0]
 
 # resets
 [[crossing]]
+scheme = "other"
+from = ["rst_samp_n", "rst_ring_n"]
+to = ["u_beam*.rst_samp_n", "u_beam*.rst_ring_n"]
+modes = ["func"]
+reason = "each partition releases its resets through reset synchronizers of its own, which the partition's crossings check holds"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_samp_n", "rst_ring_n"]
 modes = ["func"]
