@@ -248,3 +248,13 @@ and the pins drive every register). Every path between ``clk_samp`` and
 ``clk_ring`` is bounded to 6 ns, less than one ``clk_samp`` period, so that
 the bits of a synchronized word and a handshake toggle arrive within one
 ``clk_samp`` clock of each other.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7846f1c. The partition's sign-off from a clean
+checkout (``runs/007-pfb_beam-clean-signoff.rst``) passes its testbench,
+gate-level, coverage, equivalence, RTL-match, crossing and structure checks,
+and no run since has called for an RTL change. A later change to the RTL
+needs a reason from a report, a review or a failing test, and is made as an
+ECO.
