@@ -95,11 +95,13 @@ signoff:
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/signoff/summary.txt; \
 	test $$failed -eq 0
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_FLAGS ?=
 signoff-pfb_beam:
-	signoff run signoff/pfb_beam.toml --out $(BUILD)/signoff/pfb_beam
+	signoff run signoff/pfb_beam.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pfb_beam
 
 signoff-pfb_top:
-	signoff run signoff/pfb_top.toml --out $(BUILD)/signoff/pfb_top
+	signoff run signoff/pfb_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pfb_top
 
 trunks: pfb_beam-trunks pfb_top-trunks
 
