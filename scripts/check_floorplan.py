@@ -329,8 +329,10 @@ class Checker:
             reach["west"] = lambda pin: top - pin["y"] - corner - float(self.settings["PIN_WEST_SPAN"])
         if "PIN_NORTH_SPAN" in self.settings:
             reach["north"] = lambda pin: pin["x"] - left - corner - float(self.settings["PIN_NORTH_SPAN"])
+        # one clock pin layer for all, or one for each clock pin
         clocks = self.settings.get("CLOCK_PINS", "").split()
-        clock_layer = self.settings.get("CLOCK_PIN_LAYER")
+        layers = self.settings.get("CLOCK_PIN_LAYER", "").split()
+        clock_layer = dict(zip(clocks, layers if len(layers) > 1 else layers * len(clocks)))
         channels = self.vertical_channels()
 
         wrong = []
@@ -342,8 +344,8 @@ class Checker:
                 wrong.append("%s on %s, wanted %s" % (name, side, rule))
             elif side in reach and reach[side](pin) > 0:
                 wrong.append("%s %.0f um beyond its span from the north-west corner" % (name, reach[side](pin)))
-            elif clock_layer and name in clocks and pin["layers"] != [clock_layer]:
-                wrong.append("clock pin %s on %s, wanted %s" % (name, " ".join(pin["layers"]), clock_layer))
+            elif name in clock_layer and pin["layers"] != [clock_layer[name]]:
+                wrong.append("clock pin %s on %s, wanted %s" % (name, " ".join(pin["layers"]), clock_layer[name]))
             elif side in ("south", "north") and any(x1 < pin["x"] < x2 for x1, x2 in channels):
                 wrong.append("%s faces a channel between partitions" % name)
         self.report("pin sides", not wrong, "%d pins on their edges" % len(sides) if not wrong

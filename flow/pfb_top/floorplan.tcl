@@ -257,9 +257,41 @@ set pin_groups [list \
   $::env(PINS_RING) $west_margin \
   $::env(PINS_TEST_IN) $west_margin \
   $::env(PINS_TEST_OUT) $west_margin]
-set placed_pins 0
+
+# Clock pins on a trunk layer at double width, in the middle of their group's stretch of
+# edge, so that each trunk leaves its pin at its own layer and width.
+set clock_pins [pin_names $::env(CLOCK_PINS)]
+foreach name $clock_pins layer_name $::env(CLOCK_PIN_LAYER) {
+  foreach {patterns region} $pin_groups {
+    if {$name in [pin_names $patterns]} {
+      break
+    }
+  }
+  regexp {^(\w+):([\d.]+)-([\d.]+)$} $region -> edge low high
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set width [expr {2 * [dbu [$layer getWidth]]}]
+  set length [expr {4 * $width}]
+  set middle [expr {($low + $high) / 2}]
+  if {$edge eq "left"} {
+    set location [list [expr {$length / 2}] [snap $middle $row_height]]
+    set size [list $length $width]
+  } elseif {$edge eq "bottom"} {
+    set location [list [snap $middle $site_width] [expr {$length / 2}]]
+    set size [list $width $length]
+  } else {
+    error "clock pin $name on the $edge edge"
+  }
+  place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size -force_to_die_boundary
+}
+
+set placed_pins [llength $clock_pins]
 foreach {patterns region} $pin_groups {
-  set names [pin_names $patterns]
+  set names {}
+  foreach name [pin_names $patterns] {
+    if {$name ni $clock_pins} {
+      lappend names $name
+    }
+  }
   set_io_pin_constraint -pin_names $names -region $region -group -order
   incr placed_pins [llength $names]
 }

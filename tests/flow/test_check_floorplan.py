@@ -158,6 +158,11 @@ class CheckFloorplanTest(unittest.TestCase):
     def test_clock_pin_off_its_layer(self):
         self.assert_fails("pin sides", layout_changes={"clock_layer": "Metal3"})
 
+    def test_clock_pin_off_its_own_layer(self):
+        self.assert_fails("pin sides", settings_changes={"CLOCK_PIN_LAYER": "Metal5 Metal4"})
+        code, output = self.run_check(settings_changes={"CLOCK_PIN_LAYER": "Metal5 Metal5"})
+        self.assertEqual(code, 0, output)
+
     def test_without_pin_sides(self):
         self.assert_fails("pin sides", settings_changes={"PIN_SIDES": None})
 
