@@ -95,7 +95,8 @@
       "+test=input_faults",
       "+test=full_scale",
       "+test=registers",
-      "+test=handshake"
+      "+test=handshake",
+      "+test=limits"
     ],
     "defines": [
       "FUNCTIONAL"

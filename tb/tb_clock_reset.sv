@@ -24,6 +24,9 @@ module tb_clock_reset (
   longint samp_assert_edge = 0;
   longint ring_assert_edge = 0;
 
+  // clk_samp stays low for whole periods while stopped
+  bit samp_stopped = 0;
+
   initial begin
     clk_samp = 1'b0;
     clk_ring = 1'b0;
@@ -51,6 +54,8 @@ module tb_clock_reset (
     high_ps = period_ps / 2;
     forever begin
       #(real'(period_ps - high_ps) / 1000.0);
+      while (samp_stopped)
+        #(real'(period_ps) / 1000.0);
       clk_samp = 1'b1;
       #(real'(high_ps) / 1000.0);
       clk_samp = 1'b0;
@@ -88,6 +93,16 @@ module tb_clock_reset (
   task automatic ring_reset_release();
     rst_ring_n = 1'b1;
     ring_release_edge = clk_ring ? ring_edge + 1 : ring_edge;
+  endtask
+
+  task automatic samp_clock_stop();
+    samp_stopped = 1;
+    #(samp_period_ns);
+  endtask
+
+  task automatic samp_clock_start();
+    samp_stopped = 0;
+    @(posedge clk_samp);
   endtask
 
   // a point in the high phase, away from both clocks' edges

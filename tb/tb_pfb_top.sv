@@ -424,6 +424,98 @@ module tb_pfb_top;
     clocks.samp_reset_release();
   endtask
 
+  // tolerances across ring resets
+
+  task automatic ring_reset_pulse();
+    clocks.ring_mid_cycle();
+    clocks.ring_reset_assert();
+    clocks.wait_ring(3);
+    clocks.ring_mid_cycle();
+    clocks.ring_reset_release();
+    clocks.wait_ring(4);
+  endtask
+
+  // one energy tolerance per partition, one less than the residual of its
+  // tenth frame, so that frame fails by one
+  task automatic boundary_tolerances(output logic [31:0] energy [0:3]);
+    int index;
+    for (int b = 0; b < 4; b++) begin
+      index = residual_index(10, b);
+      energy[b] = (index < 0) ? 32'd0 : residuals[1 + index][63:32] - 32'd1;
+    end
+  endtask
+
+  task automatic write_energy_tolerances(logic [31:0] energy [0:3]);
+    for (int b = 0; b < 4; b++)
+      ring.write(HOP_BEAM0 + b, TOL_ENERGY, energy[b]);
+  endtask
+
+  // the beams are muted after a ring reset, so the partitions' counters alone
+  // give the verdicts: FAIL_COUNT must count exactly the frames whose
+  // residuals exceed the tolerances in use
+  task automatic count_failing_frames(string name, logic [31:0] energy [0:3], bit expect_failures, string why);
+    int index;
+    int known_failing;
+    int open;
+    logic [31:0] count;
+    samp_reset_pulse();
+    scoreboard.load(0, {name, "_expect"});
+    read_residuals(name);
+    driver.load(name);
+    start_stream(0, 0);
+    end_stream();
+    for (int b = 0; b < 4; b++) begin
+      known_failing = 0;
+      open = 0;
+      for (int f = 0; f < frames_done(b); f++) begin
+        index = residual_index(f, b);
+        if (index < 0)
+          open++;
+        else if (residuals[1 + index][63:32] > energy[b] || residuals[1 + index][31:0] > reset_tol_checksum)
+          known_failing++;
+      end
+      if (expect_failures && known_failing == 0)
+        fail($sformatf("bench: no frame of partition %0d fails with TOL_ENERGY %0d", b, energy[b]));
+      ring.expect_register(HOP_BEAM0 + b, FRAME_COUNT, 32'hFFFF_FFFF, 32'(frames_done(b)));
+      ring.read(HOP_BEAM0 + b, FAIL_COUNT, count);
+      $display("INFO %s: partition %0d FAIL_COUNT %0d with TOL_ENERGY %0d, %0d known failing and %0d open",
+               why, b, count, energy[b], known_failing, open);
+      if (count < known_failing || count > known_failing + open)
+        fail($sformatf("%s: partition %0d FAIL_COUNT %0d with TOL_ENERGY %0d, expected %0d to %0d",
+                       why, b, count, energy[b], known_failing, known_failing + open));
+    end
+    check_clean_faults();
+  endtask
+
+  // the reset values are in use after a ring reset, and a value written right
+  // after one takes effect, also where clk_samp stops from before the reset
+  // until after the write; played twice, so that one write of each play
+  // leaves the tolerance toggle at either level
+  task automatic run_ring_reset_tolerances();
+    logic [31:0] boundary [0:3];
+    logic [31:0] reset_values [0:3];
+    for (int b = 0; b < 4; b++)
+      reset_values[b] = reset_tol_energy;
+    scoreboard.load(0, "workload_expect");
+    read_residuals("workload");
+    boundary_tolerances(boundary);
+
+    ring_reset_pulse();
+    write_energy_tolerances(boundary);
+    count_failing_frames("workload", boundary, 1, "tolerances written");
+    ring_reset_pulse();
+    count_failing_frames("workload", reset_values, 0, "reset values after a ring reset");
+
+    for (int k = 0; k < 2; k++) begin
+      clocks.samp_clock_stop();
+      ring_reset_pulse();
+      write_energy_tolerances(boundary);
+      clocks.wait_ring(8);
+      clocks.samp_clock_start();
+      count_failing_frames("workload", boundary, 1, "written after a ring reset with clk_samp stopped");
+    end
+  endtask
+
   task automatic run_limits();
     real pass_ns;
     string cases [0:2];
@@ -446,6 +538,7 @@ module tb_pfb_top;
       if (verdicts_checked[b] < 16)
         fail($sformatf("bench: only %0d verdicts of partition %0d checked against exact tolerances", verdicts_checked[b], b));
     end
+    run_ring_reset_tolerances();
   endtask
 
   // each group of input fault events raises exactly its beams' flags and
