@@ -111,10 +111,13 @@ def main():
     parser.add_argument("--files", default=os.path.join("tb", "files.f"), help="source list of the bench build")
     parser.add_argument("--threads", type=int, default=4, help="compiler jobs for the build")
     parser.add_argument("--only", nargs="*", default=None, help="run names (test=NAME) to run")
+    parser.add_argument("--out", default=os.path.join("build", "bench"), help="folder for the build and the logs")
     parser.add_argument("--random-start", type=int, default=None, metavar="SEED",
                         help="start every register and memory bit at random, from this seed")
     arguments = parser.parse_args()
     os.chdir(ROOT)
+    global BUILD
+    BUILD = arguments.out
 
     try:
         with open(arguments.design) as handle:

@@ -1544,12 +1544,13 @@ module tb_pfb_top;
       clocks.wait_ring(4);
     end
 
-    // one whole pass with rst_samp_n pulses at several phases; clearing the
-    // enable lets that pass finish and starts no other
+    // one whole pass with rst_samp_n pulses 1.5 us apart, which meet the word
+    // handshake at many phases; clearing the enable lets that pass finish and
+    // starts no other
     start = samp_edge;
     scrub_enable(4'b0000);
-    for (int k = 0; k < 6; k++) begin
-      clocks.wait_samp_edge(start + longint'((3000.0 + 5300.0 * k + 29.0 * k) / clocks.samp_period_ns));
+    for (int k = 0; k < 24; k++) begin
+      clocks.wait_samp_edge(start + longint'((3000.0 + 1500.0 * k + 29.0 * k) / clocks.samp_period_ns));
       #(0.5 + 0.9 * k);
       clocks.samp_reset_assert();
       #(3 * clocks.samp_period_ns + 11.0 * k);
