@@ -57,7 +57,8 @@ group, and the two clock pins are on Metal5 at double width (0.4 x 1.6 um):
 The north group holds only the ring and scan pins because at the top the
 north edges of partitions 2 and 3 both open into the west end of the 2/3
 channel, beside the channel stream. With the coefficient pins there as well,
-that channel's west end would need about 190 horizontal tracks for 187.
+about 190 nets would cross the west end of that 49 um channel, which offers
+187 horizontal tracks at the top's routing adjustments of this run.
 
 The floorplan check now reads ``PIN_SIDES``, ``PIN_WEST_SPAN``,
 ``PIN_NORTH_SPAN`` and ``CLOCK_PIN_LAYER``. Its tests fail a west pin beyond

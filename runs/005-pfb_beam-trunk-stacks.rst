@@ -61,8 +61,9 @@ pass on the partition with the stacks:
    PASS  antenna, parasitics, electrical, slack, clocks, routing, power, ir
    figures: wire_length_um=1.3032e+06 power_mw=24.181 period_ns=7.407 setup_slack_ns=0.50742 hold_slack_ns=0.090033
 
-At the top the same step built 519 stacks, and the report counts 9
-segments with violations on 104 trunk nets (``006-pfb_top-route.rst``).
+At the top the same step built 556 stacks, and with the top's clock pins
+also on Metal5 and Metal4 the report counts 7 segments with violations on
+126 trunk nets (``006-pfb_top-route.rst``).
 
 What remains
 ------------

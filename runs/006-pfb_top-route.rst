@@ -33,7 +33,12 @@ Architecture change
        margin beside partition 0, nor within 30 um of their mouths
    * - Fault-collector regions
      - 60 um above the south partitions
-     - 150 um above the south partitions, still over the 0/1 channel
+     - 200 um above the south partitions, still over the 0/1 channel
+   * - Clock pins of the top
+     - Metal3 (``clk_samp``, west edge) and Metal2 (``clk_ring``, south
+       edge)
+     - Metal5 and Metal4 at double width, in the middle of their groups'
+       stretches of edge
    * - Global-route adjustment of Metal3 at the top
      - 0.3
      - 0.2
@@ -92,22 +97,37 @@ after repair, with the tightest gcell region:
      - 1 (1)
      - 1 (1)
      - 101 % at (2448, 1238 um)
-   * - Same, Metal3 adjustment 0.2 (kept)
+   * - Same, Metal3 adjustment 0.2
      - 0
      - 0
      - 103 % at (2448, 1238 um)
+   * - Top clock pins on Metal5 and Metal4
+     - 1 (1)
+     - 1 (1)
+     - 103 % at (1282, 1238 um), above the 0/1 channel mouth
+   * - Same, no cells within 60 um of the mouths
+     - 2 (2)
+     - 1 (1)
+     - 106 % at (2405, 1296 um)
+   * - Same, fault-collector regions 200 um up (kept)
+     - 0
+     - 0
+     - 104 % at (2448, 1238 um)
 
 Every edge left over in the last rows had free tracks, at one track over in
-the corridor just above a channel mouth. The last track was taken by
+the corridor just above a channel mouth. The last track was first taken by
 holding back less of Metal3 at the top (0.2 instead of 0.3), where the
 floorplan changes had already taken the overflow from 927 edges to one or
-two.
+two. With the top's clock pins moved to the trunk layers one edge came back
+above the 0/1 channel mouth, and lifting the fault-collector regions to
+200 um cleared it. A result this close to the capacity moves with any change
+of the placement.
 
 Detailed route and finish
 -------------------------
 
-The top was then routed at the kept floorplan with the layout scripts of
-commit f6c44cb (``make pfb_top-finish pfb_top-gds pfb_top-views
+The top was first routed without the clock pin change, with the layout
+scripts of commit f6c44cb (``make pfb_top-finish pfb_top-gds pfb_top-views
 pfb_top-trunks``), and given to the sign-off command::
 
    signoff run signoff/pfb_top.toml --only placement,macros,grid,routing,antenna,parasitics,slack,electrical,clocks --out build/pd/so_top
@@ -127,7 +147,15 @@ holds it constant in both modes, so only the repair with the test controls
 free sees it, and on extracted wires the flow read 0.85 ns, under the limit.
 The repair after detailed routing now keeps the 10 % slew and load margin of
 the repair on global routes, and put one buffer on that net. The partition's
-layout did not change with it (same DEF). The second run passed every group:
+layout did not change with it (same DEF). The second run passed every
+group, at 0.549 ns of setup and 0.118 ns of hold slack, with 9 trunk
+segments with violations, 4 of them where the root nets leave the Metal2 and
+Metal3 clock pins.
+
+The top's clock pins were then moved to Metal5 (``clk_samp``) and Metal4
+(``clk_ring``) at double width, as the partition's, with the fault-collector
+regions at 200 um (see the global route above). The third run, on that
+layout, passed every group:
 
 .. code-block:: text
 
@@ -135,12 +163,12 @@ layout did not change with it (same DEF). The second run passed every group:
    PASS  antenna      1 of 1 items passed
    PASS  grid         7 of 7 items passed
    PASS  macros       15 of 15 items passed
-   PASS  parasitics   3 of 3 items passed
    PASS  electrical   19 of 19 items passed
+   PASS  parasitics   3 of 3 items passed
    PASS  slack        45 of 45 items passed
    PASS  clocks       16 of 16 items passed
    PASS  routing      6 of 6 items passed
-   figures: die_area_um2=9.5038e+06 core_area_um2=9.3551e+06 cell_area_um2=2.4203e+05 wire_length_um=1.4683e+06 period_ns=7.407 setup_slack_ns=0.54901 hold_slack_ns=0.11813
+   figures: die_area_um2=9.5038e+06 core_area_um2=9.3551e+06 cell_area_um2=2.4324e+05 wire_length_um=1.4757e+06 period_ns=7.407 setup_slack_ns=0.46578 hold_slack_ns=0.1017
 
 .. list-table::
    :header-rows: 1
@@ -149,26 +177,27 @@ layout did not change with it (same DEF). The second run passed every group:
      - Setup slack
      - Hold slack
    * - func, slow
-     - 0.549 ns
-     - 0.351 ns
+     - 0.466 ns
+     - 0.369 ns
    * - func, fast
-     - 2.275 ns
-     - 0.118 ns
+     - 2.301 ns
+     - 0.102 ns
    * - shift, slow
-     - 2.634 ns
-     - 0.351 ns
+     - 2.659 ns
+     - 0.369 ns
    * - shift, fast
-     - 4.712 ns
-     - 0.118 ns
+     - 4.716 ns
+     - 0.102 ns
 
-The top has 11,829 placed cells with 242,026 um2 of cell area (65.9 % of
-the core with the macros), 1,468 mm of signal wire and 95,259 vias. The
-slack figures rest on the partition's timing views, not on flat timing. The
-trunk report counts 9 segments with violations on 104 trunk nets (519 pin
-stacks built): 4 on the root nets where they leave the clock pins at the
-die's edge, which are on Metal2 and Metal3 (up to 2.52 um), 3 single-width
-Metal5 pieces of up to 0.15 um on two tree nets, and 2 on the net into the
-scrubber's clock gate, whose CLK pin takes no via stack.
+The top has 11,856 placed cells with 243,240 um2 of cell area (65.9 % of
+the core with the macros), 1,476 mm of signal wire and 95,900 vias. The
+detailed route closed with no marker, and the wiring and antenna checks
+found nothing. The slack figures rest on the partition's timing views, not
+on flat timing. The trunk report counts 7 segments with violations on 126
+trunk nets (556 pin stacks built): Metal4 and Metal5 tapers of up to 0.96 um
+where the two root nets leave their pins, two single-width Metal5 pieces of
+0.15 um on tree nets, and 2 on the net into the scrubber's clock gate, whose
+CLK pin takes no via stack.
 
 .. image:: img/pfb_top_routed.png
 

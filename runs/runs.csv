@@ -9,4 +9,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 005,2026-12-20,pfb_beam,signoff groups (routed; trunk pin stacks),0.507,0.00,0.090,0,0,512163,29784
 006,2026-12-20,pfb_top,global route (first trial of the split pins),,,,165,,,
 006,2026-12-20,pfb_top,signoff groups (routed),0.549,0.00,0.118,0,0,242026,11829
+006,2026-12-20,pfb_top,signoff groups (routed; clock pins on Metal5 and Metal4),0.466,0.00,0.102,0,0,243240,11856
 007,2026-12-20,pfb_beam,signoff from a clean checkout,0.516,0.00,0.107,0,0,512260,24688
