@@ -138,7 +138,8 @@ Ports of ``pfb_top``
 Ports of ``pfb_beam``
 ---------------------
 
-All pins are on the northern part of the west edge.
+The pins are in the partition's north-west corner, on the west and north
+edges, as the implementation plan gives them.
 
 .. list-table::
    :header-rows: 1
