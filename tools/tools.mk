@@ -38,11 +38,11 @@ $(BUILD)/layout/%.v: $(BUILD)/layout/%.odb
 # paths through links and inputs in its own folder, so it runs in the real folder with its
 # inputs one level below. The scan outputs are taken off both sides and scan_en is held at 0.
 define equivalence_rule
-$(BUILD)/eqcheck/$(2)/inputs.sha256: always $(3)
+$(BUILD)/equivalence/$(2)/inputs.sha256: always $(3)
 	$$(call content_stamp,$(3) $$($(1)_FILES) $$($(1)_LIBS) tools/eqcheck_job.py,\
 	  $$(SYNTH_VERSION) $$(EQUIV_VERSION) $$($(1)_PARAMETERS) $$($(1)_CLOCKS))
 
-$(BUILD)/eqcheck/$(2)/passed: $(BUILD)/eqcheck/$(2)/inputs.sha256 $(3)
+$(BUILD)/equivalence/$(2)/passed: $(BUILD)/equivalence/$(2)/inputs.sha256 $(3)
 	@rm -rf $$(@D)/in $$@ && mkdir -p $$(@D)/in
 	$$(SYNTH) ref --top $(1) $$(addprefix --lib ,$$($(1)_LIBS)) $$(addprefix -G ,$$($(1)_PARAMETERS)) \
 	  $$(addprefix --blackbox ,$$($(1)_BLACKBOXES)) --remove-port scan_out --findings $$(@D)/in/ref.findings \
@@ -58,10 +58,10 @@ endef
 # equivalence of netlist $(4) of level $(1) with its netlist $(3), as check $(2); the two
 # checks together prove a layout's netlist equal to the RTL.
 define netlist_equivalence_rule
-$(BUILD)/eqcheck/$(2)/inputs.sha256: always $(3) $(4)
+$(BUILD)/equivalence/$(2)/inputs.sha256: always $(3) $(4)
 	$$(call content_stamp,$(3) $(4) $$($(1)_LIBS) tools/eqcheck_job.py,$$(EQUIV_VERSION) $$($(1)_CLOCKS))
 
-$(BUILD)/eqcheck/$(2)/passed: $(BUILD)/eqcheck/$(2)/inputs.sha256 $(3) $(4)
+$(BUILD)/equivalence/$(2)/passed: $(BUILD)/equivalence/$(2)/inputs.sha256 $(3) $(4)
 	@rm -rf $$(@D)/in $$@ && mkdir -p $$(@D)/in
 	python3 tools/eqcheck_job.py --top $(1) --golden $(3) --netlist $(4) --folder $$(@D) --remove-port scan_out \
 	  --clock $$($(1)_CLOCKS) --constant scan_en=0 --liberty $$($(1)_LIBS) --threads $$(THREADS)
