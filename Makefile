@@ -2,8 +2,8 @@ BUILD := build
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 GRADE := constraints/grade.tcl
 
-.PHONY: all synth synth-beam synth-top eqcheck early bench ci always
-all: synth eqcheck
+.PHONY: all synth synth-beam synth-top equivalence early bench ci always
+all: synth equivalence
 
 include tools/tools.mk
 
@@ -50,7 +50,7 @@ synth: synth-beam synth-top
 # equivalence of the synthesized netlists with the RTL
 $(eval $(call equivalence_rule,pfb_beam,pfb_beam,$(BUILD)/synth/pfb_beam/pfb_beam.v))
 $(eval $(call equivalence_rule,pfb_top,pfb_top,$(BUILD)/synth/pfb_top/pfb_top.v))
-eqcheck: $(BUILD)/eqcheck/pfb_beam/passed $(BUILD)/eqcheck/pfb_top/passed
+equivalence: $(BUILD)/equivalence/pfb_beam/passed $(BUILD)/equivalence/pfb_top/passed
 
 # layout, from the layout make include
 ifneq ($(wildcard flow/layout.mk),)
@@ -116,7 +116,7 @@ bench:
 	python3 scripts/run_bench.py
 
 # continuous integration: every step runs, and the make fails if any of them failed
-CI_STEPS := unit-tests signoff-function synth layout eqcheck early floorplan
+CI_STEPS := unit-tests signoff-function synth layout equivalence early floorplan
 ci:
 	@mkdir -p $(BUILD)/ci && rm -f $(BUILD)/ci/summary.txt
 	@passed=0; failed=0; \
@@ -143,11 +143,11 @@ ci-early: early
 
 ifneq ($(wildcard flow/layout.mk),)
 ci-layout: $(PLACED_BEAM).odb
-ci-eqcheck: $(BUILD)/eqcheck/pfb_beam/passed $(BUILD)/eqcheck/pfb_beam_placed/passed
+ci-equivalence: $(BUILD)/equivalence/pfb_beam/passed $(BUILD)/equivalence/pfb_beam_placed/passed
 ci-floorplan: $(PLACED_BEAM).odb
 	$(MAKE) pfb_beam-check
 else
 ci-layout ci-floorplan:
 	@echo "no layout make include: the layout steps are not run"
-ci-eqcheck: $(BUILD)/eqcheck/pfb_beam/passed
+ci-equivalence: $(BUILD)/equivalence/pfb_beam/passed
 endif

@@ -5,7 +5,7 @@ Both levels were synthesized at full size from commit 258ac75 at the slow
 corner (1.08 V, 125 C) with the grade applied, four threads and the
 functional constraints, and each netlist was proved equal to its RTL::
 
-   make synth eqcheck
+   make synth equivalence
    make BUILD=build/study/checksumsN synth-beam pfb_beam_PARAMETERS=NUM_CHECKSUMS=N    (N = 1, 2, 3)
    signoff run signoff/pfb_beam.toml --early build/synth/pfb_beam/pfb_beam.v --out build/early/pfb_beam
    signoff run signoff/pfb_top.toml --early build/synth/pfb_top/pfb_top.v --out build/early/pfb_top
