@@ -371,7 +371,8 @@ Top registers (hop 0)
      - WO
      -
      - writing 1 reads ``GOLD_ADDR`` into ``GOLD_RDATA`` and
-       ``GOLD_RCHECK`` without correction, then increments ``GOLD_ADDR``
+       ``GOLD_RCHECK`` without correction, within 8 ring clocks, then
+       increments ``GOLD_ADDR``
    * - 0x09
      - ``GOLD_RDATA``
      - RO
