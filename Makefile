@@ -103,7 +103,12 @@ signoff-pfb_beam:
 signoff-pfb_top:
 	signoff run signoff/pfb_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pfb_top
 
-trunks: pfb_beam-trunks pfb_top-trunks
+# both levels' reports are written, whichever fails
+trunks:
+	@status=0; \
+	$(MAKE) --no-print-directory pfb_beam-trunks || status=1; \
+	$(MAKE) --no-print-directory pfb_top-trunks || status=1; \
+	exit $$status
 
 # constraints and taps of each level before routing
 early: early-pfb_beam early-pfb_top
