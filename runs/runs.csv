@@ -11,3 +11,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 006,2026-12-20,pfb_top,signoff groups (routed),0.549,0.00,0.118,0,0,242026,11829
 006,2026-12-20,pfb_top,signoff groups (routed; clock pins on Metal5 and Metal4),0.466,0.00,0.102,0,0,243240,11856
 007,2026-12-20,pfb_beam,signoff from a clean checkout,0.516,0.00,0.107,0,0,512260,24688
+008,2026-12-20,pfb_beam,signoff from a clean checkout (SIGNOFF PASS),0.507,0.00,0.090,0,0,512160,24688
+008,2026-12-20,pfb_top,signoff from a clean checkout (SIGNOFF PASS),0.320,0.00,0.089,0,0,243420,7258
