@@ -124,7 +124,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call estimate_rule,$(level))))
 
 # figures of the testbench's runs against the specification's limits
-BENCH_LOGS ?= $(wildcard $(BUILD)/bench/*.log)
+BENCH_LOGS ?= $(wildcard $(BUILD)/bench/test_*.log)
 bench-figures:
 	@test -n "$(BENCH_LOGS)" || { echo "no run logs of the testbench in $(BUILD)/bench"; exit 1; }
 	python3 scripts/bench_figures.py $(BENCH_LOGS)
