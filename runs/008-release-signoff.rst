@@ -65,8 +65,18 @@ Own checks and trunk reports
 
 Scan shift passes through every chain of both levels (6 chains of at most
 789 flops in the partition, 28 at the top), the four-state reset check
-passes on the RTL and on both final netlists, flat timing passes, and the
-testbench figures meet their limits. The trunk reports fail, with 11
+passes on the RTL and on both final netlists, and flat timing passes. The
+testbench figure check failed in this run because it also read the bench's
+build log, which holds no BENCH PASS line:
+
+.. code-block:: text
+
+   build/bench/build.log: no BENCH PASS line
+   BENCH FIGURES FAIL
+
+It now reads the run logs alone, and on this run's logs every figure meets
+its limit (verdict 9 clocks, scrub pass 42.3 us, 1,000 words per 1,000
+clocks). The trunk reports fail, with 11
 segments in the partition and 12 at the top (``signoff/pending``), so the
 design is not yet signed off as a whole.
 
