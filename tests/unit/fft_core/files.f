@@ -11,5 +11,5 @@ rtl/beam/fft_engine.sv
 rtl/beam/energy_check.sv
 rtl/beam/checksum_unit.sv
 rtl/beam/fft_core.sv
-tests/unit/fft_core/sg13g2_slgcp_1.v
+tb/models/sg13g2_slgcp_1.v
 tests/unit/fft_core/tb_fft_core.sv
