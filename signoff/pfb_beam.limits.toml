@@ -37,3 +37,8 @@ uncertainty_ns = [0.05, 1.0]
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# outline at RTL freeze: 1,210.08 x 1,213.38 um at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1468500

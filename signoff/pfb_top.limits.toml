@@ -71,3 +71,8 @@ min = 1000
 [[goal]]
 figure = "bench_verdict_latency_cycles"
 max = 12
+
+# outline at RTL freeze: 3,875.04 x 2,583.36 um (3:2), partitions at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 10011000
