@@ -53,8 +53,7 @@ $(eval $(call equivalence_rule,pfb_beam,pfb_beam,$(BUILD)/synth/pfb_beam/pfb_bea
 $(eval $(call equivalence_rule,pfb_top,pfb_top,$(BUILD)/synth/pfb_top/pfb_top.v))
 equivalence: $(BUILD)/equivalence/pfb_beam/passed $(BUILD)/equivalence/pfb_top/passed
 
-# layout, from the layout make include
-ifneq ($(wildcard flow/layout.mk),)
+# layout
 include flow/layout.mk
 PLACED_BEAM := $(BUILD)/layout/pfb_beam/6_detail_place
 $(PLACED_BEAM).odb: synth-beam
@@ -62,18 +61,11 @@ $(PLACED_BEAM).odb: synth-beam
 $(PLACED_BEAM).def: $(PLACED_BEAM).odb ;
 $(eval $(call netlist_equivalence_rule,pfb_beam,pfb_beam_placed,$(BUILD)/synth/pfb_beam/pfb_beam.v,$(PLACED_BEAM).v))
 EARLY_pfb_beam ?= $(PLACED_BEAM).def
-else
-EARLY_pfb_beam ?= $(BUILD)/synth/pfb_beam/pfb_beam.v
-endif
 EARLY_pfb_top ?= $(BUILD)/synth/pfb_top/pfb_top.v
 
 # routing, hand-off views and the project's own sign-off scripts
-ifneq ($(wildcard flow/route.mk),)
 include flow/route.mk
-endif
-ifneq ($(wildcard flow/signoff_scripts.mk),)
 include flow/signoff_scripts.mk
-endif
 
 # sign-off: both levels from the committed files to GDS, the sign-off command on each, the
 # trunk reports, the testbench and the project's own checks. Every step runs, and the make
@@ -149,13 +141,7 @@ ci-signoff-function:
 ci-synth: synth
 ci-early: early
 
-ifneq ($(wildcard flow/layout.mk),)
 ci-layout: $(PLACED_BEAM).odb
 ci-equivalence: $(BUILD)/equivalence/pfb_beam/passed $(BUILD)/equivalence/pfb_beam_placed/passed
 ci-floorplan: $(PLACED_BEAM).odb
 	$(MAKE) pfb_beam-check
-else
-ci-layout ci-floorplan:
-	@echo "no layout make include: the layout steps are not run"
-ci-equivalence: $(BUILD)/equivalence/pfb_beam/passed
-endif

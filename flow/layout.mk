@@ -1,4 +1,5 @@
-LAYOUT_DIR ?= build/layout
+BUILD ?= build
+LAYOUT_DIR ?= $(BUILD)/layout
 LAYOUT_PNR ?= $(PNR)
 LAYOUT_VIEWER ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 LAYOUT_PICTURE_COLORS ?= 32

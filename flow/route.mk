@@ -1,5 +1,6 @@
-ROUTE_DIR ?= build/route
-LAYOUT_DIR ?= build/layout
+BUILD ?= build
+ROUTE_DIR ?= $(BUILD)/route
+LAYOUT_DIR ?= $(BUILD)/layout
 ROUTE_PNR ?= $(PNR)
 ROUTE_VIEWER ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 ROUTE_PYTHON ?= $(PYTHON_EXE)

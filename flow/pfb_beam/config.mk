@@ -1,4 +1,4 @@
-BEAM_NETLIST ?= build/synth/pfb_beam/pfb_beam.v
+BEAM_NETLIST ?= $(BUILD)/synth/pfb_beam/pfb_beam.v
 BEAM_SDC ?= constraints/pfb_beam_func.sdc
 export NETLIST = $(BEAM_NETLIST)
 export SDC_FILE = $(BEAM_SDC)

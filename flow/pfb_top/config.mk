@@ -1,4 +1,4 @@
-TOP_NETLIST ?= build/synth/pfb_top/pfb_top.v
+TOP_NETLIST ?= $(BUILD)/synth/pfb_top/pfb_top.v
 TOP_SDC ?= constraints/pfb_top_func.sdc
 export NETLIST = $(TOP_NETLIST)
 export SDC_FILE = $(TOP_SDC)
