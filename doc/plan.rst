@@ -184,8 +184,8 @@ Budgets
    * - Item
      - Budget
    * - Cells
-     - ``pfb_beam`` 18,000 at ``NUM_CHECKSUMS`` = 2 (set within 1 to 3 after
-       the first synthesis), ``pfb_top`` 12,000
+     - ``pfb_beam`` 27,718 at ``NUM_CHECKSUMS`` = 1, ``pfb_top`` 7,250,
+       after synthesis (``runs/011``)
    * - Utilization
      - partitions 52% at first placement
    * - Verdict
@@ -196,6 +196,15 @@ Budgets
    * - Placed timing
      - within 5% of the period (WNS -0.37 ns or better) at the slow corner
        with scan, clock gates, derates and uncertainty, before routing
+
+Cells. The first plan counted 18,000 cells for the partition at
+``NUM_CHECKSUMS`` = 2. The library has no full-adder or half-adder cell, so
+every adder is built of gates and each complex multiplier comes to 5,000 to
+6,500 cells (DR-14). The first synthesis gave 24,713 cells at one checksum,
+31,640 at two and 38,662 at three (``runs/001``), so ``NUM_CHECKSUMS`` is 1.
+The checksum's input unit of DR-22 adds 2,835 cells, which brings the
+partition to 27,718 (``runs/011``). The top needs 7,250 of its planned
+12,000.
 
 Verdict latency. The partition loads ``chk_valid`` at most 6 clocks after
 a frame's last output, and the top loads ``fault_irq`` at most 5 clocks
