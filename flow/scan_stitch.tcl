@@ -284,9 +284,55 @@ proc stitch_scan_chains {} {
   write_report scan_chains.txt [join $report \n]
 }
 
+# Each scan output reads 0 while scan_en is low. The gate stands beside the pin that drives
+# the port, so that in the functional mode the long wire to the port neither toggles nor
+# carries a path from a partition's last chain flop.
+proc gate_scan_outputs {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(SCAN_OUTPUT_GATE)]
+  if {$master eq "NULL"} {
+    error "no cell $::env(SCAN_OUTPUT_GATE)"
+  }
+  set enable [port_net $::env(SCAN_ENABLE_PORT)]
+  set report {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp "^$::env(SCAN_OUT_PORT)\\\[(\\d+)\\\]\$" [$bterm getName] -> index]} {
+      continue
+    }
+    set net [$bterm getNet]
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source $iterm
+      }
+    }
+    if {$source eq ""} {
+      error "[$bterm getName] has no driver"
+    }
+    set box [$source getBBox]
+    set gate [odb::dbInst_create $block $master "scan_out_gate_$index"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+    $bterm disconnect
+    $bterm connect $gated
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $enable
+    [$gate findITerm X] connect $gated
+    $gate setLocation [$box xCenter] [$box yCenter]
+    $gate setPlacementStatus PLACED
+    lappend report [format "%s: gated beside %s/%s" [$bterm getName] [[$source getInst] getName] [[$source getMTerm] getName]]
+  }
+  if {[llength $report] == 0} {
+    error "no scan output to gate"
+  }
+  write_report scan_output_gates.txt [join $report \n]
+}
+
 load_stage 4_place
 read_constraints
 
 stitch_scan_chains
+if {[info exists ::env(SCAN_OUTPUT_GATE)]} {
+  gate_scan_outputs
+}
 
 save_stage 5_scan_stitch
