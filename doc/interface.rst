@@ -238,7 +238,11 @@ edges, as the implementation plan gives them.
 
 Scan ports stand in the RTL with ``scan_out`` driven low; the chains are
 stitched in the layout. Every chain ends on a flop with an asynchronous
-reset, so ``scan_out`` is known after reset.
+reset, so ``scan_out`` is known after reset. At the top each ``scan_out``
+bit passes an AND gate with ``scan_en``, placed beside the partition pin or
+flop that drives it, so every ``scan_out`` port of ``pfb_top`` reads 0
+while ``scan_en`` is low. A partition's own ``scan_out`` pins follow their
+chains in every mode.
 
 .. list-table::
    :header-rows: 1

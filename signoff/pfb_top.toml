@@ -116,4 +116,4 @@ reason = "loaded flag of each beam, a level that changes once a pass has written
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; the RTL ties scan_out low"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; the RTL ties scan_out low, and the layout gates each scan_out with scan_en, so it reads 0 in the functional mode"
