@@ -66,6 +66,7 @@ EARLY_pfb_top ?= $(BUILD)/synth/pfb_top/pfb_top.v
 # routing, hand-off views and the project's own sign-off scripts
 include flow/route.mk
 include flow/signoff_scripts.mk
+include flow/handoff.mk
 
 # sign-off: both levels from the committed files to GDS, the sign-off command on each, the
 # trunk reports, the testbench and the project's own checks. Every step runs, and the make

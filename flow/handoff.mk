@@ -1,0 +1,142 @@
+HANDOFF_DIR ?= $(BUILD)/handoff
+RELEASE_RUN ?= runs/014-release-signoff
+HANDOFF_RUN ?= $(RELEASE_RUN)
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+# the sign-off helper skips blocks and macros only where it finds the database, as in openroad
+HANDOFF_TOOL ?= openroad -no_init -no_splash -exit
+HANDOFF_LEVELS := pfb_beam pfb_top
+HANDOFF_MODES := func shift
+
+# corners by the suffix of the views' Liberty files, with sign-off's role and name
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_ROLE_slow := slow
+HANDOFF_ROLE_typ := typical
+HANDOFF_ROLE_fast := fast
+handoff_corner = $(CORNER_$(HANDOFF_ROLE_$(1)))
+
+# kit views, and at the top the partition's own
+HANDOFF_KIT_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+HANDOFF_LEFS_pfb_beam := $(HANDOFF_KIT_LEFS)
+HANDOFF_LEFS_pfb_top := $(HANDOFF_KIT_LEFS) $(ROUTE_DIR)/pfb_beam/pfb_beam.lef
+handoff_liberty = $(call liberty_of,$(HANDOFF_ROLE_$(2))) $(if $(filter pfb_top,$(1)),$(ROUTE_DIR)/pfb_beam/pfb_beam_$(2).lib)
+HANDOFF_GDS_CELLS_pfb_beam := RM_IHPSG13_2P_256x32_c2_bm_bist
+HANDOFF_GDS_CELLS_pfb_top := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist pfb_beam
+
+# what the release run left, by level
+handoff_sources = $(ROUTE_DIR)/$(1)/9_final.def $(ROUTE_DIR)/$(1)/$(1).gds $(ROUTE_DIR)/$(1)/$(1).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(ROUTE_DIR)/$(1)/$(1)_$(corner).lib \
+    $(SIGNOFF_OUT)/$(1)/parasitics/$(call handoff_corner,$(corner)).spef) \
+  $(ROUTE_DIR)/$(1)/reports/9_final.trunks.txt $(LAYOUT_DIR)/$(1)/reports/scan_chains.txt \
+  $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) $(GRADE)
+
+# what the hand-off holds, by level
+handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(1).lef $(1).v $(1).pg.v $(1).trunks.txt $(1).scan_chains.txt \
+  grade.tcl $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef \
+    $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode)_$(corner).sdc)))
+HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
+
+# The hand-off reads the release run and builds no layout: a view that the run did not leave
+# stops it here, by name, before any tool starts.
+.PHONY: handoff handoff-sources
+handoff: handoff-sources
+	$(MAKE) --no-print-directory $(HANDOFF_VIEWS)
+	python3 scripts/handoff.py manifest --out $(HANDOFF_DIR) --build $(BUILD) --signoff $(BUILD)/signoff \
+	  --run '$(HANDOFF_RUN)' --levels $(HANDOFF_LEVELS) $(HANDOFF_VIEWS)
+
+handoff-sources:
+	python3 scripts/handoff.py sources $(foreach level,$(HANDOFF_LEVELS),$(call handoff_sources,$(level)))
+
+# views copied as the run left them
+define handoff_copy
+$(HANDOFF_DIR)/$(1)/$(2): $(3)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+define handoff_level
+$(eval $(call handoff_copy,$(1),$(1).lef,$(ROUTE_DIR)/$(1)/$(1).lef))
+$(eval $(call handoff_copy,$(1),$(1).trunks.txt,$(ROUTE_DIR)/$(1)/reports/9_final.trunks.txt))
+$(eval $(call handoff_copy,$(1),$(1).scan_chains.txt,$(LAYOUT_DIR)/$(1)/reports/scan_chains.txt))
+$(eval $(call handoff_copy,$(1),grade.tcl,$(GRADE)))
+$(foreach corner,$(HANDOFF_CORNERS),
+$(eval $(call handoff_copy,$(1),$(1)_$(corner).lib,$(ROUTE_DIR)/$(1)/$(1)_$(corner).lib))
+$(eval $(call handoff_copy,$(1),$(1)_$(corner).spef,$(SIGNOFF_OUT)/$(1)/parasitics/$(call handoff_corner,$(corner)).spef)))
+
+# the GDS is the one that sign-off checked, with the kit's SRAMs and at the top the partition
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(ROUTE_DIR)/$(1)/$(1).gds
+	@mkdir -p $$(@D)
+	$$(ROUTE_PYTHON) scripts/handoff.py gds $$< --top $(1) --cells $$(HANDOFF_GDS_CELLS_$(1))
+	cp $$< $$@
+
+# netlists with and without supply pins, from the DEF that sign-off checked
+$(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).pg.v &: $(ROUTE_DIR)/$(1)/9_final.def
+	@mkdir -p $$(@D) $(HANDOFF_WORK)
+	HANDOFF_LEFS='$$(HANDOFF_LEFS_$(1))' HANDOFF_DEF=$$< HANDOFF_NETLIST=$$(@D)/$(1).v.new \
+	HANDOFF_PG_NETLIST=$$(@D)/$(1).pg.v.new $$(HANDOFF_TOOL) scripts/handoff_netlist.tcl > $(HANDOFF_WORK)/$(1).netlist.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1).netlist.log; rm -f $$(@D)/$(1)*.v.new; exit 1; }
+	mv $$(@D)/$(1).v.new $$(@D)/$(1).v
+	mv $$(@D)/$(1).pg.v.new $$(@D)/$(1).pg.v
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(1),$(mode),$(corner)))))
+endef
+
+# A mode's constraints at one corner, with the sign-off helper's reference registers written in
+# from a session on the run's netlist and parasitics. A second session on the resolved copy must
+# give the same worst setup and hold slack.
+define handoff_sdc
+$(HANDOFF_WORK)/$(1)_$(2)_$(3).references: $(HANDOFF_DIR)/$(1)/$(1).v constraints/$(1)_$(2).sdc $(GRADE) \
+  $(SIGNOFF_OUT)/$(1)/parasitics/$(call handoff_corner,$(3)).spef
+	@mkdir -p $$(@D)
+	HANDOFF_SDC=constraints/$(1)_$(2).sdc HANDOFF_REFERENCES=$$@.new \
+	$$(call handoff_session,$(1),$(2),$(3)) > $$(@D)/$(1)_$(2)_$(3).log 2>&1 || { tail -20 $$(@D)/$(1)_$(2)_$(3).log; exit 1; }
+	mv $$@.new $$@
+
+$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_WORK)/$(1)_$(2)_$(3).references $(HANDOFF_DIR)/$(1)/grade.tcl
+	python3 scripts/handoff.py sdc --sdc constraints/$(1)_$(2).sdc --sdc-name constraints/$(1)_$(2).sdc --references $$< \
+	  --role $(HANDOFF_ROLE_$(3)) --corner $(call handoff_corner,$(3)) --run '$$(HANDOFF_RUN)' -o $$@.new
+	HANDOFF_SDC=$$@.new HANDOFF_REFERENCES=$(HANDOFF_WORK)/$(1)_$(2)_$(3).resolved \
+	$$(call handoff_session,$(1),$(2),$(3)) > $(HANDOFF_WORK)/$(1)_$(2)_$(3).resolved.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)_$(2)_$(3).resolved.log; rm -f $$@.new; exit 1; }
+	python3 scripts/handoff.py compare $$< $(HANDOFF_WORK)/$(1)_$(2)_$(3).resolved || { rm -f $$@.new; exit 1; }
+	mv $$@.new $$@
+endef
+
+handoff_session = HANDOFF_MODE=$(2) HANDOFF_ROLE=$(HANDOFF_ROLE_$(3)) HANDOFF_CORNER=$(call handoff_corner,$(3)) \
+  HANDOFF_TOP=$(1) HANDOFF_LEFS='$(HANDOFF_LEFS_$(1))' HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v HANDOFF_LIBERTY='$(call handoff_liberty,$(1),$(3))' \
+  HANDOFF_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$(call handoff_corner,$(3)).spef THREADS=$(THREADS) \
+  $(HANDOFF_TOOL) scripts/handoff_sdc.tcl
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# Tables of the integration notes, measured on the release run. The clock trees are timed
+# flat at one corner a session, so each corner's figures are its own.
+INTEGRATION_TABLES ?= doc/tables
+INTEGRATION_TIMER ?= sta -no_init -no_splash -exit
+CLOCK_PORTS := clk_samp {samp_* chan_* fault_irq} clk_ring {ring_*}
+
+define clock_insertion_rule
+$(HANDOFF_WORK)/clocks_$(1).txt: $(HANDOFF_DIR)/pfb_beam/pfb_beam.v $(HANDOFF_DIR)/pfb_top/pfb_top.v constraints/pfb_top_func.sdc \
+  $(SIGNOFF_OUT)/pfb_top/parasitics/$(call handoff_corner,$(1)).spef $(SIGNOFF_OUT)/pfb_beam/parasitics/$(call handoff_corner,$(1)).spef \
+  scripts/clock_insertion.tcl
+	@mkdir -p $$(@D)
+	CLOCK_CORNER=$(call handoff_corner,$(1)) CLOCK_ROLE=$(HANDOFF_ROLE_$(1)) CLOCK_TABLE=$$@.new CLOCK_TOP=pfb_top \
+	CLOCK_LIBERTY='$(call liberty_of,$(HANDOFF_ROLE_$(1)))' \
+	CLOCK_NETLISTS='$(HANDOFF_DIR)/pfb_beam/pfb_beam.v $(HANDOFF_DIR)/pfb_top/pfb_top.v' \
+	CLOCK_TOP_SPEF=$(SIGNOFF_OUT)/pfb_top/parasitics/$(call handoff_corner,$(1)).spef \
+	CLOCK_BLOCK_SPEF=$(SIGNOFF_OUT)/pfb_beam/parasitics/$(call handoff_corner,$(1)).spef \
+	CLOCK_BLOCK_INSTANCES='$(BLOCK_INSTANCES)' CLOCK_SDC=constraints/pfb_top_func.sdc CLOCK_PORTS='$(CLOCK_PORTS)' \
+	CLOCK_THREADS=$(THREADS) $(INTEGRATION_TIMER) scripts/clock_insertion.tcl > $$(@D)/clocks_$(1).log 2>&1 \
+	  || { grep -v '^Warning' $$(@D)/clocks_$(1).log | tail -20; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call clock_insertion_rule,$(corner))))
+
+.PHONY: integration-tables
+integration-tables: handoff-sources $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/clocks_$(corner).txt)
+	python3 scripts/pin_table.py $(ROUTE_DIR)/pfb_top/9_final.def --run '$(RELEASE_RUN)' -o $(INTEGRATION_TABLES)/pins.rst
+	python3 scripts/integration_tables.py --run '$(RELEASE_RUN)' \
+	  --clock-tables $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/clocks_$(corner).txt) \
+	  --scan-reports $(foreach level,$(HANDOFF_LEVELS),$(level)=$(LAYOUT_DIR)/$(level)/reports/scan_chains.txt) \
+	  --defs $(foreach level,$(HANDOFF_LEVELS),$(level)=$(ROUTE_DIR)/$(level)/9_final.def) \
+	  --block-instances $(BLOCK_INSTANCES) --out $(INTEGRATION_TABLES)
