@@ -7,8 +7,10 @@ whose own tree goes on inside, so every net from the root to the last buffer
 level counts and the leaf nets into registers and SRAMs do not. Each wire segment of
 a trunk net must lie on an allowed layer at double the layer's default width
 and its net must carry a rule with double the default spacing. On the
-allowed layers each segment must also stand that far from the metal of
-every other net.
+allowed layers each segment, via pad and patch must also stand that far from
+the metal of every other net. Where a trunk lands on a partition's pin, the
+partition's obstructions and its other pins count as such metal, and the pin
+itself does not.
 """
 
 import argparse
@@ -260,7 +262,7 @@ def read_pins(section):
 
 def read_wiring(words, index, name, vias, special, routing):
     """Routed shapes of one net from ROUTED up to its next keyword: segments as layer, width,
-    start, end and the two extensions, and shapes of vias and patches as layer and box."""
+    start, end and the two extensions, and shapes of vias and patches as layer, box and kind."""
     segments = []
     shapes = []
     layer = None
@@ -300,7 +302,7 @@ def read_wiring(words, index, name, vias, special, routing):
             close = words.index(")", index)
             x1, y1, x2, y2 = map(number, words[index + 2:close])
             x, y = point[0]
-            shapes.append((layer, (x + min(x1, x2), y + min(y1, y2), x + max(x1, x2), y + max(y1, y2))))
+            shapes.append((layer, (x + min(x1, x2), y + min(y1, y2), x + max(x1, x2), y + max(y1, y2)), "patch"))
             index = close + 1
         elif word == "VIRTUAL":
             new, _, index = read_point(words, index + 1, point[0] if point else (0, 0))
@@ -322,7 +324,7 @@ def read_wiring(words, index, name, vias, special, routing):
             metals = []
             for origin in origins:
                 for via_layer, box in vias[word]:
-                    shapes.append((via_layer, place(box, orientation, origin)))
+                    shapes.append((via_layer, place(box, orientation, origin), "via pad"))
                     if via_layer in routing and via_layer not in metals:
                         metals.append(via_layer)
             if layer in metals and len(metals) == 2:
@@ -384,7 +386,7 @@ def read_def(path, lef_vias, widths):
                 for layer, width, start, end, start_extension, end_extension in segments:
                     box = segment_box(start, end, width / 2, start_extension or 0, end_extension or 0)
                     design["special"].append((words[0], layer, box))
-                design["special"] += [(words[0], layer, box) for layer, box in shapes]
+                design["special"] += [(words[0], layer, box) for layer, box, _ in shapes]
             elif keyword == "RECT":
                 layer = words[index + 2]
                 (x1, y1), _, index = read_point(words, index + 3, (0, 0))
@@ -461,6 +463,12 @@ def trunk_nets(components, nets, macros, partitions=()):
     return clock_nets, trunks
 
 
+def macro_shape(macro, component, box):
+    shifted = (box[0] + macro["origin"][0], box[1] + macro["origin"][1],
+               box[2] + macro["origin"][0], box[3] + macro["origin"][1])
+    return place(shifted, component["orientation"], component["origin"], macro["size"])
+
+
 def other_metal(design, macros, layers):
     """Metal on the given layers as kind, net (None where unknown), layer, box and the
     instance whose abstract it comes from."""
@@ -471,9 +479,9 @@ def other_metal(design, macros, layers):
                 box = segment_box(start, end, half, half if start_extension is None else start_extension,
                                   half if end_extension is None else end_extension)
                 yield "wire", name, layer, box, None
-        for layer, box in net["shapes"]:
+        for layer, box, kind in net["shapes"]:
             if layer in layers:
-                yield "via", name, layer, box, None
+                yield kind, name, layer, box, None
     for name, layer, box in design["special"]:
         if layer in layers:
             yield "special", name, layer, box, None
@@ -494,15 +502,13 @@ def other_metal(design, macros, layers):
         shapes = [("cell pin", pin, layer, box) for pin, layer, box in macro["pins"] if layer in layers]
         shapes += [("obstruction", None, layer, box) for layer, box in macro["obstructions"] if layer in layers]
         for kind, pin, layer, box in shapes:
-            shifted = (box[0] + macro["origin"][0], box[1] + macro["origin"][1],
-                       box[2] + macro["origin"][0], box[3] + macro["origin"][1])
-            placed = place(shifted, component["orientation"], component["origin"], macro["size"])
-            yield kind, connected.get((inst, pin)), layer, placed, inst
+            yield kind, connected.get((inst, pin)), layer, macro_shape(macro, component, box), inst
 
 
-def measure_spacing(design, macros, trunks, boxes, reach, layers):
-    """Nearest metal of another net to each trunk segment within reach, as distance and a
-    description, and the count of shapes compared by kind."""
+def measure_spacing(design, macros, boxes, reach, layers):
+    """Nearest metal of another net to each trunk shape within reach, as distance and a
+    description, the same from each block's view alone, with the numbers of that block's
+    shapes within reach, and the count of shapes compared by kind."""
     bucket = max(reach * 20, 1)
     grid = defaultdict(list)
     for key, (name, layer, box) in boxes.items():
@@ -510,29 +516,27 @@ def measure_spacing(design, macros, trunks, boxes, reach, layers):
             for y in range(int((box[1] - reach) // bucket), int((box[3] + reach) // bucket) + 1):
                 grid[(layer, x, y)].append(key)
 
-    # a block's obstruction covers its own pins, so it is not held against a segment that
-    # joins such a pin of the same net
-    pin_joins = defaultdict(set)
     nearest = {}
+    from_block = {}
     counts = defaultdict(int)
-    shapes = list(other_metal(design, macros, layers))
-    for kind, net, layer, box, inst in shapes:
-        if kind == "cell pin" and net in trunks:
-            for key in near(grid, layer, box, bucket):
-                if boxes[key][0] == net and distance(box, boxes[key][2]) == 0:
-                    pin_joins[key].add(inst)
-    for kind, net, layer, box, inst in shapes:
+    for index, (kind, net, layer, box, inst) in enumerate(other_metal(design, macros, layers)):
         counts[kind] += 1
         for key in near(grid, layer, box, bucket):
             name, _, trunk_box = boxes[key]
-            if net == name or (kind == "obstruction" and inst in pin_joins[key]):
+            if net == name:
                 continue
             gap = distance(box, trunk_box)
-            if gap < reach and (key not in nearest or gap < nearest[key][0]):
-                corners = " ".join(f"{value / design['scale']:.3f}" for value in box)
-                owner = net if net else f"of {inst}" if inst else "of no net"
-                nearest[key] = (gap, f"{kind} {owner} {corners}")
-    return nearest, counts, sum(len(blocks) for blocks in pin_joins.values())
+            if gap >= reach:
+                continue
+            corners = " ".join(f"{value / design['scale']:.3f}" for value in box)
+            owner = net if net else f"of {inst}" if inst else "of no net"
+            found = (gap, f"{kind} {owner} {corners}")
+            if key not in nearest or gap < nearest[key][0]:
+                nearest[key] = found
+            if inst is not None:
+                shapes, closest = from_block.get((key, inst), (set(), found))
+                from_block[(key, inst)] = (shapes | {index}, min(closest, found))
+    return nearest, from_block, counts
 
 
 def near(grid, layer, box, bucket):
@@ -540,6 +544,25 @@ def near(grid, layer, box, bucket):
     for x in range(int(box[0] // bucket), int(box[2] // bucket) + 1):
         for y in range(int(box[1] // bucket), int(box[3] // bucket) + 1):
             found.update(grid.get((layer, x, y), ()))
+    return found
+
+
+def landings(design, macros, trunks, partitions, boxes, layers):
+    """Each trunk's join to a partition pin as net, instance, pin, the pin's shapes as placed
+    on the given layers and the keys of the trunk shapes that touch them."""
+    found = []
+    for name in trunks:
+        for inst, pin in design["nets"][name]["pins"]:
+            component = design["components"].get(inst)
+            if component is None or component["master"] not in partitions:
+                continue
+            macro = macros[component["master"]]
+            pin_boxes = [(layer, macro_shape(macro, component, box))
+                         for pin_name, layer, box in macro["pins"] if pin_name == pin and layer in layers]
+            touching = [key for key, (net, layer, box) in boxes.items()
+                        if net == name and any(layer == pin_layer and distance(box, pin_box) == 0
+                                               for pin_layer, pin_box in pin_boxes)]
+            found.append((name, inst, pin, pin_boxes, touching))
     return found
 
 
@@ -563,26 +586,41 @@ def main():
         nets = design["nets"]
         rules = design["rules"]
         clock_nets, trunks = trunk_nets(design["components"], nets, macros, args.partition)
+        missing = [name for name in args.partition if name not in macros]
+        if missing:
+            raise ReportError(f"no LEF view of partition {', '.join(missing)}")
 
-        # each segment with its drawn width, and its box where it lies on an allowed layer
+        # each segment with its drawn width, each via pad and patch on an allowed layer, and
+        # the box of every such shape on an allowed layer
         rows = []
         boxes = {}
         spacings = []
         for name in trunks:
             rule = rules.get(nets[name]["rule"], {}) if nets[name]["rule"] else {}
-            for layer, width, start, end, start_extension, end_extension in nets[name]["segments"]:
+            shapes = [("wire", *segment) for segment in nets[name]["segments"]]
+            shapes += [(kind, layer, box) for layer, box, kind in nets[name]["shapes"] if layer in allowed]
+            for kind, layer, *geometry in shapes:
                 rule_spacing = rule.get(layer, (0, 0))[1]
                 spacing = rule_spacing if rule_spacing else layers[layer][1]
                 key = len(rows)
-                rows.append((name, layer, width / scale, spacing, start, end))
-                if layer in allowed:
+                if kind == "wire":
+                    width, start, end, start_extension, end_extension = geometry
+                    rows.append((name, kind, layer, (abs(end[0] - start[0]) + abs(end[1] - start[1])) / scale,
+                                 width / scale, spacing))
+                    if layer not in allowed:
+                        continue
                     half = width / 2
                     box = segment_box(start, end, half, half if start_extension is None else start_extension,
                                       half if end_extension is None else end_extension)
-                    boxes[key] = (name, layer, box)
-                    spacings.append(spacing or 0)
+                else:
+                    box = geometry[0]
+                    sides = sorted((box[2] - box[0], box[3] - box[1]))
+                    rows.append((name, kind, layer, sides[1] / scale, sides[0] / scale, spacing))
+                boxes[key] = (name, layer, box)
+                spacings.append(spacing or 0)
         reach = round(2 * max(spacings, default=0) * scale)
-        nearest, counts, joins = measure_spacing(design, macros, set(trunks), boxes, reach, allowed)
+        nearest, from_block, counts = measure_spacing(design, macros, boxes, reach, allowed)
+        joins = landings(design, macros, trunks, args.partition, boxes, allowed)
     except (OSError, ReportError, ValueError, IndexError, KeyError) as error:
         print(f"trunk report: cannot read the design: {error}")
         return 2
@@ -590,19 +628,20 @@ def main():
         print(f"trunk report: no trunk net among {len(clock_nets)} clock nets")
         return 2
 
-    violations = 0
-    print(f"{'net':40} {'layer':8} {'length_um':>10} {'width_um':>9} {'spacing_um':>10} {'clearance_um':>12}  status")
+    # segments, via pads and patches
+    violations = defaultdict(int)
+    print(f"{'net':40} {'shape':8} {'layer':8} {'length_um':>10} {'width_um':>9} {'spacing_um':>10} "
+          f"{'clearance_um':>12}  status")
     for name in trunks:
         if not nets[name]["segments"]:
-            print(f"{name:40} {'-':8} {0:10.2f} {'-':>9} {'-':>10} {'-':>12}  unrouted")
-            violations += 1
-    for key, (name, layer, width, spacing, start, end) in enumerate(rows):
+            print(f"{name:40} {'wire':8} {'-':8} {0:10.2f} {'-':>9} {'-':>10} {'-':>12}  unrouted")
+            violations["wire"] += 1
+    for key, (name, kind, layer, length, width, spacing) in enumerate(rows):
         default_width, default_spacing = layers.get(layer, (None, None))
-        length = (abs(end[0] - start[0]) + abs(end[1] - start[1])) / scale
         problems = []
         if layer not in allowed:
             problems.append("layer")
-        if default_width is None or width is None or width < args.factor * default_width - 1e-6:
+        if kind == "wire" and (default_width is None or width < args.factor * default_width - 1e-6):
             problems.append("width")
         if default_spacing is None or spacing is None or spacing < args.factor * default_spacing - 1e-6:
             problems.append("spacing")
@@ -616,14 +655,47 @@ def main():
         status = "ok" if not problems else "VIOLATION " + ",".join(problems)
         if "spacing" in problems and culprit:
             status += f" ({culprit})"
-        violations += bool(problems)
-        print(f"{name:40} {layer:8} {length:10.2f} {width or 0:9.3f} {spacing or 0:10.3f} {clearance:>12}  {status}")
-    print(f"trunk nets {len(trunks)}, segments with violations {violations}; spacing of {len(boxes)} segments "
-          f"on {', '.join(allowed)} measured to the metal of other nets among {counts['wire']} wires, "
-          f"{counts['via']} via pads, {counts['special']} special wires and vias, {counts['pin']} pins, "
-          f"{counts['cell pin']} cell pins and {counts['obstruction']} obstructions on those layers, "
-          f"{joins} block obstructions at a segment's own pin and the trunks' via pads left out")
-    return 1 if violations else 0
+        violations[kind] += bool(problems)
+        print(f"{name:40} {kind:8} {layer:8} {length:10.2f} {width or 0:9.3f} {spacing or 0:10.3f} {clearance:>12}  "
+              f"{status}")
+
+    # A landing is measured against the partition's own view alone: its obstructions and the
+    # pins of other nets. A join with no trunk metal on the pin cannot be measured, so it fails.
+    if joins:
+        print()
+        print(f"{'landing net':40} {'partition pin':24} {'layer':8} {'shapes':>6} {'spacing_um':>10} "
+              f"{'clearance_um':>12}  status")
+    landing_violations = 0
+    for name, inst, pin, pin_boxes, touching in joins:
+        where = f"{inst}/{pin}"
+        if not pin_boxes or not touching:
+            reason = "no pin shape on " + " or ".join(allowed) if not pin_boxes else "no trunk metal on the pin"
+            print(f"{name:40} {where:24} {'-':8} {0:6} {'-':>10} {'-':>12}  VIOLATION {reason}")
+            landing_violations += 1
+            continue
+        measured = [(from_block[(key, inst)], key) for key in touching if (key, inst) in from_block]
+        spacing = min(rows[key][5] for key in touching)
+        pin_layers = ",".join(sorted({boxes[key][1] for key in touching}))
+        shapes = len(set().union(*(numbers for (numbers, _), _ in measured)))
+        clearance = "-"
+        status = "ok"
+        if measured:
+            (_, (gap, culprit)), key = min(measured, key=lambda item: item[0][1])
+            clearance = f"{gap / scale:.3f}"
+            if gap < rows[key][5] * scale - 1e-6:
+                status = f"VIOLATION spacing ({culprit})"
+                landing_violations += 1
+        print(f"{name:40} {where:24} {pin_layers:8} {shapes:6} {spacing:10.3f} {clearance:>12}  {status}")
+
+    total = sum(violations.values()) + landing_violations
+    print(f"trunk nets {len(trunks)}, violations {total}: segments {violations['wire']}, "
+          f"via pads {violations['via pad']}, patches {violations['patch']}, "
+          f"partition landings {landing_violations} of {len(joins)}; spacing of {len(boxes)} shapes on "
+          f"{', '.join(allowed)} measured to the metal of other nets among {counts['wire']} wires, "
+          f"{counts['via pad']} via pads, {counts['patch']} patches, {counts['special']} special wires and vias, "
+          f"{counts['pin']} pins, {counts['cell pin']} cell pins and {counts['obstruction']} obstructions "
+          f"on those layers")
+    return 1 if total else 0
 
 
 if __name__ == "__main__":
