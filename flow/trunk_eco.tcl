@@ -896,6 +896,43 @@ proc move_jog {net items index rule spacings steps metal rip} {
   return [list left $reason]
 }
 
+# A router's patch for the minimum area that comes inside the rule's spacing is turned about
+# its via, down or to either side, where it keeps the rule's spacing to other metal and the
+# layer's to the net's own shapes apart from it, and the island keeps the minimum area.
+proc turn_patch {net items index spacings metal reach} {
+  set tech [ord::get_db_tech]
+  set item [lindex $items $index]
+  lassign $item kind layer type point rect
+  lassign $rect x1 y1 x2 y2
+  set own {}
+  set other -1
+  foreach kept $items {
+    if {[incr other] != $index} {
+      lappend own {*}[item_boxes $kept]
+    }
+  }
+  set layer_spacings [dict map {name spacing} $spacings {$tech findLayer $name}]
+  set reason "no turn of the patch keeps the spacing"
+  foreach turned [list [list $x1 [expr {-$y2}] $x2 [expr {-$y1}]] [list $y1 $x1 $y2 $x2] \
+                    [list [expr {-$y2}] $x1 [expr {-$y1}] $x2]] {
+    set new [lreplace $item 4 4 $turned]
+    set boxes [item_boxes $new]
+    if {[llength [spacing_conflicts $boxes [neighbours $metal $net $boxes $reach] $spacings]]} {
+      continue
+    }
+    lassign [joined_boxes $boxes [lsearch -all -inline -index 0 $own [$layer getName]]] joined apart
+    if {[llength [spacing_conflicts $boxes $apart $layer_spacings]]} {
+      continue
+    }
+    if {[union_area [concat $boxes $joined]] < [$layer getArea]} {
+      set reason "a turned patch leaves less than the minimum area"
+      continue
+    }
+    return [list turned [lreplace $items $index $index $new]]
+  }
+  return [list left $reason]
+}
+
 # pairs of a trunk box and a shape inside its spacing, for fences
 proc fences_for {boxes shapes spacings} {
   set pairs {}
@@ -921,7 +958,8 @@ proc point_between {item along across position target low high} {
   return 0
 }
 
-# whether the moved jog still meets a run at both its corners
+# Whether the moved jog still meets a run at both its corners. A run that the move takes up
+# whole leaves the jog in line with the run beyond it on the same layer, which also joins.
 proc ends_joined {new kept layers along across target low high} {
   foreach corner [list $low $high] {
     set point [lreplace [lreplace {0 0} $along $along $target] $across $across $corner]
@@ -931,6 +969,17 @@ proc ends_joined {new kept layers along across target low high} {
           && [lindex $item 5 $across] == $corner \
           && [point_on $item $point] && ![segment_at $item $along $target]} {
         set joined 1
+      }
+    }
+    foreach item $kept {
+      if {$joined || [lindex $item 0] ne "segment" || ![segment_at $item $along $target] || ![point_on $item $point]} {
+        continue
+      }
+      foreach moved $new {
+        if {[lindex $moved 0] eq "segment" && [lindex $moved 1] eq [lindex $item 1] && [segment_at $moved $along $target] \
+            && [point_on $moved $point]} {
+          set joined 1
+        }
       }
     }
     if {!$joined} {
@@ -971,14 +1020,15 @@ proc remove_fences {} {
   set trunk_fences {}
 }
 
-# The router leaves trunk pieces off the rule in three places: single-width tapers on Metal4
+# The router leaves trunk pieces off the rule in four places: single-width tapers on Metal4
 # and Metal5 where it meets a pin or a via stack, jogs on Metal2 or Metal3 in its own way
-# into the tree's input pins, and one-track jogs on Metal5 inside the rule's spacing of the
-# grid's via stacks. Tapers are widened and jogs lifted to Metal4 where the new metal keeps
-# its spacing, and a jog beside fixed metal is moved along its runs. With rip at 1, routed
-# signal nets in the way are taken out and returned, for the router to route again, and
-# those inside the rule's spacing are fenced off until remove_fences. At 0 such pieces are
-# left and listed.
+# into the tree's input pins, one-track jogs on Metal5 inside the rule's spacing of the
+# grid's via stacks, and minimum-area patches on Metal4 whose spacing it holds to the layer's
+# rule alone. Tapers are widened and jogs lifted to Metal4 where the new metal keeps its
+# spacing, a jog beside fixed metal is moved along its runs, and a patch is turned about its
+# via. With rip at 1, routed signal nets in the way are taken out and returned, for the
+# router to route again, and those inside the rule's spacing are fenced off until
+# remove_fences. At 0 such pieces are left and listed.
 proc trunk_eco {rule_name layers rip} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -1022,6 +1072,7 @@ proc trunk_eco {rule_name layers rip} {
   set lifted 0
   set widened 0
   set moved 0
+  set turned 0
   set fenced 0
   set left {}
   set ripped {}
@@ -1083,39 +1134,60 @@ proc trunk_eco {rule_name layers rip} {
       }
     }
 
-    # pieces inside the rule's spacing of other metal, one at a time
+    # pieces, via pads and patches inside the rule's spacing of other metal, one at a time
     set tried {}
     while {1} {
       set found {}
       set index -1
       foreach item $items {
         incr index
-        lassign $item kind layer type item_rule start end
-        if {$kind ne "segment" || ![dict exists $rules [$layer getName]] || [list $start $end] in $tried} {
+        lassign $item kind layer
+        if {$item in $tried} {
           continue
         }
-        set boxes [item_boxes [lreplace $item 3 3 [dict get $rules [$layer getName]]]]
+        if {$kind eq "segment"} {
+          if {![dict exists $rules [$layer getName]]} {
+            continue
+          }
+          set boxes [item_boxes [lreplace $item 3 3 [dict get $rules [$layer getName]]]]
+        } else {
+          set boxes [lmap box [item_boxes $item] {expr {[dict exists $rules [lindex $box 0]] ? $box : [continue]}}]
+        }
+        if {![llength $boxes]} {
+          continue
+        }
         set others [lmap shape [neighbours $metal $net $boxes $reach] {
           expr {[lindex $shape 5] in $ripped ? [continue] : $shape}
         }]
         set conflicts [spacing_conflicts $boxes $others $rule_spacings]
         if {[llength $conflicts]} {
-          set found [list $index [lindex $boxes 0] $conflicts]
+          set found [list $index $boxes $conflicts]
           break
         }
       }
       if {$found eq {}} {
         break
       }
-      lassign $found index box conflicts
-      lassign [lindex $items $index] kind layer type item_rule start end
-      lappend tried [list $start $end]
+      lassign $found index boxes conflicts
+      set item [lindex $items $index]
+      lassign $item kind layer
+      set start [lindex [item_points $item] 0]
+      lappend tried $item
       set in_the_way [nets_in_the_way $conflicts]
-      set pairs [lmap conflict $conflicts {list $box $conflict}]
-      if {!$rip || ![llength $in_the_way]} {
-        lassign [move_jog $net $items $index $rule $rule_spacings $steps $metal $rip] outcome result in_the_way pairs
-      } else {
+      set pairs [fences_for $boxes $conflicts $rule_spacings]
+      set outcome left
+      set result "[lrange [lindex $conflicts 0] 0 4] of [net_name [lindex $conflicts 0 5]] in the way"
+      if {$kind eq "rect"} {
+        lassign [turn_patch $net $items $index $rule_spacings $metal $reach] outcome result
+        if {$outcome eq "turned"} {
+          set in_the_way {}
+          set pairs {}
+        }
+      }
+      if {$outcome eq "left" && $rip && [llength $in_the_way]} {
         set outcome fenced
+      } elseif {$outcome eq "left" && $kind eq "segment"} {
+        lassign [move_jog $net $items $index $rule $rule_spacings $steps $metal $rip] outcome result in_the_way pairs
       }
       if {$outcome ne "left"} {
         foreach pair $pairs {
@@ -1130,8 +1202,12 @@ proc trunk_eco {rule_name layers rip} {
         set items $result
         set changed 1
         incr moved
+      } elseif {$outcome eq "turned"} {
+        set items $result
+        set changed 1
+        incr turned
       } elseif {$outcome eq "left"} {
-        lappend left "[$net getName] [$layer getName] piece at [um_point $start] inside the rule's spacing: $result"
+        lappend left "[$net getName] [lindex $conflicts 0 0] $kind at [um_point $start] inside the rule's spacing: $result"
       }
     }
 
@@ -1145,7 +1221,7 @@ proc trunk_eco {rule_name layers rip} {
     odb::dbWire_destroy [$net getWire]
   }
   puts "trunk eco: $lifted ways into pins lifted to Metal4, $widened pieces widened, $moved stretches moved off fixed metal,\
-    [llength $ripped] nets in the way taken out, $fenced places fenced for the rule's spacing"
+    $turned patches turned away from other metal, [llength $ripped] nets in the way taken out, $fenced places fenced for the rule's spacing"
   foreach line $left {
     puts "trunk eco: left $line"
   }
