@@ -134,3 +134,44 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; the RTL ties scan_out low"
+
+# design review findings, each brought back in a copy of the project
+[[fault]]
+name = "skid_buffer_depth"
+patch = "tests/faults/skid_buffer_depth.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "branch_output_limit"
+patch = "tests/faults/branch_output_limit.patch"
+fails = "bench:run/test=full_scale"
+
+[[fault]]
+name = "coef_ring_reset"
+patch = "tests/faults/coef_ring_reset.patch"
+command = "make unit-rtl-coef_crossing"
+says = "2 writes, the last of"
+
+[[fault]]
+name = "checksum_weights_m1"
+patch = "tests/faults/checksum_weights_m1.patch"
+command = "make unit-rtl-checksum_faults"
+says = "chk_fail 0000, expected 0010"
+
+[[fault]]
+name = "band_units_crowded"
+patch = "tests/faults/band_units_crowded.patch"
+command = "make synth-beam pfb_beam-floorplan"
+says = "band of"
+
+[[fault]]
+name = "checksum_own_multiplier"
+patch = "tests/faults/checksum_own_multiplier.patch"
+build = "make synth-beam"
+fails = "size"
+
+[[fault]]
+name = "partition_pins_west"
+patch = "tests/faults/partition_pins_west.patch"
+command = "make synth-beam pfb_beam-check"
+says = "on west, wanted north"

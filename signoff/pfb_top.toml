@@ -117,3 +117,41 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; the RTL ties scan_out low, and the layout gates each scan_out with scan_en, so it reads 0 in the functional mode"
+
+# design review findings, each brought back in a copy of the project
+[[fault]]
+name = "distributor_rotation"
+patch = "tests/faults/distributor_rotation.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "scrubber_partition_reset"
+patch = "tests/faults/scrubber_partition_reset.patch"
+fails = "bench:run/test=handshake"
+
+[[fault]]
+name = "bank_switch_mid_pass"
+patch = "tests/faults/bank_switch_mid_pass.patch"
+fails = "bench:run/test=bank_switch"
+
+[[fault]]
+name = "tag_error_resync"
+patch = "tests/faults/tag_error_resync.patch"
+fails = "bench:run/test=input_faults"
+
+[[fault]]
+name = "reset_sync_async"
+patch = "tests/faults/reset_sync_async.patch"
+command = "make unit-rtl-sram_pins"
+says = "write port pins change"
+
+[[fault]]
+name = "partition_view_late"
+patch = "tests/faults/partition_view_late.patch"
+fails = "bench:run/test=reset_samp"
+
+[[fault]]
+name = "top_ring_pins_channel"
+patch = "tests/faults/top_ring_pins_channel.patch"
+command = "make synth pfb_top-detail_place pfb_top-check"
+says = "faces a channel between partitions"
