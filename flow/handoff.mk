@@ -5,6 +5,8 @@ HANDOFF_WORK := $(HANDOFF_DIR)/work
 # the sign-off helper skips blocks and macros only where it finds the database, as in openroad
 HANDOFF_TOOL ?= openroad -no_init -no_splash -exit
 HANDOFF_LEVELS := pfb_beam pfb_top
+SIGNOFF_HELPER ?= /opt/signoff/sdc.tcl
+HANDOFF_TOLERANCE ?= 0.01
 HANDOFF_MODES := func shift
 
 # corners by the suffix of the views' Liberty files, with sign-off's role and name
@@ -28,7 +30,8 @@ handoff_sources = $(ROUTE_DIR)/$(1)/9_final.def $(ROUTE_DIR)/$(1)/$(1).gds $(ROU
   $(foreach corner,$(HANDOFF_CORNERS),$(ROUTE_DIR)/$(1)/$(1)_$(corner).lib \
     $(SIGNOFF_OUT)/$(1)/parasitics/$(call handoff_corner,$(corner)).spef) \
   $(ROUTE_DIR)/$(1)/reports/9_final.trunks.txt $(LAYOUT_DIR)/$(1)/reports/scan_chains.txt \
-  $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) $(GRADE)
+  $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc \
+    $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_record,$(1),$(mode),$(corner)))) $(GRADE)
 
 # what the hand-off holds, by level
 handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(1).lef $(1).v $(1).pg.v $(1).trunks.txt $(1).scan_chains.txt \
@@ -81,28 +84,24 @@ $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).pg.v &: $(ROUTE_DIR)/$(1)/9_
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(1),$(mode),$(corner)))))
 endef
 
-# A mode's constraints at one corner, with the sign-off helper's reference registers written in
-# from a session on the run's netlist and parasitics. A second session on the resolved copy must
-# give the same worst setup and hold slack.
+# A mode's constraints at one corner, with the reference registers that sign-off's helper chose
+# in the run written in from sign-off's record. A session on the run's netlist and parasitics
+# reads the resolved copy alone and holds each reference register to the clock's mean arrival.
 define handoff_sdc
-$(HANDOFF_WORK)/$(1)_$(2)_$(3).references: $(HANDOFF_DIR)/$(1)/$(1).v constraints/$(1)_$(2).sdc $(GRADE) \
-  $(SIGNOFF_OUT)/$(1)/parasitics/$(call handoff_corner,$(3)).spef
-	@mkdir -p $$(@D)
-	HANDOFF_SDC=constraints/$(1)_$(2).sdc HANDOFF_REFERENCES=$$@.new \
-	$$(call handoff_session,$(1),$(2),$(3)) > $$(@D)/$(1)_$(2)_$(3).log 2>&1 || { tail -20 $$(@D)/$(1)_$(2)_$(3).log; exit 1; }
-	mv $$@.new $$@
-
-$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_WORK)/$(1)_$(2)_$(3).references $(HANDOFF_DIR)/$(1)/grade.tcl
-	python3 scripts/handoff.py sdc --sdc constraints/$(1)_$(2).sdc --sdc-name constraints/$(1)_$(2).sdc --references $$< \
+$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1)_$(2).sdc $(GRADE) $(HANDOFF_DIR)/$(1)/grade.tcl \
+  $(HANDOFF_DIR)/$(1)/$(1).v $(call handoff_record,$(1),$(2),$(3)) $(SIGNOFF_OUT)/$(1)/parasitics/$(call handoff_corner,$(3)).spef
+	@mkdir -p $(HANDOFF_WORK)
+	python3 scripts/handoff.py sdc --sdc constraints/$(1)_$(2).sdc --sdc-name constraints/$(1)_$(2).sdc \
+	  --record $(call handoff_record,$(1),$(2),$(3)) --references $(HANDOFF_WORK)/$(1)_$(2)_$(3).references \
 	  --role $(HANDOFF_ROLE_$(3)) --corner $(call handoff_corner,$(3)) --run '$$(HANDOFF_RUN)' -o $$@.new
-	HANDOFF_SDC=$$@.new HANDOFF_REFERENCES=$(HANDOFF_WORK)/$(1)_$(2)_$(3).resolved \
-	$$(call handoff_session,$(1),$(2),$(3)) > $(HANDOFF_WORK)/$(1)_$(2)_$(3).resolved.log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/$(1)_$(2)_$(3).resolved.log; rm -f $$@.new; exit 1; }
-	python3 scripts/handoff.py compare $$< $(HANDOFF_WORK)/$(1)_$(2)_$(3).resolved || { rm -f $$@.new; exit 1; }
+	HANDOFF_SDC=$$@.new HANDOFF_REFERENCES=$(HANDOFF_WORK)/$(1)_$(2)_$(3).references \
+	HANDOFF_CHECK=$(HANDOFF_WORK)/$(1)_$(2)_$(3).check $$(call handoff_session,$(1),$(2),$(3)) \
+	  > $(HANDOFF_WORK)/$(1)_$(2)_$(3).log 2>&1 || { grep -h 'FAIL\|Error' $(HANDOFF_WORK)/$(1)_$(2)_$(3).log; rm -f $$@.new; exit 1; }
 	mv $$@.new $$@
 endef
 
-handoff_session = HANDOFF_MODE=$(2) HANDOFF_ROLE=$(HANDOFF_ROLE_$(3)) HANDOFF_CORNER=$(call handoff_corner,$(3)) \
+handoff_record = $(SIGNOFF_OUT)/$(1)/timing/$(2)/$(call handoff_corner,$(3))/sta.tsv
+handoff_session = HANDOFF_HELPER=$(SIGNOFF_HELPER) HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) HANDOFF_MODE=$(2) HANDOFF_ROLE=$(HANDOFF_ROLE_$(3)) HANDOFF_CORNER=$(call handoff_corner,$(3)) \
   HANDOFF_TOP=$(1) HANDOFF_LEFS='$(HANDOFF_LEFS_$(1))' HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v HANDOFF_LIBERTY='$(call handoff_liberty,$(1),$(3))' \
   HANDOFF_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$(call handoff_corner,$(3)).spef THREADS=$(THREADS) \
   $(HANDOFF_TOOL) scripts/handoff_sdc.tcl
@@ -139,4 +138,5 @@ integration-tables: handoff-sources $(foreach corner,$(HANDOFF_CORNERS),$(HANDOF
 	  --clock-tables $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/clocks_$(corner).txt) \
 	  --scan-reports $(foreach level,$(HANDOFF_LEVELS),$(level)=$(LAYOUT_DIR)/$(level)/reports/scan_chains.txt) \
 	  --defs $(foreach level,$(HANDOFF_LEVELS),$(level)=$(ROUTE_DIR)/$(level)/9_final.def) \
+	  --reports $(foreach level,$(HANDOFF_LEVELS),$(level)=$(SIGNOFF_OUT)/$(level)/report.json) \
 	  --block-instances $(BLOCK_INSTANCES) --out $(INTEGRATION_TABLES)

@@ -164,6 +164,41 @@ def sram_table(defs, blocks, run):
     return lines
 
 
+def supply_table(reports, run):
+    import json
+
+    rows = []
+    worst = {}
+    for level, path in reports:
+        report = json.load(open(path))
+        checks = report.get("checks", {})
+        figures = report.get("figures", {})
+        if "power_mw" not in figures or "ir" not in checks:
+            raise ValueError(f"{path}: no power figure or IR check")
+        if checks["ir"].get("status") != "pass":
+            raise ValueError(f"{path}: the IR check did not pass")
+        items = checks["ir"].get("items", [])
+        for item in items:
+            match = re.fullmatch(r"([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (\S+) \(([\d.]+), ([\d.]+)\)",
+                                 item.get("text", ""))
+            net = item.get("name", "").removeprefix("drop/")
+            if not match or not item.get("name", "").startswith("drop/"):
+                raise ValueError(f"{path}: unread IR item {item}")
+            percent, limit, millivolts, place, x, y = match.groups()
+            worst[level] = max(worst.get(level, 0.0), float(percent))
+            rows.append([f"``{level}``", f"{figures['power_mw']:.1f}", f"``{net}``", f"{float(percent):.3f}",
+                         millivolts, limit, f"x {float(x):,.1f}, y {float(y):,.1f} um in ``{level}``"])
+        if not items:
+            raise ValueError(f"{path}: the IR check has no items")
+    lines = head("scripts/integration_tables.py", "sign-off's reports (power at the typical corner with the "
+                 "testbench's workload, static drop with every supply pin held ideal)", run)
+    lines += list_table("Power and static IR drop", ["Level", "Power (mW)", "Net", "Drop (%)", "Drop (mV)",
+                                                     "Limit (%)", "Worst place"], rows, [12, 10, 8, 10, 10, 10, 40])
+    lines += [f"The worst drops of the two levels add up to {sum(worst.values()):.3f}% of the supply, against "
+              "3% for the block.", ""]
+    return lines
+
+
 def pairs(values):
     result = []
     for value in values:
@@ -179,6 +214,7 @@ def main():
     parser.add_argument("--clock-tables", nargs="+", required=True, help="one table of clock_insertion.tcl a corner")
     parser.add_argument("--scan-reports", nargs=2, required=True, help="LEVEL=PATH, the partition first")
     parser.add_argument("--defs", nargs=2, required=True, help="LEVEL=PATH, the routed DEF of each level")
+    parser.add_argument("--reports", nargs=2, required=True, help="LEVEL=PATH, sign-off's report.json of each level")
     parser.add_argument("--block-instances", nargs="+", required=True)
     parser.add_argument("--out", required=True, help="folder of the table files")
     args = parser.parse_args()
@@ -188,6 +224,7 @@ def main():
             "clocks.rst": clock_tables(args.clock_tables, args.run),
             "scan_chains.rst": scan_table(pairs(args.scan_reports), args.run),
             "srams.rst": sram_table(pairs(args.defs), args.block_instances, args.run),
+            "supplies.rst": supply_table(pairs(args.reports), args.run),
         }
     except (OSError, ValueError, KeyError) as error:
         print(f"integration tables: {error}")
