@@ -24,6 +24,8 @@ HANDOFF_LEFS_pfb_top := $(HANDOFF_KIT_LEFS) $(ROUTE_DIR)/pfb_beam/pfb_beam.lef
 handoff_liberty = $(call liberty_of,$(HANDOFF_ROLE_$(2))) $(if $(filter pfb_top,$(1)),$(ROUTE_DIR)/pfb_beam/pfb_beam_$(2).lib)
 HANDOFF_GDS_CELLS_pfb_beam := RM_IHPSG13_2P_256x32_c2_bm_bist
 HANDOFF_GDS_CELLS_pfb_top := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist pfb_beam
+# TopMetal1, TopVia2, TopMetal2 and the boundary may cross the keep-out
+HANDOFF_KEEPOUT_pfb_top := --def $(ROUTE_DIR)/pfb_top/9_final.def --keepout-layers 126 133 134 189
 
 # what the release run left, by level
 handoff_sources = $(ROUTE_DIR)/$(1)/9_final.def $(ROUTE_DIR)/$(1)/$(1).gds $(ROUTE_DIR)/$(1)/$(1).lef \
@@ -69,7 +71,7 @@ $(eval $(call handoff_copy,$(1),$(1)_$(corner).spef,$(SIGNOFF_OUT)/$(1)/parasiti
 # the GDS is the one that sign-off checked, with the kit's SRAMs and at the top the partition
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(ROUTE_DIR)/$(1)/$(1).gds
 	@mkdir -p $$(@D)
-	$$(ROUTE_PYTHON) scripts/handoff.py gds $$< --top $(1) --cells $$(HANDOFF_GDS_CELLS_$(1))
+	$$(ROUTE_PYTHON) scripts/handoff.py gds $$< --top $(1) --cells $$(HANDOFF_GDS_CELLS_$(1)) $$(HANDOFF_KEEPOUT_$(1))
 	cp $$< $$@
 
 # netlists with and without supply pins, from the DEF that sign-off checked

@@ -92,6 +92,24 @@ def check_gds(args):
             return fail(f"{args.gds}: {args.top} places no {name}")
         if cell.is_empty() or cell.bbox().empty():
             return fail(f"{args.gds}: {name} has no layout merged in")
+
+    # the keep-out holds nothing of the block below TopMetal1
+    if args.def_file:
+        sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+        from pin_table import read_blockages
+
+        text = open(args.def_file).read()
+        scale = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.MULTILINE).group(1))
+        wanted = {f"Metal{index}" for index in range(1, 6)} | {"PLACEMENT"}
+        boxes = [box for box, layers in read_blockages(text).items() if wanted <= layers]
+        if len(boxes) != 1:
+            return fail(f"{args.def_file}: {len(boxes)} keep-outs found, against one")
+        box = db.DBox(*[value / scale for value in boxes[0]]).to_itype(layout.dbu)
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            shapes = db.Region(top.begin_shapes_rec_touching(index, box)) & db.Region(box)
+            if not shapes.is_empty() and info.layer not in args.keepout_layers:
+                return fail(f"{args.gds}: layer {info.layer}/{info.datatype} has {shapes.count()} shapes in the keep-out")
     return 0
 
 
@@ -169,6 +187,9 @@ def main():
     step.add_argument("gds")
     step.add_argument("--top", required=True)
     step.add_argument("--cells", nargs="+", required=True)
+    step.add_argument("--def", dest="def_file", help="the routed DEF, whose keep-out the GDS must keep")
+    step.add_argument("--keepout-layers", nargs="*", type=int, default=[],
+                      help="GDS layers allowed in the keep-out")
     step.set_defaults(action=check_gds)
 
     step = steps.add_parser("manifest", help="size and SHA-256 of every view, with the commit and the run")

@@ -148,28 +148,26 @@ def supply_rows(pins, scale):
     for pin in pins:
         if pin["use"] not in ("POWER", "GROUND"):
             continue
-        by_layer = defaultdict(list)
-        for shape in pin["shapes"]:
-            by_layer[shape[0]].append(shape)
-        for layer, shapes in sorted(by_layer.items()):
-            horizontal = sum(1 for _, x1, y1, x2, y2 in shapes if x2 - x1 > y2 - y1)
-            if horizontal not in (0, len(shapes)):
-                raise ValueError(f"{pin['name']} has stripes in both directions on {layer}")
-            if horizontal:
-                centres = sorted((y1 + y2) / 2 for _, x1, y1, x2, y2 in shapes)
-                widths = {y2 - y1 for _, x1, y1, x2, y2 in shapes}
-                axis, span = "y", (min(s[1] for s in shapes), max(s[3] for s in shapes))
-            else:
-                centres = sorted((x1 + x2) / 2 for _, x1, y1, x2, y2 in shapes)
-                widths = {x2 - x1 for _, x1, y1, x2, y2 in shapes}
-                axis, span = "x", (min(s[2] for s in shapes), max(s[4] for s in shapes))
+        groups = defaultdict(list)
+        for layer, x1, y1, x2, y2 in pin["shapes"]:
+            horizontal = x2 - x1 > y2 - y1
+            extent = (x1, x2) if horizontal else (y1, y2)
+            centre = (y1 + y2) / 2 if horizontal else (x1 + x2) / 2
+            width = y2 - y1 if horizontal else x2 - x1
+            groups[(layer, horizontal, extent, width)].append(centre)
+
+        # full-length stripes first, then the shorter ones
+        order = sorted(groups, key=lambda key: (key[0], -(key[2][1] - key[2][0]), key[2]))
+        for layer, horizontal, extent, width in order:
+            centres = sorted(groups[(layer, horizontal, extent, width)])
             steps = sorted({round(b - a) for a, b in zip(centres, centres[1:])})
             pitch = "" if not steps else um(steps[0], scale) if len(steps) == 1 else \
                 f"{um(steps[0], scale)} to {um(steps[-1], scale)}"
-            rows.append([f"``{pin['name']}``", layer, "horizontal" if horizontal else "vertical", str(len(shapes)),
-                         " / ".join(um(width, scale) for width in sorted(widths)), pitch,
-                         f"{axis} {um(centres[0], scale)} to {um(centres[-1], scale)}",
-                         f"{'x' if horizontal else 'y'} {um(span[0], scale)} to {um(span[1], scale)}"])
+            along, across = ("y", "x") if horizontal else ("x", "y")
+            place = f"{along} {um(centres[0], scale)}" if len(centres) == 1 else \
+                f"{along} {um(centres[0], scale)} to {um(centres[-1], scale)}"
+            rows.append([f"``{pin['name']}``", layer, "horizontal" if horizontal else "vertical", str(len(centres)),
+                         um(width, scale), pitch, place, f"{across} {um(extent[0], scale)} to {um(extent[1], scale)}"])
     if not rows:
         raise ValueError("no supply pins")
     return rows
