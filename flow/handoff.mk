@@ -47,7 +47,7 @@ HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)
 handoff: handoff-sources
 	$(MAKE) --no-print-directory $(HANDOFF_VIEWS)
 	python3 scripts/handoff.py manifest --out $(HANDOFF_DIR) --build $(BUILD) --signoff $(BUILD)/signoff \
-	  --run '$(HANDOFF_RUN)' --levels $(HANDOFF_LEVELS) $(HANDOFF_VIEWS)
+	  --run '$(HANDOFF_RUN)' --levels $(HANDOFF_LEVELS) --views $(HANDOFF_VIEWS)
 
 handoff-sources:
 	python3 scripts/handoff.py sources $(foreach level,$(HANDOFF_LEVELS),$(call handoff_sources,$(level)))

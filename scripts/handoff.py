@@ -125,13 +125,16 @@ def manifest(args):
     if bad:
         return fail(f"{len(bad)} of {len(args.views)} views are missing or empty; no manifest written")
 
-    # the commit is the one whose checkout built the run, where the build folder lies in it
-    repo = args.build if git(args.build, "rev-parse", "--show-toplevel") else "."
-    commit = git(repo, "rev-parse", "HEAD")
-    if commit is None:
-        return fail(f"no commit found for {args.build}")
-    changed = git(repo, "status", "--porcelain", "--untracked-files=no")
-    tree = "clean" if changed == "" else "with changes to tracked files"
+    # the run's commit is that of the checkout holding its build folder, else this one
+    commits = []
+    run_repo = args.build if git(args.build, "rev-parse", "--show-toplevel") else "."
+    for label, repo in (("commit", run_repo), ("hand-off", ".")):
+        commit = git(repo, "rev-parse", "HEAD")
+        if commit is None:
+            return fail(f"no commit found for {os.path.abspath(repo)}")
+        changed = git(repo, "status", "--porcelain", "--untracked-files=no")
+        tree = "clean" if changed == "" else "with changes to tracked files"
+        commits.append(f"{label:<12} {commit} ({tree}, {os.path.abspath(git(repo, 'rev-parse', '--show-toplevel'))})")
 
     verdicts = []
     for level in args.levels:
@@ -153,7 +156,8 @@ def manifest(args):
     with open(os.path.join(args.out, "MANIFEST.txt"), "w") as out:
         out.write(f"run          {args.run}\n")
         out.write(f"build folder {os.path.abspath(args.build)}\n")
-        out.write(f"commit       {commit} ({tree}, {os.path.abspath(repo)})\n")
+        for line in commits:
+            out.write(line + "\n")
         for line in verdicts:
             out.write(f"sign-off     {line}\n")
         out.write(f"written      {datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC\n\n")
@@ -198,7 +202,7 @@ def main():
     step.add_argument("--signoff", required=True, help="folder of the sign-off logs of make signoff")
     step.add_argument("--run", required=True)
     step.add_argument("--levels", nargs="+", required=True)
-    step.add_argument("views", nargs="+")
+    step.add_argument("--views", nargs="+", required=True)
     step.set_defaults(action=manifest)
 
     args = parser.parse_args()
