@@ -2,7 +2,7 @@ POPPY ?= poppy
 BENCH_SEED ?= 1
 BENCH_RUNS ?= $(patsubst +test=%,%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))'))
 BENCH_PERIOD_NS ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-BENCH_POPPY := build/bench/poppy
+BENCH_POPPY := $(BUILD)/bench/poppy
 
 # the testbench in the simulator, each run from the project's root with the same plusargs as in Verilator
 .PHONY: bench-poppy
