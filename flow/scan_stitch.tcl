@@ -311,8 +311,19 @@ proc gate_scan_outputs {} {
     }
     set box [$source getBBox]
     set gate [odb::dbInst_create $block $master "scan_out_gate_$index"]
-    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+
+    # the port keeps a net of its own name, or the netlist would join the two nets
     $bterm disconnect
+    set named [$block findNet [$bterm getName]]
+    if {$named eq $net} {
+      $net rename "scan_chain_end_$index"
+    } elseif {$named ne "NULL"} {
+      if {[llength [$named getBTerms]] > 0} {
+        error "net [$bterm getName] stands elsewhere"
+      }
+      $named rename "scan_out_tie_$index"
+    }
+    set gated [odb::dbNet_create $block [$bterm getName]]
     $bterm connect $gated
     [$gate findITerm A] connect $net
     [$gate findITerm B] connect $enable
