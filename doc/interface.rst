@@ -198,7 +198,8 @@ edges, as the implementation plan gives them.
      - out
      - 4
      - clk_samp
-     - failing classes, valid with ``chk_valid``
+     - failing classes, valid with ``chk_valid``; 0 from reset until the
+       first verdict
    * - ``coef_addr``, ``coef_data``
      - in
      - 8, 32
@@ -475,8 +476,10 @@ mask. The passes-completed count wraps; the error counts saturate.
 The partition's counters live in clk_samp and are reset by ``rst_samp_n``;
 the ring reads a copy that follows them within 16 ring clocks. The
 configuration registers live in clk_ring and are reset by ``rst_ring_n``;
-the datapath uses a new value within 4 ``clk_samp`` clocks, and the
-verdict of the frame in progress may use either value. The counters
+the datapath uses a new value from the third ``clk_samp`` edge after the
+synchronized toggle (within 4 ``clk_samp`` clocks of the write), never a
+value that changes without a toggle, and the verdict of the frame in
+progress may use either value. The counters
 saturate at 0xFFFF_FFFF.
 
 Contention and ordering

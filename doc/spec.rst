@@ -237,7 +237,8 @@ clocks) wait in a skid buffer of 20 entries, against ``16 + ceil(D / 4)``
 = 19; two entries drain in the gap between the stage 1 and stage 2 writes,
 so 18 are used in steady traffic. An assertion fires if it ever overflows. No port pair of
 any SRAM is ever on one address in the same clock; every SRAM wrapper
-asserts this.
+asserts this. A wrapper holds its read data while the read port is idle,
+and holds both ports disabled while ``scan_en`` or ``test_mode`` is 1.
 
 Output timing. The last FFT output of frame ``m`` (word ``p = 63``) is
 loaded into the partition's ``out_*`` registers exactly 160 clocks after
