@@ -476,10 +476,10 @@ mask. The passes-completed count wraps; the error counts saturate.
 The partition's counters live in clk_samp and are reset by ``rst_samp_n``;
 the ring reads a copy that follows them within 16 ring clocks. The
 configuration registers live in clk_ring and are reset by ``rst_ring_n``;
-the datapath uses a new value from the third ``clk_samp`` edge after the
-synchronized toggle (within 4 ``clk_samp`` clocks of the write), never a
-value that changes without a toggle, and the verdict of the frame in
-progress may use either value. The counters
+the datapath takes a new value once its toggle has passed the two
+synchronizer registers, not before the third ``clk_samp`` edge after the
+toggle and by the fourth. It never takes a value that changes without a
+toggle, and the verdict of the frame in progress may use either value. The counters
 saturate at 0xFFFF_FFFF.
 
 Contention and ordering
