@@ -6,8 +6,8 @@ HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_TOOL ?= openroad -no_init -no_splash -exit
 HANDOFF_LEVELS := pfb_beam pfb_top
 SIGNOFF_HELPER ?= /opt/signoff/sdc.tcl
-# This session's delays differ from sign-off's by some picoseconds, so its mean does too: the
-# register that sign-off chose for clk_ring at the top's typical corner lay 10.6 ps from it.
+# This session's delays, and so its mean, differ from sign-off's by some picoseconds. The register
+# that sign-off chose for clk_ring at the top's typical corner lay 10.6 ps from that mean.
 HANDOFF_TOLERANCE ?= 0.025
 HANDOFF_MODES := func shift
 
@@ -105,10 +105,11 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1)_$(2).sdc $(GRADE) $(HAN
 endef
 
 handoff_record = $(SIGNOFF_OUT)/$(1)/timing/$(2)/$(call handoff_corner,$(3))/sta.tsv
-handoff_session = HANDOFF_HELPER=$(SIGNOFF_HELPER) HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) HANDOFF_MODE=$(2) HANDOFF_ROLE=$(HANDOFF_ROLE_$(3)) HANDOFF_CORNER=$(call handoff_corner,$(3)) \
-  HANDOFF_TOP=$(1) HANDOFF_LEFS='$(HANDOFF_LEFS_$(1))' HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v HANDOFF_LIBERTY='$(call handoff_liberty,$(1),$(3))' \
-  HANDOFF_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$(call handoff_corner,$(3)).spef THREADS=$(THREADS) \
-  $(HANDOFF_TOOL) scripts/handoff_sdc.tcl
+handoff_session = HANDOFF_HELPER=$(SIGNOFF_HELPER) HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) HANDOFF_TOP=$(1) \
+  HANDOFF_MODE=$(2) HANDOFF_ROLE=$(HANDOFF_ROLE_$(3)) HANDOFF_CORNER=$(call handoff_corner,$(3)) \
+  HANDOFF_LEFS='$(HANDOFF_LEFS_$(1))' HANDOFF_LIBERTY='$(call handoff_liberty,$(1),$(3))' \
+  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v HANDOFF_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$(call handoff_corner,$(3)).spef \
+  THREADS=$(THREADS) $(HANDOFF_TOOL) scripts/handoff_sdc.tcl
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
