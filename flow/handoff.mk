@@ -144,4 +144,5 @@ integration-tables: handoff-sources $(foreach corner,$(HANDOFF_CORNERS),$(HANDOF
 	  --scan-reports $(foreach level,$(HANDOFF_LEVELS),$(level)=$(LAYOUT_DIR)/$(level)/reports/scan_chains.txt) \
 	  --defs $(foreach level,$(HANDOFF_LEVELS),$(level)=$(ROUTE_DIR)/$(level)/9_final.def) \
 	  --reports $(foreach level,$(HANDOFF_LEVELS),$(level)=$(SIGNOFF_OUT)/$(level)/report.json) \
+	  --trunk-reports $(foreach level,$(HANDOFF_LEVELS),$(level)=$(ROUTE_DIR)/$(level)/reports/9_final.trunks.txt) \
 	  --block-instances $(BLOCK_INSTANCES) --out $(INTEGRATION_TABLES)

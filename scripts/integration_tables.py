@@ -199,6 +199,20 @@ def supply_table(reports, run):
     return lines
 
 
+def trunk_table(reports, run):
+    rows = []
+    for level, path in reports:
+        lines = [line.strip() for line in open(path) if line.strip()]
+        match = re.match(r"trunk nets (\d+), (?:segments with )?violations (\d+)", lines[-1] if lines else "")
+        if not match:
+            raise ValueError(f"{path}: no summary line")
+        rows.append([f"``{level}``", match.group(1), match.group(2)])
+    lines = head("scripts/integration_tables.py", "the clock trunk reports", run)
+    lines += list_table("Clock trunks on Metal4 and Metal5 at double width and spacing",
+                        ["Level", "Trunk nets", "Violations"], rows)
+    return lines
+
+
 def pairs(values):
     result = []
     for value in values:
@@ -215,6 +229,7 @@ def main():
     parser.add_argument("--scan-reports", nargs=2, required=True, help="LEVEL=PATH, the partition first")
     parser.add_argument("--defs", nargs=2, required=True, help="LEVEL=PATH, the routed DEF of each level")
     parser.add_argument("--reports", nargs=2, required=True, help="LEVEL=PATH, sign-off's report.json of each level")
+    parser.add_argument("--trunk-reports", nargs=2, required=True, help="LEVEL=PATH, the trunk report of each level")
     parser.add_argument("--block-instances", nargs="+", required=True)
     parser.add_argument("--out", required=True, help="folder of the table files")
     args = parser.parse_args()
@@ -225,6 +240,7 @@ def main():
             "scan_chains.rst": scan_table(pairs(args.scan_reports), args.run),
             "srams.rst": sram_table(pairs(args.defs), args.block_instances, args.run),
             "supplies.rst": supply_table(pairs(args.reports), args.run),
+            "trunks.rst": trunk_table(pairs(args.trunk_reports), args.run),
         }
     except (OSError, ValueError, KeyError) as error:
         print(f"integration tables: {error}")
