@@ -31,7 +31,8 @@ flow run (``runs/``).
        in one clock; every partition has the same register stages to and
        from the top.
      - ``workload`` and ``input_faults`` (gaps in ``samp_valid``), with the
-       reorder buffer's collision assertion on
+       reorder buffer's collision assertion on; fault
+       ``distributor_rotation`` fails ``workload``
    * - DR-02
      - Port B is busy with stage 2 writes for the butterfly latency ``D``
        past the 64 clocks of stage 2 reads, so ``16 + ceil(D/4)`` branch
@@ -41,7 +42,8 @@ flow run (``runs/``).
      - Skid buffer of ``16 + ceil(D/4)`` entries (20 planned) with an
        overflow assertion; the port schedule is given clock by clock in the
        specification.
-     - ``workload`` with the overflow assertion on
+     - ``workload`` with the overflow assertion on; fault
+       ``skid_buffer_depth`` fails it
    * - DR-03
      - A full-scale branch output (I = Q = 32,767) rotated by ``W64^8``
        gives 46,340, which does not fit 16 bits; a strong carrier clips in
@@ -49,7 +51,7 @@ flow run (``runs/``).
      - serious
      - Branch outputs are rounded and limited to +-16,383 (one guard bit),
        and saturations are counted.
-     - ``full_scale``
+     - ``full_scale``; fault ``branch_output_limit`` fails it
    * - DR-04
      - ``E_in`` and ``x[m_j]`` of frame ``t`` are overwritten by frame
        ``t + 1``, whose first input arrives before frame ``t``'s verdict,
@@ -87,6 +89,10 @@ flow run (``runs/``).
        the scrubber sends the word again.
      - ``handshake`` (each reset alone at several handshake phases, then
        every coefficient checked through the filter output after one pass)
+       and unit test ``coef_crossing``; fault ``scrubber_partition_reset``
+       fails ``handshake``, and fault ``coef_ring_reset`` fails
+       ``coef_crossing``, which counts the extra write, while ``handshake``
+       passes with it because the rewritten word is the one held
    * - DR-08
      - A bank switch at scrub address 100 leaves a beam filtered with a
        mix of two banks for a whole pass, emitted as valid and passing
@@ -99,7 +105,7 @@ flow run (``runs/``).
        channel model for the set in use at its hand-over; its second part
        rewrites the bank in use by ring writes (word 150 alone with the pass
        near address 100, then the whole bank) and fails on any frame of
-       mixed coefficients
+       mixed coefficients; fault ``bank_switch_mid_pass`` fails it
    * - DR-09
      - A single tag error resynchronized all four beams, and a stopped
        beam (tags 0, 1, 3, 0, 1, 3) made every beam resynchronize every 3
@@ -107,7 +113,7 @@ flow run (``runs/``).
      - serious
      - A missing or repeated sample gives only that beam a zero sample and
        an input fault flag; frame alignment is never lost.
-     - ``input_faults``
+     - ``input_faults``; fault ``tag_error_resync`` fails it
    * - DR-10
      - In scan shift the flops on SRAM address and enables carry shift
        data, so memories are written at random and two-port collisions
@@ -141,7 +147,9 @@ flow run (``runs/``).
      - Bands hold only what faces the SRAM pins; checkers go to the west
        column; band height is set from the first synthesis.
      - First placement of ``pfb_beam``: density map and utilization by
-       region in its run record
+       region in its run record; fault ``band_units_crowded`` stops the
+       floorplan, because the other band falls under its 100 um minimum;
+       no check limits how full a band's own units make it
    * - DR-14
      - The library has no full-adder or half-adder cell, so a 16 x 16
        multiplier is about 1,000 cells, and the listed arithmetic sums to
@@ -151,7 +159,10 @@ flow run (``runs/``).
        the input energy, and the first synthesis reports each unit's count
        before ``NUM_CHECKSUMS`` and the outline are set. Function is not cut
        to meet a count.
-     - First synthesis run record with a cell table by unit
+     - First synthesis run record with a cell table by unit; fault
+       ``checksum_own_multiplier`` (32,098 cells against 27,718) passes the
+       synthesis size check and is caught only by the outline goal of a
+       whole sign-off run, so the fault check lists it as a miss
    * - DR-15
      - The clock table put the coefficient SRAM's write port on clk_ring
        while the crossing wrote it in clk_samp; between asynchronous ports
@@ -170,7 +181,9 @@ flow run (``runs/``).
      - The pins are split between the northern part of the west edge and
        the western part of the north edge, which faces the corridor; the
        clock pins are on Metal5.
-     - Top global route without overflow, in its run record
+     - Top global route without overflow, in its run record; fault
+       ``partition_pins_west`` fails the partition's floorplan check (pin
+       sides)
    * - DR-17
      - A 50 um channel has 104 tracks on each of Metal2 and Metal4, 208 in
        all. With the pins split, partition 1's west window still sends 112
@@ -181,7 +194,9 @@ flow run (``runs/``).
        the west margin beside partition 0; no cells in the channels, the
        margin or their mouths.
      - Top global route with no edge over capacity and detailed route
-       clean (``runs/006-pfb_top-route.rst``)
+       clean (``runs/006-pfb_top-route.rst``); fault
+       ``top_ring_pins_channel`` fails the top's floorplan check (pins
+       facing a channel)
    * - DR-18
      - Partition 2's north window and partition 3's mirrored south window
        face each other across the west end of the 2/3 channel, which the
@@ -226,7 +241,7 @@ flow run (``runs/``).
      - Model test of a turn and a bit 13 inversion at every result word of
        every stage (``tests/model``); unit test ``checksum_faults``, which
        forces the turn on stage 1 word 21 and stage 2 word 43 and fails on
-       the old checksum
+       the old checksum (fault ``checksum_weights_m1``)
    * - DR-23
      - Resets were asserted asynchronously. A reset pin falling while a
        write is at an SRAM's pins clears the address registers at slightly
@@ -241,7 +256,8 @@ flow run (``runs/``).
        clock edges.
      - Unit test ``sram_pins``: the bench's reset runs with a check bound
        to both SRAM macros that a write port's pins change only at its
-       clock edge; it fails on the old synchronizers
+       clock edge; it fails on the old synchronizers (fault
+       ``reset_sync_async``)
    * - DR-24
      - With reset applied at clock edges, the partition's clk_samp view of
        the ring reset, taken after its clk_ring synchronizer, could come
@@ -284,7 +300,9 @@ flow run (``runs/``).
        the view changes no later than the cleared acknowledge.
      - Bench ``reset_samp``, second part (18 short ``rst_samp_n`` pulses
        during transfers, then two full passes and outputs matching the
-       model)
+       model); fault ``partition_view_late`` passes it, because the
+       simulated synchronizers always resolve in the same clock and no word
+       was counted without a write, so the fault check lists it as a miss
    * - DR-28
      - The crossing's argument needs the partition's clk_ring input register
        for ``coef_req``, which the specification did not state, and its

@@ -156,7 +156,7 @@ says = "2 writes, the last of"
 name = "checksum_weights_m1"
 patch = "tests/faults/checksum_weights_m1.patch"
 command = "make unit-rtl-checksum_faults"
-says = "chk_fail 0000, expected 0010"
+says = "tb_checksum_faults: 2 errors"
 
 [[fault]]
 name = "band_units_crowded"
