@@ -41,7 +41,8 @@ liberty_of = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CORNER_$(1)).lib \
 .PHONY: own-checks scan-shift flat-timing bench-figures
 
 # every check runs, and the make fails if any of them failed
-OWN_CHECKS := scan-shift-pfb_beam scan-shift-pfb_top xcheck-rtl xcheck-netlist flat-timing bench-figures
+OWN_CHECKS := floorplan-pfb_beam floorplan-pfb_top scan-shift-pfb_beam scan-shift-pfb_top xcheck-rtl xcheck-netlist \
+  flat-timing bench-figures
 own-checks:
 	@mkdir -p $(CHECKS)
 	@failed=0; \
@@ -55,6 +56,11 @@ own-checks:
 	done; \
 	echo "own-checks: $$failed of $(words $(OWN_CHECKS)) failed"; \
 	test $$failed -eq 0
+
+# floorplan and scan targets of each placed level
+.PHONY: floorplan-pfb_beam floorplan-pfb_top
+floorplan-pfb_beam floorplan-pfb_top: floorplan-%:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $*-check
 
 # scan shift through every chain, with cell models written from the kit's Liberty
 SCAN_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib

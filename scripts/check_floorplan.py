@@ -504,6 +504,8 @@ class Checker:
                        if name not in scan_flops and {"CLK", "D", "Q"} <= set(self.lef.macros[component["master"]]["pins"])]
         clock_of = {name: self.clock_root(net_of.get((name, "CLK")), driver, net_of) for name in scan_flops}
 
+        gate = self.settings.get("SCAN_OUTPUT_GATE")
+        enable = self.settings.get("SCAN_ENABLE_PORT", "scan_en")
         expected = {}
         for entry in self.settings["SCAN_CHAINS"].split():
             clock, indexes = entry.split(":")
@@ -521,6 +523,10 @@ class Checker:
                 reached = self.through_buffers(net, loads, net_of)
                 following = [load for load in reached if load[1] == "SCD"]
                 ports = [load for load in reached if load[0] == "PIN"]
+                if gate:
+                    if ports:
+                        faults.append("chain %d reaches %s without its gate" % (index, ports[0][1]))
+                    ports = self.gated_ports(reached, gate, enable, loads, net_of, driver)
                 if ports:
                     end = ports[0][1]
                 if not following:
@@ -555,11 +561,51 @@ class Checker:
         self.report("chains", not faults, "%d chains of %s flops" % (len(lengths), ", ".join(map(str, lengths)))
                     if not faults else "; ".join(faults[:5]))
 
-        enable = self.settings.get("SCAN_ENABLE_PORT", "scan_en")
         wrong = [flop for flop in sorted(scan_flops)
                  if self.enable_source(net_of.get((flop, "SCE")), driver, net_of) != (enable, 0)]
         self.report("scan enable", not wrong, "%d scan flops on %s" % (len(scan_flops), enable) if not wrong
                     else "%d scan flops not on %s, such as %s" % (len(wrong), enable, wrong[0]))
+
+        # every scan output, the partitions' chains too, reads 0 while the enable is low
+        if gate:
+            ungated = []
+            outputs = sorted(name for name, pin in self.layout.pins.items() if pin["net"] and name.startswith(scan_out))
+            for name in outputs:
+                source = self.gate_behind(self.layout.pins[name]["net"], driver, net_of)
+                if source is None or not self.is_enable_gate(source, gate, enable, driver, net_of):
+                    ungated.append(name)
+            self.report("scan outputs", bool(outputs) and not ungated,
+                        "%d scan outputs gated by %s" % (len(outputs), enable) if outputs and not ungated
+                        else "%d of %d scan outputs not gated, such as %s"
+                        % (len(ungated), len(outputs), ungated[0] if ungated else "none found"))
+
+    # the ports behind the scan output gates that a chain's last flop feeds
+    def gated_ports(self, reached, gate, enable, loads, net_of, driver):
+        ports = []
+        for instance, pin in reached:
+            if instance == "PIN" or not self.is_enable_gate(instance, gate, enable, driver, net_of):
+                continue
+            output = net_of.get((instance, self.outputs(instance)[0]))
+            ports += [load for load in self.through_buffers(output, loads, net_of) if load[0] == "PIN"]
+        return ports
+
+    def is_enable_gate(self, instance, gate, enable, driver, net_of):
+        if self.layout.components[instance]["master"] != gate:
+            return False
+        sources = [self.enable_source(net_of.get((instance, pin)), driver, net_of) for pin in self.inputs(instance)]
+        return len(sources) == 2 and sources.count((enable, 0)) == 1
+
+    # the cell that drives a net, back through buffers
+    def gate_behind(self, net, driver, net_of):
+        for _ in range(64):
+            if net not in driver or driver[net][0] == "PIN":
+                return None
+            instance = driver[net][0]
+            inputs = self.inputs(instance)
+            if len(inputs) != 1 or self.is_inverter(instance):
+                return instance
+            net = net_of.get((instance, inputs[0]))
+        return None
 
     # the port behind a net through buffers and inverters, and the inversions on the way
     def enable_source(self, net, driver, net_of):

@@ -30,6 +30,7 @@ COMPONENTS 7 ;
     - flop_c sg13g2_sdfrbpq_1 + PLACED ( 10080 15120 ) N ;
     - buffer sg13g2_buf_1 + PLACED ( 30240 15120 ) N ;
     - tie sg13g2_tiehi + PLACED ( 40320 15120 ) N ;
+    {gate_components}
 END COMPONENTS
 PINS 8 ;
     - clk_samp + NET clk_samp + DIRECTION INPUT + USE SIGNAL
@@ -44,23 +45,24 @@ PINS 8 ;
       + PORT + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 100 565000 ) N ;
     - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
       + PORT + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 100 560000 ) N ;
-    - scan_out[0] + NET chain_end + DIRECTION OUTPUT + USE SIGNAL
+    - scan_out[0] + NET {out0_net} + DIRECTION OUTPUT + USE SIGNAL
       + PORT + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( {out_x} 555000 ) N ;
-    - scan_out[1] + NET ring_end + DIRECTION OUTPUT + USE SIGNAL
+    - scan_out[1] + NET {out1_net} + DIRECTION OUTPUT + USE SIGNAL
       + PORT + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 100 550000 ) N ;
 END PINS
 NETS 11 ;
     - clk_samp ( PIN clk_samp ) ( flop_a CLK ) {flop_b_clock_samp} ;
     - clk_ring ( PIN clk_ring ) ( flop_c CLK ) {flop_b_clock_ring} ;
-    - rst_n ( PIN rst_n ) ( flop_c RESET_B ) {flop_b_reset_live} ;
+    - rst_n ( PIN rst_n ) ( flop_c RESET_B ) {flop_b_reset_live} {gate_resets} ;
     - tied ( tie L_HI ) ( flop_a RESET_B ) {flop_b_reset_tied} ;
-    - scan_en ( PIN scan_en ) ( flop_a SCE ) ( flop_b SCE ) {flop_c_enable} ;
+    - scan_en ( PIN scan_en ) ( flop_a SCE ) ( flop_b SCE ) {flop_c_enable} {gate_enables} ;
     - scan_in[0] ( PIN scan_in[0] ) ( flop_a SCD ) ;
     - scan_in[1] ( PIN scan_in[1] ) ( flop_c SCD ) ;
     - link ( flop_a Q ) ( buffer A ) {flop_b_data_samp} ;
     - link_buffered ( buffer X ) ( flop_b SCD ) {link_route} ;
-    - chain_end ( flop_b Q ) ( PIN scan_out[0] ) ;
-    - ring_end ( flop_c Q ) ( PIN scan_out[1] ) {flop_b_data_ring} ;
+    - chain_end ( flop_b Q ) {chain_end_loads} ;
+    - ring_end ( flop_c Q ) {ring_end_loads} {flop_b_data_ring} ;
+    {gate_nets}
 END NETS
 REGIONS 3 ;
     - copy_0 ( 400000 100000 ) ( 440000 140000 ) ;
@@ -86,6 +88,27 @@ GOOD = {
     "flop_c_enable": "( flop_c SCE )",
     "flop_b_reset_live": "( flop_b RESET_B )",
     "flop_b_reset_tied": "",
+    "gate_components": "",
+    "out0_net": "chain_end",
+    "out1_net": "ring_end",
+    "chain_end_loads": "( PIN scan_out[0] )",
+    "ring_end_loads": "( PIN scan_out[1] )",
+    "gate_enables": "",
+    "gate_resets": "",
+    "gate_nets": "",
+}
+
+# each scan output behind an AND gate with the scan enable, as at the top
+GATED = {
+    "gate_components": "- gate_0 sg13g2_and2_1 + PLACED ( 50400 15120 ) N ;\n"
+                       "    - gate_1 sg13g2_and2_1 + PLACED ( 60480 15120 ) N ;",
+    "out0_net": "gated_0",
+    "out1_net": "gated_1",
+    "chain_end_loads": "( gate_0 A )",
+    "ring_end_loads": "( gate_1 A )",
+    "gate_enables": "( gate_0 B ) ( gate_1 B )",
+    "gate_nets": "- gated_0 ( gate_0 X ) ( PIN scan_out[0] ) ;\n"
+                 "    - gated_1 ( gate_1 X ) ( PIN scan_out[1] ) ;",
 }
 
 SETTINGS = {
@@ -186,6 +209,21 @@ class CheckFloorplanTest(unittest.TestCase):
 
     def test_flop_off_scan_enable(self):
         self.assert_fails("scan enable", layout_changes={"flop_c_enable": ""})
+
+    def test_gated_scan_outputs(self):
+        code, output = self.run_check(layout_changes=GATED, settings_changes={"SCAN_OUTPUT_GATE": "sg13g2_and2_1",
+                                                                             "CORE_UTILIZATION": "73"})
+        self.assertEqual(code, 0, output)
+        self.assertRegex(output, r"chains\s+PASS", output)
+        self.assertRegex(output, r"scan outputs\s+PASS", output)
+
+    def test_scan_outputs_without_gates(self):
+        self.assert_fails("scan outputs", settings_changes={"SCAN_OUTPUT_GATE": "sg13g2_and2_1"})
+        self.assert_fails("chains", settings_changes={"SCAN_OUTPUT_GATE": "sg13g2_and2_1"})
+
+    def test_scan_output_gate_off_enable(self):
+        changes = dict(GATED, gate_enables="( gate_0 B )", gate_resets="( gate_1 B )")
+        self.assert_fails("scan outputs", layout_changes=changes, settings_changes={"SCAN_OUTPUT_GATE": "sg13g2_and2_1"})
 
     def test_chain_too_long(self):
         self.assert_fails("chains", settings_changes={"SCAN_MAX_LENGTH": "1"})
