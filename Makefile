@@ -48,6 +48,16 @@ synth-beam: $(BUILD)/synth/pfb_beam/pfb_beam.v
 synth-top: $(BUILD)/synth/pfb_top/pfb_top.v
 synth: synth-beam synth-top
 
+# cells after synthesis against the plan's budget
+PLANNED_CELLS_pfb_beam := 27718
+PLANNED_CELLS_pfb_top := 7250
+.PHONY: cell-budget cell-budget-pfb_beam cell-budget-pfb_top
+cell-budget: cell-budget-pfb_beam cell-budget-pfb_top
+cell-budget-pfb_beam: synth-beam
+cell-budget-pfb_top: synth-top
+cell-budget-pfb_beam cell-budget-pfb_top: cell-budget-%:
+	python3 scripts/cell_budget.py $(BUILD)/synth/$*/cell_counts.tsv --planned $(PLANNED_CELLS_$*)
+
 # equivalence of the synthesized netlists with the RTL
 $(eval $(call equivalence_rule,pfb_beam,pfb_beam,$(BUILD)/synth/pfb_beam/pfb_beam.v))
 $(eval $(call equivalence_rule,pfb_top,pfb_top,$(BUILD)/synth/pfb_top/pfb_top.v))
@@ -139,7 +149,7 @@ ci-unit-rtl: unit-rtl
 
 ci-signoff-function:
 	signoff run signoff/pfb_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff_function
-ci-synth: synth
+ci-synth: synth cell-budget
 ci-early: early
 
 ci-layout: $(PLACED_BEAM).odb

@@ -41,7 +41,7 @@ liberty_of = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CORNER_$(1)).lib \
 .PHONY: own-checks scan-shift flat-timing bench-figures
 
 # every check runs, and the make fails if any of them failed
-OWN_CHECKS := floorplan-pfb_beam floorplan-pfb_top scan-shift-pfb_beam scan-shift-pfb_top xcheck-rtl xcheck-netlist \
+OWN_CHECKS := cell-budget floorplan-pfb_beam floorplan-pfb_top scan-shift-pfb_beam scan-shift-pfb_top xcheck-rtl xcheck-netlist \
   flat-timing bench-figures
 own-checks:
 	@mkdir -p $(CHECKS)

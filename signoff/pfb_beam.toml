@@ -167,8 +167,8 @@ says = "band of"
 [[fault]]
 name = "checksum_own_multiplier"
 patch = "tests/faults/checksum_own_multiplier.patch"
-build = "make synth-beam"
-fails = "size"
+command = "make cell-budget-pfb_beam"
+says = "cell budget FAIL"
 
 [[fault]]
 name = "partition_pins_west"
