@@ -1,0 +1,48 @@
+-DFUNCTIONAL
+rtl/common/clock_gate.sv
+rtl/common/ring_node.sv
+rtl/common/sram_1p_512x64.sv
+rtl/common/sram_2p_256x32.sv
+rtl/beam/beam_registers.sv
+rtl/beam/beam_registers_samp.sv
+rtl/beam/branch_output.sv
+rtl/beam/coef_store.sv
+rtl/beam/delay_line.sv
+rtl/beam/filter_control.sv
+rtl/beam/coef_multiplier.sv
+rtl/beam/mac_lane.sv
+rtl/beam/beam_filter.sv
+rtl/beam/complex_multiplier.sv
+rtl/beam/prefix_adder_40.sv
+rtl/beam/parity_accumulator.sv
+rtl/beam/twiddle_table.sv
+rtl/beam/checksum_weights_pkg.sv
+rtl/beam/checksum_input.sv
+rtl/beam/checksum_unit.sv
+rtl/beam/squarer.sv
+rtl/beam/energy_check.sv
+rtl/beam/radix4_butterfly.sv
+rtl/beam/skid_buffer.sv
+rtl/beam/fft_engine.sv
+rtl/beam/fft_core.sv
+rtl/beam/pfb_beam.sv
+rtl/top/beam_distributor.sv
+rtl/top/corridor_pipe.sv
+rtl/top/majority_vote.sv
+rtl/top/fault_collector.sv
+rtl/top/qualified_transfer.sv
+rtl/top/reorder_buffer.sv
+rtl/top/secded_pkg.sv
+rtl/top/secded_encode.sv
+rtl/top/secded_decode.sv
+rtl/top/scrubber.sv
+rtl/top/top_registers.sv
+rtl/top/pfb_top.sv
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+tb/models/sg13g2_slgcp_1.v
+tests/unit/reset_view/sync2_random.sv
+tests/unit/reset_view/reset_sync_random.sv
+tests/unit/reset_view/tb_reset_view.sv
