@@ -148,7 +148,8 @@ says = "write port pins change"
 [[fault]]
 name = "partition_view_late"
 patch = "tests/faults/partition_view_late.patch"
-fails = "bench:run/test=reset_samp"
+command = "make unit-rtl-reset_view"
+says = "accepted with no matching write"
 
 [[fault]]
 name = "top_ring_pins_channel"
