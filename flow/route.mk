@@ -108,7 +108,9 @@ export EDGE_DIODES = $(if $(PARTITION_MASTER),0,1)
 export DIODE_CELL = sg13g2_antennanp
 export DIODE_PIN = A
 export ROUTE_SETUP_MARGIN = 0.05
-export ROUTE_SLEW_MARGIN = 10
+# sign-off's slow corner takes 1.12 times the extracted capacitance, which the flow's
+# nominal extraction leaves out: at 10 a buffer on a 575 um net read 0.907 ns at sign-off
+export ROUTE_SLEW_MARGIN = 20
 export ANTENNA_MARGIN = 10
 
 # fill and final views

@@ -1010,6 +1010,26 @@ proc fence {layer trunk shape spacing} {
   lappend trunk_fences [odb::dbObstruction_create [ord::get_db_block] $layer {*}$box]
 }
 
+# A fixed shape that no move of the trunk clears gets an obstruction that keeps the router
+# the rule's spacing off it, and the trunk is routed again.
+proc guard {layer shape spacing} {
+  global trunk_fences
+  lassign $shape name x1 y1 x2 y2
+  set margin [expr {$spacing - [$layer getSpacing]}]
+  lappend trunk_fences [odb::dbObstruction_create [ord::get_db_block] $layer \
+    [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+}
+
+proc fixed_shapes {conflicts} {
+  foreach conflict $conflicts {
+    set net [lindex $conflict 5]
+    if {$net ne "" && [$net getSigType] ni {POWER GROUND}} {
+      return 0
+    }
+  }
+  return [llength $conflicts]
+}
+
 proc remove_fences {} {
   global trunk_fences
   if {[info exists trunk_fences]} {
@@ -1074,6 +1094,8 @@ proc trunk_eco {rule_name layers rip} {
   set moved 0
   set turned 0
   set fenced 0
+  set guarded 0
+  set rerouted 0
   set left {}
   set ripped {}
   foreach net [$block getNets] {
@@ -1188,6 +1210,16 @@ proc trunk_eco {rule_name layers rip} {
         set outcome fenced
       } elseif {$outcome eq "left" && $kind eq "segment"} {
         lassign [move_jog $net $items $index $rule $rule_spacings $steps $metal $rip] outcome result in_the_way pairs
+        if {$outcome eq "left" && $rip && [fixed_shapes $conflicts] && $net ni $ripped} {
+          foreach conflict $conflicts {
+            guard [$tech findLayer [lindex $conflict 0]] $conflict [dict get $rule_spacings [lindex $conflict 0]]
+            incr guarded
+          }
+          lappend ripped $net
+          incr rerouted
+          set changed 0
+          break
+        }
       }
       if {$outcome ne "left"} {
         foreach pair $pairs {
@@ -1221,7 +1253,8 @@ proc trunk_eco {rule_name layers rip} {
     odb::dbWire_destroy [$net getWire]
   }
   puts "trunk eco: $lifted ways into pins lifted to Metal4, $widened pieces widened, $moved stretches moved off fixed metal,\
-    $turned patches turned away from other metal, [llength $ripped] nets in the way taken out, $fenced places fenced for the rule's spacing"
+    $turned patches turned away from other metal, [llength $ripped] nets in the way taken out, $fenced places fenced for the rule's spacing,\
+    $rerouted trunks routed again round $guarded guarded fixed shapes"
   foreach line $left {
     puts "trunk eco: left $line"
   }
