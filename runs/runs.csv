@@ -19,3 +19,6 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 010,2026-12-20,pfb_top,signoff from a clean checkout (clocks failed on 1 pin),0.377,0.00,0.139,0,0,242003,7250
 011,2026-12-20,pfb_beam,signoff from a clean checkout (SIGNOFF PASS),0.467,0.00,0.118,0,0,557434,27718
 011,2026-12-20,pfb_top,signoff from a clean checkout (SIGNOFF PASS),0.381,0.00,0.138,0,0,243240,7250
+014,2026-12-20,pfb_top,detailed placement (scan outputs gated),0.781,0.00,,,,,7250
+014,2026-12-20,pfb_top,routed (sign-off timing only),0.412,0.00,0.135,0,0,242770,7250
+014,2026-12-20,pfb_beam,routed (sign-off timing only),0.475,0.00,0.116,0,0,557290,27718
