@@ -298,11 +298,15 @@ flow run (``runs/``).
        the pin
      - The specification names the pin as the view's source and shows that
        the view changes no later than the cleared acknowledge.
-     - Bench ``reset_samp``, second part (18 short ``rst_samp_n`` pulses
-       during transfers, then two full passes and outputs matching the
-       model); fault ``partition_view_late`` passes it, because the
-       simulated synchronizers always resolve in the same clock and no word
-       was counted without a write, so the fault check lists it as a miss
+     - Unit test ``reset_view``: short ``rst_samp_n`` pulses at many
+       clk_samp phases during transfers through the whole top, with
+       synchronizer models that take a change within a window of a clock
+       edge at that edge or the next, and every acknowledge that the
+       scrubber accepts held to a write of that word. Fault
+       ``partition_view_late`` fails it in every seeded run. Bench
+       ``reset_samp`` (second part) pulses ``rst_samp_n`` during transfers
+       with the plain synchronizers, which always resolve in the same
+       clock, so the fault passes it.
    * - DR-28
      - The crossing's argument needs the partition's clk_ring input register
        for ``coef_req``, which the specification did not state, and its
