@@ -8,9 +8,13 @@ reset scheme that followed from that review once more (DR-25 to DR-29),
 by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. Each finding below was shown
-with a failing case, and the plan carries its fix. Every serious finding
-is covered by a bench run (``tb_pfb_top`` with the named ``+test``) or a
-flow run (``runs/``).
+with a failing case, and the plan carries its fix. Every finding is
+covered by a bench run (``tb_pfb_top`` with the named ``+test``), a unit
+test (``tests/unit``), one of the project's own checks or a flow run
+(``runs/``). Every serious finding is also planted as a fault
+(``tests/faults``, listed under ``[[fault]]`` in the sign-off configuration
+of its level): a patch that brings its failing case back in a copy of the
+project, which the named run or test must catch in every sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -159,10 +163,10 @@ flow run (``runs/``).
        the input energy, and the first synthesis reports each unit's count
        before ``NUM_CHECKSUMS`` and the outline are set. Function is not cut
        to meet a count.
-     - First synthesis run record with a cell table by unit; fault
-       ``checksum_own_multiplier`` (32,098 cells against 27,718) passes the
-       synthesis size check and is caught only by the outline goal of a
-       whole sign-off run, so the fault check lists it as a miss
+     - First synthesis run record with a cell table by unit; the cell
+       budget check (``make cell-budget``), which holds each level to the
+       plan's count, catches fault ``checksum_own_multiplier`` (32,098 cells
+       against 27,718)
    * - DR-15
      - The clock table put the coefficient SRAM's write port on clk_ring
        while the crossing wrote it in clk_samp; between asynchronous ports
