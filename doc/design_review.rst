@@ -152,8 +152,10 @@ project, which the named run or test must catch in every sign-off run.
        column; band height is set from the first synthesis.
      - First placement of ``pfb_beam``: density map and utilization by
        region in its run record; fault ``band_units_crowded`` stops the
-       floorplan, because the other band falls under its 100 um minimum;
-       no check limits how full a band's own units make it
+       floorplan, because the other band falls under its 100 um minimum,
+       and the floorplan also stops when a band's own units fill more than
+       the 52% utilization (125.5% with every unit of the partition listed
+       for the two bands)
    * - DR-14
      - The library has no full-adder or half-adder cell, so a 16 x 16
        multiplier is about 1,000 cells, and the listed arithmetic sums to

@@ -143,6 +143,10 @@ foreach entry $column {
       $band $band_bottom $band_top [lindex $band_heights $band] [lindex $band_cell_area $band] \
       [expr {100.0 * [lindex $band_cell_area $band] / $band_area}]]
     lappend regions [list band_$band $column_left $band_bottom $core_right $band_top]
+    set fill [expr {100.0 * [lindex $band_cell_area $band] / $band_area}]
+    if {$fill > $::env(CORE_UTILIZATION)} {
+      error [format "band %d: its units fill %.1f %%, over the %s %% utilization" $band $fill $::env(CORE_UTILIZATION)]
+    }
     incr band
   } elseif {$previous eq "MX"} {
     set cursor [expr {$cursor - $pair_gap}]
