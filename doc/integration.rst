@@ -1,66 +1,471 @@
 Integration notes
 =================
 
-``pfb_top`` is delivered as a hard block with its GDS, LEF, Liberty for the
-slow, typical and fast corners, the routed netlist, SPEF for each corner
-and the SDC of each mode. ``make handoff`` builds these views into
-``build/handoff/``.
+``pfb_top`` is delivered as a hard block: one rectangle with its pins on
+the west, east and south edges, its supply on TopMetal2 stripes over the
+whole die, and a 200 x 200 um keep-out for the chip's aging monitor. It
+contains the four partitions ``pfb_beam`` and 19 SRAM macros. The function
+is given in the specification, and the ports, the register ring and its
+register map in the interface specification.
 
-Placement and supplies
-----------------------
+Every figure below that a layout gives comes from the release run
+``runs/014-release-signoff`` and stands in a generated table under
+``doc/tables/``, which names its generator and that run. After a release
+run, one command refreshes them all (see Refreshing the tables).
 
-The block's supply pins are on TopMetal2 (``VDD`` and ``VSS``). Signals
-use Metal1 to Metal5; nothing of the block's own lies above TopMetal2. The
-200 x 200 um keep-out of the aging monitor is inside the outline: the chip
-may route on TopMetal1 and above there, and the block leaves it free of
-cells and of routing on Metal1 to Metal5. The static IR-drop budget inside
-the block is 3% of the supply, fed from the TopMetal2 pins (2% in the
-partitions and 1% at the top); the chip's grid above it is not counted.
+Hand-off views
+--------------
 
-Pins
-----
+``make handoff`` runs after ``make signoff`` and copies the views of both
+levels from that run into ``build/handoff/`` (``HANDOFF_DIR``), one folder
+for each level. It builds no layout: a view that the run did not leave, or
+an empty one, stops it with the file's name. ``MANIFEST.txt`` lists every
+file with its size and SHA-256, the run's record and build folder, the
+commit that built the run and the one that wrote the hand-off, each with
+the state of its checkout, and the sign-off verdict of each level. The folder ``work/`` beside them holds the logs of
+the hand-off's own checks and is not part of the hand-off.
 
-The sample bus enters on the west edge and is registered there, so the
-down-converter can abut with its 2.6 ns input budget. The channel stream
-leaves on the east edge from registers beside the pins, with a 3.7 ns
-output budget for the switch across the die. The register ring, the fault
-interrupt, the clocks' test controls and the scan ports are on the south
-edge.
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
 
-Bring-up
+   * - File
+     - Content and origin
+   * - ``LEVEL.gds``
+     - the GDS that sign-off checked, streamed from the routed DEF with the
+       kit's cell and SRAM layouts (and in ``pfb_top`` the partition's GDS)
+       merged in. The hand-off checks that every SRAM cell, and at the top
+       ``pfb_beam``, has its drawn layout, and that the top's keep-out holds
+       nothing below TopMetal1.
+   * - ``LEVEL.lef``
+     - abstract with pins and obstructions, written by the views stage
+   * - ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models of the routed level, one corner a session (see Timing
+       views)
+   * - ``LEVEL.v``, ``LEVEL.pg.v``
+     - routed netlist without and with the supply pins ``VDD`` and ``VSS``,
+       written by OpenROAD from the routed DEF that sign-off checked. Fill
+       cells are left out of both.
+   * - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - sign-off's own extraction, with maximum RC at the slow corner,
+       minimum RC at the fast corner and nominal RC at the typical one
+   * - ``LEVEL_MODE_CORNER.sdc``, ``grade.tcl``
+     - constraints of each mode (``func``, ``shift``) at each corner, with
+       the aging grade beside them
+   * - ``LEVEL.trunks.txt``
+     - clock trunk report of the routed level
+   * - ``LEVEL.scan_chains.txt``
+     - scan chains as stitched in the layout
+
+The top's LEF and Liberty serve the chip's own floorplan and timing. For
+timing with the block flat, read the kit's cell and SRAM Liberty of one
+corner and both netlists, link ``pfb_top``, and read the top's SPEF once and
+the partition's SPEF once for each of ``u_beam0`` to ``u_beam3`` with
+``read_spef -path``. The GDS of ``pfb_top`` already holds the partitions
+and the SRAMs, so it replaces the abstract whole at stream-out.
+
+The committed constraints (``constraints/LEVEL_MODE.sdc``) count the port
+budgets from the mean clock arrival at the level's registers, which the
+sign-off command's helper finds in the routed database when the
+constraints are read. That helper belongs to the sign-off machine and is
+not shipped. The hand-off therefore carries resolved constraints. For each
+mode and corner, the register that the helper chose in the release run is
+taken from sign-off's record of the constraints as read, and written into a
+copy of the constraints as ``-reference_pin``. The register can differ
+between corners, so there is one file for each mode and corner. Each copy
+sets ``::SIGNOFF_ROLE`` to its corner's role, which selects the derates of
+``grade.tcl``, and sources ``grade.tcl`` from its own folder. A session on
+the routed netlist and sign-off's parasitics then reads each copy alone, and
+the hand-off fails unless every reference register is a register's clock
+pin within 25 ps of its clock's mean arrival at that corner. The tolerance
+allows for the small difference between that session's delays and
+sign-off's.
+
+Outline, keep-out and pins
+--------------------------
+
+The sample bus enters on the west edge into the distributor's input
+registers, so that the down-converter can abut with its 2.6 ns input
+budget. The channel stream leaves on the east edge from registers beside
+the pins, for the switch across the die. The register ring, the fault
+interrupt, the test controls and the scan ports are on the south edge, in
+the west margin beside partition 0. ``clk_samp`` is on Metal5 and
+``clk_ring`` on Metal4, each with a wider shape than the signal pins.
+
+The keep-out holds no cells of the block and no metal below TopMetal1,
+which the hand-off checks in the GDS. The block's TopMetal1 and TopMetal2
+supply straps cross it. Note that the LEF abstract obstructs every layer
+over the whole outline, the keep-out included, so the chip must open
+Metal1 to Metal5 over the keep-out in its copy of the abstract before it
+places the aging monitor there. Signals use Metal1 to Metal5 inside the
+block and Metal2 to Metal5 at the pins.
+
+.. include:: tables/pins.rst
+
+Supplies
 --------
 
-After power-up the coefficient SRAMs and the golden copy hold random
-data, so every beam is muted and ``chan_valid`` stays low:
+``VDD`` and ``VSS`` are pins on TopMetal2, the kit's top metal, in
+horizontal stripes that run across the die (see Supply pins above). The
+SRAMs' periphery and array supplies are tied to ``VDD`` inside the block.
+There is no layer above the stripes, so the chip's grid must join them on
+TopMetal2 at the west and east edges. The grid is drawn inside the core,
+so the full-length stripes end short of the outline (see their extent
+above) and the margin holds no TopMetal2 of the block, but the LEF
+obstructs it. The chip's
+straps must therefore run across the margin onto the stripes' ends, against
+the abstract's obstruction. The IR-drop figures assume that every stripe is
+held at the supply along its whole length.
 
-1. Hold ``rst_ring_n`` and ``rst_samp_n`` low with both clocks running for
-   at least three clocks of each, since the block applies a reset only at
-   clock edges, then release them.
-2. Write the golden copy through the ring: set ``GOLD_ADDR`` to 0, then
-   write ``GOLD_WDATA`` 256 times for bank 0 (and 256 more for bank 1 if
-   it is used). The check bits are computed by the block.
-3. Set the bank of each beam in ``SCRUB_CTRL`` and set its enable bit.
-4. Wait until ``SCRUB_STATUS`` shows the beams loaded (one pass, about
-   40 us), then send samples.
+The requirement limits the static drop to 3% of the supply per rail. The
+block takes the whole of it, from the TopMetal2 pins down: 2.0% in each
+partition and 1.0% at the top, since the drops of the two levels add.
+Nothing of the 3% is left for the chip's grid, whose drop up to the
+TopMetal2 stripes the chip must budget on top of it. If the chip holds the
+whole drop from its supply to the block's cells to 3% per rail, its grid
+may take what the block leaves, which is 3% less the sum given below the
+table. The power of ``pfb_top`` includes its four partitions.
 
-The tolerance registers reset to values that suit full-scale traffic; a
-lower setting makes the checks more sensitive and may flag fault-free
-frames.
+.. include:: tables/supplies.rst
 
-Faults
+Clocks
 ------
 
+``clk_samp`` runs at 7.407 ns (135 MHz) and ``clk_ring`` at 40 ns (25 MHz).
+The two are asynchronous, and every path between them inside the block is
+a synchronized crossing. The constraints carry a clock uncertainty of
+0.22 ns for setup and 0.05 ns for hold on ``clk_samp``, and 1.0 ns and
+0.05 ns on ``clk_ring``, on every path, the port paths included. In
+``shift`` both clocks run at 40 ns.
+
+Each pin drives its own tree, which was built in the layout and reaches the
+registers and SRAM clock pins of the top and, through each partition's clock
+pin, the partition's own tree. The table gives the insertion delay from the
+pin of ``pfb_top`` at each corner, measured on both netlists flat with
+sign-off's parasitics and without the grade's derates.
+
+The port budgets count from the mean insertion delay of the top's own
+registers (the first row of each clock and corner), and assume that the
+chip's registers at the other end of each port path are clocked at that
+mean. The chip's tree should be balanced to it at every corner, because a
+skew of those registers against the mean comes out of the chip's side of
+the budget. The second table gives how far the block's own registers at the
+ports lie from the mean.
+
+.. include:: tables/clocks.rst
+
+Port budgets
+------------
+
+Budgets are times outside the block, counted from a rising edge of the
+port's clock at the mean insertion delay of the top's registers. An input
+arrives at its pin no later than the maximum after the launching edge and
+no earlier than the minimum. An output leaves the block early enough for
+the chip to have the maximum before the capturing edge, and stays valid
+until the minimum after it. Every input is timed with the drive of a
+``sg13g2_buf_4`` and every output with a load of 20 fF, so a larger load
+needs a buffer in the chip.
+
+.. list-table:: Port budgets of ``pfb_top``
+   :header-rows: 1
+   :widths: 30 12 29 29
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``samp_data``, ``samp_beam``, ``samp_valid``
+     - ``clk_samp``
+     - input 0.0 to 2.6 ns
+     - input 0.0 to 2.6 ns
+   * - ``chan_data``, ``chan_tag``, ``chan_valid``
+     - ``clk_samp``
+     - output 0.0 to 3.7 ns
+     - output 0.0 to 3.7 ns
+   * - ``fault_irq``
+     - ``clk_samp``
+     - output 0.0 to 3.3 ns
+     - output 0.0 to 3.3 ns
+   * - ``ring_in_data``, ``ring_in_frame``
+     - ``clk_ring``
+     - input 0.0 to 16.0 ns
+     - input 0.0 to 16.0 ns
+   * - ``ring_out_data``, ``ring_out_frame``
+     - ``clk_ring``
+     - output 0.0 to 16.0 ns
+     - output 0.0 to 16.0 ns
+   * - ``scan_in``, ``scan_out`` bits 0 to 4, 6 to 10, 12 to 16, 18 to 22,
+       24 and 25
+     - ``clk_samp``
+     - input 0.0 to 2.6 ns, output 0.0 to 3.7 ns
+     - input and output 0.0 to 16.0 ns
+   * - ``scan_in``, ``scan_out`` bits 5, 11, 17, 23, 26 and 27
+     - ``clk_ring``
+     - input and output 0.0 to 16.0 ns
+     - input and output 0.0 to 16.0 ns
+   * - ``rst_samp_n``, ``rst_ring_n``
+     - none
+     - at most 6.0 ns from the pin to every reset synchronizer, no hold
+       check
+     - at most 20.0 ns from the pin to every register, no hold check
+   * - ``scan_en``, ``test_mode``
+     - none
+     - held at 0
+     - held at 1
+
+In ``shift`` the functional ports keep their functional budgets against a
+period of 40 ns. The partitions' own budgets are derived in the
+implementation plan and are met inside the block.
+
+Resets
+------
+
+``rst_samp_n`` and ``rst_ring_n`` are active low and may be asserted at any
+time, independently of each other and of either clock. Each is brought into
+each clock domain of each level by a synchronizer of four flops, whose
+first two stages are cleared by the pin. The figures below count the edges
+of the domain's own clock.
+
+.. list-table:: Reset requirements
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - ``rst_samp_n`` (``clk_samp``)
+     - ``rst_ring_n`` (``clk_ring``)
+   * - Assertion
+     - asynchronous, and the logic is reset after the second or third edge
+       after the pin falls
+     - the same
+   * - Minimum low time
+     - none at the pin beyond the flops' clear pulse. The clock must run
+       until the reset has ended, and the logic is held in reset for at
+       least one clock.
+     - the same
+   * - Release
+     - the logic leaves reset after the fourth or fifth edge after the pin
+       rises
+     - the same
+   * - First access
+     - samples are taken from 288 clocks after the release, from the first
+       sample tagged 0
+     - the first ring header after the release is served
+   * - Outputs
+     - ``chan_valid`` and ``fault_irq`` low within three clocks of the fall
+     - ring nodes output zero bytes with the frame bit clear, and every
+       beam is muted until a full scrub pass
+   * - Kept
+     - coefficient SRAMs, golden copy and ring registers
+     - coefficient SRAMs, golden copy and the ``clk_samp`` datapath, whose
+       copies of the enables and tolerances take their reset values
+
+A source must not rely on the first or the last edge of either range. A
+reset of one domain leaves the other running, and the coefficient handshake
+recovers on its own, as the interface specification gives it.
+
+Bring-up
+~~~~~~~~
+
+After power-up the coefficient SRAMs and the golden copy hold random data,
+so every beam is muted and ``chan_valid`` stays low until the golden copy
+is loaded and scrubbed into the partitions.
+
+1. Start both clocks, assert ``rst_samp_n`` and ``rst_ring_n`` together,
+   and release them. ``scan_en`` and ``test_mode`` stay low.
+2. Write the golden copy through the ring: set ``GOLD_ADDR`` to 0, then
+   write ``GOLD_WDATA`` 256 times for bank 0, and 256 times more for bank 1
+   if it is used. The block computes the check bits.
+3. Write the bank of each beam and the enable bit in ``SCRUB_CTRL``, and
+   any tolerances, enables and fault mask that differ from their reset
+   values.
+4. Wait until ``SCRUB_STATUS`` shows every beam loaded (one pass, about
+   40 us), then send samples.
+
 ``fault_irq`` is a level, high while any unmasked flag in ``FAULT_FLAGS``
-is set. The handler reads ``FAULT_FLAGS``, writes the bits it has handled
-back to clear them, and reads the partitions' counters if needed. A golden
-double error (flag 20) means that the golden word at ``DED_ADDR`` must be
-written again; the partitions keep their last good word meanwhile.
+is set. The handler reads ``FAULT_FLAGS``, writes back the bits it has
+handled to clear them, and reads the partitions' counters where needed. A
+golden double error (flag 20) means that the golden word at ``DED_ADDR``
+must be written again. The partitions keep their last good word meanwhile.
 
-Test
-----
+Scan test
+---------
 
-In ``shift`` mode both clocks run at 40 ns with ``scan_en`` and
-``test_mode`` high. The SRAMs are disabled during test, so their contents
-survive shift, but the golden copy must be reloaded after a test session
-because capture cycles are not controlled. The 28 chains are listed in the
-scan report built with the netlist.
+The block has full scan with 28 chains, each on one clock and at most
+1,000 flops long. The partitions' chains run through the top to pins of
+their own (``pfb_top`` bits ``6 i`` to ``6 i + 5`` are partition ``i``'s
+chains 0 to 5), and the top adds four chains.
+
+.. list-table:: Test controls by mode
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+     - ``rst_samp_n``, ``rst_ring_n``
+   * - functional
+     - 0
+     - 0
+     - 7.407 ns and 40 ns
+     - as the application needs
+   * - scan shift
+     - 1
+     - 1
+     - both 40 ns
+     - held high
+   * - scan capture
+     - 0
+     - 1
+     - as in shift, not timed as a mode of its own
+     - held high
+
+While ``test_mode`` is high the clock gates are held open, the reset
+synchronizers are bypassed so that the reset pins drive every register,
+and both ports of every SRAM are disabled, so shift and capture leave the
+memory contents alone. Each ``scan_out`` port reads 0 while ``scan_en`` is
+low. The chains end on flops with an asynchronous reset, so ``scan_out`` is
+known after reset.
+
+.. include:: tables/scan_chains.rst
+
+After a test session every register holds test data. Hold both resets low
+while ``scan_en`` and ``test_mode`` fall, release them with both clocks
+running, and run the bring-up again from step 2. The golden copy is loaded
+again after every test session, as the implementation plan requires,
+because the SRAM ports are disabled only while ``scan_en`` or ``test_mode``
+is high, and a capture taken with ``test_mode`` low writes the SRAMs from
+test data. The ring registers return to their reset values, so every
+configuration write is repeated too.
+
+SRAMs
+-----
+
+.. include:: tables/srams.rst
+
+The block assumes the following of its SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Assumption
+   * - Views
+     - the kit's LEF, GDS and Liberty of each macro, unchanged, with the
+       slow view at 1.08 V and 125 C, typical at 1.20 V and 25 C, and fast
+       at 1.32 V and -55 C beside the cells' fast corner at -40 C
+   * - ``A_DLY``, ``B_DLY``
+     - tied to 1 in the wrappers
+   * - BIST pins
+     - every ``*_BIST_*`` input tied to 0, so the macros' BIST is never
+       selected. The block has no memory test of its own.
+   * - Test
+     - both ports disabled while ``scan_en`` or ``test_mode`` is high
+   * - Ports
+     - the two ports of a macro never meet on one address in the same
+       clock in the functional mode, which each wrapper asserts in
+       simulation
+   * - Outputs
+     - every read port is registered by a flop placed beside its pins,
+       with no logic between
+   * - Layout
+     - the kit's layout is taken as right, and DRC and LVS treat the
+       macros as black boxes and compare their pins
+
+Timing views
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 27 28
+
+   * - View
+     - Corner
+     - Parasitics
+     - Models inside
+   * - ``pfb_top`` and ``pfb_beam`` Liberty
+     - slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C, one
+       corner a session
+     - extracted by the views stage with the flow's rules, the same at
+       every corner
+     - the kit's cell and SRAM Liberty of that corner, and in ``pfb_top``
+       the partition's own view of that corner
+   * - SPEF
+     - one file a corner
+     - sign-off's extraction, maximum RC at slow, minimum at fast
+     - none
+   * - SDC
+     - one file a mode and corner
+     - reference registers that sign-off chose at that corner in the
+       release run
+     - none
+
+The Liberty views are written from the functional constraints without the
+driving cells, and with the scan and test inputs left free so that one
+model serves both modes. Their constraints read the grade with the
+corner's role. A Liberty view is an abstract of the level. The
+top's own sign-off timing rests on the partitions' abstracts, so its
+figures are estimates. The flat timing of both netlists with sign-off's
+parasitics is the check of record for paths through the partitions. No
+figure here rests on a typical-only SRAM model.
+
+Sign-off coverage
+-----------------
+
+The sign-off command checked both levels in the release run, and the
+hand-off's manifest gives each level's verdict. It covers the testbench on the RTL and the netlists, coverage and mutants,
+equivalence, clock-domain crossings, setup and hold in both modes at every
+corner, clock slew and skew, port budgets, slew, capacitance and fanout,
+placement, routing, antennas, the power grid and static IR drop, DRC and
+LVS. The project's own checks add the clock trunk report, scan shift
+through every chain, a four-state reset check, flat timing across both
+levels and the testbench figures.
+
+.. include:: tables/trunks.rst
+
+The following are left to the chip:
+
+- Density and metal fill. Sign-off DRC ran without the density rules, and
+  the block has no metal fill. The chip's fill and density checks must
+  cover the block's area.
+- The partition and the SRAMs are black boxes in the top's DRC and LVS
+  decks. The partition was checked in its own run, and the SRAMs are the
+  kit's.
+- The IR drop is static, with the supply pins held ideal. Current density
+  and dynamic drop were not judged.
+- Capture with ``test_mode`` high and ``scan_en`` low is not timed as a
+  mode of its own. Only the functional mode and scan shift are.
+- No rule deck checks the keep-out. It is kept by placement and routing
+  blockages, and the hand-off checks that the GDS holds nothing below
+  TopMetal1 there.
+
+Known weaknesses of the block:
+
+- The checksum's part of an error shrinks with the stages it passes. It
+  always catches a stage 1 error above 4,930 LSB and a stage 2 error above
+  1,232 LSB. Smaller ones are left to the energy check and can pass both.
+  A stored FFT input word has no check of its own.
+- The trunk report leaves out the trunks' own via pads and a partition's
+  obstruction where a trunk lands on that partition's own pin.
+- The testbench sees the mute state only through ``SCRUB_STATUS`` reads,
+  so frames handed over within one read spacing and four clocks of a mute
+  change are neither required nor forbidden.
+- The LEF abstract of ``pfb_top`` obstructs every layer over the whole
+  outline. It hides the keep-out's opening on Metal1 to Metal5 and the
+  free margin between the outline and the supply stripes' ends, so the
+  chip must edit its copy (see Outline, keep-out and pins, and Supplies).
+
+Refreshing the tables
+---------------------
+
+The tables under ``doc/tables/`` are written from a release run's build
+folder by
+
+.. code-block:: text
+
+   make integration-tables BUILD=RELEASE/build HANDOFF_DIR=WORK RELEASE_RUN=runs/NNN-NAME
+
+where ``RELEASE_RUN`` is the run's record, which every table names.
+``HANDOFF_DIR`` takes the netlists and the clock measurements, so the
+release folder itself is only read. ``make handoff`` takes the same
+variables.

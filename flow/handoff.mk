@@ -138,6 +138,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call clock_insertion_rule,$(corner)
 
 .PHONY: integration-tables
 integration-tables: handoff-sources $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/clocks_$(corner).txt)
+	@mkdir -p $(INTEGRATION_TABLES)
 	python3 scripts/pin_table.py $(ROUTE_DIR)/pfb_top/9_final.def --run '$(RELEASE_RUN)' -o $(INTEGRATION_TABLES)/pins.rst
 	python3 scripts/integration_tables.py --run '$(RELEASE_RUN)' \
 	  --clock-tables $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/clocks_$(corner).txt) \
