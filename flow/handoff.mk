@@ -52,7 +52,9 @@ handoff: handoff-sources
 	  --run '$(HANDOFF_RUN)' --levels $(HANDOFF_LEVELS) --views $(HANDOFF_VIEWS)
 
 handoff-sources:
-	python3 scripts/handoff.py sources $(foreach level,$(HANDOFF_LEVELS),$(call handoff_sources,$(level)))
+	python3 scripts/handoff.py sources --build $(BUILD) \
+	  --reports $(foreach level,$(HANDOFF_LEVELS),$(SIGNOFF_OUT)/$(level)/report.json) \
+	  --files $(foreach level,$(HANDOFF_LEVELS),$(call handoff_sources,$(level)))
 
 # views copied as the run left them
 define handoff_copy

@@ -19,13 +19,41 @@ def missing_or_empty(paths):
     return [path for path in paths if not os.path.isfile(path) or os.path.getsize(path) == 0]
 
 
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
 def sources(args):
-    bad = missing_or_empty(args.files)
+    bad = missing_or_empty(args.files + args.reports)
     for path in bad:
         print(f"handoff: missing or empty: {path}")
     if bad:
-        return fail(f"{len(bad)} of {len(args.files)} inputs of the release run are missing or empty; "
-                    "make signoff builds them")
+        return fail(f"{len(bad)} of {len(args.files) + len(args.reports)} inputs of the release run are missing "
+                    "or empty; make signoff builds them")
+
+    # The layout files and constraints must be those that sign-off read in the run, so a
+    # checkout whose constraints moved on since the run cannot resolve them.
+    import json
+
+    differ = []
+    checked = 0
+    for report in args.reports:
+        for name, digest in json.load(open(report)).get("inputs", {}).items():
+            if not (name.startswith("build/route/") or name.startswith("constraints/")):
+                continue
+            path = os.path.join(args.build, name.removeprefix("build/")) if name.startswith("build/") else name
+            checked += 1
+            if not os.path.isfile(path) or sha256(path) != digest:
+                differ.append(path)
+                print(f"handoff: {path} is not the file that sign-off read as {name} ({report})")
+    if differ:
+        return fail(f"{len(differ)} of {checked} files differ from the release run's")
+    if checked == 0:
+        return fail(f"no layout file or constraints listed among the inputs of {' '.join(args.reports)}")
     return 0
 
 
@@ -144,13 +172,7 @@ def manifest(args):
             lines = [line.strip() for line in open(log) if line.startswith("SIGNOFF ")]
         verdicts.append(lines[-1] if lines else f"{level}: no sign-off verdict in {log}")
 
-    rows = []
-    for path in sorted(args.views):
-        digest = hashlib.sha256()
-        with open(path, "rb") as data:
-            for block in iter(lambda: data.read(1 << 20), b""):
-                digest.update(block)
-        rows.append((os.path.relpath(path, args.out), os.path.getsize(path), digest.hexdigest()))
+    rows = [(os.path.relpath(path, args.out), os.path.getsize(path), sha256(path)) for path in sorted(args.views)]
 
     width = max(len(row[0]) for row in rows)
     with open(os.path.join(args.out, "MANIFEST.txt"), "w") as out:
@@ -172,8 +194,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     steps = parser.add_subparsers(dest="step", required=True)
 
-    step = steps.add_parser("sources", help="every input of the release run is there and not empty")
-    step.add_argument("files", nargs="+")
+    step = steps.add_parser("sources", help="every input of the release run is there, not empty and as sign-off read it")
+    step.add_argument("--build", required=True, help="the run's build folder")
+    step.add_argument("--reports", nargs="+", required=True, help="sign-off's report.json of each level")
+    step.add_argument("--files", nargs="+", required=True)
     step.set_defaults(action=sources)
 
     step = steps.add_parser("sdc", help="a mode's constraints for one corner without the sign-off helper")
