@@ -19,7 +19,10 @@ Hand-off views
 ``make handoff`` runs after ``make signoff`` and copies the views of both
 levels from that run into ``build/handoff/`` (``HANDOFF_DIR``), one folder
 for each level. It builds no layout: a view that the run did not leave, or
-an empty one, stops it with the file's name. ``MANIFEST.txt`` lists every
+an empty one, stops it with the file's name. The layout files and the
+constraints must also match the SHA-256 that sign-off recorded for them in
+the run, so a run cannot be handed off with constraints that have changed
+since. ``MANIFEST.txt`` lists every
 file with its size and SHA-256, the run's record and build folder, the
 commit that built the run and the one that wrote the hand-off, each with
 the state of its checkout, and the sign-off verdict of each level. The folder ``work/`` beside them holds the logs of
