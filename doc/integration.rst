@@ -115,13 +115,12 @@ There is no layer above the stripes, so the chip's grid must join them on
 TopMetal2 at the west and east edges. The grid is drawn inside the core,
 so the full-length stripes end short of the outline (see their extent
 above) and the margin holds no TopMetal2 of the block, but the LEF
-obstructs it. The chip's
-straps must therefore run across the margin onto the stripes' ends, against
-the abstract's obstruction. The IR-drop figures assume that every stripe is
-held at the supply along its whole length.
+obstructs it. The chip's straps must therefore run across the margin onto
+the stripes' ends, against the abstract's obstruction. The IR-drop figures
+assume that every stripe is held at the supply along its whole length.
 
-The requirement limits the static drop to 3% of the supply per rail. The
-block takes the whole of it, from the TopMetal2 pins down: 2.0% in each
+The static drop is limited to 3% of the supply per rail. The block takes
+the whole of it, from the TopMetal2 pins down: 2.0% in each
 partition and 1.0% at the top, since the drops of the two levels add.
 Nothing of the 3% is left for the chip's grid, whose drop up to the
 TopMetal2 stripes the chip must budget on top of it. If the chip holds the
