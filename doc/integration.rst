@@ -22,11 +22,11 @@ for each level. It builds no layout: a view that the run did not leave, or
 an empty one, stops it with the file's name. The layout files and the
 constraints must also match the SHA-256 that sign-off recorded for them in
 the run, so a run cannot be handed off with constraints that have changed
-since. ``MANIFEST.txt`` lists every
-file with its size and SHA-256, the run's record and build folder, the
-commit that built the run and the one that wrote the hand-off, each with
-the state of its checkout, and the sign-off verdict of each level. The folder ``work/`` beside them holds the logs of
-the hand-off's own checks and is not part of the hand-off.
+since. ``MANIFEST.txt`` lists every file with its size and SHA-256, the
+run's record and build folder, the commit that built the run and the one
+that wrote the hand-off, each with the state of its checkout, and the
+sign-off verdict of each level. The folder ``work/`` beside them holds the
+logs of the hand-off's own checks and is not part of the hand-off.
 
 .. list-table::
    :header-rows: 1
