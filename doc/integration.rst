@@ -9,7 +9,7 @@ is given in the specification, and the ports, the register ring and its
 register map in the interface specification.
 
 Every figure below that a layout gives comes from the release run
-``runs/014-release-signoff`` and stands in a generated table under
+``runs/015-release-signoff`` and stands in a generated table under
 ``doc/tables/``, which names its generator and that run. After a release
 run, one command refreshes them all (see Refreshing the tables).
 
@@ -97,11 +97,11 @@ the west margin beside partition 0. ``clk_samp`` is on Metal5 and
 
 The keep-out holds no cells of the block and no metal below TopMetal1,
 which the hand-off checks in the GDS. The block's TopMetal1 and TopMetal2
-supply straps cross it. Note that the LEF abstract obstructs every layer
-over the whole outline, the keep-out included, so the chip must open
-Metal1 to Metal5 over the keep-out in its copy of the abstract before it
-places the aging monitor there. Signals use Metal1 to Metal5 inside the
-block and Metal2 to Metal5 at the pins.
+supply straps cross it. The LEF abstract obstructs every layer over the
+outline but the keep-out on Metal1 to Metal5, where the chip places the
+aging monitor, and a band of 10.08 um along the edges on TopMetal2 (see
+Supplies). Signals use Metal1 to Metal5 inside the block and Metal2 to
+Metal5 at the pins.
 
 .. include:: tables/pins.rst
 
@@ -113,10 +113,9 @@ horizontal stripes that run across the die (see Supply pins above). The
 SRAMs' periphery and array supplies are tied to ``VDD`` inside the block.
 There is no layer above the stripes, so the chip's grid must join them on
 TopMetal2 at the west and east edges. The grid is drawn inside the core,
-so the full-length stripes end short of the outline (see their extent
-above) and the margin holds no TopMetal2 of the block, but the LEF
-obstructs it. The chip's straps must therefore run across the margin onto
-the stripes' ends, against the abstract's obstruction. The IR-drop figures
+so the full-length stripes end 10.08 um short of the outline (see their
+extent above). The abstract leaves that margin free on TopMetal2, and the
+chip's straps run across it onto the stripes' ends. The IR-drop figures
 assume that every stripe is held at the supply along its whole length.
 
 The static drop is limited to 3% of the supply per rail. The block takes
@@ -447,15 +446,13 @@ Known weaknesses of the block:
   always catches a stage 1 error above 4,930 LSB and a stage 2 error above
   1,232 LSB. Smaller ones are left to the energy check and can pass both.
   A stored FFT input word has no check of its own.
-- The trunk report leaves out the trunks' own via pads and a partition's
-  obstruction where a trunk lands on that partition's own pin.
+- The trunk report holds the trunks' wires, via pads and patches on Metal4
+  and Metal5 to the double spacing, and measures each landing on a
+  partition's clock pin against the partition's abstract (its obstructions
+  and other pins), not against the partition's routed metal.
 - The testbench sees the mute state only through ``SCRUB_STATUS`` reads,
   so frames handed over within one read spacing and four clocks of a mute
   change are neither required nor forbidden.
-- The LEF abstract of ``pfb_top`` obstructs every layer over the whole
-  outline. It hides the keep-out's opening on Metal1 to Metal5 and the
-  free margin between the outline and the supply stripes' ends, so the
-  chip must edit its copy (see Outline, keep-out and pins, and Supplies).
 
 Refreshing the tables
 ---------------------

@@ -188,7 +188,9 @@ $(RESULTS)/views/$(notdir $(SDC_FILE)): $(SDC_FILE) $(SDC_SCRIPTS)
 	sed -e '/set_driving_cell/d' -e '/set_case_analysis .*scan_en test_mode/d' $(SDC_FILE) > $@
 	cp $(SDC_SCRIPTS) $(@D)/
 
-$(RESULTS)/$(ROUTE_DESIGN)_%.lib: $(RESULTS)/9_final.sum $(RESULTS)/views/$(notdir $(SDC_FILE)) $(call stage_inputs,views)
+VIEWS_SETTINGS = ABSTRACT_EDGE
+$(RESULTS)/$(ROUTE_DESIGN)_%.lib: $(RESULTS)/9_final.sum $(RESULTS)/views/$(notdir $(SDC_FILE)) $(call stage_inputs,views) \
+  scripts/abstract_windows.py
 	@mkdir -p $(LOGS)
 	STAGE_INPUT=$(RESULTS)/9_final.odb VIEW_CORNER=$* VIEW_SDC=$(RESULTS)/views/$(notdir $(SDC_FILE)) CORNERS='$(VIEW_CORNERS)' \
 	  $(ROUTE_PNR) -no_init -exit -log $(LOGS)/views_$*.log flow/views.tcl

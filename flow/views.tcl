@@ -23,4 +23,11 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(RESULTS_DIR)
 # the abstract is the same at every corner
 if {$corner eq [lindex $::env(CORNERS) 0]} {
   write_abstract $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+
+  # The abstract covers the whole die on every layer. The keep-out is opened for the chip's
+  # monitor, and a band along the edges for the chip's grid to reach the supply stripes' ends.
+  if {[info exists ::env(ABSTRACT_EDGE)]} {
+    puts [exec python3 scripts/abstract_windows.py $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef \
+      --def $::env(RESULTS_DIR)/9_final.def --edge {*}$::env(ABSTRACT_EDGE)]
+  }
 }

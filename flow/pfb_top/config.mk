@@ -98,5 +98,8 @@ export MAX_DISPLACEMENT = 150
 export SETUP_MARGIN = 0.1
 export MAX_ROUTING_LAYER = Metal5
 
+# abstract: the supply stripes on TopMetal2 end 10.08 um inside the die
+export ABSTRACT_EDGE = TopMetal2=10.08
+
 # pictures
 export PICTURE_WIDTH = 1000
