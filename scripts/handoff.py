@@ -41,7 +41,9 @@ def sources(args):
 
     differ = []
     checked = 0
+    unlisted = []
     for report in args.reports:
+        listed = checked
         for name, digest in json.load(open(report)).get("inputs", {}).items():
             if not (name.startswith("build/route/") or name.startswith("constraints/")):
                 continue
@@ -50,24 +52,30 @@ def sources(args):
             if not os.path.isfile(path) or sha256(path) != digest:
                 differ.append(path)
                 print(f"handoff: {path} is not the file that sign-off read as {name} ({report})")
+        if checked == listed:
+            unlisted.append(report)
     if differ:
         return fail(f"{len(differ)} of {checked} files differ from the release run's")
-    if checked == 0:
-        return fail(f"no layout file or constraints listed among the inputs of {' '.join(args.reports)}")
+    if unlisted:
+        return fail(f"no layout file or constraints listed among the inputs of {' '.join(unlisted)}")
     return 0
 
 
 def read_references(path):
     references = {}
+    recorded = False
     with open(path) as lines:
         for line in lines:
             words = line.rstrip("\n").split("\t")
+            recorded = recorded or words[0] == "sdc"
             if words[0] != "sdc" or "-reference_pin" not in words:
                 continue
             clock = words[words.index("-clock") + 1].removeprefix("clocks:")
             pin = words[words.index("-reference_pin") + 1].removeprefix("pins:")
             if references.setdefault(clock, pin) != pin:
                 raise ValueError(f"{path}: {clock} has two reference registers, {references[clock]} and {pin}")
+    if not recorded:
+        raise ValueError(f"{path}: no constraints recorded")
     return references
 
 
@@ -170,7 +178,9 @@ def manifest(args):
         lines = []
         if os.path.isfile(log):
             lines = [line.strip() for line in open(log) if line.startswith("SIGNOFF ")]
-        verdicts.append(lines[-1] if lines else f"{level}: no sign-off verdict in {log}")
+        if not lines:
+            return fail(f"{level}: no sign-off verdict in {log}; no manifest written")
+        verdicts.append(lines[-1])
 
     rows = [(os.path.relpath(path, args.out), os.path.getsize(path), sha256(path)) for path in sorted(args.views)]
 
