@@ -140,6 +140,8 @@ def signal_rows(pins, width, height, scale):
                         f"(bit {bits[-1]}), {spacing}"
         low = min(along for _, along in members)
         rows.append((EDGE_ORDER.index(edge), low, [edge, f"``{name}``", direction, layer, size, place]))
+    if not rows:
+        raise ValueError("no signal pins")
     return [row for _, _, row in sorted(rows, key=lambda row: (row[0], row[1]))]
 
 
