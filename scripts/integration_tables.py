@@ -56,6 +56,8 @@ def clock_tables(paths, run):
                 words = line.split()
                 if words[:1] == ["corner"] and len(words) == 2:
                     corner = words[1]
+                    if corner in corners:
+                        raise ValueError(f"{path}: {corner} named twice")
                     corners.append(corner)
                 elif words[:1] == ["sinks"] and len(words) == 8 and corner:
                     clock, level, kind = words[1:4]
@@ -69,7 +71,9 @@ def clock_tables(paths, run):
     corners.sort(key=lambda name: next((index for index, prefix in enumerate(CORNER_ORDER)
                                         if name.startswith(prefix)), len(CORNER_ORDER)))
 
-    clocks = sorted({key[0] for key in sinks}, key=lambda name: (name != "clk_samp", name))
+    clocks = sorted({key[0] for key in sinks} | {key[0] for key in ports}, key=lambda name: (name != "clk_samp", name))
+    if not clocks:
+        raise ValueError(f"no clock sinks in {' '.join(paths)}")
     latency_rows = []
     port_rows = []
     for clock in clocks:
@@ -126,6 +130,8 @@ def scan_table(reports, run):
         rows.append([str(number), f"``{top}`` chain {number}", f"``{clock}``", f"{flops:,}"])
     if len(rows) != 28:
         raise ValueError(f"{len(rows)} chains found in the scan reports, against 28 scan pins")
+    if sorted(int(row[0]) for row in rows) != list(range(28)):
+        raise ValueError("the chains do not take scan bits 0 to 27 once each")
     total = sum(int(row[3].replace(",", "")) for row in rows)
     lines = head("scripts/integration_tables.py", "the layout's scan chain reports", run)
     lines += list_table(f"Scan chains, {total:,} flops in all", ["Bit of scan_in and scan_out", "Chain",
