@@ -150,12 +150,51 @@ class Parser:
 
 
 class Tracer:
-    def __init__(self, modules, cells, scan_in, scan_out):
+    def __init__(self, modules, cells, scan_in, scan_out, enable="scan_en"):
         self.modules = modules
         self.cells = cells
         self.scan_in = scan_in
         self.scan_out = scan_out
+        self.enable = enable
+        self.enables = {}
         self.chains = {}
+
+    def enable_nets(self, module, loads, pins):
+        """The scan enable's net and the nets that buffers and inverter pairs drive from it."""
+        seen = set()
+        stack = [(self.enable, False)] if module.directions.get(self.enable) == "input" else []
+        while stack:
+            net, inverted = stack.pop()
+            if (net, inverted) in seen:
+                continue
+            seen.add((net, inverted))
+            for cell, instance, pin in loads.get(net, []):
+                if cell == "assign":
+                    stack.append((instance, inverted))
+                elif cell in self.cells:
+                    follower = self.cells[cell].follower()
+                    if follower and pin == follower[0]:
+                        output = pins.get((instance, self.cells[cell].outputs()[0]))
+                        if output:
+                            stack.append((output, inverted ^ follower[1]))
+        return {net for net, inverted in seen if not inverted}
+
+    def enable_gate(self, cell, instance, pin, pins, enables):
+        """The output net of a two-input AND whose other input is the scan enable, else None.
+        Such a gate blocks a scan output in the functional mode and passes it in shift."""
+        library_cell = self.cells[cell]
+        inputs = library_cell.inputs()
+        outputs = library_cell.outputs()
+        if library_cell.flop or library_cell.latch or len(inputs) != 2 or len(outputs) != 1 or pin not in inputs:
+            return None
+        function = library_cell.pins[outputs[0]].get("function", "").replace(" ", "").strip("()")
+        if function not in ("%s*%s" % tuple(inputs), "%s*%s" % tuple(reversed(inputs)),
+                            "%s&%s" % tuple(inputs), "%s&%s" % tuple(reversed(inputs))):
+            return None
+        other = inputs[1] if pin == inputs[0] else inputs[0]
+        if pins.get((instance, other)) not in enables:
+            return None
+        return pins.get((instance, outputs[0]))
 
     def connectivity(self, module):
         loads = {}
@@ -177,7 +216,11 @@ class Tracer:
         return loads, pins
 
     def sinks(self, module, loads, pins, start, inverted):
-        """Chain elements reached from a net through buffers, inverters and assigns."""
+        """Chain elements reached from a net through buffers, inverters, assigns and scan
+        output gates."""
+        if module.name not in self.enables:
+            self.enables[module.name] = self.enable_nets(module, loads, pins)
+        enables = self.enables[module.name]
         found = []
         stack = [(start, inverted)]
         seen = set()
@@ -207,6 +250,10 @@ class Tracer:
                         output = pins.get((instance, library_cell.outputs()[0]))
                         if output:
                             stack.append((output, inverted ^ follower[1]))
+                    else:
+                        output = self.enable_gate(cell, instance, pin, pins, enables)
+                        if output:
+                            stack.append((output, inverted))
         return found
 
     def outputs(self, cell, instance, pins):
