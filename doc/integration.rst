@@ -80,9 +80,10 @@ sets ``::SIGNOFF_ROLE`` to its corner's role, which selects the derates of
 ``grade.tcl``, and sources ``grade.tcl`` from its own folder. A session on
 the routed netlist and sign-off's parasitics then reads each copy alone, and
 the hand-off fails unless every reference register is a register's clock
-pin within 25 ps of its clock's mean arrival at that corner. The tolerance
-allows for the small difference between that session's delays and
-sign-off's.
+pin within 50 ps of its clock's mean arrival at that corner. The session
+reads the means within a picosecond of sign-off's, but sign-off's helper
+need not take the register nearest to the mean: at the top's slow corner
+it took a clk_ring register 36.7 ps off it.
 
 Outline, keep-out and pins
 --------------------------

@@ -6,9 +6,10 @@ HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_TOOL ?= openroad -no_init -no_splash -exit
 HANDOFF_LEVELS := pfb_beam pfb_top
 SIGNOFF_HELPER ?= /opt/signoff/sdc.tcl
-# This session's delays, and so its mean, differ from sign-off's by some picoseconds. The register
-# that sign-off chose for clk_ring at the top's typical corner lay 10.6 ps from that mean.
-HANDOFF_TOLERANCE ?= 0.025
+# The reference register is the one that sign-off's helper chose, which need not be the
+# nearest to the mean: at the top's slow corner it took a clk_ring register 36.7 ps off the
+# mean, which this session reads within a picosecond of sign-off's.
+HANDOFF_TOLERANCE ?= 0.05
 HANDOFF_MODES := func shift
 
 # corners by the suffix of the views' Liberty files, with sign-off's role and name
