@@ -199,11 +199,11 @@ needs a buffer in the chip.
    * - ``scan_in``, ``scan_out`` bits 0 to 4, 6 to 10, 12 to 16, 18 to 22,
        24 and 25
      - ``clk_samp``
-     - input 0.0 to 2.6 ns, output 0.0 to 3.7 ns
+     - input 0.0 to 2.6 ns; ``scan_out`` reads 0
      - input and output 0.0 to 16.0 ns
    * - ``scan_in``, ``scan_out`` bits 5, 11, 17, 23, 26 and 27
      - ``clk_ring``
-     - input and output 0.0 to 16.0 ns
+     - input 0.0 to 16.0 ns; ``scan_out`` reads 0
      - input and output 0.0 to 16.0 ns
    * - ``rst_samp_n``, ``rst_ring_n``
      - none
