@@ -83,7 +83,7 @@ the hand-off fails unless every reference register is a register's clock
 pin within 50 ps of its clock's mean arrival at that corner. The session
 reads the means within a picosecond of sign-off's, but sign-off's helper
 need not take the register nearest to the mean: at the top's slow corner
-it took a clk_ring register 36.7 ps off it.
+it took a clk_ring register 36.7 ps off it in the release run.
 
 Outline, keep-out and pins
 --------------------------
@@ -280,8 +280,8 @@ is loaded and scrubbed into the partitions.
 3. Write the bank of each beam and the enable bit in ``SCRUB_CTRL``, and
    any tolerances, enables and fault mask that differ from their reset
    values.
-4. Wait until ``SCRUB_STATUS`` shows every beam loaded (one pass, about
-   40 us), then send samples.
+4. Wait until ``SCRUB_STATUS`` shows every beam loaded (one pass, 42.3 us
+   in the testbench's ``scrub`` run), then send samples.
 
 ``fault_irq`` is a level, high while any unmasked flag in ``FAULT_FLAGS``
 is set. The handler reads ``FAULT_FLAGS``, writes back the bits it has

@@ -185,7 +185,7 @@ Budgets
      - Budget
    * - Cells
      - ``pfb_beam`` 27,718 at ``NUM_CHECKSUMS`` = 1, ``pfb_top`` 7,250,
-       after synthesis (``runs/011``)
+       after synthesis (``runs/015``)
    * - Utilization
      - partitions 52% at first placement
    * - Verdict
@@ -203,7 +203,7 @@ every adder is built of gates and each complex multiplier comes to 5,000 to
 6,500 cells (DR-14). The first synthesis gave 24,713 cells at one checksum,
 31,640 at two and 38,662 at three (``runs/001``), so ``NUM_CHECKSUMS`` is 1.
 The checksum's input unit of DR-22 adds 2,835 cells, which brings the
-partition to 27,718 (``runs/011``). The top needs 7,250 of its planned
+partition to 27,718 (``runs/015``). The top needs 7,250 of its planned
 12,000.
 
 Verdict latency. The partition loads ``chk_valid`` at most 6 clocks after
