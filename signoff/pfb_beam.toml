@@ -27,6 +27,10 @@ sdc = ["constraints/pfb_beam_func.sdc"]
 name = "shift"
 sdc = ["constraints/pfb_beam_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/pfb_beam_capture.sdc"]
+
 # port budgets of the partition, from the top's corridor registers
 [[timing.port]]
 name = "in_*"
@@ -61,7 +65,7 @@ output_ns = [0.0, 1.5]
 
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
@@ -86,8 +90,8 @@ reason = "the synchronized clk_ring reset also clears the first two stages of th
 [[crossing]]
 scheme = "other"
 from = ["rst_samp_n", "rst_ring_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers, and the tester holds both resets steady through scan shift"
+modes = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds both resets high through scan shift and capture"
 
 # coefficient crossing
 [[crossing]]

@@ -34,6 +34,19 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.0]
 
+# scan capture: scan_en low and test_mode high, both clocks from the tester at the shift rate
+[[timing.clock]]
+name = "clk_samp"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = "clk_ring"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.0]
+
 [[timing.port]]
 name = "samp_*"
 modes = ["func"]

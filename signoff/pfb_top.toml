@@ -32,26 +32,30 @@ sdc = ["constraints/pfb_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/pfb_top_shift.sdc"]
 
-# in scan shift the functional ports keep their functional budgets
+[[mode]]
+name = "capture"
+sdc = ["constraints/pfb_top_capture.sdc"]
+
+# in scan shift and capture the functional ports keep their functional budgets
 [[timing.port]]
 name = "samp_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 2.6]
 
 [[timing.port]]
 name = "chan_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 3.7]
 
 [[timing.port]]
 name = "ring_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
 [[timing.port]]
 name = "fault_irq"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 3.3]
 
 # scan chains, which the specification gives no budget
@@ -63,7 +67,7 @@ output_ns = [0.0, 3.7]
 
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
@@ -84,8 +88,8 @@ reason = "asserted asynchronously, released by a two-flop reset synchronizer in 
 [[crossing]]
 scheme = "other"
 from = ["rst_samp_n", "rst_ring_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers, and the tester holds both resets steady through scan shift"
+modes = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds both resets high through scan shift and capture"
 
 # coefficient crossing
 [[crossing]]
