@@ -27,7 +27,13 @@ module reset_sync (
     stage4 <= stage3;
   end
 
-  // in test the reset pin drives the registers directly
-  assign rst_n_out = test_mode ? rst_n_in : stage4;
+  // in test the reset pin drives the registers directly, through a mux cell because a choice
+  // built of gates can pulse the clears when test_mode and an arm change together
+  sg13g2_mux2_1 u_test_select (
+    .A0 (stage4),
+    .A1 (rst_n_in),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule

@@ -4,6 +4,7 @@ ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behaviora
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 tb/models/sg13g2_slgcp_1.v
+tb/models/sg13g2_mux2_1.v
 rtl/common/sync2.sv
 rtl/common/reset_sync.sv
 rtl/common/ring_node.sv

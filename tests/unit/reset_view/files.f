@@ -43,6 +43,7 @@ $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bis
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 tb/models/sg13g2_slgcp_1.v
+tb/models/sg13g2_mux2_1.v
 tests/unit/reset_view/sync2_random.sv
 tests/unit/reset_view/reset_sync_random.sv
 tests/unit/reset_view/tb_reset_view.sv

@@ -97,6 +97,11 @@ module reset_sync (
     end
   end
 
-  assign rst_n_out = test_mode ? rst_n_in : stage4;
+  sg13g2_mux2_1 u_test_select (
+    .A0 (stage4),
+    .A1 (rst_n_in),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule
