@@ -37,6 +37,12 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# the reset synchronizers' test selection stays the mux cell that the RTL places
+set selects [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_1" u_test_select]
+if {[llength $selects]} {
+  set_dont_touch $selects
+}
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 # reports
