@@ -10,7 +10,7 @@ SIGNOFF_HELPER ?= /opt/signoff/sdc.tcl
 # nearest to the mean: at the top's slow corner it took a clk_ring register 36.7 ps off the
 # mean, which this session reads within a picosecond of sign-off's.
 HANDOFF_TOLERANCE ?= 0.05
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func shift capture
 
 # corners by the suffix of the views' Liberty files, with sign-off's role and name
 HANDOFF_CORNERS := slow typ fast

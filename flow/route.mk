@@ -65,7 +65,8 @@ GDS_FILES = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach macro,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds) $(addsuffix .gds,$(PARTITIONS))
 export ROUTER_SETTINGS_TCL = tools/router_settings.tcl
 export CORNERS = slow fast
-export MODE_SDC_FILES = func $(SDC_FILE) shift $(subst _func.sdc,_shift.sdc,$(SDC_FILE))
+export MODE_SDC_FILES = func $(SDC_FILE) shift $(subst _func.sdc,_shift.sdc,$(SDC_FILE)) \
+  capture $(subst _func.sdc,_capture.sdc,$(SDC_FILE))
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* \
   sg13g2_decap_*
 export CLOCK_CELLS = sg13g2_buf_* sg13g2_inv_* sg13g2_slgcp_* sg13g2_lgcp_*
@@ -131,7 +132,7 @@ endef
 
 .PHONY: always
 $(RESULTS)/inputs.sum: always
-	$(call write_if_changed,md5sum $(wordlist 2,2,$(MODE_SDC_FILES)) $(wordlist 4,4,$(MODE_SDC_FILES)) $(wildcard $(dir $(SDC_FILE))*.tcl) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) \
+	$(call write_if_changed,md5sum $(wordlist 2,2,$(MODE_SDC_FILES)) $(wordlist 4,4,$(MODE_SDC_FILES)) $(wordlist 6,6,$(MODE_SDC_FILES)) $(wildcard $(dir $(SDC_FILE))*.tcl) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) \
 	  $(TYP_LIB_FILES) $(FAST_LIB_FILES) $(ROUTER_SETTINGS_TCL))
 
 $(RESULTS)/settings/%.txt: always
@@ -163,9 +164,10 @@ $(RESULTS)/pictures/routed.png: $(RESULTS)/9_final.sum flow/route_pictures.tcl
 .PHONY: trunks gds views
 # the report stays for reading when the check fails
 trunks: $(RESULTS)/reports/9_final.trunks.passed
-$(RESULTS)/reports/9_final.trunks.passed: $(RESULTS)/9_final.sum scripts/trunk_report.py
+PARTITION_DEFS = $(foreach partition,$(PARTITION_MASTER),$(ROUTE_DIR)/$(partition)/9_final.def)
+$(RESULTS)/reports/9_final.trunks.passed: $(RESULTS)/9_final.sum scripts/trunk_report.py $(PARTITION_DEFS)
 	python3 scripts/trunk_report.py $(RESULTS)/9_final.def $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)) \
-	  $(addprefix --partition ,$(PARTITION_MASTER)) \
+	  $(addprefix --partition ,$(PARTITION_MASTER)) $(addprefix --partition-def ,$(PARTITION_DEFS)) \
 	  > $(RESULTS)/reports/9_final.trunks.txt || { tail -1 $(RESULTS)/reports/9_final.trunks.txt; exit 1; }
 	@tail -1 $(RESULTS)/reports/9_final.trunks.txt
 	@touch $@
@@ -188,7 +190,10 @@ $(RESULTS)/views/$(notdir $(SDC_FILE)): $(SDC_FILE) $(SDC_SCRIPTS)
 	sed -e '/set_driving_cell/d' -e '/set_case_analysis .*scan_en test_mode/d' $(SDC_FILE) > $@
 	cp $(SDC_SCRIPTS) $(@D)/
 
-VIEWS_SETTINGS = ABSTRACT_EDGE
+# capacitance of each view's corner against the kit's nominal extraction, as sign-off's
+# maximum and minimum extraction takes it
+export EXTRACTION_CAP_SCALE = slow 1.12 typ 1.0 fast 0.88
+VIEWS_SETTINGS = ABSTRACT_EDGE EXTRACTION_CAP_SCALE
 $(RESULTS)/$(ROUTE_DESIGN)_%.lib: $(RESULTS)/9_final.sum $(RESULTS)/views/$(notdir $(SDC_FILE)) $(call stage_inputs,views) \
   scripts/abstract_windows.py
 	@mkdir -p $(LOGS)

@@ -84,7 +84,7 @@ XCHECK_NETLISTS = $(call netlist_of,pfb_beam) $(call netlist_of,pfb_top)
 include tools/xcheck.mk
 
 # flat timing of the top with its four partitions, each mode at each corner
-FLAT_MODES := func shift
+FLAT_MODES := func shift capture
 FLAT_CORNERS := slow typical fast
 FLAT_TIMER ?= $(PNR)
 FLAT_TIMEOUT ?= 3600

@@ -15,8 +15,24 @@ read_sdc $::env(VIEW_SDC)
 source $::env(SET_RC_TCL)
 set_propagated_clock [all_clocks]
 
+# The kit's extraction rules are nominal. Each corner's view takes that corner's
+# capacitance, the maximum at the slow corner and the minimum at the fast one, as the
+# sign-off extraction does, by the unit of the written parasitics.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/views/$corner.spef
+set nominal $::env(RESULTS_DIR)/views/$corner.nominal.spef
+write_spef $nominal
+set scale [dict get $::env(EXTRACTION_CAP_SCALE) $corner]
+set input [open $nominal]
+set text [read $input]
+close $input
+if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text] != 1} {
+  error "no capacitance unit of 1 PF in $nominal"
+}
+set output [open $::env(RESULTS_DIR)/views/$corner.spef w]
+puts -nonewline $output $text
+close $output
+unset text
+file delete $nominal
 read_spef $::env(RESULTS_DIR)/views/$corner.spef
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 
