@@ -53,7 +53,7 @@ logs of the hand-off's own checks and is not part of the hand-off.
      - sign-off's own extraction, with maximum RC at the slow corner,
        minimum RC at the fast corner and nominal RC at the typical one
    * - ``LEVEL_MODE_CORNER.sdc``, ``grade.tcl``
-     - constraints of each mode (``func``, ``shift``) at each corner, with
+     - constraints of each mode (``func``, ``shift``, ``capture``) at each corner, with
        the aging grade beside them
    * - ``LEVEL.trunks.txt``
      - clock trunk report of the routed level
@@ -138,7 +138,10 @@ The two are asynchronous, and every path between them inside the block is
 a synchronized crossing. The constraints carry a clock uncertainty of
 0.22 ns for setup and 0.05 ns for hold on ``clk_samp``, and 1.0 ns and
 0.05 ns on ``clk_ring``, on every path, the port paths included. In
-``shift`` both clocks run at 40 ns.
+``shift`` both clocks run at 40 ns and rise together. In ``capture`` they
+run at 40 ns with ``clk_ring`` rising 20 ns after ``clk_samp``, and paths
+between them are timed at those 20 ns (interface specification, Scan
+protocol).
 
 Each pin drives its own tree, which was built in the layout and reaches the
 registers and SRAM clock pins of the top and, through each partition's clock
@@ -170,30 +173,36 @@ needs a buffer in the chip.
 
 .. list-table:: Port budgets of ``pfb_top``
    :header-rows: 1
-   :widths: 30 12 29 29
+   :widths: 28 12 20 20 20
 
    * - Ports
      - Clock
      - ``func``
      - ``shift``
+     - ``capture``
    * - ``samp_data``, ``samp_beam``, ``samp_valid``
      - ``clk_samp``
+     - input 0.0 to 2.6 ns
      - input 0.0 to 2.6 ns
      - input 0.0 to 2.6 ns
    * - ``chan_data``, ``chan_tag``, ``chan_valid``
      - ``clk_samp``
      - output 0.0 to 3.7 ns
      - output 0.0 to 3.7 ns
+     - output 0.0 to 3.7 ns
    * - ``fault_irq``
      - ``clk_samp``
+     - output 0.0 to 3.3 ns
      - output 0.0 to 3.3 ns
      - output 0.0 to 3.3 ns
    * - ``ring_in_data``, ``ring_in_frame``
      - ``clk_ring``
      - input 0.0 to 16.0 ns
      - input 0.0 to 16.0 ns
+     - input 0.0 to 16.0 ns
    * - ``ring_out_data``, ``ring_out_frame``
      - ``clk_ring``
+     - output 0.0 to 16.0 ns
      - output 0.0 to 16.0 ns
      - output 0.0 to 16.0 ns
    * - ``scan_in``, ``scan_out`` bits 0 to 4, 6 to 10, 12 to 16, 18 to 22,
@@ -201,22 +210,27 @@ needs a buffer in the chip.
      - ``clk_samp``
      - input 0.0 to 2.6 ns; ``scan_out`` reads 0
      - input and output 0.0 to 16.0 ns
+     - input 0.0 to 16.0 ns; ``scan_out`` reads 0
    * - ``scan_in``, ``scan_out`` bits 5, 11, 17, 23, 26 and 27
      - ``clk_ring``
      - input 0.0 to 16.0 ns; ``scan_out`` reads 0
      - input and output 0.0 to 16.0 ns
+     - input 0.0 to 16.0 ns; ``scan_out`` reads 0
    * - ``rst_samp_n``, ``rst_ring_n``
      - none
      - at most 6.0 ns from the pin to every reset synchronizer, no hold
        check
      - at most 20.0 ns from the pin to every register, no hold check
+     - at most 20.0 ns from the pin to every register, no hold check
    * - ``scan_en``, ``test_mode``
      - none
      - held at 0
      - held at 1
+     - ``scan_en`` at 0, ``test_mode`` at 1
 
-In ``shift`` the functional ports keep their functional budgets against a
-period of 40 ns. The partitions' own budgets are derived in the
+In ``shift`` and ``capture`` the functional ports keep their functional
+budgets against a period of 40 ns. In ``capture`` the ``clk_ring`` budgets
+count from its rising edge 20 ns into the cycle. The partitions' own budgets are derived in the
 implementation plan and are met inside the block.
 
 Resets
@@ -318,7 +332,8 @@ chains 0 to 5), and the top adds four chains.
    * - scan capture
      - 0
      - 1
-     - as in shift, not timed as a mode of its own
+     - one pulse of each in a 40 ns cycle, ``clk_ring`` 20 ns after
+       ``clk_samp``
      - held high
 
 While ``test_mode`` is high the clock gates are held open, the reset
@@ -388,8 +403,10 @@ Timing views
    * - ``pfb_top`` and ``pfb_beam`` Liberty
      - slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C, one
        corner a session
-     - extracted by the views stage with the flow's rules, the same at
-       every corner
+     - extracted by the views stage with the kit's nominal rules, and
+       the capacitance taken at 1.12 times nominal for the slow view, 1.0
+       for the typical and 0.88 for the fast, as sign-off's maximum and
+       minimum RC extraction
      - the kit's cell and SRAM Liberty of that corner, and in ``pfb_top``
        the partition's own view of that corner
    * - SPEF
@@ -404,7 +421,7 @@ Timing views
 
 The Liberty views are written from the functional constraints without the
 driving cells, and with the scan and test inputs left free so that one
-model serves both modes. Their constraints read the grade with the
+model serves every mode. Their constraints read the grade with the
 corner's role. A Liberty view is an abstract of the level. The
 top's own sign-off timing rests on the partitions' abstracts, so its
 figures are estimates. The flat timing of both netlists with sign-off's
@@ -416,7 +433,7 @@ Sign-off coverage
 
 The sign-off command checked both levels in the release run, and the
 hand-off's manifest gives each level's verdict. It covers the testbench on the RTL and the netlists, coverage and mutants,
-equivalence, clock-domain crossings, setup and hold in both modes at every
+equivalence, clock-domain crossings, setup and hold in all three modes at every
 corner, clock slew and skew, port budgets, slew, capacitance and fanout,
 placement, routing, antennas, the power grid and static IR drop, DRC and
 LVS. The project's own checks add the clock trunk report, scan shift
@@ -435,8 +452,6 @@ The following are left to the chip:
   kit's.
 - The IR drop is static, with the supply pins held ideal. Current density
   and dynamic drop were not judged.
-- Capture with ``test_mode`` high and ``scan_en`` low is not timed as a
-  mode of its own. Only the functional mode and scan shift are.
 - No rule deck checks the keep-out. It is kept by placement and routing
   blockages, and the hand-off checks that the GDS holds nothing below
   TopMetal1 there.

@@ -27,9 +27,11 @@ Clocks and modes
      - register ring, registers, scrubber, golden copy, the partitions'
        ``coef_*`` input registers
 
-The modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift``
-(both high, both clocks at 40 ns). All inputs and outputs are sampled and
-launched on the rising edge.
+The modes are ``func`` (``scan_en`` and ``test_mode`` low), ``shift``
+(both high, both clocks at 40 ns) and ``capture`` (``scan_en`` low,
+``test_mode`` high, both clocks at 40 ns, ``clk_ring`` 20 ns after
+``clk_samp``), as the scan protocol below gives. All inputs and outputs are
+sampled and launched on the rising edge.
 
 Ports of ``pfb_top``
 --------------------
@@ -548,3 +550,58 @@ Resets and the first access
      - the partition ignores ``coef_req`` while the ring side is in reset
        and takes its level as reference after release; no word is written
        from a toggle that the reset caused.
+
+Scan protocol
+-------------
+
+Every register is on a scan chain. While ``test_mode`` is high the clock
+gates are held open, both ports of every SRAM are disabled, and each reset
+synchronizer passes its reset pin straight to the asynchronous clears of
+its domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk_samp``
+     - ``clk_ring``
+     - ``rst_samp_n``, ``rst_ring_n``
+   * - ``func``
+     - 0
+     - 0
+     - 7.407 ns
+     - 40 ns, asynchronous
+     - as the application needs
+   * - ``shift``
+     - 1
+     - 1
+     - 40 ns, rising at 0 ns
+     - 40 ns, rising at 0 ns
+     - held high
+   * - ``capture``
+     - 0
+     - 1
+     - one pulse, rising at 0 ns
+     - one pulse, rising at 20 ns
+     - held high
+
+A test session starts with both resets low and both clocks running for at
+least eight clocks of each. ``test_mode`` and ``scan_en`` then rise, and
+both resets rise. A pattern is shifted in with one rising edge of both
+clocks for each bit. In the capture cycle that follows, ``scan_en`` is low,
+``clk_samp`` pulses once at the start of the 40 ns cycle and ``clk_ring``
+pulses once 20 ns later. A ``clk_ring`` register therefore captures what
+the ``clk_samp`` registers took in the same cycle, and a ``clk_samp``
+register takes a ``clk_ring`` value 20 ns after its launch, so every path
+between the two clocks has 20 ns in capture and is timed as such.
+``scan_en`` and ``test_mode`` change only between clock pulses, at least
+10 ns from any rising edge.
+
+Both resets stay high through shift and capture. A reset taken low in test
+mode clears every register of its domain at once, so the tester uses it
+only to end the session. The session ends with both resets low and both
+clocks running while ``scan_en`` and ``test_mode`` fall. Every register
+then holds its reset value. The SRAM ports stay disabled through the
+session, and the bring-up that follows it loads the golden copy again.
