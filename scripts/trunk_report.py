@@ -8,9 +8,21 @@ level counts and the leaf nets into registers and SRAMs do not. Each wire segmen
 a trunk net must lie on an allowed layer at double the layer's default width
 and its net must carry a rule with double the default spacing. On the
 allowed layers each segment, via pad and patch must also stand that far from
-the metal of every other net. Where a trunk lands on a partition's pin, the
-partition's obstructions and its other pins count as such metal, and the pin
-itself does not.
+the metal of every other net.
+
+Where a trunk lands on a partition's pin, it is measured against two views of
+the partition. Its abstract is what the top was routed against: the
+obstructions and the other pins count as metal, the pin itself does not. The
+partition's routed DEF (--partition-def) gives the metal that the GDS merge
+places there: wires, vias, supply straps, pins and the views of the
+partition's own cells, placed with the instance's origin and orientation and
+the abstract's outline, as the merge places the partition's layout. The
+routed DEF is read rather than the partition's GDS because only the DEF
+names the net of each shape, and the partition's net on the landing pin is
+the trunk's own net. On Metal4 and Metal5 the GDS holds the same shapes,
+since the merge streams this DEF and its cells' layouts add metal on those
+layers only inside the SRAMs, which their views cover. Every partition needs
+its routed DEF.
 """
 
 import argparse
@@ -97,9 +109,11 @@ def read_lef(paths, scale):
             name, body = match.group(1), match.group(2)
             size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.M)
             origin = re.search(r"^\s*ORIGIN\s+(-?[\d.]+)\s+(-?[\d.]+)", body, re.M)
+            foreign = re.search(r"^\s*FOREIGN\s+\S+\s+(-?[\d.]+)\s+(-?[\d.]+)", body, re.M)
             macro = {
                 "size": tuple(round(float(value) * scale) for value in size.groups()) if size else (0, 0),
                 "origin": tuple(round(float(value) * scale) for value in origin.groups()) if origin else (0, 0),
+                "foreign": tuple(round(float(value) * scale) for value in foreign.groups()) if foreign else (0, 0),
                 "directions": {},
                 "pins": [],
                 "obstructions": [],
@@ -251,7 +265,7 @@ def read_pins(section):
                 origin, _, index = read_point(words, index + 2, (0, 0))
                 orientation = words[index]
                 index += 1
-                pins += [(net, layer, place(box, orientation, origin)) for layer, box in pending]
+                pins += [(words[0], net, layer, place(box, orientation, origin)) for layer, box in pending]
                 pending = []
             else:
                 raise ReportError(f"pin {words[0]}: cannot read + {keyword}")
@@ -362,7 +376,9 @@ def read_def(path, lef_vias, widths):
                 layer_rules[name] = (float(values.get("WIDTH", 0)) / scale, float(values.get("SPACING", 0)) / scale)
         rules[words[0]] = layer_rules
 
+    name = re.search(r"^\s*DESIGN\s+(\S+)\s*;", text, re.M)
     design = {
+        "name": name.group(1) if name else None,
         "scale": scale,
         "rules": rules,
         "components": read_components(section("COMPONENTS")),
@@ -469,25 +485,27 @@ def macro_shape(macro, component, box):
     return place(shifted, component["orientation"], component["origin"], macro["size"])
 
 
-def other_metal(design, macros, layers):
-    """Metal on the given layers as kind, net (None where unknown), layer, box and the
-    instance whose abstract it comes from."""
+def other_metal(design, macros, layers, routed):
+    """Metal on the given layers as kind, owner (None where unknown), the set of the
+    design's nets it belongs to, layer, box, and for a cell's shapes the instance and the
+    view they come from. A partition with a routed view gives its abstract and its routed
+    metal, and each of its nets on a pin belongs to the design's net on that pin."""
     for name, net in design["nets"].items():
         for layer, width, start, end, start_extension, end_extension in net["segments"]:
             if layer in layers:
                 half = width / 2
                 box = segment_box(start, end, half, half if start_extension is None else start_extension,
                                   half if end_extension is None else end_extension)
-                yield "wire", name, layer, box, None
+                yield "wire", name, {name}, layer, box, None, None
         for layer, box, kind in net["shapes"]:
             if layer in layers:
-                yield kind, name, layer, box, None
+                yield kind, name, {name}, layer, box, None, None
     for name, layer, box in design["special"]:
         if layer in layers:
-            yield "special", name, layer, box, None
-    for name, layer, box in design["pins"]:
+            yield "special", name, {name}, layer, box, None, None
+    for _, name, layer, box in design["pins"]:
         if layer in layers:
-            yield "pin", name, layer, box, None
+            yield "pin", name, {name}, layer, box, None, None
 
     connected = {}
     for name, net in design["nets"].items():
@@ -499,16 +517,34 @@ def other_metal(design, macros, layers):
             raise ReportError(f"component {inst}: no LEF view of {component['master']}")
         if component["origin"] is None:
             continue
-        shapes = [("cell pin", pin, layer, box) for pin, layer, box in macro["pins"] if layer in layers]
-        shapes += [("obstruction", None, layer, box) for layer, box in macro["obstructions"] if layer in layers]
-        for kind, pin, layer, box in shapes:
-            yield kind, connected.get((inst, pin)), layer, macro_shape(macro, component, box), inst
+        for pin, layer, box in macro["pins"]:
+            if layer in layers:
+                net = connected.get((inst, pin))
+                yield "cell pin", net, {net}, layer, macro_shape(macro, component, box), inst, "abstract"
+        for layer, box in macro["obstructions"]:
+            if layer in layers:
+                yield "obstruction", None, set(), layer, macro_shape(macro, component, box), inst, "abstract"
+
+        partition = routed.get(component["master"])
+        if partition is None:
+            continue
+        ties = defaultdict(set)
+        for pin, net, _, _ in partition["design"]["pins"]:
+            if (inst, pin) in connected:
+                ties[net].add(connected[(inst, pin)])
+        for kind, net, layer, box in partition["metal"]:
+            yield kind, net, ties.get(net, set()), layer, macro_shape(macro, component, box), inst, "routed"
 
 
-def measure_spacing(design, macros, boxes, reach, layers):
+def routed_metal(design, macros, layers):
+    """Metal of a partition's routed DEF on the given layers as kind, net, layer and box."""
+    return [(kind, owner, layer, box) for kind, owner, _, layer, box, _, _ in other_metal(design, macros, layers, {})]
+
+
+def measure_spacing(design, macros, routed, boxes, reach, layers):
     """Nearest metal of another net to each trunk shape within reach, as distance and a
-    description, the same from each block's view alone, with the numbers of that block's
-    shapes within reach, and the count of shapes compared by kind."""
+    description, the same from each view of each block alone, with the numbers of that
+    view's shapes within reach, and the count of shapes compared by kind."""
     bucket = max(reach * 20, 1)
     grid = defaultdict(list)
     for key, (name, layer, box) in boxes.items():
@@ -519,23 +555,26 @@ def measure_spacing(design, macros, boxes, reach, layers):
     nearest = {}
     from_block = {}
     counts = defaultdict(int)
-    for index, (kind, net, layer, box, inst) in enumerate(other_metal(design, macros, layers)):
-        counts[kind] += 1
+    for index, (kind, owner, nets, layer, box, inst, view) in enumerate(other_metal(design, macros, layers, routed)):
+        counts["routed" if view == "routed" else kind] += 1
         for key in near(grid, layer, box, bucket):
             name, _, trunk_box = boxes[key]
-            if net == name:
+            if name in nets:
                 continue
             gap = distance(box, trunk_box)
             if gap >= reach:
                 continue
             corners = " ".join(f"{value / design['scale']:.3f}" for value in box)
-            owner = net if net else f"of {inst}" if inst else "of no net"
-            found = (gap, f"{kind} {owner} {corners}")
+            if view == "routed":
+                label = f"{owner} of {inst}" if owner else f"of {inst}"
+            else:
+                label = owner if owner else f"of {inst}" if inst else "of no net"
+            found = (gap, f"{kind} {label} {corners}")
             if key not in nearest or gap < nearest[key][0]:
                 nearest[key] = found
             if inst is not None:
-                shapes, closest = from_block.get((key, inst), (set(), found))
-                from_block[(key, inst)] = (shapes | {index}, min(closest, found))
+                shapes, closest = from_block.get((key, inst, view), (set(), found))
+                from_block[(key, inst, view)] = (shapes | {index}, min(closest, found))
     return nearest, from_block, counts
 
 
@@ -547,22 +586,28 @@ def near(grid, layer, box, bucket):
     return found
 
 
-def landings(design, macros, trunks, partitions, boxes, layers):
-    """Each trunk's join to a partition pin as net, instance, pin, the pin's shapes as placed
-    on the given layers and the keys of the trunk shapes that touch them."""
+def landings(design, macros, routed, trunks, boxes, layers):
+    """Each trunk's join to a partition pin as net, instance, pin, and for each view of the
+    partition the pin's shapes as placed on the given layers and the keys of the trunk
+    shapes that touch them."""
     found = []
     for name in trunks:
         for inst, pin in design["nets"][name]["pins"]:
             component = design["components"].get(inst)
-            if component is None or component["master"] not in partitions:
+            if component is None or component["master"] not in routed:
                 continue
             macro = macros[component["master"]]
-            pin_boxes = [(layer, macro_shape(macro, component, box))
-                         for pin_name, layer, box in macro["pins"] if pin_name == pin and layer in layers]
-            touching = [key for key, (net, layer, box) in boxes.items()
-                        if net == name and any(layer == pin_layer and distance(box, pin_box) == 0
-                                               for pin_layer, pin_box in pin_boxes)]
-            found.append((name, inst, pin, pin_boxes, touching))
+            views = {
+                "abstract": [(layer, box) for pin_name, layer, box in macro["pins"] if pin_name == pin],
+                "routed": [(layer, box) for pin_name, _, layer, box in routed[component["master"]]["design"]["pins"]
+                           if pin_name == pin],
+            }
+            for view, shapes in views.items():
+                pin_boxes = [(layer, macro_shape(macro, component, box)) for layer, box in shapes if layer in layers]
+                touching = [key for key, (net, layer, box) in boxes.items()
+                            if net == name and any(layer == pin_layer and distance(box, pin_box) == 0
+                                                   for pin_layer, pin_box in pin_boxes)]
+                found.append((name, view, inst, pin, pin_boxes, touching))
     return found
 
 
@@ -573,6 +618,7 @@ def main():
     parser.add_argument("--layers", default="Metal4,Metal5")
     parser.add_argument("--factor", type=float, default=2.0)
     parser.add_argument("--partition", action="append", default=[], help="master of a hardened partition")
+    parser.add_argument("--partition-def", action="append", default=[], help="routed DEF of a hardened partition")
     args = parser.parse_args()
     allowed = args.layers.split(",")
 
@@ -589,6 +635,22 @@ def main():
         missing = [name for name in args.partition if name not in macros]
         if missing:
             raise ReportError(f"no LEF view of partition {', '.join(missing)}")
+
+        # routed partitions, in the abstract's frame as the GDS merge places them
+        routed = {}
+        for path in args.partition_def:
+            partition = read_def(path, lef_vias, widths)
+            master = partition["name"]
+            if master not in args.partition:
+                raise ReportError(f"{path}: design {master} is not a partition named by --partition")
+            if partition["scale"] != design["scale"]:
+                raise ReportError(f"{path}: {partition['scale']:.0f} units a micron, the top has {design['scale']:.0f}")
+            if macros[master]["origin"] != (0, 0) or macros[master]["foreign"] != (0, 0):
+                raise ReportError(f"abstract of {master} moves its origin or its layout, which is not placed here")
+            routed[master] = {"design": partition, "metal": routed_metal(partition, macros, allowed)}
+        missing = [name for name in args.partition if name not in routed]
+        if missing:
+            raise ReportError(f"no routed DEF of partition {', '.join(missing)}")
 
         # each segment with its drawn width, each via pad and patch on an allowed layer, and
         # the box of every such shape on an allowed layer
@@ -619,8 +681,8 @@ def main():
                 boxes[key] = (name, layer, box)
                 spacings.append(spacing or 0)
         reach = round(2 * max(spacings, default=0) * scale)
-        nearest, from_block, counts = measure_spacing(design, macros, boxes, reach, allowed)
-        joins = landings(design, macros, trunks, args.partition, boxes, allowed)
+        nearest, from_block, counts = measure_spacing(design, macros, routed, boxes, reach, allowed)
+        joins = landings(design, macros, routed, trunks, boxes, allowed)
     except (OSError, ReportError, ValueError, IndexError, KeyError) as error:
         print(f"trunk report: cannot read the design: {error}")
         return 2
@@ -659,21 +721,21 @@ def main():
         print(f"{name:40} {kind:8} {layer:8} {length:10.2f} {width or 0:9.3f} {spacing or 0:10.3f} {clearance:>12}  "
               f"{status}")
 
-    # A landing is measured against the partition's own view alone: its obstructions and the
-    # pins of other nets. A join with no trunk metal on the pin cannot be measured, so it fails.
+    # Each landing is measured against one view of the partition at a time. A join with no
+    # trunk metal on the pin cannot be measured, so it fails.
     if joins:
         print()
-        print(f"{'landing net':40} {'partition pin':24} {'layer':8} {'shapes':>6} {'spacing_um':>10} "
+        print(f"{'landing net':40} {'view':8} {'partition pin':24} {'layer':8} {'shapes':>6} {'spacing_um':>10} "
               f"{'clearance_um':>12}  status")
-    landing_violations = 0
-    for name, inst, pin, pin_boxes, touching in joins:
+    failed = set()
+    for name, view, inst, pin, pin_boxes, touching in joins:
         where = f"{inst}/{pin}"
         if not pin_boxes or not touching:
             reason = "no pin shape on " + " or ".join(allowed) if not pin_boxes else "no trunk metal on the pin"
-            print(f"{name:40} {where:24} {'-':8} {0:6} {'-':>10} {'-':>12}  VIOLATION {reason}")
-            landing_violations += 1
+            print(f"{name:40} {view:8} {where:24} {'-':8} {0:6} {'-':>10} {'-':>12}  VIOLATION {reason}")
+            failed.add((name, inst, pin))
             continue
-        measured = [(from_block[(key, inst)], key) for key in touching if (key, inst) in from_block]
+        measured = [(from_block[(key, inst, view)], key) for key in touching if (key, inst, view) in from_block]
         spacing = min(rows[key][5] for key in touching)
         pin_layers = ",".join(sorted({boxes[key][1] for key in touching}))
         shapes = len(set().union(*(numbers for (numbers, _), _ in measured)))
@@ -684,17 +746,19 @@ def main():
             clearance = f"{gap / scale:.3f}"
             if gap < rows[key][5] * scale - 1e-6:
                 status = f"VIOLATION spacing ({culprit})"
-                landing_violations += 1
-        print(f"{name:40} {where:24} {pin_layers:8} {shapes:6} {spacing:10.3f} {clearance:>12}  {status}")
+                failed.add((name, inst, pin))
+        print(f"{name:40} {view:8} {where:24} {pin_layers:8} {shapes:6} {spacing:10.3f} {clearance:>12}  {status}")
+    landing_violations = len(failed)
+    landing_count = len({(name, inst, pin) for name, _, inst, pin, _, _ in joins})
 
     total = sum(violations.values()) + landing_violations
     print(f"trunk nets {len(trunks)}, violations {total}: segments {violations['wire']}, "
           f"via pads {violations['via pad']}, patches {violations['patch']}, "
-          f"partition landings {landing_violations} of {len(joins)}; spacing of {len(boxes)} shapes on "
+          f"partition landings {landing_violations} of {landing_count}; spacing of {len(boxes)} shapes on "
           f"{', '.join(allowed)} measured to the metal of other nets among {counts['wire']} wires, "
           f"{counts['via pad']} via pads, {counts['patch']} patches, {counts['special']} special wires and vias, "
           f"{counts['pin']} pins, {counts['cell pin']} cell pins and {counts['obstruction']} obstructions "
-          f"on those layers")
+          f"on those layers, and {counts['routed']} shapes of routed partitions")
     return 1 if total else 0
 
 

@@ -153,12 +153,21 @@ END DESIGN
 """
 
 
+EMPTY_PARTITION_DEF = """VERSION 5.8 ;
+DESIGN part ;
+UNITS DISTANCE MICRONS 1000 ;
+END DESIGN
+"""
+
+
 def run_partition(tmp_path, partitions):
     lef = tmp_path / "test.lef"
     lef.write_text(LEF + PARTITION_LEF)
     design = tmp_path / "top.def"
     design.write_text(PARTITION_DEF)
-    arguments = [arg for name in partitions for arg in ("--partition", name)]
+    routed = tmp_path / "part.def"
+    routed.write_text(EMPTY_PARTITION_DEF)
+    arguments = [arg for name in partitions for arg in ("--partition", name, "--partition-def", routed)]
     return subprocess.run([sys.executable, SCRIPT, design, "--lef", lef, *arguments], capture_output=True, text=True)
 
 
@@ -280,15 +289,40 @@ END DESIGN
 """
 
 
-def run_landing(tmp_path, obstruction_gap=0.5, other_gap=3.0, end_x=10200):
-    # the trunk is 0.4 um wide on y = 10 um, as is the pin that it lands on
+# the partition as routed, with its own clock net leaving the pin and a wire of another net
+# north of it
+ROUTED_PARTITION_DEF = """VERSION 5.8 ;
+DESIGN part ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 20000 20000 ) ;
+PINS 1 ;
+- clk + NET clk + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER Metal5 ( -200 -200 ) ( 200 200 )
+    + FIXED ( 200 10000 ) N ;
+END PINS
+NETS 2 ;
+- clk ( PIN clk )
+  + ROUTED Metal5 ( 200 10000 ) ( 5000 * ) ;
+- near ( PIN other )
+  + ROUTED Metal5 ( 200 {near_y} ) ( 800 * ) ;
+END NETS
+END DESIGN
+"""
+
+
+def run_landing(tmp_path, obstruction_gap=0.5, other_gap=3.0, end_x=10200, routed_gap=3.0):
+    # the trunk is 0.4 um wide on y = 10 um, as is the pin that it lands on, and the
+    # partition's routed wire is 0.2 um wide
     lef = tmp_path / "test.lef"
     lef.write_text(LEF + LANDING_LEF.format(below=f"{9.8 - obstruction_gap:.3f}", above=f"{10.2 + obstruction_gap:.3f}",
                                             other_y1=f"{10.2 + other_gap:.3f}", other_y2=f"{10.4 + other_gap:.3f}"))
     design = tmp_path / "top.def"
     design.write_text(LANDING_DEF.format(end_x=end_x))
-    return subprocess.run([sys.executable, SCRIPT, design, "--lef", lef, "--partition", "part"],
-                          capture_output=True, text=True)
+    routed = tmp_path / "part.def"
+    routed.write_text(ROUTED_PARTITION_DEF.format(near_y=round((10.2 + routed_gap + 0.1) * 1000)))
+    return subprocess.run([sys.executable, SCRIPT, design, "--lef", lef, "--partition", "part",
+                           "--partition-def", routed], capture_output=True, text=True)
 
 
 def test_landing_clear_of_the_partition_passes(tmp_path):
@@ -309,6 +343,14 @@ def test_other_pin_at_0_3_um_from_landing_fails(tmp_path):
     result = run_landing(tmp_path, other_gap=0.3)
     assert result.returncode == 1, result.stdout
     assert "0.300  VIOLATION spacing (cell pin of beam 10.000 10.500 10.200 10.700)" in result.stdout
+    assert "partition landings 1 of 1" in result.stdout
+
+
+def test_routed_wire_at_0_3_um_from_landing_fails(tmp_path):
+    result = run_landing(tmp_path, routed_gap=0.3)
+    assert result.returncode == 1, result.stdout
+    assert "abstract beam/clk                 Metal5        3      0.420        0.500  ok" in result.stdout
+    assert "0.300  VIOLATION spacing (wire near of beam 10.100 10.500 10.900 10.700)" in result.stdout
     assert "partition landings 1 of 1" in result.stdout
 
 
