@@ -364,7 +364,7 @@ def analyse(leaves, nets, cells, test_mode):
     synchronizers = {}
     for name, kind, pins in leaves:
         found = STAGE.match(name)
-        if found:
+        if found and cells.get(kind, {}).get("sequential"):
             synchronizers.setdefault(found.group(1), {})[int(found.group(2))] = (name, kind, pins)
     synchronizers = {path: stages for path, stages in synchronizers.items() if sorted(stages) == [1, 2, 3, 4]}
 
