@@ -68,6 +68,108 @@ partition has six chains (five on clk_samp, one on clk_ring); the top has
 four of its own and passes the partitions' 24 through, so ``pfb_top`` has
 28 scan inputs and outputs.
 
+Reset test selection
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset synchronizer (``reset_sync``) clears its domain from its fourth
+stage in the functional mode and from the reset pin while ``test_mode`` is
+high. Synthesis warned at both levels (MAP-008) that this choice, which
+drives asynchronous clears, was built of gates and could pulse when its
+select and an arm change together. The choice is therefore an instantiated
+``sg13g2_mux2_1`` (``u_test_select``: ``A0`` the fourth stage, ``A1`` the
+reset pin, ``S`` ``test_mode``), which synthesis and layout keep. The
+layout may give it another drive strength.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instance
+     - Reset pin
+     - Clock
+     - Clear pins
+   * - ``pfb_beam``
+     - ``u_filter/u_reset_samp``
+     - ``rst_samp_n``
+     - clk_samp
+     - 1,221
+   * - ``pfb_beam``
+     - ``u_filter/u_reset_ring``
+     - ``rst_ring_n``
+     - clk_ring
+     - 175
+   * - ``pfb_beam``
+     - ``u_filter/u_reset_samp_ring``
+     - ``rst_samp_n``
+     - clk_ring
+     - 101, through ``counts_rst_n``
+   * - ``pfb_beam``
+     - ``u_filter/u_reset_ring_samp``
+     - ``rst_ring_n & ring_rst_n``
+     - clk_samp
+     - 75
+   * - ``pfb_top``
+     - ``u_reset_samp``
+     - ``rst_samp_n``
+     - clk_samp
+     - 981
+   * - ``pfb_top``
+     - ``u_reset_ring``
+     - ``rst_ring_n``
+     - clk_ring
+     - 406
+   * - ``pfb_top``
+     - ``u_reset_partition_view``
+     - ``rst_samp_n``
+     - clk_ring
+     - none, the scrubber reads it as data
+
+The cell is one complex gate followed by an inverter. Each arm's input
+transistor lies in series with the select transistor that enables that arm,
+in the pull-up as in the pull-down. While both arms are high, both arm
+transistors of the pull-up are off, so no path can pull the internal node
+the other way however the select and its internal complement overlap
+during a change. The node floats for that overlap at most and the output
+holds. The same holds with both arms low. A choice built of gates, such as
+an AND-OR with an inverted select, drops for the inverter's delay when the
+select changes with both arms high, which here is a clear pulse on every
+register of the domain.
+
+The test protocol keeps the select away from a changing arm. The reset
+pins are held high through scan shift and capture, and ``test_mode``
+changes only at test entry and exit. At entry every synchronizer has
+released, so both arms are high. At exit the pins are held low while
+``test_mode`` falls. Once two clock edges have passed with the pin low,
+both arms are low. Before that, the fourth stage may still hold scan data
+and the clear is released for up to two clocks and then asserted again,
+which leaves every register cleared.
+
+Synthesis still reports ten reset hazards (SV-265) in the partition, none
+at the top. They come from the RTL and are the same as before this change.
+
+- ``sync2.sv`` lines 8 and 11, ``beam_registers_samp.sv`` lines 24, 25
+  and 31. These registers (the ``clk_samp`` copies of the enables and
+  tolerances) are cleared by ``config_rst_n``, which ``test_mode`` reaches
+  by two ways: the select of ``u_reset_ring_samp``, and the select of
+  ``u_reset_ring`` through ``ring_rst_n`` and the AND with ``rst_ring_n``
+  into the ``A1`` arm. Only ``test_mode`` changes, at entry and exit, and
+  the second way never carries a change then. At entry ``rst_ring_n`` is
+  high and both arms of ``u_reset_ring`` are high, so ``ring_rst_n`` holds
+  and ``u_reset_ring_samp`` sees both arms high. At exit ``rst_ring_n`` is
+  low, so the AND holds ``A1`` low whatever ``ring_rst_n`` does. No pulse
+  reaches these registers.
+- ``beam_registers.sv`` lines 18 and 49 to 52 (``count_request``,
+  ``frame_copy``, ``fail_copy``, ``sat_copy``, ``verdict_copy``). Their
+  clear ``counts_rst_n`` is the AND of the fourth stages of
+  ``u_reset_ring`` and ``u_reset_samp_ring``, which both turn on a clk_ring
+  edge. Only opposite turns can pulse, in the functional mode, when one
+  domain's reset releases on the same edge as the other's asserts. The AND
+  is low before and after and may rise for a gate delay just after that
+  edge. The registers are clk_ring registers already at their reset values,
+  and none of them has a clock edge within that time, so they keep their
+  values. In test mode both selects pass the pins, which are high, and
+  ``counts_rst_n`` does not move.
+
 Grade
 -----
 
@@ -271,7 +373,12 @@ errors inside the FFT (DR-22) and that an asynchronously asserted reset can
 write a valid word to a wrong SRAM address (DR-23). Their fixes change the
 checksum's arithmetic, with a new input unit of about 2,800 cells, and every
 reset synchronizer of both levels, which is beyond a patch on the frozen
-database. The RTL was therefore reopened and is frozen again at commit
-25e157e, the last RTL change; both levels were rebuilt from it. A later
-change to the RTL needs a reason from a report, a review or a failing test,
-and is made as an ECO.
+database. The RTL was therefore reopened and frozen again at commit
+25e157e; both levels were rebuilt from it. A later change to the RTL needs
+a reason from a report, a review or a failing test, and is made as an ECO.
+
+The RTL was reopened once more for the reset test selection above, because
+synthesis reported the gate-built choice before the clears at both levels
+(MAP-008). The change (commit c2a9c71) places the mux cell in
+``reset_sync`` and touches no other module, and both levels are built from
+it.
