@@ -599,9 +599,18 @@ between the two clocks has 20 ns in capture and is timed as such.
 ``scan_en`` and ``test_mode`` change only between clock pulses, at least
 10 ns from any rising edge.
 
-Both resets stay high through shift and capture. A reset taken low in test
-mode clears every register of its domain at once, so the tester uses it
-only to end the session. The session ends with both resets low and both
-clocks running while ``scan_en`` and ``test_mode`` fall. Every register
+Both resets are held high through every capture cycle. In test mode each
+reset pin drives the clears of its domain directly, so a reset taken low
+clears every register of that domain at once, in both levels, and its
+release takes effect at once, without the synchronizers' delay. The tester
+changes a reset only in a shift cycle or with the clocks stopped, at least
+10 ns after a rising edge, so that the change has reached every register
+20 ns later, before the next edge. With ``scan_en`` low and the clocks at
+their functional rates, the register ring and the registers work in test
+mode as in the functional mode, apart from the release above. The
+datapath does not, since its SRAMs are disabled.
+
+The session ends with both resets low and both clocks running while
+``scan_en`` and ``test_mode`` fall. Every register
 then holds its reset value. The SRAM ports stay disabled through the
 session, and the bring-up that follows it loads the golden copy again.
