@@ -63,7 +63,13 @@ checksum units and the scrubber datapath when idle, and ``test_mode``
 holds them open.
 
 In ``shift`` both clocks run at 40 ns with ``scan_en`` and ``test_mode``
-high. Scan chains never mix clocks and hold at most 1,000 flops. A
+high. In ``capture`` ``scan_en`` is low and ``test_mode`` high, and each
+40 ns capture cycle has one ``clk_samp`` pulse and one ``clk_ring`` pulse
+20 ns after it, as the scan protocol of the interface specification gives.
+Paths between the two clocks are therefore timed in capture as paths
+between two clocks 20 ns apart, with their hold checks, and need no
+exception. Both modes hold the resets high, and the resets are bounded as
+in shift. Scan chains never mix clocks and hold at most 1,000 flops. A
 partition has six chains (five on clk_samp, one on clk_ring); the top has
 four of its own and passes the partitions' 24 through, so ``pfb_top`` has
 28 scan inputs and outputs.
@@ -349,7 +355,7 @@ path at the slow corner with the grade:
      - up to 3 mm between the scrubber or the previous ring node and the
        pins, about 3 ns
      - 23 ns
-   * - ``scan_*`` in shift
+   * - ``scan_*`` in shift and capture
      - 20 ns
      - the top's scan budget of 16 ns and up to 4 ns from the south edge to
        the partition's pins
@@ -357,9 +363,10 @@ path at the slow corner with the grade:
 
 ``coef_ack`` is synchronized by the scrubber, so at the top it is bounded
 as a crossing. The resets are bounded to 6 ns from the pins to the reset
-synchronizers (20 ns in scan shift, where the synchronizers are bypassed
-and the pins drive every register). Every path between ``clk_samp`` and
-``clk_ring`` is bounded to 6 ns, less than one ``clk_samp`` period, so that
+synchronizers (20 ns in scan shift and capture, where the synchronizers
+are bypassed and the pins drive every register). In the functional mode
+and in shift, every path between ``clk_samp`` and ``clk_ring`` is bounded
+to 6 ns, less than one ``clk_samp`` period, so that
 the bits of a synchronized word and a handshake toggle arrive within one
 ``clk_samp`` clock of each other.
 
