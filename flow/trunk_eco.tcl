@@ -483,6 +483,10 @@ proc lift_pin_access {net items first rule spacings rip} {
   set metal4_rule [$rule getLayerRule $metal4]
   lassign [pin_access $items $first] members landings shared
   lassign [lindex $items $first] kind metal1 type via1 point
+
+  # The router may stack up to Metal4 on the pin and again at the end of a Metal2 or Metal3
+  # jog from it. The new stack takes the place of the first, so only the second needs the wire.
+  set landings [lsearch -all -inline -not -exact $landings $point]
   if {$shared || [llength $landings] != 1} {
     return [list left "shared with another pin or [llength $landings] landings"]
   }
