@@ -25,3 +25,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 015,2026-12-20,pfb_beam,release signoff from a clean checkout (SIGNOFF PASS),0.475,0.00,0.116,0,0,557289,27718
 015,2026-12-20,pfb_top,release signoff from a clean checkout (SIGNOFF PASS),0.412,0.00,0.135,0,0,242770,7250
 016,2026-12-20,pfb_beam,routed (flow reports),0.472,0.00,0.087,,,,27849
+017,2026-12-20,pfb_top,routed (trunk landings measured against the partition's routed metal),0.510,0.00,0.109,,0,,
