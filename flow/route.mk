@@ -23,7 +23,9 @@ endef
 $(foreach design,pfb_beam pfb_top,$(foreach target,$(ROUTE_STAGES) trunks,\
   $(eval $(call route_target,$(design),$(target)))))
 
-pfb_top-cts pfb_top-route pfb_top-finish pfb_top-gds pfb_top-views: pfb_beam-views pfb_beam-gds
+pfb_top-cts pfb_top-route pfb_top-finish pfb_top-gds pfb_top-views pfb_top-trunks: pfb_beam-views pfb_beam-gds
+# the top's trunk report reads the partition's routed metal, which the top's GDS must hold too
+pfb_top-trunks: pfb_top-gds
 
 # the placed checkpoints come from the layout make include, where that is loaded too
 ifneq ($(filter %flow/layout.mk,$(MAKEFILE_LIST)),)
