@@ -24,8 +24,9 @@ module tb_clock_reset (
   longint samp_assert_edge = 0;
   longint ring_assert_edge = 0;
 
-  // clk_samp stays low for whole periods while stopped
+  // a stopped clock stays low for whole periods, so that it keeps its phase
   bit samp_stopped = 0;
+  bit ring_stopped = 0;
 
   initial begin
     clk_samp = 1'b0;
@@ -66,6 +67,8 @@ module tb_clock_reset (
   initial begin
     #(ring_offset_ns);
     forever begin
+      while (ring_stopped)
+        #(ring_period_ns);
       clk_ring = 1'b1;
       #(ring_period_ns / 2.0);
       clk_ring = 1'b0;
@@ -103,6 +106,18 @@ module tb_clock_reset (
   task automatic samp_clock_start();
     samp_stopped = 0;
     @(posedge clk_samp);
+  endtask
+
+  // both clocks held low, each last rising edge at least one ring period back
+  task automatic clocks_stop();
+    samp_stopped = 1;
+    ring_stopped = 1;
+    #(ring_period_ns);
+  endtask
+
+  task automatic clocks_start();
+    samp_stopped = 0;
+    ring_stopped = 0;
   endtask
 
   // a point in the high phase, away from both clocks' edges

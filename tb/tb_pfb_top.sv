@@ -21,6 +21,7 @@ module tb_pfb_top;
   logic        ring_out_frame;
   logic        fault_irq;
   logic [27:0] scan_out;
+  logic        test_mode = 1'b0;
 
   tb_clock_reset clocks (
     .clk_samp   (clk_samp),
@@ -84,7 +85,7 @@ module tb_pfb_top;
     .ring_out_frame (ring_out_frame),
     .fault_irq      (fault_irq),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (28'b0),
     .scan_out       (scan_out)
   );
@@ -2223,6 +2224,226 @@ module tb_pfb_top;
     release_resets();
   endtask
 
+  // resets in test mode
+
+  localparam int CONFIG_REGISTERS = 16;
+
+  // clk_ring registers of both levels with a stated reset value, and the bits compared
+  int config_hop [0:CONFIG_REGISTERS-1];
+  logic [7:0] config_address [0:CONFIG_REGISTERS-1];
+  logic [31:0] config_mask [0:CONFIG_REGISTERS-1];
+  logic [31:0] config_reset [0:CONFIG_REGISTERS-1];
+
+  int config_count = 0;
+
+  function automatic void add_configuration(int hop, logic [7:0] address, logic [31:0] mask, logic [31:0] reset_value);
+    config_hop[config_count] = hop;
+    config_address[config_count] = address;
+    config_mask[config_count] = mask;
+    config_reset[config_count] = reset_value;
+    config_count++;
+  endfunction
+
+  // SCRUB_CTRL keeps the scrubber off, and FAULT_MASK leaves beam 2's
+  // input flag unmasked, so that fault_irq shows it
+  function automatic void list_configuration();
+    config_count = 0;
+    add_configuration(HOP_TOP, SCRUB_CTRL, 32'h0000_00F0, 32'h0);
+    add_configuration(HOP_TOP, GOLD_ADDR, 32'h0000_01FF, 32'h0);
+    add_configuration(HOP_TOP, GOLD_CHECK, 32'h8000_007F, 32'h0);
+    add_configuration(HOP_TOP, FAULT_MASK, 32'h001F_FFFF & ~(32'(1) << flag_bit(2, CLASS_INPUT)), 32'h0);
+    for (int b = 0; b < 4; b++) begin
+      add_configuration(HOP_BEAM0 + b, CHECK_ENABLE, 32'hF, 32'hF);
+      add_configuration(HOP_BEAM0 + b, TOL_ENERGY, 32'hFFFF_FFFF, reset_tol_energy);
+      add_configuration(HOP_BEAM0 + b, TOL_CHECKSUM, 32'hFFFF_FFFF, reset_tol_checksum);
+    end
+  endfunction
+
+  // two sets of values, each unlike the reset value in every register
+  function automatic logic [31:0] config_value(int index, int variant);
+    logic [31:0] value;
+    value = (variant == 0) ? 32'h3A5C_96E1 : 32'hC5A3_691E;
+    value = (value ^ (32'(index) * 32'h0111_1111)) & config_mask[index];
+    if (value == (config_reset[index] & config_mask[index]))
+      value ^= config_mask[index] & (~config_mask[index] + 32'd1);
+    return value;
+  endfunction
+
+  task automatic write_configuration(int variant);
+    for (int i = 0; i < config_count; i++)
+      ring.write(config_hop[i], config_address[i], config_value(i, variant));
+  endtask
+
+  // variant -1 stands for the reset values
+  task automatic check_configuration(int variant, string why);
+    logic [31:0] expected;
+    logic [31:0] data;
+    for (int i = 0; i < config_count; i++) begin
+      expected = (variant < 0) ? config_reset[i] : config_value(i, variant);
+      ring.read(config_hop[i], config_address[i], data);
+      if ((data & config_mask[i]) !== (expected & config_mask[i]))
+        fail($sformatf("%s reads %08h %s, expected %08h under mask %08h",
+                       ring.register_name(config_hop[i], config_address[i]), data, why,
+                       expected & config_mask[i], config_mask[i]));
+    end
+  endtask
+
+  // test_mode changes with both resets low and both clocks stopped, away from every edge
+  task automatic set_test_mode(bit level);
+    clocks.clocks_stop();
+    test_mode = level;
+    ring.direct_reset = level;
+    #20.0;
+    clocks.clocks_start();
+  endtask
+
+  // idle bytes of a known value fill the ring, then rst_ring_n falls with
+  // both clocks stopped and ring_out must read a zero byte before any edge
+  task automatic ring_reset_assert_stopped();
+    logic [8:0] pattern [$];
+    for (int i = 0; i < 8; i++)
+      pattern.push_back({1'b0, 8'h5A});
+    ring.acquire();
+    clocks.ring_mid_cycle();
+    ring.queue_bytes(pattern);
+    clocks.wait_ring(6);
+    clocks.ring_mid_cycle();
+    clocks.clocks_stop();
+    if ({ring_out_frame, ring_out_data} !== 9'h05A)
+      fail($sformatf("bench: ring_out %b %02h before rst_ring_n, expected the idle byte 5a",
+                     ring_out_frame, ring_out_data));
+    clocks.ring_reset_assert();
+    #20.0;
+    if ({ring_out_frame, ring_out_data} !== 9'h000)
+      fail($sformatf("ring_out %b %02h 20 ns after rst_ring_n fell in test mode, expected a zero byte at once",
+                     ring_out_frame, ring_out_data));
+    clocks.clocks_start();
+    ring.busy = 0;
+  endtask
+
+  // rst_ring_n rises with both clocks stopped, while the top node's input
+  // holds a read header, so the first clk_ring edge after the release
+  // brings the header in
+  task automatic ring_reset_release_with_read(int hop, logic [7:0] address, output logic [7:0] head,
+                                              output logic [31:0] data);
+    logic [8:0] packet [$];
+    longint header_edge;
+    int slot;
+    ring.build(packet, ring.header(0, 0, hop), address, 32'h0);
+    ring.acquire();
+    clocks.ring_mid_cycle();
+    header_edge = ring_edge + 2;
+    ring.queue_bytes(packet);
+    clocks.ring_mid_cycle();
+    clocks.clocks_stop();
+    clocks.ring_reset_release();
+    #20.0;
+    clocks.clocks_start();
+    if (clocks.ring_release_edge != header_edge)
+      fail($sformatf("bench: header at ring edge %0d, first edge after the release %0d",
+                     header_edge, clocks.ring_release_edge));
+    $display("INFO rst_ring_n released in test mode before ring edge %0d, which brings in a read header", header_edge);
+    clocks.wait_ring_edge(header_edge + RING_NODES + 6);
+    slot = int'((header_edge + RING_NODES) % tb_ring_agent::DEPTH);
+    head = ring.emitted[slot][7:0];
+    for (int i = 0; i < 4; i++)
+      data[8 * i +: 8] = ring.emitted[(slot + 2 + i) % tb_ring_agent::DEPTH][7:0];
+    ring.busy = 0;
+  endtask
+
+  // one rotation with beam 2's sample sent twice
+  task automatic send_repeated_sample();
+    int tags [0:4];
+    tags = '{0, 1, 2, 2, 3};
+    driver.lines = 5;
+    for (int i = 0; i < 5; i++)
+      driver.stim[1 + i] = {5'b0, 1'b1, 2'(tags[i]), 24'h5A5 * 24'(i + 1)};
+    driver.play(0);
+    while (driver.playing())
+      @(posedge clk_samp);
+  endtask
+
+  task automatic run_test_reset();
+    logic [31:0] flag;
+    logic [31:0] data;
+    logic [7:0] head;
+    flag = 32'(1) << flag_bit(2, CLASS_INPUT);
+    list_configuration();
+
+    // functional mode
+    write_configuration(0);
+    check_configuration(0, "after its write in the functional mode");
+
+    // session start: both resets low, both clocks running, then test_mode and the resets rise
+    clocks.ring_mid_cycle();
+    clocks.ring_reset_assert();
+    clocks.samp_mid_cycle();
+    clocks.samp_reset_assert();
+    clocks.wait_ring(8);
+    set_test_mode(1'b1);
+    clocks.clocks_stop();
+    clocks.ring_reset_release();
+    clocks.samp_reset_release();
+    #20.0;
+    clocks.clocks_start();
+    check_configuration(-1, "after both resets in test mode");
+    write_configuration(1);
+    check_configuration(1, "after its write in test mode");
+
+    // an input fault, which only rst_samp_n clears
+    clocks.wait_samp_edge(clocks.samp_release_edge + START_CLOCKS + 16);
+    monitor.allow(1);
+    send_repeated_sample();
+    clocks.wait_samp(8);
+    clocks.wait_ring(9);
+    ring.expect_register(HOP_TOP, FAULT_FLAGS, 32'h001F_FFFF, flag);
+    if (fault_irq !== 1'b1)
+      fail("fault_irq low in test mode with beam 2's input flag set");
+
+    // rst_ring_n for three clk_ring clocks, then a read in the first clock after its release
+    ring_reset_assert_stopped();
+    clocks.wait_ring(3);
+    ring_reset_release_with_read(HOP_BEAM0, CHECK_ENABLE, head, data);
+    if (head !== ring.header(0, 1, 0) || data[3:0] !== 4'hF)
+      fail($sformatf("read of partition 0 CHECK_ENABLE in the first clk_ring clock after rst_ring_n in test mode returned header %02h data %08h, expected header %02h and 0000000f",
+                     head, data, ring.header(0, 1, 0)));
+    check_configuration(-1, "right after rst_ring_n in test mode");
+    ring.expect_register(HOP_TOP, FAULT_FLAGS, 32'h001F_FFFF, flag);
+    if (fault_irq !== 1'b1)
+      fail("fault_irq fell with rst_ring_n in test mode");
+
+    // rst_samp_n for nine clk_ring clocks, long enough for the ring's view of the flags
+    write_configuration(0);
+    check_configuration(0, "after its write in test mode");
+    clocks.clocks_stop();
+    clocks.samp_reset_assert();
+    #20.0;
+    if (fault_irq !== 1'b0)
+      fail("fault_irq still high 20 ns after rst_samp_n fell in test mode");
+    clocks.clocks_start();
+    clocks.wait_ring(9);
+    clocks.clocks_stop();
+    clocks.samp_reset_release();
+    #20.0;
+    clocks.clocks_start();
+    monitor.allow(0);
+    ring.expect_register(HOP_TOP, FAULT_FLAGS, 32'h001F_FFFF, 32'h0);
+    check_configuration(0, "after rst_samp_n alone in test mode");
+
+    // session end: both resets low and both clocks running while test_mode falls
+    clocks.clocks_stop();
+    clocks.ring_reset_assert();
+    clocks.samp_reset_assert();
+    #20.0;
+    clocks.clocks_start();
+    clocks.wait_ring(8);
+    set_test_mode(1'b0);
+    release_resets();
+    ring.expect_register(HOP_BEAM0, CHECK_ENABLE, 32'hF, 32'hF);
+    ring.write_read(HOP_BEAM0, TOL_ENERGY, 32'hFFFF_FFFF, 32'h0F1E_2D3C);
+    ring.expect_register(HOP_TOP, FAULT_FLAGS, 32'h001F_FFFF, 32'h0);
+  endtask
+
   // each run is a process of its own, started once both resets are released
   bit ready = 0;
 
@@ -2239,7 +2460,8 @@ module tb_pfb_top;
 
     release_resets();
     if (!(test_name inside {"workload", "faults", "reset_samp", "reset_ring", "scrub", "bank_switch",
-                            "input_faults", "full_scale", "registers", "handshake", "limits"})) begin
+                            "input_faults", "full_scale", "registers", "handshake", "limits",
+                            "test_reset"})) begin
       fail({"unknown run ", test_name});
       finish();
     end
@@ -2336,6 +2558,14 @@ module tb_pfb_top;
     wait (ready);
     if (test_name == "limits") begin
       run_limits();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "test_reset") begin
+      run_test_reset();
       finish();
     end
   end

@@ -23,6 +23,9 @@ class tb_ring_agent;
   longint packets_sent;
   int errors;
 
+  // in test mode the reset pin clears and releases every node directly
+  bit direct_reset;
+
   function new(virtual tb_ring_if ring);
     vif = ring;
     busy = 0;
@@ -32,6 +35,7 @@ class tb_ring_agent;
     served_read = 0;
     packets_sent = 0;
     errors = 0;
+    direct_reset = 0;
     for (int i = 0; i < DEPTH; i++) begin
       captured[i] = '0;
       emitted[i] = '0;
@@ -78,6 +82,20 @@ class tb_ring_agent;
     return 0;
   endfunction
 
+  // edges at which the first node ignores its input, and those whose
+  // input leaves ring_out as a zero byte
+  function bit node_in_reset(longint n);
+    if (direct_reset)
+      return reset_within(n, n);
+    return reset_within(n - tb_pfb_pkg::RESET_RELEASE_EDGES, n - tb_pfb_pkg::RESET_ASSERT_EDGES);
+  endfunction
+
+  function bit byte_lost(longint n);
+    if (direct_reset)
+      return reset_within(n, n + tb_pfb_pkg::RING_NODES);
+    return reset_within(n - tb_pfb_pkg::RESET_RELEASE_EDGES, n + tb_pfb_pkg::RING_NODES - tb_pfb_pkg::RESET_ASSERT_EDGES);
+  endfunction
+
   // every byte must leave five clocks after it entered, changed only as the
   // ring protocol allows; bytes that met a node in reset leave as zero bytes
   task monitor();
@@ -100,7 +118,7 @@ class tb_ring_agent;
 
       known = 0;
       byte_expected = byte_in;
-      if (reset_within(n - tb_pfb_pkg::RESET_RELEASE_EDGES, n - tb_pfb_pkg::RESET_ASSERT_EDGES)) begin
+      if (node_in_reset(n)) begin
         position = 6;
         served_read = 0;
       end else if (byte_in[8]) begin
@@ -126,8 +144,7 @@ class tb_ring_agent;
 
       if (n > 12) begin
         old_slot = int'((n - tb_pfb_pkg::RING_NODES) % DEPTH);
-        if (reset_within(n - tb_pfb_pkg::RING_NODES - tb_pfb_pkg::RESET_RELEASE_EDGES,
-                         n - tb_pfb_pkg::RESET_ASSERT_EDGES)) begin
+        if (byte_lost(n - tb_pfb_pkg::RING_NODES)) begin
           if (byte_out[8] !== 1'b0)
             fail("frame bit at ring_out from a byte that met a node in reset");
           else if (byte_out[7:0] !== 8'h00)
