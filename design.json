@@ -97,7 +97,8 @@
       "+test=full_scale",
       "+test=registers",
       "+test=handshake",
-      "+test=limits"
+      "+test=limits",
+      "+test=test_reset"
     ],
     "defines": [
       "FUNCTIONAL"

@@ -98,7 +98,8 @@
       "+test=full_scale",
       "+test=registers",
       "+test=handshake",
-      "+test=limits"
+      "+test=limits",
+      "+test=test_reset"
     ],
     "defines": [
       "FUNCTIONAL"
