@@ -517,6 +517,10 @@ module tb_pfb_top;
     end
   endtask
 
+  // verdicts of the tolerance tests, read and checked or left unread
+  int verdicts_checked [0:3];
+  int verdicts_unread [0:3];
+
   task automatic run_limits();
     real pass_ns;
     string cases [0:2];
@@ -837,8 +841,6 @@ module tb_pfb_top;
   int bursts [0:3];
   logic [31:0] initial_energy [0:3];
   logic [31:0] initial_checksum [0:3];
-  int verdicts_checked [0:3];
-  int verdicts_unread [0:3];
   int tolerance_processes = 0;
   int first_bursts = 0;
 
@@ -2364,13 +2366,22 @@ module tb_pfb_top;
   endtask
 
   task automatic run_test_reset();
+    real pass_ns;
     logic [31:0] flag;
     logic [31:0] data;
     logic [7:0] head;
     flag = 32'(1) << flag_bit(2, CLASS_INPUT);
     list_configuration();
 
-    // functional mode
+    // functional mode. The SRAMs keep their last read data through test mode, so a rotation
+    // with the coefficients loaded leaves known data there for the test-mode rotation.
+    prepare_golden(pass_ns);
+    clocks.wait_samp_edge(clocks.samp_release_edge + START_CLOCKS + 16);
+    monitor.allow(1);
+    send_repeated_sample();
+    clocks.wait_samp(8);
+    clocks.wait_ring(9);
+    ring.expect_register(HOP_TOP, FAULT_FLAGS, 32'h001F_FFFF, flag);
     write_configuration(0);
     check_configuration(0, "after its write in the functional mode");
 
@@ -2387,6 +2398,7 @@ module tb_pfb_top;
     #20.0;
     clocks.clocks_start();
     check_configuration(-1, "after both resets in test mode");
+    ring.expect_register(HOP_TOP, FAULT_FLAGS, 32'h001F_FFFF, 32'h0);
     write_configuration(1);
     check_configuration(1, "after its write in test mode");
 
