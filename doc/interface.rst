@@ -587,8 +587,9 @@ its domain.
      - one pulse, rising at 20 ns
      - held high
 
-A test session starts with both resets low and both clocks running for at
-least eight clocks of each. ``test_mode`` and ``scan_en`` then rise, and
+Through a test session both clocks come from the tester with a 40 ns
+period. A session starts with both resets low and both clocks running for
+at least eight clocks of each. ``test_mode`` and ``scan_en`` then rise, and
 both resets rise. A pattern is shifted in with one rising edge of both
 clocks for each bit. In the capture cycle that follows, ``scan_en`` is low,
 ``clk_samp`` pulses once at the start of the 40 ns cycle and ``clk_ring``
@@ -610,7 +611,8 @@ their functional rates, the register ring and the registers work in test
 mode as in the functional mode, apart from the release above. The
 datapath does not, since its SRAMs are disabled.
 
-The session ends with both resets low and both clocks running while
-``scan_en`` and ``test_mode`` fall. Every register
+The session ends with both resets low and both clocks running at 40 ns
+while ``scan_en`` and ``test_mode`` fall, after which the clocks may return
+to their functional rates. Every register
 then holds its reset value. The SRAM ports stay disabled through the
 session, and the bring-up that follows it loads the golden copy again.
