@@ -606,9 +606,10 @@ clears every register of that domain at once, in both levels, and its
 release takes effect at once, without the synchronizers' delay. The tester
 changes a reset only in a shift cycle or with the clocks stopped, at least
 10 ns after a rising edge, so that the change has reached every register
-20 ns later, before the next edge. With ``scan_en`` low and the clocks at
-their functional rates, the register ring and the registers work in test
-mode as in the functional mode, apart from the release above. The
+20 ns later, before the next edge. With ``scan_en`` low and the clocks
+running, at 40 ns or at their functional rates, the register ring and the
+registers work in test mode as in the functional mode, apart from the
+release above. The
 datapath does not, since its SRAMs are disabled.
 
 The session ends with both resets low and both clocks running at 40 ns
