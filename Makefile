@@ -7,6 +7,7 @@ all: synth equivalence
 
 include tools/tools.mk
 include tools/unit.mk
+include tools/bench.mk
 
 # a stamp file changes only when the content of the files or the words given change, so a
 # stage that depends on it reruns on a change of content, whatever the files' dates.
