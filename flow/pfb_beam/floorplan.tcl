@@ -85,6 +85,20 @@ set free_area [expr {$cell_area / $utilization}]
 set core_width [expr {sqrt(($free_area + $column_width * $column_height) / $aspect)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($aspect * $core_width / $row_height) * $row_height}]
+
+# The outline handed to the chip stays as it was frozen, so a later netlist only fills it
+# a little more or less. One that needs a larger core at the utilization target stops here.
+if {$::env(FROZEN_CORE) ne ""} {
+  lassign $::env(FROZEN_CORE) frozen_width frozen_height
+  if {$core_width > $frozen_width || $core_height > $frozen_height} {
+    error [format "core of %.2f x %.2f um at %s %% utilization exceeds the frozen %.2f x %.2f um" \
+      $core_width $core_height $::env(CORE_UTILIZATION) $frozen_width $frozen_height]
+  }
+  puts [format "core of %.2f x %.2f um at the utilization target, frozen at %.2f x %.2f um" \
+    $core_width $core_height $frozen_width $frozen_height]
+  set core_width $frozen_width
+  set core_height $frozen_height
+}
 if {$core_width < $column_width + $::env(MIN_LOGIC_COLUMN)} {
   error "core of $core_width um leaves the west logic column under $::env(MIN_LOGIC_COLUMN) um"
 }
