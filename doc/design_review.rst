@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work began,
 its floorplan again after the pin plan changed (DR-16 to DR-21), the
-whole plan a third time (DR-22 to DR-24), and the new checksum and
-reset scheme that followed from that review once more (DR-25 to DR-29),
+whole plan a third time (DR-22 to DR-24), the new checksum and reset
+scheme that followed from that review once more (DR-25 to DR-29), and the
+scan capture mode with its protocol and the reset test selection cell
+(DR-30 to DR-36),
 by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. Each finding below was shown
@@ -15,6 +17,8 @@ test (``tests/unit``), one of the project's own checks or a flow run
 (``tests/faults``, listed under ``[[fault]]`` in the sign-off configuration
 of its level): a patch that brings its failing case back in a copy of the
 project, which the named run or test must catch in every sign-off run.
+DR-30 and DR-31 were faults of the scan protocol, not of the design, and
+are held by the flat timing check of the test controls instead.
 
 .. list-table::
    :header-rows: 1
@@ -331,3 +335,70 @@ project, which the named run or test must catch in every sign-off run.
        the boundary clock.
      - Bench ``reset_ring`` and ``handshake`` (ring monitor from the fourth
        edge after release)
+   * - DR-30
+     - The scan protocol let ``scan_en`` change 10 ns before a rising edge,
+       between capture's ``clk_ring`` pulse at 20 ns and the next shift edge
+       at 40 ns. Flat at the slow corner the enable reaches the farthest
+       scan enable pin 12.55 ns after the port, and 310 pins in
+       ``u_beam2`` and ``u_beam3`` took the functional input at the first
+       shift edge (worst -1.16 ns). Every mode holds ``scan_en`` by case
+       analysis, so no timing check saw it.
+     - serious for the documents, not for the design: the enable tree is
+       unchanged and meets the protocol as now stated
+     - ``scan_en`` and ``test_mode`` change only in a cycle without clock
+       pulses, 10 ns after its start, one before and one after each capture
+       cycle, and must reach every pin within 30 ns.
+     - Flat timing in the shift mode times both controls from the port to
+       every pin under that bound at every corner; at a 20 ns bound it
+       fails (-5.384 ns at ``scan_out[10]``, slow corner).
+   * - DR-31
+     - After capture the top's ``scan_out`` gates open only when
+       ``scan_en`` arrives (9.37 ns from the port to ``scan_out[25]``), so a
+       tester strobing the first unload bit at the shift budget's 24 ns,
+       after a late ``scan_en`` change, reads 0 on every chain.
+     - serious for the documents, not for the design
+     - The protocol strobes that bit 24 ns into the cycle without pulses
+       that follows capture, 14 ns after ``scan_en`` changes.
+     - The same flat check bounds ``scan_en`` to every ``scan_out`` port to
+       14 ns (the 30 ns less the 16 ns output budget).
+   * - DR-32
+     - The plan's reset selection text had the reset pins high and both
+       arms high at test entry, where the protocol holds them low.
+     - minor
+     - Text rewritten: at entry and exit both arms are low.
+     - Bench ``test_reset`` enters and leaves test mode in that order.
+   * - DR-33
+     - At test exit with ``scan_en`` still high, the reset synchronizers'
+       plain stages keep scan data however long the pins are low, so a
+       stage holding 1 releases its domain's clears when ``test_mode``
+       falls, for a clock or two.
+     - minor
+     - ``scan_en`` falls first, then the clocks run two clocks of each with
+       the resets low, and only then does ``test_mode`` fall.
+     - By reasoning on the protocol's order; bench ``test_reset`` follows
+       it but never raises ``scan_en``, since the RTL has no chains.
+   * - DR-34
+     - The interface claimed every register works in test mode as in the
+       functional mode, but ``GOLD_RDATA``, ``GOLD_RCHECK`` and the
+       scrubber's registers read the golden copy's SRAM, which test mode
+       disables.
+     - minor
+     - Those registers are named as exceptions in the scan protocol.
+     - None; a document change.
+   * - DR-35
+     - The capture budgets of the ``clk_ring`` ports counted from the 20 ns
+       edge with no stated strobe time, so a strobe 16 ns before the next
+       ``clk_ring`` edge would fall after the next shift edge had changed
+       the output.
+     - minor
+     - The protocol applies inputs before the capture cycle and strobes
+       its outputs 24 ns into the cycle without pulses that follows it.
+     - Sign-off's ``capture`` mode, whose periodic clocks give each port
+       less time than the protocol does.
+   * - DR-36
+     - The plan and a run record quoted the synthesis tool's message codes,
+       which belong with the tools.
+     - minor
+     - The messages are kept as log excerpts in ``tools/README.rst`` and
+       described in words elsewhere.
+     - None; a document change.

@@ -345,14 +345,16 @@ known after reset.
 
 .. include:: tables/scan_chains.rst
 
-After a test session every register holds test data. Hold both resets low
-while ``scan_en`` and ``test_mode`` fall, release them with both clocks
-running, and run the bring-up again from step 2. The golden copy is loaded
-again after every test session, as the implementation plan requires,
-because the SRAM ports are disabled only while ``scan_en`` or ``test_mode``
-is high, and a capture taken with ``test_mode`` low writes the SRAMs from
-test data. The ring registers return to their reset values, so every
-configuration write is repeated too.
+A test session follows the scan protocol of the interface specification.
+``scan_en`` and ``test_mode`` change only in cycles without clock pulses,
+one before and one after each capture cycle, and reach every pin within
+30 ns. The session ends with ``scan_en`` low, both resets low and both
+clocks running for two clocks of each before ``test_mode`` falls, so every
+register leaves the session at its reset value. Then release the resets
+with both clocks running and run the bring-up again from step 2. The
+golden copy is loaded again after every test session, as the
+implementation plan requires, and the ring registers return to their reset
+values, so every configuration write is repeated too.
 
 SRAMs
 -----
@@ -463,9 +465,10 @@ Known weaknesses of the block:
   1,232 LSB. Smaller ones are left to the energy check and can pass both.
   A stored FFT input word has no check of its own.
 - The trunk report holds the trunks' wires, via pads and patches on Metal4
-  and Metal5 to the double spacing, and measures each landing on a
-  partition's clock pin against the partition's abstract (its obstructions
-  and other pins), not against the partition's routed metal.
+  and Metal5 to the double spacing from the metal of other nets, and
+  measures each landing on a partition's clock pin against both the
+  partition's abstract and its routed metal. It does not measure spacing
+  between pieces of one trunk net.
 - The testbench sees the mute state only through ``SCRUB_STATUS`` reads,
   so frames handed over within one read spacing and four clocks of a mute
   change are neither required nor forbidden.

@@ -588,17 +588,26 @@ its domain.
      - held high
 
 Through a test session both clocks come from the tester with a 40 ns
-period. A session starts with both resets low and both clocks running for
-at least eight clocks of each. ``test_mode`` and ``scan_en`` then rise, and
-both resets rise. A pattern is shifted in with one rising edge of both
-clocks for each bit. In the capture cycle that follows, ``scan_en`` is low,
-``clk_samp`` pulses once at the start of the 40 ns cycle and ``clk_ring``
-pulses once 20 ns later. A ``clk_ring`` register therefore captures what
-the ``clk_samp`` registers took in the same cycle, and a ``clk_samp``
-register takes a ``clk_ring`` value 20 ns after its launch, so every path
-between the two clocks has 20 ns in capture and is timed as such.
-``scan_en`` and ``test_mode`` change only between clock pulses, at least
-10 ns from any rising edge.
+period, and each cycle starts at the rising edge of ``clk_samp``. A
+session starts with both resets low and both clocks running for at least
+eight clocks of each. ``test_mode`` and ``scan_en`` then rise in a cycle
+without clock pulses, and both resets rise in the first shift cycle.
+
+A pattern is shifted in with one rising edge of both clocks at the start
+of each cycle. ``scan_en`` changes only in a cycle without clock pulses,
+10 ns after its start. It falls in such a cycle after the last shift and
+rises in another after the capture cycle. In the capture cycle ``clk_samp``
+pulses once at the start and ``clk_ring`` once 20 ns later. A ``clk_ring``
+register therefore captures what the ``clk_samp`` registers took in the
+same cycle, and a ``clk_samp`` register takes a ``clk_ring`` value at least
+20 ns after its launch, so every path between the two clocks has 20 ns in
+capture and is timed as such. The tester applies the functional inputs
+before the capture cycle and strobes the outputs that the capture cycle
+launched in the cycle without pulses that follows it, 24 ns after its
+start, where it also strobes the first bit of each scan output.
+``scan_en`` and ``test_mode`` must reach every register, clock gate and
+SRAM pin within 30 ns of their change, before the next rising edge, and
+each scan output must follow ``scan_en`` within 14 ns, before that strobe.
 
 Both resets are held high through every capture cycle. In test mode each
 reset pin drives the clears of its domain directly, so a reset taken low
@@ -609,11 +618,14 @@ changes a reset only in a shift cycle or with the clocks stopped, at least
 20 ns later, before the next edge. With ``scan_en`` low and the clocks
 running, at 40 ns or at their functional rates, the register ring and the
 registers work in test mode as in the functional mode, apart from the
-release above. The
-datapath does not, since its SRAMs are disabled.
+release above. The exceptions are ``GOLD_RDATA``, ``GOLD_RCHECK`` and the
+scrubber's registers, which read the golden copy's SRAM. The datapath does
+not work in test mode, since its SRAMs are disabled.
 
-The session ends with both resets low and both clocks running at 40 ns
-while ``scan_en`` and ``test_mode`` fall, after which the clocks may return
-to their functional rates. Every register
-then holds its reset value. The SRAM ports stay disabled through the
-session, and the bring-up that follows it loads the golden copy again.
+The session ends in the reverse order. ``scan_en`` falls in a cycle without
+clock pulses, both resets go low, and both clocks run for at least two
+clocks of each, so that every reset synchronizer's stages hold 0. With the
+resets still low, ``test_mode`` falls in a cycle without clock pulses,
+after which the clocks may return to their functional rates. Every
+register then holds its reset value. The SRAM ports stay disabled through
+the session, and the bring-up that follows it loads the golden copy again.

@@ -79,9 +79,9 @@ Reset test selection
 
 Each reset synchronizer (``reset_sync``) clears its domain from its fourth
 stage in the functional mode and from the reset pin while ``test_mode`` is
-high. Synthesis warned at both levels (MAP-008) that this choice, which
-drives asynchronous clears, was built of gates and could pulse when its
-select and an arm change together. The choice is therefore an instantiated
+high. Synthesis warned at both levels that this choice, which drives
+asynchronous clears, was built of gates and could pulse when its select
+and an arm change together. The choice is therefore an instantiated
 ``sg13g2_mux2_1`` (``u_test_select``: ``A0`` the fourth stage, ``A1`` the
 reset pin, ``S`` ``test_mode``), which synthesis and layout keep. The
 layout may give it another drive strength.
@@ -141,17 +141,18 @@ an AND-OR with an inverted select, drops for the inverter's delay when the
 select changes with both arms high, which here is a clear pulse on every
 register of the domain.
 
-The test protocol keeps the select away from a changing arm. The reset
-pins are held high through scan shift and capture, and ``test_mode``
-changes only at test entry and exit. At entry every synchronizer has
-released, so both arms are high. At exit the pins are held low while
-``test_mode`` falls. Once two clock edges have passed with the pin low,
-both arms are low. Before that, the fourth stage may still hold scan data
-and the clear is released for up to two clocks and then asserted again,
-which leaves every register cleared.
+The scan protocol keeps the select away from a changing arm. ``test_mode``
+changes only at test entry and exit, in a cycle without clock pulses and
+with both reset pins low. At entry the clocks have run for eight clocks
+of each with the pins low, so the fourth stage is low and both arms are
+low. At exit ``scan_en`` falls first and the clocks run for two clocks of
+each with the pins low, so the plain stages take the low second stage
+through their functional inputs, not scan data, and both arms are again
+low when ``test_mode`` falls. The reset pins are held high through scan
+shift and capture, when the select does not change.
 
-Synthesis still reports ten reset hazards (SV-265) in the partition, none
-at the top. They come from the RTL and are the same as before this change.
+Synthesis still reports ten reset hazards in the partition, where two
+ways from one signal meet at a clear, and none at the top. They come from the RTL and are the same as before this change.
 
 - ``sync2.sv`` lines 8 and 11, ``beam_registers_samp.sv`` lines 24, 25
   and 31. These registers (the ``clk_samp`` copies of the enables and
@@ -159,11 +160,10 @@ at the top. They come from the RTL and are the same as before this change.
   by two ways: the select of ``u_reset_ring_samp``, and the select of
   ``u_reset_ring`` through ``ring_rst_n`` and the AND with ``rst_ring_n``
   into the ``A1`` arm. Only ``test_mode`` changes, at entry and exit, and
-  the second way never carries a change then. At entry ``rst_ring_n`` is
-  high and both arms of ``u_reset_ring`` are high, so ``ring_rst_n`` holds
-  and ``u_reset_ring_samp`` sees both arms high. At exit ``rst_ring_n`` is
-  low, so the AND holds ``A1`` low whatever ``ring_rst_n`` does. No pulse
-  reaches these registers.
+  the second way never carries a change then. At entry and at exit
+  ``rst_ring_n`` is low, so the AND holds the ``A1`` arm of
+  ``u_reset_ring_samp`` low whatever ``ring_rst_n`` does, and its ``A0``
+  arm is low as well. No pulse reaches these registers.
 - ``beam_registers.sv`` lines 18 and 49 to 52 (``count_request``,
   ``frame_copy``, ``fail_copy``, ``sat_copy``, ``verdict_copy``). Their
   clear ``counts_rst_n`` is the AND of the fourth stages of
@@ -385,7 +385,7 @@ database. The RTL was therefore reopened and frozen again at commit
 a reason from a report, a review or a failing test, and is made as an ECO.
 
 The RTL was reopened once more for the reset test selection above, because
-synthesis reported the gate-built choice before the clears at both levels
-(MAP-008). The change (commit c2a9c71) places the mux cell in
+synthesis reported the gate-built choice before the clears at both
+levels. The change (commit c2a9c71) places the mux cell in
 ``reset_sync`` and touches no other module, and both levels are built from
 it.

@@ -84,6 +84,8 @@ XCHECK_NETLISTS = $(call netlist_of,pfb_beam) $(call netlist_of,pfb_top)
 include tools/xcheck.mk
 
 # flat timing of the top with its four partitions, each mode at each corner
+# and, in the shift mode, the transitions of the test controls that the scan protocol times
+TEST_CONTROLS := scan_en test_mode
 FLAT_MODES := func shift capture
 FLAT_CORNERS := slow typical fast
 FLAT_TIMER ?= $(PNR)
@@ -99,7 +101,7 @@ flat-timing-$(1)-$(2): $(call netlist_of,pfb_beam) $(call netlist_of,pfb_top) $(
 	FLAT_TOP=pfb_top FLAT_BLOCK_INSTANCES='$(BLOCK_INSTANCES)' FLAT_SDC=constraints/pfb_top_$(1).sdc \
 	FLAT_BLOCK_SDC=constraints/pfb_beam_$(1).sdc FLAT_GRADE=constraints/grade.tcl \
 	FLAT_TOP_SPEF=$(call spef_of,pfb_top,$(2)) FLAT_BLOCK_SPEF=$(call spef_of,pfb_beam,$(2)) \
-	FLAT_CLOCK_REPORT=$(if $(filter func,$(1)),1,0) FLAT_REPORT=$(CHECKS)/flat_timing/$(1)_$(2) FLAT_THREADS=$(THREADS) \
+	FLAT_CLOCK_REPORT=$(if $(filter func,$(1)),1,0) FLAT_CONTROLS='$(if $(filter shift,$(1)),$(TEST_CONTROLS))' FLAT_REPORT=$(CHECKS)/flat_timing/$(1)_$(2) FLAT_THREADS=$(THREADS) \
 	  timeout $(FLAT_TIMEOUT) $(FLAT_TIMER) -no_init -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing/$(1)_$(2).log 2>&1; \
 	  status=$$$$?; grep -E -A20 '^(FLAT TIMING|CLOCK REPORT)' $(CHECKS)/flat_timing/$(1)_$(2).log; \
 	  test $$$$status -eq 0 && grep -q '^FLAT TIMING PASS' $(CHECKS)/flat_timing/$(1)_$(2).log

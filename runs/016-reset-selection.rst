@@ -1,13 +1,10 @@
 Reset test selection as a multiplexer cell
 ==========================================
 
-Synthesis of the release (commit 65302d6) warned once at each level:
-
-.. code-block:: text
-
-   Warning: [MAP-008] a choice before a set, a clear or the first register of what may be a
-   synchronizer is built of gates, as no cell of three pairs may be used: it may turn twice
-   when its select and an arm turn together
+Synthesis of the release (commit 65302d6) warned once at each level that a
+choice before a set, a clear or the first register of a synchronizer was
+built of gates and could turn twice when its select and an arm turn
+together (tools/README.rst, Log excerpts).
 
 The choice is ``rst_n_out = test_mode ? rst_n_in : stage4`` in ``reset_sync``, whose output
 drives the asynchronous clears of its domain. The warning names no instance.
@@ -65,8 +62,8 @@ cell too, and the fault ``reset_sync_async`` was written again for the new text.
 Results
 -------
 
-Synthesis (4 threads) no longer gives MAP-008 at either level. The same ten SV-265 warnings
-remain in the partition (``sync2.sv`` 8 and 11, ``beam_registers_samp.sv`` 24, 25 and 31,
+Synthesis (4 threads) no longer gives that warning at either level. The same ten warnings
+of two ways from one signal meeting at a clear remain in the partition (``sync2.sv`` 8 and 11, ``beam_registers_samp.sv`` 24, 25 and 31,
 ``beam_registers.sv`` 18 and 49 to 52) and none at the top. The plan answers each of them.
 
 .. list-table::
@@ -84,7 +81,7 @@ remain in the partition (``sync2.sv`` 8 and 11, ``beam_registers_samp.sv`` 24, 2
    * - ``pfb_beam`` cell area (cell_counts.tsv)
      - 440,297 um2
      - 444,632 um2
-   * - ``pfb_beam`` synthesis estimate (FLOW-040)
+   * - ``pfb_beam`` synthesis estimate
      - met, 0.09 ns spare
      - missed by 0.96 ns, see below
    * - ``pfb_top`` cells

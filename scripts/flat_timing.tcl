@@ -113,10 +113,37 @@ set setup_total [sta::total_negative_slack -max]
 set hold_total [sta::total_negative_slack -min]
 set line [format "%s %s: setup %.3f ns (total %.3f), hold %.3f ns (total %.3f), %d loaded nets without parasitics" \
   $mode $corner $setup $setup_total $hold $hold_total [llength $unannotated]]
+set controls_missed 0
+
+# The scan protocol changes scan_en and test_mode only in a cycle without clock pulses, 10 ns
+# after its start, so each must reach every pin in the 30 ns left to the next edge. A scan
+# output is strobed 24 ns into that cycle, which the output budget of 16 ns leaves to it.
+if {[info exists ::env(FLAT_CONTROLS)] && $::env(FLAT_CONTROLS) ne ""} {
+  set controls [get_ports $::env(FLAT_CONTROLS)]
+  if {[llength $controls] != [llength $::env(FLAT_CONTROLS)]} {
+    puts "FLAT TIMING FAIL: $mode $corner: found [llength $controls] of the ports $::env(FLAT_CONTROLS)"
+    exit 1
+  }
+  unset_case_analysis $controls
+  set_max_delay -ignore_clock_latency 30.0 -from $controls
+  set_false_path -hold -from $controls
+  report_checks -path_delay max -from $controls -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pins} -digits 3 > $report.controls.txt
+  set ends [find_timing_paths -path_delay max -from $controls -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    puts "FLAT TIMING FAIL: $mode $corner: no timed path from $::env(FLAT_CONTROLS)"
+    exit 1
+  }
+  set controls_slack [get_property [lindex $ends 0] slack]
+  set controls_end [get_full_name [get_property [lindex $ends 0] endpoint]]
+  append line [format ", test controls %.3f ns (to %s)" $controls_slack $controls_end]
+  set controls_missed [expr {$controls_slack < 0}]
+}
+
 if {$estimate} {
   set verdict "ESTIMATE"
   append line ", parasitics estimated from placement with ideal clocks"
-} elseif {$setup < 0 || $hold < 0 || [llength $unannotated] > 0} {
+} elseif {$setup < 0 || $hold < 0 || [llength $unannotated] > 0 || $controls_missed} {
   set verdict "FAIL"
 } else {
   set verdict "PASS"
