@@ -182,14 +182,19 @@ $(RESULTS)/$(ROUTE_DESIGN).gds: $(RESULTS)/9_final.sum scripts/gds_merge.py $(GD
 	  -o $@ > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 
 # Each corner's view comes from a session of its own, timed by constraints without the
-# driving cells, which the model would count into every arc. The scan pins are left
-# free, so that one model serves the top in both modes.
+# driving cells, which the model would count into every arc. scan_en is left free, so
+# that the model holds the scan paths for the top's shift timing. test_mode stays at 0:
+# with it free the reset pins' arcs took the test-mode bypass to every clear (6.7 ns at
+# the slow corner), which the top's functional reset bound of 6 ns does not allow for.
+# Flat timing covers the bypass in shift and capture.
 VIEW_CORNERS = slow typ fast
 views: $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/$(ROUTE_DESIGN)_$(corner).lib)
 SDC_SCRIPTS = $(wildcard $(dir $(SDC_FILE))*.tcl)
 $(RESULTS)/views/$(notdir $(SDC_FILE)): $(SDC_FILE) $(SDC_SCRIPTS)
 	@mkdir -p $(@D)
-	sed -e '/set_driving_cell/d' -e '/set_case_analysis .*scan_en test_mode/d' $(SDC_FILE) > $@
+	sed -e '/set_driving_cell/d' -e 's/^set_case_analysis 0 \[get_ports {scan_en test_mode}\]$$/set_case_analysis 0 [get_ports test_mode]/' \
+	  $(SDC_FILE) > $@
+	@grep -qx 'set_case_analysis 0 \[get_ports test_mode\]' $@ || { echo "$@: test_mode is not held at 0"; rm -f $@; exit 1; }
 	cp $(SDC_SCRIPTS) $(@D)/
 
 # capacitance of each view's corner against the kit's nominal extraction, as sign-off's
