@@ -422,8 +422,11 @@ Timing views
      - none
 
 The Liberty views are written from the functional constraints without the
-driving cells, and with the scan and test inputs left free so that one
-model serves every mode. Their constraints read the grade with the
+driving cells. ``scan_en`` is left free, so that the views hold the scan
+paths, and ``test_mode`` is held at 0, so that a reset pin's arcs end at
+the reset synchronizers as in the functional mode. The reset pins' paths
+through the test-mode bypass to every clear are not in the views; flat
+timing of both levels covers them in shift and capture. Their constraints read the grade with the
 corner's role. A Liberty view is an abstract of the level. The
 top's own sign-off timing rests on the partitions' abstracts, so its
 figures are estimates. The flat timing of both netlists with sign-off's
