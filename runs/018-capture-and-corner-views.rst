@@ -131,6 +131,34 @@ timed and excepted endpoints and exceptions grew with the new mode
 (``runs/signoff.csv`` was recorded again), and the trunk reports and the
 top's fault ``reset_sync_async``, both older than their fixes on main.
 
+Views and the test-mode reset bypass
+------------------------------------
+
+The record run of commit d8886e5 failed the top's functional setup at the
+slow corner:
+
+.. code-block:: text
+
+   FAIL  slack  65 of 66 items passed
+         fail setup/func/slow_1p08V_125C: -1.6852 ns (at least 0), rst_ring_n to u_beam2/rst_ring_n;
+         4 of 5242 endpoints miss, by 5.952 ns in all
+
+The partition's views were written with ``scan_en`` and ``test_mode``
+free, so that one model would serve every mode. The slow view's setup arc
+at ``rst_ring_n`` then took the test-mode bypass through the reset
+selection cell to every clear of the domain, 6.667 ns, where the top's
+functional constraints bound the wire from the reset pin to the
+partition's synchronizers to 6 ns. On release 1.0's layout the same arc
+had read 4.612 ns with the nominal view and 4.736 ns with the corner view,
+and passed; the partition's reset tree as this layout buffered it is
+about 2 ns longer. The cause of that difference was not traced further. The bypass does not exist
+in the functional mode, so the views now hold ``test_mode`` at 0 and leave
+``scan_en`` free for the scan paths. The arc at ``rst_ring_n`` is then the
+recovery of the synchronizers' first stages (-0.118 to +0.257 ns over the
+table). The bypass from the top's reset pins to every clear of both
+levels is timed by flat timing in shift and capture, under the 20 ns
+bound.
+
 Test controls
 -------------
 
