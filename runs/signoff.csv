@@ -4,34 +4,34 @@ pfb_beam,bench_scrub_pass_ns,42316
 pfb_beam,bench_steady_end_ns,195323
 pfb_beam,bench_steady_start_ns,176361
 pfb_beam,bench_verdict_latency_cycles,9
-pfb_beam,cell_area_um2,557434
+pfb_beam,cell_area_um2,558661
 pfb_beam,core_area_um2,1.41684e+06
 pfb_beam,die_area_um2,1.46829e+06
-pfb_beam,excepted_endpoints,4180
-pfb_beam,exceptions,24
-pfb_beam,hold_slack_ns,0.118034
+pfb_beam,excepted_endpoints,7432
+pfb_beam,exceptions,28
+pfb_beam,hold_slack_ns,0.111117
 pfb_beam,max_delays_ns,26
 pfb_beam,period_ns,7.407
-pfb_beam,power_mw,26.0269
-pfb_beam,setup_slack_ns,0.467248
-pfb_beam,synth_cells,27718
-pfb_beam,timed_endpoints,21357
-pfb_beam,wire_length_um,1.43616e+06
+pfb_beam,power_mw,26.1437
+pfb_beam,setup_slack_ns,0.512968
+pfb_beam,synth_cells,27849
+pfb_beam,timed_endpoints,31934
+pfb_beam,wire_length_um,1.45187e+06
 pfb_top,bench_channel_words_per_kcycle,1000
 pfb_top,bench_scrub_pass_ns,42316
 pfb_top,bench_steady_end_ns,195323
 pfb_top,bench_steady_start_ns,176361
 pfb_top,bench_verdict_latency_cycles,9
-pfb_top,cell_area_um2,243240
+pfb_top,cell_area_um2,243717
 pfb_top,core_area_um2,9.86487e+06
 pfb_top,die_area_um2,1.00106e+07
-pfb_top,excepted_endpoints,3996
-pfb_top,exceptions,24
-pfb_top,hold_slack_ns,0.137825
+pfb_top,excepted_endpoints,7518
+pfb_top,exceptions,29
+pfb_top,hold_slack_ns,0.140218
 pfb_top,max_delays_ns,26
 pfb_top,period_ns,7.407
-pfb_top,power_mw,120.436
-pfb_top,setup_slack_ns,0.381152
-pfb_top,synth_cells,7250
-pfb_top,timed_endpoints,13274
-pfb_top,wire_length_um,1.49524e+06
+pfb_top,power_mw,120.781
+pfb_top,setup_slack_ns,0.629717
+pfb_top,synth_cells,7249
+pfb_top,timed_endpoints,19778
+pfb_top,wire_length_um,1.50969e+06
