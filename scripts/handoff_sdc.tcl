@@ -38,7 +38,9 @@ foreach line [split [string trim [read [open $::env(HANDOFF_REFERENCES)]]] \n] {
     puts "HANDOFF SDC FAIL: $corner: $name is no register clock pin"
     exit 1
   }
-  set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+  # the arrival counts from the clock's first rising edge, which capture puts at 20 ns for clk_ring
+  set edge [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
+  set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2 - $edge}]
   set mean [mean_clock_arrival $clock]
   set off [expr {$arrival - $mean}]
   puts $out [format "reference %s %s %.4f %.4f" $clock $name $mean $off]
