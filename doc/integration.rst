@@ -9,7 +9,7 @@ is given in the specification, and the ports, the register ring and its
 register map in the interface specification.
 
 Every figure below that a layout gives comes from the release run
-``runs/015-release-signoff`` and stands in a generated table under
+``runs/019-release-signoff`` (release 1.1) and stands in a generated table under
 ``doc/tables/``, which names its generator and that run. After a release
 run, one command refreshes them all (see Refreshing the tables).
 

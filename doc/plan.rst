@@ -312,7 +312,8 @@ every adder is built of gates and each complex multiplier comes to 5,000 to
 31,640 at two and 38,662 at three (``runs/001``), so ``NUM_CHECKSUMS`` is 1.
 The checksum's input unit of DR-22 adds 2,835 cells, which brings the
 partition to 27,718 (``runs/015``). The top needs 7,250 of its planned
-12,000.
+12,000. The reset test selection cells later moved synthesis to 27,849 and
+7,249 (``runs/019``), within the budget's 2%.
 
 Verdict latency. The partition loads ``chk_valid`` at most 6 clocks after
 a frame's last output, and the top loads ``fault_irq`` at most 5 clocks

@@ -26,3 +26,8 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 015,2026-12-20,pfb_top,release signoff from a clean checkout (SIGNOFF PASS),0.412,0.00,0.135,0,0,242770,7250
 016,2026-12-20,pfb_beam,routed (flow reports),0.472,0.00,0.087,,,,27849
 017,2026-12-20,pfb_top,routed (trunk landings measured against the partition's routed metal),0.510,0.00,0.109,,0,,
+018,2026-12-20,pfb_beam,record signoff with the capture mode (SIGNOFF PASS),0.513,0.00,0.111,0,0,558661,27849
+018,2026-12-20,pfb_top,record signoff with the capture mode and corner views (SIGNOFF FAIL: view's test-mode reset arc),-1.685,-5.95,0.137,0,0,243041,7249
+018,2026-12-20,pfb_top,record signoff with views at test_mode 0 (SIGNOFF PASS),0.630,0.00,0.140,0,0,243717,7249
+019,2026-12-20,pfb_beam,release signoff from a clean checkout (SIGNOFF PASS),0.513,0.00,0.111,0,0,558661,27849
+019,2026-12-20,pfb_top,release signoff from a clean checkout (SIGNOFF PASS),0.630,0.00,0.140,0,0,243717,7249
