@@ -157,7 +157,9 @@ in the functional mode, so the views now hold ``test_mode`` at 0 and leave
 recovery of the synchronizers' first stages (-0.118 to +0.257 ns over the
 table). The bypass from the top's reset pins to every clear of both
 levels is timed by flat timing in shift and capture, under the 20 ns
-bound.
+bound. The views stage stops when its constraints do not hold
+``test_mode`` at 0; given the shift constraints, whose case analysis holds
+both controls at 1, the check failed as it should.
 
 Test controls
 -------------
