@@ -1,6 +1,7 @@
 SIMULATOR ?= poppy
 XCHECK_SEED ?= 1
 XCHECK_TIMEOUT ?= 900
+XCHECK_RTL_LIST ?= tests/xcheck/rtl.f
 XCHECK_CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 XCHECK_SRAM_MODELS := $(foreach file,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \
   RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist,$(KIT)/sg13g2_sram/verilog/$(file).v)
@@ -15,7 +16,7 @@ xcheck: xcheck-rtl xcheck-netlist
 
 xcheck-rtl:
 	@mkdir -p $(CHECKS)/xcheck
-	@timeout $(XCHECK_TIMEOUT) $(SIMULATOR) sim -f tests/xcheck/rtl.f tests/xcheck/tb_xcheck.sv --top tb_xcheck \
+	@timeout $(XCHECK_TIMEOUT) $(SIMULATOR) sim -f $(XCHECK_RTL_LIST) tests/xcheck/tb_xcheck.sv --top tb_xcheck \
 	  --seed $(XCHECK_SEED) > $(CHECKS)/xcheck/rtl.log 2>&1; \
 	$(call xcheck_verdict,$(CHECKS)/xcheck/rtl.log)
 
