@@ -85,12 +85,15 @@ EARLY_pfb_top ?= $(BUILD)/synth/pfb_top/pfb_top.v
 include flow/route.mk
 include flow/signoff_scripts.mk
 include flow/handoff.mk
+include flow/eco.mk
 
-# sign-off: both levels from the committed files to GDS, the sign-off command on each, the
-# trunk reports, the testbench and the project's own checks. Every step runs, and the make
-# fails if any of them failed.
-SIGNOFF_STEPS := synth layout-beam route-beam signoff-pfb_beam layout-top route-top signoff-pfb_top trunks bench own-checks
-.PHONY: signoff $(addprefix signoff-step-,$(SIGNOFF_STEPS)) signoff-pfb_beam signoff-pfb_top trunks
+# sign-off: both levels from the committed files to GDS as released, and with the ECO's
+# edits, the sign-off command on each of the four, the trunk reports, the testbenches and
+# the project's own checks. Every step runs, and the make fails if any of them failed.
+SIGNOFF_STEPS := synth layout-beam route-beam eco1-route-beam signoff-beams layout-top route-top eco1-route-top \
+  signoff-tops trunks eco1-trunks bench eco1-bench own-checks eco1-own-checks
+.PHONY: signoff $(addprefix signoff-step-,$(SIGNOFF_STEPS)) signoff-pfb_beam signoff-pfb_top trunks \
+  signoff-pfb_beam_eco1 signoff-pfb_top_eco1 signoff-beams signoff-tops
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	@passed=0; failed=0; \
@@ -115,6 +118,19 @@ signoff-pfb_beam:
 signoff-pfb_top:
 	signoff run signoff/pfb_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pfb_top
 
+signoff-pfb_beam_eco1:
+	signoff run signoff/pfb_beam_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pfb_beam_eco1
+
+signoff-pfb_top_eco1:
+	signoff run signoff/pfb_top_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pfb_top_eco1
+
+# each level as released and after the ECO, side by side
+signoff-beams:
+	$(MAKE) --no-print-directory -j2 signoff-pfb_beam signoff-pfb_beam_eco1
+
+signoff-tops:
+	$(MAKE) --no-print-directory -j2 signoff-pfb_top signoff-pfb_top_eco1
+
 # both levels' reports are written, whichever fails
 trunks:
 	@status=0; \
@@ -133,7 +149,7 @@ bench:
 	python3 scripts/run_bench.py
 
 # continuous integration: every step runs, and the make fails if any of them failed
-CI_STEPS := unit-tests unit-rtl signoff-function synth layout equivalence early floorplan
+CI_STEPS := unit-tests unit-rtl signoff-function synth layout equivalence early floorplan eco1-unit-rtl eco1-signoff-function
 ci:
 	@mkdir -p $(BUILD)/ci && rm -f $(BUILD)/ci/summary.txt
 	@passed=0; failed=0; \
@@ -157,6 +173,13 @@ ci-unit-rtl: unit-rtl
 
 ci-signoff-function:
 	signoff run signoff/pfb_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff_function
+# the ECO's patched copy: its unit testbenches, and sign-off's lock, design and bench checks
+ci-eco1-unit-rtl: eco1-unit-rtl
+
+ci-eco1-signoff-function: eco1-src
+	signoff run signoff/pfb_beam_eco1.toml --only lock,design --out $(BUILD)/ci/signoff_beam_eco1
+	signoff run signoff/pfb_top_eco1.toml --only lock,design,bench --out $(BUILD)/ci/signoff_top_eco1
+
 ci-synth: synth cell-budget
 ci-early: early
 

@@ -96,8 +96,10 @@ pictures: $(RESULTS)/6_detail_place.sum flow/pictures.tcl
 	$(LAYOUT_VIEWER) -log $(LOGS)/pictures.log flow/pictures.tcl
 	for picture in $(RESULTS)/pictures/*.png; do magick $$picture -colors $(LAYOUT_PICTURE_COLORS) $$picture || exit 1; done
 
+# CHECK_DEF takes a later layout of the level, such as an ECO's, in place of the placed one
+CHECK_DEF ?= $(RESULTS)/6_detail_place.def
 check: $(RESULTS)/4_place.sum $(RESULTS)/6_detail_place.sum
-	python3 scripts/check_floorplan.py --placed $(RESULTS)/6_detail_place.def --first-placement $(RESULTS)/4_place.def \
+	python3 scripts/check_floorplan.py --placed $(CHECK_DEF) --first-placement $(RESULTS)/4_place.def \
 	  --settings $(foreach stage,$(LAYOUT_STAGES),$(RESULTS)/settings/$(stage).txt) \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 

@@ -157,7 +157,22 @@ endef
 
 $(eval $(call stage_rule,cts,7_cts,$(PLACED)/6_detail_place))
 $(eval $(call stage_rule,route,8_route,$(RESULTS)/7_cts))
+ifdef ECO_START
+# An ECO's database comes from its edits on a routed database, in place of the finish
+# stage, and every later target takes it as it would the finished one.
+ECO_SETTINGS = MAX_DISPLACEMENT ECO_SETUP_MARGIN HOLD_MARGIN ROUTE_SLEW_MARGIN ANTENNA_MARGIN FILL_CELLS ECO_PREFIX
+export ECO_PREFIX
+# The released levels meet setup by half a nanosecond or more, so on extracted wires this
+# margin reaches only the ECO's new paths, and leaves them room for sign-off's slow
+# corner, which takes more capacitance than the flow's extraction.
+export ECO_SETUP_MARGIN = 0.3
+$(RESULTS)/9_final.odb: $(ECO_START).sum $(ECO_SCRIPT) $(call stage_inputs,eco) flow/trunk_eco.tcl
+	@mkdir -p $(LOGS)
+	STAGE_INPUT=$(ECO_START).odb ECO_SCRIPT=$(ECO_SCRIPT) ECO_START_CHAINS=$(PLACED)/reports/scan_chains.txt \
+	  $(ROUTE_PNR) -no_init -exit -log $(LOGS)/9_final.log flow/eco.tcl
+else
 $(eval $(call stage_rule,finish,9_final,$(RESULTS)/8_route))
+endif
 
 finish: $(RESULTS)/pictures/routed.png
 $(RESULTS)/pictures/routed.png: $(RESULTS)/9_final.sum flow/route_pictures.tcl

@@ -16,9 +16,11 @@ NETLIST_pfb_beam ?= $(BUILD)/layout/pfb_beam/$(PLACED_STAGE).v
 NETLIST_pfb_top ?= $(BUILD)/layout/pfb_top/$(PLACED_STAGE).v
 spef_of = $(CHECKS)/flat_timing/estimate/$(1).spef
 else
-NETLIST_pfb_beam ?= $(SIGNOFF_OUT)/pfb_beam/layout/final.v
-NETLIST_pfb_top ?= $(SIGNOFF_OUT)/pfb_top/layout/final.v
-spef_of = $(SIGNOFF_OUT)/$(1)/parasitics/$(CORNER_$(2)).spef
+RUN_pfb_beam ?= pfb_beam
+RUN_pfb_top ?= pfb_top
+NETLIST_pfb_beam ?= $(SIGNOFF_OUT)/$(RUN_pfb_beam)/layout/final.v
+NETLIST_pfb_top ?= $(SIGNOFF_OUT)/$(RUN_pfb_top)/layout/final.v
+spef_of = $(SIGNOFF_OUT)/$(RUN_$(1))/parasitics/$(CORNER_$(2)).spef
 endif
 netlist_of = $(NETLIST_$(1))
 PLACED_DEF_pfb_beam ?= $(BUILD)/layout/pfb_beam/$(PLACED_STAGE).def
@@ -69,11 +71,14 @@ SCAN_NETLISTS_pfb_beam = $(call netlist_of,pfb_beam)
 SCAN_NETLISTS_pfb_top = $(call netlist_of,pfb_top) $(call netlist_of,pfb_beam)
 SCAN_TIMEOUT ?= 1800
 
+CHAIN_REPORT_pfb_beam ?= $(BUILD)/layout/pfb_beam/reports/scan_chains.txt
+CHAIN_REPORT_pfb_top ?= $(BUILD)/layout/pfb_top/reports/scan_chains.txt
+
 define scan_rule
 .PHONY: scan-shift-$(1)
 scan-shift-$(1): $$(SCAN_NETLISTS_$(1))
 	python3 scripts/scan_shift.py --top $(1) --netlist $$(SCAN_NETLISTS_$(1)) --liberty $$(SCAN_LIBERTY) \
-	  --models $$(SCAN_MODELS) --chain-report $(BUILD)/layout/$(1)/reports/scan_chains.txt \
+	  --models $$(SCAN_MODELS) --chain-report $$(CHAIN_REPORT_$(1)) \
 	  --out $(CHECKS)/scan/$(1) --threads $$(THREADS) --timeout $$(SCAN_TIMEOUT)
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_rule,$(level))))

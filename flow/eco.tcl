@@ -1,0 +1,650 @@
+source $::env(FLOW_DIR)/route_common.tcl
+
+set ::clock_tree_built 1
+load_checkpoint $::env(STAGE_INPUT)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+file mkdir $::env(RESULTS_DIR)/reports
+set ::eco_new {}
+set ::eco_touched [dict create]
+set ::eco_ties 0
+set ::eco_scan {}
+set ::eco_swept 0
+
+proc is_filler {master} {
+  return [expr {[$master getType] eq "CORE_SPACER"}]
+}
+
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::eco_touched [$net getName] 1
+  }
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  return $inst
+}
+
+proc find_iterm {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: [$inst getName] has no pin $pin"
+  }
+  return $iterm
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [dbu [$box xCenter]] [dbu [$box yCenter]]]
+}
+
+proc load_count {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# The database keeps a bracket in an instance name escaped, as read from the netlist, and
+# the netlist and parasitics written from it name the instance so.
+proc db_name {name} {
+  return [string map {\\\[ \\\[ \\\] \\\] \[ \\\[ \] \\\]} $name]
+}
+
+# edits that the generated script calls
+proc eco_cell {name master_name x y} {
+  set name [db_name $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: no cell $master_name"
+  }
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  if {$inst eq "NULL"} {
+    error "eco: cannot create $name"
+  }
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus PLACED
+  lappend ::eco_new $name
+  return $inst
+}
+
+proc eco_net {name} {
+  odb::dbNet_create [ord::get_db_block] $name
+}
+
+proc eco_find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no net $name"
+  }
+  return $net
+}
+
+proc eco_connect {inst_name pin net} {
+  set iterm [find_iterm [find_inst $inst_name] $pin]
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+}
+
+proc eco_pin_net {inst_name pin} {
+  set net [[find_iterm [find_inst $inst_name] $pin] getNet]
+  if {$net eq "NULL"} {
+    error "eco: $inst_name/$pin is open"
+  }
+  return $net
+}
+
+proc eco_port_net {name bit width} {
+  set port [expr {$width > 1 ? "$name\[$bit\]" : $name}]
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "eco: no port net $port"
+  }
+  return [$bterm getNet]
+}
+
+# Of the nets that carry a signal through plain buffers, the one whose driver stands
+# nearest, so that a new load does not pull a long wire from the source.
+proc eco_near {net x y} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return $net
+  }
+  set best $net
+  set best_distance 1e12
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$current getName]]} {
+      continue
+    }
+    dict set seen [$current getName] 1
+    set driver ""
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "" && [load_count $current] < 12} {
+      lassign [inst_center $driver] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$distance < $best_distance} {
+        set best $current
+        set best_distance $distance
+      }
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $best
+}
+
+proc eco_tie {value x y} {
+  set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+  set pin [expr {$value ? "L_HI" : "L_LO"}]
+  set name "$::env(ECO_PREFIX)_tie_$::eco_ties"
+  incr ::eco_ties
+  set inst [eco_cell $name $master $x $y]
+  set net [eco_net "${name}_net"]
+  [find_iterm $inst $pin] connect $net
+  return $net
+}
+
+proc eco_reconnect {inst_name pin net} {
+  eco_connect $inst_name $pin $net
+}
+
+proc eco_port_source {name bit width net} {
+  error "eco: output port $name\[$bit\] changes its logic, which this stage does not rewire"
+}
+
+# A new register takes the clock leaf of a near register on the same clock, and joins
+# the scan chain just ahead of it. A register whose scan input comes from the flop that
+# also drives its data is a synchronizer's second stage, which must follow its first
+# stage at once, so the new register goes ahead of another one.
+proc eco_clock_and_scan {name peers} {
+  set flop [find_inst $name]
+  set follower ""
+  foreach peer_name $peers {
+    set peer [find_inst $peer_name]
+    if {![is_scan_flop [[$peer getMaster] getName]]} {
+      continue
+    }
+    set scan_net [[find_iterm $peer SCD] getNet]
+    set data_net [[find_iterm $peer D] getNet]
+    if {$scan_net eq "NULL" || [[find_iterm $peer CLK] getNet] eq "NULL"} {
+      continue
+    }
+    set scan_driver [driver_inst $scan_net]
+    if {$data_net ne "NULL" && $scan_driver ne "" && $scan_driver eq [driver_inst $data_net]} {
+      continue
+    }
+    set follower $peer
+    break
+  }
+  if {$follower eq ""} {
+    error "eco: no scan flop on the clock of $name to go ahead of"
+  }
+  set clock_net [clock_leaf $flop $peers]
+  [find_iterm $flop CLK] connect $clock_net
+  touch $clock_net
+  set scan_in [[find_iterm $follower SCD] getNet]
+  [find_iterm $flop SCD] connect $scan_in
+  [find_iterm $flop SCE] connect [[find_iterm $follower SCE] getNet]
+  touch [[find_iterm $follower SCE] getNet]
+  touch $scan_in
+  set output [[find_iterm $flop Q] getNet]
+  [find_iterm $follower SCD] disconnect
+  [find_iterm $follower SCD] connect $output
+  touch $output
+  lappend ::eco_scan "$name ahead of [$follower getName] on [$clock_net getName]"
+}
+
+# The library allows a clock buffer eight loads. A new register takes the nearest leaf
+# of its clock with a load to spare. Where none stands near, a new leaf is made beside
+# it: a copy of the nearest leaf's buffer on the net that feeds that buffer, or, where
+# that net is full too, copies of the buffers from a fuller ancestor down, so that the
+# new leaf has as many buffers above it as the others.
+set ::eco_leaf_fanout 8
+set ::eco_leaf_reach 150
+set ::eco_clock_buffers 0
+set ::eco_new_leaves {}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc input_net {inst} {
+  foreach pin {A CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+# the clock port at the root of a clock net, and the clock gates on the way to it
+proc clock_root {net} {
+  set gates {}
+  for {set level 0} {$level < 64} {incr level} {
+    foreach bterm [$net getBTerms] {
+      return [concat [$bterm getName] $gates]
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match *lgcp* [[$driver getMaster] getName]]} {
+      lappend gates [$driver getName]
+    }
+    set net [input_net $driver]
+    if {$net eq ""} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc clock_leaf {flop peers} {
+  lassign [inst_center $flop] x y
+  set root [clock_root [[find_iterm [find_inst [lindex $peers 0]] CLK] getNet]]
+  if {$root eq ""} {
+    error "eco: no clock port above the leaf of [lindex $peers 0]"
+  }
+  foreach leaf $::eco_new_leaves {
+    lassign $leaf net lx ly leaf_root
+    if {$leaf_root eq $root && abs($lx - $x) + abs($ly - $y) <= $::eco_leaf_reach
+        && [load_count $net] < $::eco_leaf_fanout} {
+      return $net
+    }
+  }
+  set nearest ""
+  foreach peer_name $peers {
+    set peer [find_inst $peer_name]
+    set net [[find_iterm $peer CLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [inst_center $peer] px py
+    if {$nearest eq ""} {
+      set nearest $net
+    }
+    if {abs($px - $x) + abs($py - $y) <= $::eco_leaf_reach && [load_count $net] < $::eco_leaf_fanout} {
+      return $net
+    }
+  }
+  if {$nearest eq ""} {
+    error "eco: no clock leaf near [$flop getName]"
+  }
+
+  # the buffers above the nearest leaf, up to a net with a load to spare
+  set path {}
+  set net $nearest
+  while {1} {
+    set buffer [net_driver $net]
+    if {$buffer eq "" || ![clock_cell [[$buffer getMaster] getName]] || [llength $path] >= 4} {
+      error "eco: no room on the clock tree for a leaf beside [$flop getName]"
+    }
+    lappend path $buffer
+    set net [input_net $buffer]
+    if {$net eq ""} {
+      error "eco: clock buffer [$buffer getName] has no input"
+    }
+    if {[load_count $net] < $::eco_leaf_fanout} {
+      break
+    }
+  }
+  set source $net
+  foreach buffer [lreverse $path] {
+    set name "$::env(ECO_PREFIX)_clkbuf_$::eco_clock_buffers"
+    incr ::eco_clock_buffers
+    set copy [eco_cell $name [[$buffer getMaster] getName] $x $y]
+    set output [eco_net "${name}_net"]
+    $output setSigType CLOCK
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $source
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $output
+      }
+    }
+    touch $source
+    set source $output
+  }
+  lappend ::eco_new_leaves [list $source $x $y $root]
+  return $source
+}
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+# a removed register leaves the chain, its follower taking its scan input
+proc eco_remove_register {name} {
+  set flop [find_inst $name]
+  set output [[find_iterm $flop Q] getNet]
+  set scan_in [[find_iterm $flop SCD] getNet]
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD" && [$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $scan_in
+      touch $scan_in
+    }
+  }
+  foreach iterm [$flop getITerms] {
+    touch [$iterm getNet]
+  }
+  lappend ::eco_scan "$name removed"
+  odb::dbInst_destroy $flop
+}
+
+# a register whose kind of flop changed in the RTL takes the new netlist's name
+proc eco_rename {name new_name} {
+  if {![[find_inst $name] rename [db_name $new_name]]} {
+    error "eco: cannot rename $name to $new_name"
+  }
+}
+
+# logic that drives nothing is taken out, round after round
+proc eco_sweep {} {
+  set block [ord::get_db_block]
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [is_filler $master] || [is_scan_flop [$master getName]]
+          || [string match sg13g2_*lgcp* [$master getName]]} {
+        continue
+      }
+      set outputs 0
+      set used 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        incr outputs
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [load_count $net] > 0} {
+          set used 1
+        }
+      }
+      if {$outputs == 0 || $used} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+      }
+      odb::dbInst_destroy $inst
+      incr ::eco_swept
+      set changed 1
+    }
+  }
+
+  # diodes left on nets that nothing drives any more, and empty nets
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driven 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driven 1
+      }
+    }
+    if {$driven} {
+      continue
+    }
+    set diodes_only 1
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] ne $::env(DIODE_CELL)} {
+        set diodes_only 0
+      }
+    }
+    if {!$diodes_only} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+      incr ::eco_swept
+    }
+    dict unset ::eco_touched [$net getName]
+    odb::dbNet_destroy $net
+  }
+}
+
+# start: where every cell stands, before the fill comes out
+set start_places [dict create]
+foreach inst [$block getInsts] {
+  if {![is_filler [$inst getMaster]]} {
+    dict set start_places [$inst getName] [$inst getLocation]
+  }
+}
+remove_fillers
+global_route -start_incremental
+
+# the edits
+source $::env(ECO_SCRIPT)
+eco_sweep
+
+# Only the new and repaired cells move: every other cell is held where it stands while
+# they are legalized into free sites near their targets.
+proc legalize_new {start_places} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $start_places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_connect
+legalize_new $start_places
+
+# Limits are repaired on placement estimates, which hold only for the new nets; setup
+# and hold wait for extracted wires, since on estimates the repairs resize and buffer
+# paths that met on the routed database.
+estimate_parasitics -placement
+repair_limits -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+global_connect
+legalize_new $start_places
+check_placement -verbose
+
+# nets whose pins changed or moved lose their wires and are routed again
+proc destroy_touched_wires {start_places} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[is_filler [$inst getMaster]]} {
+      continue
+    }
+    if {![dict exists $start_places $name] || [dict get $start_places $name] ne [$inst getLocation]} {
+      foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+      }
+    }
+  }
+  set count 0
+  dict for {name flag} $::eco_touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr count
+  }
+  return $count
+}
+set rerouted_nets [dict keys $::eco_touched]
+destroy_touched_wires $start_places
+set rerouted_nets [lsort -unique [concat $rerouted_nets [dict keys $::eco_touched]]]
+global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/reports/eco_congestion.rpt
+repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+legalize_new $start_places
+detailed_route -output_drc $::env(RESULTS_DIR)/reports/eco_route.drc.rpt -verbose 1
+
+# setup and hold on extracted wires, and the touched nets routed again
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_route.spef
+read_spef $::env(RESULTS_DIR)/eco_route.spef
+report_corners eco_route_extracted
+# the second round reroutes only what it changes itself
+set round_places [dict create]
+foreach inst [$block getInsts] {
+  if {![is_filler [$inst getMaster]]} {
+    dict set round_places [$inst getName] [$inst getLocation]
+  }
+}
+set ::eco_touched [dict create]
+global_route -start_incremental
+repair_limits -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_connect
+legalize_new $round_places
+destroy_touched_wires $round_places
+set rerouted_nets [lsort -unique [concat $rerouted_nets [dict keys $::eco_touched]]]
+set rerouted [llength $rerouted_nets]
+global_route -end_incremental
+detailed_route -output_drc $::env(RESULTS_DIR)/reports/eco_route.drc.rpt -verbose 1
+check_antennas -report_file $::env(RESULTS_DIR)/reports/eco_route.antenna.txt
+
+# trunk pieces that the router drew anew are mended as in the finish stage
+source $::env(FLOW_DIR)/trunk_eco.tcl
+for {set round 1} {$round <= 4} {incr round} {
+  if {![llength [trunk_eco $::env(TRUNK_RULE) {Metal4 Metal5} 1]]} {
+    break
+  }
+  detailed_route -output_drc $::env(RESULTS_DIR)/reports/eco_trunk.drc.rpt -verbose 0
+  remove_fences
+}
+trunk_eco $::env(TRUNK_RULE) {Metal4 Metal5} 0
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+set report {}
+lappend report "cells created by the patch: [llength $::eco_new]"
+lappend report "cells swept: $::eco_swept"
+lappend report "nets rerouted: $rerouted"
+foreach line $::eco_scan {
+  lappend report "scan: $line"
+}
+write_report eco.txt [join $report \n]
+
+# the next scan flop on a net, through the buffers and hold delays on the way
+proc scan_successor {net} {
+  set queue [list $net]
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SCD" && [is_scan_flop $master]} {
+        return $inst
+      }
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [string match sg13g2_dlygate* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# chains after the edits, in the scan stitch's report form
+proc chain_report {start_report} {
+  set block [ord::get_db_block]
+  set clocks [dict create]
+  set in [open $start_report]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^chain (\d+): (\S+),} $line -> index clock]} {
+      dict set clocks $index $clock
+    }
+  }
+  close $in
+  set lines {}
+  dict for {index clock} $clocks {
+    set bterm [$block findBTerm "$::env(SCAN_IN_PORT)\[$index\]"]
+    if {$bterm eq "NULL"} {
+      error "eco: no port $::env(SCAN_IN_PORT)\[$index\]"
+    }
+    set net [$bterm getNet]
+    set flops {}
+    while {$net ne "NULL"} {
+      set next [scan_successor $net]
+      if {$next eq ""} {
+        break
+      }
+      if {[llength $flops] > 100000} {
+        error "eco: chain $index does not end"
+      }
+      lappend flops [$next getName]
+      set net [[$next findITerm Q] getNet]
+    }
+    lappend lines [format "chain %d: %s, %d flops, %s to %s" $index $clock [llength $flops] [lindex $flops 0] [lindex $flops end]]
+  }
+  write_report scan_chains.txt [join $lines \n]
+}
+chain_report $::env(ECO_START_CHAINS)
+
+save_checkpoint 9_final
+write_verilog $::env(RESULTS_DIR)/9_final.v
+
+check_antennas -report_file $::env(RESULTS_DIR)/reports/9_final.antenna.txt
+check_wiring
+drt::check_drc -output_file $::env(RESULTS_DIR)/reports/9_final.drc.rpt
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/9_final.spef
+read_spef $::env(RESULTS_DIR)/9_final.spef
+report_corners 9_final
+report_clock_skew > $::env(RESULTS_DIR)/reports/9_final.skew.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(RESULTS_DIR)/reports/9_final.limits.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(RESULTS_DIR)/reports/9_final.setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(RESULTS_DIR)/reports/9_final.hold.txt
+report_design_area
