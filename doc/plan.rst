@@ -390,3 +390,60 @@ synthesis reported the gate-built choice before the clears at both
 levels. The change (commit c2a9c71) places the mux cell in
 ``reset_sync`` and touches no other module, and both levels are built from
 it.
+
+ECO 1 (release 1.2)
+-------------------
+
+A review of release 1.1 found five faults that need logic (DR-37 to
+DR-41): a scrub pass that one upset can wedge, a frame that a traffic
+pause can build from two coefficient sets, a golden bank that is checked
+before it was ever written, clk_samp tolerance copies that an upset
+loosens until the next ring write, and a repeated beam-3 sample that
+shifts every beam's frame grid. They are fixed as one ECO on release 1.1's
+routed databases of both levels. The frozen RTL, tests and scripts stay as
+they are, so that ``make`` still rebuilds release 1.1. No port of either
+level changes.
+
+The RTL and test changes are patches in ``eco/`` (``rtl.patch``,
+``bench.patch``, ``unit.patch``), which make applies in that order to a
+copy of ``rtl/``, ``tb/``, ``tests/``, ``model/`` and the design files
+under ``build/eco1/src``. ``scripts/eco_design.py`` writes the copy's
+design files for sign-off, and a copy of the testbench that opens the
+patched case files from the project's root. The copy is synthesized with
+the frozen synthesis script.
+
+The edits on each routed database are found by ``scripts/eco_patch.py``.
+It flattens the frozen and the new synthesis netlists and the routed
+netlist, and simulates all three on the same 1,024 random values of their
+leaves (register outputs, macro outputs and input ports, named alike in
+all three). An endpoint (a register, macro or clock-gate input, or an
+output port) whose values differ, or that only the new netlist has, takes
+the new netlist's logic cone. The cone is copied into the database down to
+its leaves, or to a routed net that carries the same 1,024 values, which
+the cone then reuses. A net whose values are nearly all 0 or all 1 is never
+reused, because a rare event such as a counter's last state reads 0 on
+every random vector. Logic that no longer drives anything is swept. The
+equivalence and RTL checks of sign-off prove the result.
+
+``flow/eco.tcl`` makes the edits on the database. Every new register is a
+scan flop. It takes the nearest clock leaf of its clock with a load to
+spare (the library allows a clock buffer eight loads), or a new leaf
+buffer beside it, fed from the nearest leaf's parent, so that the new leaf
+has as many buffers above it as the others. It joins the scan chain just
+ahead of a near register on the same clock that is not a synchronizer's
+second stage. The fill is taken out, the new cells are legalized into free
+sites with every start cell held, limits are repaired on placement
+estimates, and the touched nets are routed again by an incremental global
+route and the detailed router. Setup and hold are repaired on extracted
+wires, where a setup margin of 0.3 ns reaches only new paths, because the
+released levels meet setup by more than 0.5 ns. The fill goes back, and
+since the filler names follow their sites, the unchanged rows keep theirs.
+The stage then writes the database, DEF, netlist, chain report, GDS and
+timing views as the finish stage does.
+
+The ECO's sign-off configurations (``signoff/pfb_beam_eco1.toml`` and
+``signoff/pfb_top_eco1.toml``) include the levels' locked limits, take
+release 1.1's routed DEF as the start of a ``[frozen]`` table that keeps
+ports, pins, pin order and outline, and bound the ECO's cells added,
+removed and moved and nets rerouted. The top's ECO configuration times the
+ECO'd partition through its views and reads its sign-off run.
