@@ -343,8 +343,9 @@ Top registers (hop 0)
      - ``SCRUB_STATUS``
      - RO
      - 0
-     - [3:0] beams loaded (not muted); [4] pass running; [31:16] passes
-       completed
+     - [3:0] beams loaded (not muted); [4] pass running; [6] bank 0
+       checked; [7] bank 1 checked; [15:8] passes abandoned, saturating at
+       255; [31:16] passes completed
    * - 0x03
      - ``SCRUB_ERRORS``
      - RO
@@ -396,7 +397,7 @@ Top registers (hop 0)
      - 0
      - [5 b + c] beam ``b``, class ``c``: 0 energy, 1 checksum,
        2 accumulator parity, 3 delay-line parity, 4 input; [20] golden
-       double error. Writing 1 clears a flag.
+       double error; [21] scrub pass abandoned. Writing 1 clears a flag.
    * - 0x11
      - ``FAULT_MASK``
      - RW
@@ -471,18 +472,45 @@ The top's ``FAULT_FLAGS`` and ``FAULT_COUNT`` live in clk_samp. A write
 of ``FAULT_FLAGS`` or ``FAULT_MASK`` acts in clk_samp within 5 ring clocks
 and 3 ``clk_samp`` clocks, and a read reflects a clk_samp change within 8
 ring clocks, so a read in the packet right after a clearing write may
-still show the flag. Input fault flags are recorded whatever the muting;
-``FAULT_COUNT`` counts the failing verdicts that pass muting, whatever the
-mask. The passes-completed count wraps; the error counts saturate.
+still show the flag. A golden double error and an abandoned scrub pass
+reach flags 20 and 21 by the same path as a write. Input fault flags are
+recorded whatever the muting; ``FAULT_COUNT`` counts the failing verdicts
+that pass muting, whatever the mask. The passes-completed count wraps; the
+error counts and the abandoned count saturate.
+
+A golden bank is checked (``SCRUB_STATUS[6]`` for bank 0, ``[7]`` for bank
+1) once a ``GOLD_WDATA`` write has gone into it since ``rst_ring_n``, and
+while ``SCRUB_CTRL.enable`` is set with a beam on it (specification,
+Scrubber). No bank is checked after reset, and the banks that beams use are
+checked from the write that enables scrubbing. The golden copy keeps its
+data through ``rst_ring_n`` but the record of written banks does not, so
+after a ring reset a standby bank that holds data counts as unwritten. Its
+errors are not seen until one of its words is written again, or while it is
+selected for a beam. To have a standby bank checked after a ring reset,
+software rewrites one of its words (one write is enough) or selects it.
+Release 1.1 had no checked banks, no abandoned passes and no flag 21: its
+``SCRUB_STATUS`` read 0 in bits 5 to 15, and ``FAULT_FLAGS`` and
+``FAULT_MASK`` bit 21 read 0 and ignored writes.
 
 The partition's counters live in clk_samp and are reset by ``rst_samp_n``;
-the ring reads a copy that follows them within 16 ring clocks. The
-configuration registers live in clk_ring and are reset by ``rst_ring_n``;
-the datapath takes a new value once its toggle has passed the two
-synchronizer registers, not before the third ``clk_samp`` edge after the
-toggle and by the fourth. It never takes a value that changes without a
-toggle, and the verdict of the frame in progress may use either value. The counters
-saturate at 0xFFFF_FFFF.
+the ring reads a copy that follows them within 16 ring clocks. The counters
+saturate at 0xFFFF_FFFF. The configuration registers live in clk_ring and
+are reset by ``rst_ring_n``, and the datapath uses clk_samp copies of them.
+A ring read returns the clk_ring register.
+
+``TOL_ENERGY`` and ``TOL_CHECKSUM`` cross together by a toggle, which a
+write of either one inverts and a refresh inverts every 256 ring clocks
+(10.24 us) without a write. The datapath loads both copies once the toggle
+has passed the two synchronizer registers, not before the third
+``clk_samp`` edge after it and by the fourth, and never takes a torn value
+(specification, Configuration copies). An upset of a copy is repaired by
+the next refresh. ``CHECK_ENABLE`` is a static level: each bit passes its
+own two-register synchronizer without a toggle, so a change reaches the
+datapath at the second or third ``clk_samp`` edge, two bits changed by one
+write may take effect one clock apart, and the verdict of the frame in
+progress may use either value of a bit. Release 1.1 loaded the tolerance
+copies at a write only, and its interface specification said that no
+configuration value crossed without a toggle, which the enables never did.
 
 Contention and ordering
 -----------------------
@@ -511,16 +539,34 @@ Contention and ordering
      - the beams using that bank are muted at once, until the end of a
        pass that started after the write and wrote all 256 of their words.
    * - ``SCRUB_CTRL.enable`` cleared mid-pass
-     - the pass in progress finishes; no new pass starts.
+     - the pass in progress finishes, checking for the rest of the pass
+       only the banks written since reset; no new pass starts.
    * - Double error during a pass
-     - no write-back and no partition write at that address; the address
-       is recorded; a muted beam stays muted until a pass without one.
+     - no write-back and no partition write at that address; in a checked
+       bank the address is recorded and the error counted and flagged; a
+       muted beam stays muted until a pass without one.
+   * - Single error in a bank that is not checked
+     - neither corrected, written back nor counted. A ``GOLD_WDATA`` write
+       into the bank, raw or not, makes it checked from the next clock.
+   * - Scrub pass that has run 2,048 ring clocks, not counting those in
+       which the scrubber sees the partitions in reset, or whose two-word
+       queue has overflowed after an upset
+     - the pass is abandoned: no beam becomes loaded by it,
+       ``SCRUB_STATUS[15:8]`` counts it, flag 21 is set, and the next pass
+       starts from address 0 in the following clock.
+   * - Muting while the sample stream is paused
+     - a frame between its hand-over and its first output when its beam is
+       muted is not emitted, and its verdict is not passed, even if the
+       beam is loaded again before the stream resumes. Release 1.1 emitted
+       it when the beam was loaded at both ends.
    * - Ring write of ``FAULT_FLAGS`` and a new fault on one flag
      - the flag stays set.
    * - Two partitions writing the reorder buffer in one clock
      - never happens; the reorder buffer asserts it.
    * - ``INJECT`` written while a fault is armed
      - the written bits are added to the armed ones.
+   * - Ring write of a tolerance in the clock of a refresh
+     - one toggle; the datapath loads the written value.
 
 Resets and the first access
 ---------------------------
@@ -538,7 +584,7 @@ Resets and the first access
        synchronized release, from the first sample tagged 0.
    * - ``rst_ring_n`` low
      - ring nodes output zero bytes with the frame bit clear; packets in flight
-       are lost; every beam is muted.
+       are lost; every beam is muted; both golden banks count as unwritten.
    * - First ``clk_ring`` edge after ``rst_ring_n`` rises, with a header
      - the packet is lost if its header arrives before the node's
        synchronized release (four or five clocks); the first header after it is

@@ -68,9 +68,13 @@ Each valid sample with tag ``t`` is compared with the expected tag ``e``
      - Action
    * - ``t = e``
      - the sample fills slot ``t``
-   * - ``t > e``
+   * - ``t > e``, except the next case
      - slots ``e`` to ``t-1`` get a zero sample and the input fault flag of
        their beams; the sample fills slot ``t``
+   * - ``t = 3``, ``e = 0``, captured one to three clocks after the tag 3
+       that closed the previous rotation
+     - a repeated sample of beam 3: it is dropped, beam 3 gets the input
+       fault flag, ``e`` stays 0 and no rotation is handed over
    * - ``t = e - 1``
      - a repeated sample: slot ``t`` is set to zero and beam ``t`` gets the
        input fault flag; ``e`` is unchanged
@@ -87,6 +91,21 @@ other beams keep their frame alignment.
 
 The source must not complete rotations faster than one in four clocks on
 average; a stopped beam's slot is normally sent with ``samp_valid`` low.
+
+Repeated tag 3. A tag 3 at ``e = 0`` has two readings: a second copy of
+the beam 3 sample that closed the rotation, or a rotation in which beams 0
+to 2 stopped. The clock spacing tells them apart. A source whose beams 0 to
+2 stopped still sends their slots with ``samp_valid`` low, so its tag-3
+samples are captured four or more clocks apart, and such a sample is taken
+as a rotation with beams 0 to 2 stopped (the ``t > e`` case). A tag 3 one
+to three clocks after the closing one cannot belong to such a rotation, so
+it is taken as a repeat: only beam 3 is flagged and the rotation count,
+and with it every beam's frame grid, is unchanged. The three clocks count
+from the closing sample, and a repeat does not restart them. Release 1.1
+took every tag 3 at ``e = 0`` as a rotation with beams 0 to 2 stopped, so a
+repeated beam 3 sample gave beams 0 to 2 a zero sample and a fault flag,
+passed the copy unflagged and moved every beam's frame grid by one rotation
+until ``rst_samp_n``.
 
 Frame alignment. Rotations are counted from 0 after reset. The sample of
 beam ``b`` in rotation ``r`` carries ``in_first`` when ``r mod 64 = 16 b``.
@@ -335,6 +354,32 @@ that holds for any input and each of the three checksums. An inversion of
 bit 13 in any one stage 1 result changes checksum 1 by at least 2.5 times
 this tolerance. The study is in ``model/README.rst``.
 
+Configuration copies. The checks use clk_samp copies of ``CHECK_ENABLE``,
+``TOL_ENERGY`` and ``TOL_CHECKSUM``. Each enable bit is a static level that
+passes its own two-register synchronizer, without a toggle, and is used in
+the clock in which the verdict is loaded. A verdict loaded within three
+clk_samp clocks of a change may therefore use the old or the new bit, and
+two bits changed by one write may take effect one clock apart. The two
+tolerances cross as a pair by a toggle: the clk_ring side inverts it at a
+ring write of either tolerance and at a refresh every 256 clk_ring clocks
+(10.24 us), and the clk_samp side loads both copies from the clk_ring
+registers when the synchronized toggle differs from the last one taken. A
+refresh in the clock of a tolerance write is that write's own toggle. An
+upset of a copy thus lasts until the next refresh at most.
+
+No verdict uses a torn tolerance. The copies are loaded at the third or
+fourth clk_samp edge after the clk_ring edge that inverted the toggle (the
+fourth where the first synchronizer register goes metastable), 14.8 to
+29.6 ns after it. A clk_ring tolerance register changes only in the clock of a
+ring write to it, which inverts the toggle in that clock, so the next
+change comes one clk_ring period (40 ns) after a toggle at the earliest,
+after the load. Each load takes whole values, and a toggle level lasts at
+least 40 ns, so two toggles in consecutive clk_ring clocks are both seen
+and taken in order. Release 1.1 loaded the copies only at a ring write, so
+an upset lasted until the next tolerance write or ``rst_ring_n``. An upset
+of bit 31 of the checksum copy, for example, kept checksum 1 from ever
+failing.
+
 Accumulator parity. Every accumulator and latched check register (the two
 energy accumulators, the latched ``E_in``, the input and output checksum
 accumulators and the latched ``D'_i``) carries an even parity bit written
@@ -442,14 +487,19 @@ bank select, and from a ring write to the golden bank that it uses, until
 the end of a scrub pass that started after that event and wrote all 256
 of its words. A ring write mutes at once, because the pass in progress may
 carry the new word to the partition. A frame of a beam is emitted, and its
-verdict passed to the fault collector, only if the beam was unmuted both
-when the frame's first sample was handed over and when its first output
-reached the top. The mute state is kept in clk_ring by the scrubber and
-reaches the reorder buffer through a two-register synchronizer, two or
-three clk_samp clocks after it changes. It is sampled at the clock in
-which the distributor hands the frame's first sample to the partitions and
-at the clock in which the frame's first output is written into the
-reorder buffer.
+verdict passed to the fault collector, only if the beam stayed unmuted in
+every clock from the hand-over of the frame's first sample to the writing
+of its first output into the reorder buffer. The mute state is kept in
+clk_ring by the scrubber and reaches the reorder buffer through a
+two-register synchronizer, two or three clk_samp clocks after it changes.
+The reorder buffer records a frame as unmuted at its hand-over, clears the
+record of both frames of a beam in every clock in which the beam is muted,
+and tests it again at the first output. In steady traffic the two ends are
+about 360 clocks apart, but a pause of the sample stream can hold a frame
+between them for any time. Release 1.1 sampled the mute state only at the
+two ends, so a frame held across a bank switch or a rewrite of a word in
+use by such a pause left valid and unflagged with branches filtered by two
+coefficient sets.
 
 Scrubber. The golden copy holds two banks of 256 coefficient words, bank 0
 at golden addresses 0 to 255 and bank 1 at 256 to 511, each word
@@ -459,9 +509,91 @@ addresses 0 to 255 back to back. At each address it reads both banks,
 corrects a single error and writes the corrected word back, and sends each
 partition the word of the bank that its beam uses. A double error is
 counted, its golden address recorded, and neither the write-back nor the
-partition write is done, so the partition keeps its last good word. A pass
-takes about 40 us at 25 MHz, well inside the 100 us limit. The bank select
+partition write is done, so the partition keeps its last good word. Errors
+are counted and corrected in checked banks only (below). The bank select
 bits are latched at the start of each pass.
+
+Pass timing. A word's handshake (Coefficient crossing) takes 4 to 6
+clk_ring clocks from one ``coef_req`` toggle to the next: the partition's
+clk_ring input register, two clk_samp synchronizer registers, a clock to
+capture, the write (a clock later where the filter reads that address), and
+two clk_ring synchronizer registers for the acknowledge. The golden reads
+run up to two addresses ahead, and the port needs at most 5 clocks per
+address (two reads, two write-backs and one ring access, since a ring
+packet takes six clocks), so a word never takes more than 6. The first
+toggle comes 5 clocks after the start of the pass, 6 where a ring access
+takes the clock of the first read, and the pass ends with the last
+acknowledge, so a pass takes 1,029 clocks (41.2 us) at 4 clocks per word
+and 1,542 clocks (61.7 us) at most. The testbench's ``scrub`` run measures
+42.3 us. Passes follow each other with one clock between them, so in normal
+operation a coefficient word is rewritten at least every 1,543 clk_ring
+clocks (61.7 us), against the 100 us limit.
+
+Pass watchdog. The scrubber counts the clocks of a pass in which the
+partitions are out of reset, as the scrubber sees them. A pass that has run
+2,048 such clocks (81.9 us), a third more than the longest normal pass, is
+abandoned. The fetch, the scrub reads in flight, the two-entry queue, the
+address reservation and the waiting and resend state of every lane are
+cleared, and the synchronized ``coef_ack`` levels become the references, so
+that the next request is seen as new. An abandoned pass sets no beam loaded
+and leaves the loaded flags as they are. The next pass starts in the
+following clock at address 0 and sends again the words that were waiting.
+``SCRUB_STATUS[15:8]`` counts abandoned passes and ``FAULT_FLAGS[21]`` is
+set. A clk_samp reset holds the count, since no word can be written during
+it.
+
+A pass is also abandoned, in the same way, in the clock after a word has
+arrived for the full two-entry queue. Only an upset of the address
+reservation count can cause this. The count is normally 0 to 2, and an
+upset that moves it by two has one of two effects. From 0 to 2 it stops the
+fetch, and the watchdog abandons the pass. From 2 to 0, or from 1 to 3,
+which the count takes as one below zero, it lets the fetch run two
+addresses further ahead than the queue can hold. The queue then overflows
+at the next word that arrives before a pop, overwriting a queued word whose
+address the pass would otherwise skip and still complete. Where the pass
+ends before the queue overflows, it completes with every word sent, but the
+count is left two high, so the next pass stops at its start and is
+abandoned by the watchdog. A pass abandoned at an overflow can leave one
+request in flight. Its acknowledge is synchronized within 5 clocks of the
+request, and the next pass makes its first request 6 clocks after the
+abandon at the earliest, taking the acknowledge levels as its references
+then, so the late acknowledge is never taken for the new word's.
+
+One upset that stops a pass or overflows its queue (of the partition's
+settle count inside the toggle's synchronizer window, of a lane's waiting
+flag between passes, or of the reservation count) costs one abandoned pass
+of at most 2,048 clocks, and every pass that completes has sent all 256
+words. The longest time
+between two rewrites of one word is then 3,592 clk_ring clocks (143.7 us):
+the rest of the last full pass and the next pass up to that word take at
+most 1,536 + 6 clocks, the abandoned pass 2,048 and the gaps between the
+passes 2. This exceeds the 100 us limit once for each such upset. Release
+1.1 had no watchdog and no overflow check. An upset that stopped a pass
+stopped the passes for good, with ``SCRUB_STATUS[4]`` high, the pass count
+frozen and no flag, and the coefficient SRAMs were not rewritten again
+until a reset. An overflow skipped addresses in a pass that completed, so
+a beam switched to the other bank by that pass could become loaded with
+words of the old bank.
+
+Checked banks. The scrubber checks a bank once the ring has written a word
+into it since ``rst_ring_n`` (any ``GOLD_WDATA`` write, raw writes
+included), and while ``SCRUB_CTRL.enable`` is set and a beam is set to it.
+No bank is checked after reset, and bank 0, which every beam uses from
+reset, becomes checked when scrubbing is enabled. If the enable is cleared
+during a pass, the rest of that pass checks the written banks only. An
+unchecked bank is read at every address as before, but its single errors
+are neither counted nor written back and its double errors are neither
+counted, recorded in ``DED_ADDR`` nor flagged. ``SCRUB_STATUS[7:6]`` shows
+the checked banks. The power-up data of a bank that is never loaded then
+gives no errors, while a standby bank that software has loaded is checked,
+so its own corruption is seen before it is switched in. The logic costs two
+registers and a few gates at the top. Writing both banks at bring-up, as the
+integration notes still do, avoids the power-up errors without logic, at
+256 more ring writes (1,536 clk_ring clocks, 61.4 us), but a bring-up that
+skips the unused bank would again count its errors in ``SCRUB_ERRORS``, set
+flag 20 within a pass of each clear and overwrite ``DED_ADDR``, and masking
+flag 20 would hide a real double error in the bank in use. Release 1.1
+checked both banks always, with those results.
 
 SEC-DED code. Data bit ``d[i]`` (``i = 0 .. 31``) has position ``pos(i)``,
 the ``i``-th integer from 3 upwards that is not a power of two (3, 5, 6, 7,
@@ -504,7 +636,8 @@ current toggle level as its reference without acting on it; the scrubber
 then sends the word again.
 
 Fault collector. Three copies, each voted from the majority of the three,
-hold sticky flags by beam and class, the failing verdict count, and drive
+hold sticky flags by beam and class, for a golden double error and for an
+abandoned scrub pass, the failing verdict count, and drive
 ``fault_irq`` (level, high while an unmasked flag is set). ``fault_irq`` is
 loaded at most 5 clocks after the top's pin of a partition sees
 ``chk_valid`` with a failing class, so the frame verdict reaches the pin at
@@ -567,6 +700,7 @@ paths.
    * - ``rst_ring_n``
      - ring nodes, ring registers (tolerances, enables, mask, bank
        selects), the scrubber and its counters restart; every beam is
-       muted until a full pass. Packets in flight are lost. The clk_samp
-       datapath keeps running, and its copies of the enables and
-       tolerances return to the reset values with the registers.
+       muted until a full pass, and both golden banks count as unwritten.
+       Packets in flight are lost. The clk_samp datapath keeps running,
+       and its copies of the enables and tolerances return to the reset
+       values with the registers.
