@@ -3,6 +3,7 @@
 
 import argparse
 import datetime
+import glob
 import hashlib
 import os
 import re
@@ -172,14 +173,14 @@ def manifest(args):
         tree = "clean" if changed == "" else "with changes to tracked files"
         commits.append(f"{label:<12} {commit} ({tree}, {os.path.abspath(git(repo, 'rev-parse', '--show-toplevel'))})")
 
+    # each configuration's last verdict in the logs of make signoff, which may hold several
     verdicts = []
-    for level in args.levels:
-        log = os.path.join(args.signoff, f"signoff-{level}.log")
-        lines = []
-        if os.path.isfile(log):
-            lines = [line.strip() for line in open(log) if line.startswith("SIGNOFF ")]
+    logs = sorted(glob.glob(os.path.join(args.signoff, "*.log")))
+    for name in args.configs or args.levels:
+        pattern = re.compile(r"^SIGNOFF \S+ " + re.escape(name) + ":")
+        lines = [line.strip() for log in logs for line in open(log) if pattern.match(line)]
         if not lines:
-            return fail(f"{level}: no sign-off verdict in {log}; no manifest written")
+            return fail(f"{name}: no sign-off verdict in {args.signoff}; no manifest written")
         verdicts.append(lines[-1])
 
     rows = [(os.path.relpath(path, args.out), os.path.getsize(path), sha256(path)) for path in sorted(args.views)]
@@ -236,6 +237,8 @@ def main():
     step.add_argument("--signoff", required=True, help="folder of the sign-off logs of make signoff")
     step.add_argument("--run", required=True)
     step.add_argument("--levels", nargs="+", required=True)
+    step.add_argument("--configs", nargs="*", default=[],
+                      help="sign-off configurations whose verdicts the manifest gives; default the levels")
     step.add_argument("--views", nargs="+", required=True)
     step.set_defaults(action=manifest)
 

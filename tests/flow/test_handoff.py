@@ -374,9 +374,10 @@ def checkout(tmp_path):
     return folder, [folder / "build/handoff" / name for name in views]
 
 
-def run_manifest(folder, views, levels=("small",)):
+def run_manifest(folder, views, levels=("small",), configs=()):
     return run(folder, "manifest", "--out", folder / "build/handoff", "--build", folder / "build",
-               "--signoff", folder / "build/signoff", "--run", "runs/001-test", "--levels", *levels, "--views", *views)
+               "--signoff", folder / "build/signoff", "--run", "runs/001-test", "--levels", *levels,
+               "--configs", *configs, "--views", *views)
 
 
 def test_manifest_lists_size_and_digest(tmp_path):
@@ -437,6 +438,27 @@ def test_manifest_without_signoff_log_fails(tmp_path):
     code, output = run_manifest(folder, views, levels=("small", "other"))
     assert code == 1
     assert "other: no sign-off verdict in" in output
+    assert not (folder / "build/handoff/MANIFEST.txt").exists()
+
+
+def test_manifest_takes_each_configuration_from_a_shared_log(tmp_path):
+    folder, views = checkout(tmp_path)
+    (folder / "build/signoff/signoff-both.log").write_text(
+        "SIGNOFF PASS small_eco1: 30 passed\nSIGNOFF FAIL small_eco: 2 failed\n")
+    code, output = run_manifest(folder, views, configs=("small", "small_eco1"))
+    assert code == 0, output
+    lines = (folder / "build/handoff/MANIFEST.txt").read_text().splitlines()
+    assert "sign-off     SIGNOFF PASS small: 29 passed" in lines
+    assert "sign-off     SIGNOFF PASS small_eco1: 30 passed" in lines
+    assert not any("small_eco:" in line for line in lines)
+
+
+def test_manifest_without_verdict_of_a_configuration_fails(tmp_path):
+    folder, views = checkout(tmp_path)
+    (folder / "build/signoff/signoff-both.log").write_text("SIGNOFF PASS small_eco1x: 30 passed\n")
+    code, output = run_manifest(folder, views, configs=("small", "small_eco1"))
+    assert code == 1
+    assert "small_eco1: no sign-off verdict in" in output
     assert not (folder / "build/handoff/MANIFEST.txt").exists()
 
 
