@@ -56,15 +56,16 @@ $(BUILD)/equivalence/$(2)/passed: $(BUILD)/equivalence/$(2)/inputs.sha256 $(3)
 endef
 
 # equivalence of netlist $(4) of level $(1) with its netlist $(3), as check $(2); the two
-# checks together prove a layout's netlist equal to the RTL.
+# checks together prove a layout's netlist equal to the RTL. $(5) adds the views of blocks
+# that both netlists hold, compared at their pins.
 define netlist_equivalence_rule
 $(BUILD)/equivalence/$(2)/inputs.sha256: always $(3) $(4)
-	$$(call content_stamp,$(3) $(4) $$($(1)_LIBS) tools/eqcheck_job.py,$$(EQUIV_VERSION) $$($(1)_CLOCKS))
+	$$(call content_stamp,$(3) $(4) $$($(1)_LIBS) $(5) tools/eqcheck_job.py,$$(EQUIV_VERSION) $$($(1)_CLOCKS))
 
 $(BUILD)/equivalence/$(2)/passed: $(BUILD)/equivalence/$(2)/inputs.sha256 $(3) $(4)
 	@rm -rf $$(@D)/in $$@ && mkdir -p $$(@D)/in
 	python3 tools/eqcheck_job.py --top $(1) --golden $(3) --netlist $(4) --folder $$(@D) --remove-port scan_out \
-	  --clock $$($(1)_CLOCKS) --constant scan_en=0 --liberty $$($(1)_LIBS) --threads $$(THREADS)
+	  --clock $$($(1)_CLOCKS) --constant scan_en=0 --liberty $$($(1)_LIBS) $(5) --threads $$(THREADS)
 	cd $$$$(realpath $$(@D)) && $$(EQUIV) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$$$?; tail -5 eqcheck.log; exit $$$$status
 	@touch $$@
