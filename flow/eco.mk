@@ -68,12 +68,19 @@ eco1-route-beam:
 	$(MAKE) --no-print-directory $(ECO_DIR)/patch/pfb_beam/edits.tcl
 	$(ECO_ROUTE) ROUTE_DESIGN=pfb_beam ECO_START=$(BUILD)/route/pfb_beam/9_final \
 	  ECO_SCRIPT=$(ECO_DIR)/patch/pfb_beam/edits.tcl gds views
+	$(MAKE) --no-print-directory $(BUILD)/equivalence/pfb_beam_$(ECO)_routed/passed
 
 eco1-route-top: eco1-route-beam
 	$(MAKE) --no-print-directory route-top
 	$(MAKE) --no-print-directory $(ECO_DIR)/patch/pfb_top/edits.tcl
 	$(ECO_ROUTE) ROUTE_DESIGN=pfb_top ECO_START=$(BUILD)/route/pfb_top/9_final \
 	  ECO_SCRIPT=$(ECO_DIR)/patch/pfb_top/edits.tcl gds views
+	$(MAKE) --no-print-directory $(BUILD)/equivalence/pfb_top_$(ECO)_routed/passed
+
+# The edited netlist of each level is proved equal to the new synthesis at once, so that an
+# endpoint that the patch left out stops the ECO here rather than at sign-off.
+$(eval $(call netlist_equivalence_rule,pfb_beam,pfb_beam_$(ECO)_routed,$(ECO_DIR)/synth/pfb_beam/pfb_beam.v,$(ECO_DIR)/route/pfb_beam/9_final.v))
+$(eval $(call netlist_equivalence_rule,pfb_top,pfb_top_$(ECO)_routed,$(ECO_DIR)/synth/pfb_top/pfb_top.v,$(ECO_DIR)/route/pfb_top/9_final.v,$(ECO_DIR)/route/pfb_beam/pfb_beam_slow.lib))
 
 eco1-trunks:
 	@status=0; \

@@ -19,7 +19,12 @@ import re
 import sys
 
 WORD = (1 << 64) - 1
-ROUNDS = 16
+
+# Rounds of 64 vectors: half with each leaf 1 at random, the rest with leaves mostly 0 or
+# mostly 1, since a rare event (a count at one value, a tag at one rotation) needs many
+# leaves at once.
+ROUNDS = 128
+UNIFORM_ROUNDS = 64
 SCAN_PINS = ("SCD", "SCE")
 
 
@@ -212,6 +217,27 @@ class Design:
                     found[("port", name, position)] = bit
         return found
 
+    def leaves(self, bit):
+        """The leaves that a bit's cone reads."""
+        found = set()
+        seen = set()
+        stack = [bit]
+        while stack:
+            bit = stack.pop()
+            if isinstance(bit, str) or bit in seen:
+                continue
+            seen.add(bit)
+            key = self.leaf_key(bit)
+            if key is not None:
+                found.add(key)
+                continue
+            name = self.net.driver[bit][0]
+            cell = self.net.cells[name]
+            for pin, bits in cell["pins"].items():
+                if cell["dirs"].get(pin) != "output":
+                    stack.extend(bits)
+        return found
+
     def cone(self, bit, matches=None):
         cells = set()
         stack = [bit]
@@ -259,7 +285,11 @@ def compare(old, new, routed, rounds):
             if key[0] == "const":
                 return WORD if key[1] == "1" else 0
             if key not in table:
-                table[key] = rng.getrandbits(64)
+                word = rng.getrandbits(64)
+                if round_index >= UNIFORM_ROUNDS:
+                    other = rng.getrandbits(64)
+                    word = word & other if round_index % 2 else word | other
+                table[key] = word
             return table[key]
 
         old_values = old.evaluate(leaf_value)
@@ -281,6 +311,14 @@ def compare(old, new, routed, rounds):
         for bit, word in routed_values.items():
             routed_signature.setdefault(bit, []).append(word)
     removed = set(old_ends) - set(new_ends)
+
+    # An endpoint whose cone reads other leaves than before is patched whatever the vectors
+    # showed, since the values may differ only in a state that no vector reached.
+    for key, bit in new_ends.items():
+        if key in differ or key not in old_ends:
+            continue
+        if new.leaves(bit) != old.leaves(old_ends[key]):
+            differ.add(key)
 
     # A routed net stands in for a new one only where their values agree on every
     # vector and are neither nearly always 0 nor nearly always 1, since a rare event
