@@ -8,25 +8,34 @@ contains the four partitions ``pfb_beam`` and 19 SRAM macros. The function
 is given in the specification, and the ports, the register ring and its
 register map in the interface specification.
 
-Every figure below that a layout gives comes from the release run
-``runs/019-release-signoff`` (release 1.1) and stands in a generated table under
-``doc/tables/``, which names its generator and that run. After a release
-run, one command refreshes them all (see Refreshing the tables).
+Release 1.2 is release 1.1 with ECO 1, a functional change made on the
+routed databases of both levels (implementation plan, ECO 1). Ports, pins,
+pin order and outline are unchanged. Every figure below that a layout gives
+stands in a generated table under ``doc/tables/``, which names its
+generator and run. The tables still give the release 1.1 run
+``runs/019-release-signoff`` until they are regenerated from the release
+1.2 run, and one command refreshes them all (see Refreshing the tables).
 
 Hand-off views
 --------------
 
 ``make handoff`` runs after ``make signoff`` and copies the views of both
-levels from that run into ``build/handoff/`` (``HANDOFF_DIR``), one folder
-for each level. It builds no layout: a view that the run did not leave, or
+ECO'd levels (release 1.2) from that run into ``build/handoff/``
+(``HANDOFF_DIR``), one folder for each level. The ECO stage writes them
+from the ECO'd routed databases as the finish stage does for a built
+level, and sign-off checks each ECO'd level in a configuration of its own
+(``signoff/pfb_beam_eco1.toml`` and ``signoff/pfb_top_eco1.toml``).
+``HANDOFF_ECO=`` with no value hands off release 1.1's levels instead. The
+hand-off builds no layout: a view that the run did not leave, or
 an empty one, stops it with the file's name. The layout files and the
 constraints must also match the SHA-256 that sign-off recorded for them in
 the run, so a run cannot be handed off with constraints that have changed
 since. ``MANIFEST.txt`` lists every file with its size and SHA-256, the
 run's record and build folder, the commit that built the run and the one
 that wrote the hand-off, each with the state of its checkout, and the
-sign-off verdict of each level. The folder ``work/`` beside them holds the
-logs of the hand-off's own checks and is not part of the hand-off.
+sign-off verdict of each configuration. The folder ``work/`` beside them
+holds the logs of the hand-off's own checks and is not part of the
+hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +67,7 @@ logs of the hand-off's own checks and is not part of the hand-off.
    * - ``LEVEL.trunks.txt``
      - clock trunk report of the routed level
    * - ``LEVEL.scan_chains.txt``
-     - scan chains as stitched in the layout
+     - scan chains as stitched in the layout, with the ECO's flops added
 
 The top's LEF and Liberty serve the chip's own floorplan and timing. For
 timing with the block flat, read the kit's cell and SRAM Liberty of one
@@ -72,9 +81,9 @@ budgets from the mean clock arrival at the level's registers, which the
 sign-off command's helper finds in the routed database when the
 constraints are read. That helper belongs to the sign-off machine and is
 not shipped. The hand-off therefore carries resolved constraints. For each
-mode and corner, the register that the helper chose in the release run is
-taken from sign-off's record of the constraints as read, and written into a
-copy of the constraints as ``-reference_pin``. The register can differ
+mode and corner, the register that the helper chose in the level's
+sign-off run is taken from sign-off's record of the constraints as read,
+and written into a copy of the constraints as ``-reference_pin``. The register can differ
 between corners, so there is one file for each mode and corner. Each copy
 sets ``::SIGNOFF_ROLE`` to its corner's role, which selects the derates of
 ``grade.tcl``, and sources ``grade.tcl`` from its own folder. A session on
@@ -83,7 +92,7 @@ the hand-off fails unless every reference register is a register's clock
 pin within 50 ps of its clock's mean arrival at that corner. The session
 reads the means within a picosecond of sign-off's, but sign-off's helper
 need not take the register nearest to the mean: at the top's slow corner
-it took a clk_ring register 36.7 ps off it in the release run.
+it took a clk_ring register 36.7 ps off it in the release 1.1 run.
 
 Outline, keep-out and pins
 --------------------------
@@ -279,6 +288,13 @@ A source must not rely on the first or the last edge of either range. A
 reset of one domain leaves the other running, and the coefficient handshake
 recovers on its own, as the interface specification gives it.
 
+After ``rst_ring_n`` the ring registers hold their reset values, so the
+configuration is written again (Bring-up, step 3). The golden copy keeps
+its data, but the scrubber's record of written banks is cleared, and a
+standby bank counts as unwritten until one of its words is written again
+or a beam selects it. Until then its errors are not seen. To have it
+checked, software writes one of its words again with the value it holds.
+
 Bring-up
 ~~~~~~~~
 
@@ -288,20 +304,178 @@ is loaded and scrubbed into the partitions.
 
 1. Start both clocks, assert ``rst_samp_n`` and ``rst_ring_n`` together,
    and release them. ``scan_en`` and ``test_mode`` stay low.
-2. Write the golden copy through the ring: set ``GOLD_ADDR`` to 0, then
-   write ``GOLD_WDATA`` 256 times for bank 0, and 256 times more for bank 1
-   if it is used. The block computes the check bits.
+2. Write the golden copy through the ring. Set ``GOLD_ADDR`` to 0 and
+   write ``GOLD_WDATA`` 512 times, 256 words for bank 0 and 256 for bank 1,
+   whether bank 1 is used or not. The block computes the check bits, and
+   ``SCRUB_STATUS[7:6]`` then reads 11.
 3. Write the bank of each beam and the enable bit in ``SCRUB_CTRL``, and
    any tolerances, enables and fault mask that differ from their reset
    values.
 4. Wait until ``SCRUB_STATUS`` shows every beam loaded (one pass, 42.3 us
    in the testbench's ``scrub`` run), then send samples.
+5. Start the configuration read-back (see Configuration read-back).
+
+The scrubber checks a bank only once the ring has written it since
+``rst_ring_n``, or while scrubbing is enabled with a beam on that bank, so
+an unused bank left with its power-up data raises no error. Bank 1 is
+written all the same, because a standby bank that is checked shows its
+own corruption in ``SCRUB_ERRORS``, ``DED_ADDR`` and flag 20 before a beam
+is switched to it. Its 256 writes take 1,536 ring clocks (61.4 us) at each
+bring-up, since a ``GOLD_WDATA`` write is one six-byte packet and the ring
+moves a byte a clock. The logic that makes an unwritten bank harmless
+costs two flops and a few gates. A fix by procedure alone would have cost
+the same writes and would fail whenever a bring-up left them out.
+
+Release 1.1 checks both banks always, so there bank 1 must be written. An
+unwritten bank 1 gives double errors in every pass, ``fault_irq`` rises
+again within a pass of every clear, ``DED_ADDR`` is overwritten, and
+masking flag 20 to quiet it would hide a real double error in bank 0.
+
+Operation
+---------
+
+A beam's bank is switched by writing its bit in ``SCRUB_CTRL``, and a
+coefficient is changed by writing its golden word. A switch mutes the beam
+from the start of the next pass, and a write into a bank in use mutes it at
+once, until a pass has written all 256 of its words (interface
+specification, Contention and ordering). A frame is emitted only if its
+beam stayed loaded from the hand-over of its first sample to its first
+output, so a frame that a pause of ``samp_valid`` holds across a mute is
+dropped. Release 1.1 tested the mute only at those two points, and emitted
+such a frame, filtered with both coefficient sets, when the beam was
+loaded again before the samples resumed.
+
+A stopped beam's slot is sent with ``samp_valid`` low. A tag 3 captured
+one to three clocks after the tag 3 that closed a rotation is taken as a
+repeat of beam 3, which is dropped and flags beam 3 alone. A tag 3 four or
+more clocks after it is a rotation in which beams 0 to 2 stopped, and
+gives them a zero sample and a flag. Release 1.1 took both as the second
+case, so a repeated beam 3 sample flagged beams 0 to 2 and moved every
+beam's frame grid by one sample until ``rst_samp_n``.
+
+Faults
+~~~~~~
 
 ``fault_irq`` is a level, high while any unmasked flag in ``FAULT_FLAGS``
 is set. The handler reads ``FAULT_FLAGS``, writes back the bits it has
 handled to clear them, and reads the partitions' counters where needed. A
 golden double error (flag 20) means that the golden word at ``DED_ADDR``
 must be written again. The partitions keep their last good word meanwhile.
+
+ECO 1 added the register bits below. In release 1.1 they read 0, and
+writes to bit 21 are ignored.
+
+.. list-table:: Register bits added by ECO 1
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Register
+     - Bits
+     - Content
+   * - ``SCRUB_STATUS`` (0x02)
+     - [6], [7]
+     - bank 0 and bank 1 checked, that is written by the ring since
+       ``rst_ring_n`` or selected for a beam while scrubbing is enabled
+   * - ``SCRUB_STATUS`` (0x02)
+     - [15:8]
+     - scrub passes abandoned since ``rst_ring_n``, saturating at 255
+   * - ``FAULT_FLAGS`` (0x10)
+     - [21]
+     - scrub pass abandoned, cleared by writing 1
+   * - ``FAULT_MASK`` (0x11)
+     - [21]
+     - 1 keeps flag 21 from ``fault_irq``
+
+Flag 21 is set when the scrubber abandons a pass that has run 2,048 ring
+clocks (81.9 us) without completing, or whose word queue has overflowed.
+One upset in the scrubber or in a partition's coefficient handshake can
+cause it. The next pass starts in the following clock at address 0 and
+sends every word again, so the handler only clears and records the flag.
+Across one abandoned pass every coefficient word is still rewritten within
+3,592 ring clocks (143.7 us), against 1,543 (61.7 us) in normal operation.
+Flag 21 should stay unmasked, because nothing else shows a lost pass. If
+it is set again before the passes-completed count in
+``SCRUB_STATUS[31:16]`` has moved, no pass is completing and the
+coefficient SRAMs are not being rewritten, which the chip must treat as a
+failure of the block. In release 1.1 a pass stopped by such an upset never
+ended, with ``SCRUB_STATUS[4]`` high, the pass count frozen and no flag.
+
+Configuration read-back
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration registers of both levels are single flops, and an upset
+of one changes the block's behaviour without a flag. Software reads them
+back and writes again every one that differs from the value it last
+wrote. A read returns the clk_ring register. Upsets of the clk_samp copies
+need no software. The tolerance copies are loaded again at every refresh
+(10.24 us), and an upset of an enable copy lasts two clocks, because its
+synchronizer samples the ring register in every clock.
+
+.. list-table:: Registers read back
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Register
+     - Level
+     - Effect of an upset
+   * - ``SCRUB_CTRL`` [0]
+     - top
+     - no pass starts after the one in progress
+   * - ``SCRUB_CTRL`` [7:4]
+     - top
+     - the beam is muted for a pass and then loaded from the other bank
+   * - ``FAULT_MASK``
+     - top
+     - a flag no longer raises ``fault_irq``
+   * - ``GOLD_CHECK`` [31]
+     - top
+     - the next ``GOLD_WDATA`` writes take the raw check bits
+   * - ``CHECK_ENABLE``
+     - each partition
+     - one class of check stops, or a stopped one runs
+   * - ``TOL_ENERGY``, ``TOL_CHECKSUM``
+     - each partition
+     - a check is loosened or fails nearly every frame, from the next
+       refresh
+
+The requirements give no upset rate, so the interval follows from the
+time limits that they do give. The frame verdict limit of 12 clocks is out
+of reach of any read-back, since one ring read takes 11 ring clocks from
+its first byte to the last byte of its answer, so an upset of
+``FAULT_MASK``, ``CHECK_ENABLE`` or a tolerance changes verdicts until the
+next read whatever the interval. The 100 us scrub limit sets it, through
+the enable bit. When an upset clears the enable, the pass in progress
+finishes and no other starts, so each word waits beyond the longest normal
+gap of 1,543 ring clocks (specification, Checkers) for as long as the
+upset stands, and one clock more for the next pass to start. Of the 2,500
+ring clocks in 100 us, that leaves 956 (38.2 us) from the upset to the
+write that restores the enable.
+
+Software therefore reads each register of the table at least every 30 us
+(750 ring clocks), and writes a differing value back within 5 us (125
+clocks) of the answer. The answer is back 11 clocks after the read
+starts, and a write to a top register takes effect 7 clocks after its
+first byte, so the enable is set again at most 750 + 11 + 125 + 7 = 893
+clocks after the upset, and every coefficient word is rewritten within
+1,543 + 893 + 1 = 2,437 ring clocks (97.5 us). The 15 reads, three at the
+top and three in each partition, take 90 of every 750 ring clocks.
+
+A bank bit is taken at the start of the next pass, and the beam is loaded
+from the other bank at the end of that pass, at least 1,030 clocks after
+the upset, because a pass takes at least 1,029. The restoring write comes
+before that, so the pass after it switches the beam back while it is
+muted, and no frame filtered with the other bank is emitted.
+``SCRUB_STATUS`` can show the beam loaded for one ring clock between the
+two passes.
+
+``GOLD_CHECK`` is also written to 0 before every golden-copy update that is
+not meant to be raw. When ``FAULT_MASK`` reads wrong, ``FAULT_FLAGS`` is
+read as well, and every flag that the intended mask leaves open is handled
+as if ``fault_irq`` had risen. Release 1.1 loads the tolerance copies only
+at a ring write, so there an upset of a copy stands until the next
+tolerance write, and the read-back cannot see it. Software for release 1.1
+therefore also writes one tolerance again in every sweep, which reloads
+both copies.
 
 Scan test
 ---------
@@ -344,6 +518,48 @@ low. The chains end on flops with an asynchronous reset, so ``scan_out`` is
 known after reset.
 
 .. include:: tables/scan_chains.rst
+
+The table above gives release 1.1's chains, and will be regenerated from
+the release 1.2 run. The lengths after ECO 1, which put each new flop on a
+chain of its own clock, are the following. Partition ``i``'s chains are on
+bits ``6 i`` to ``6 i + 5`` as before.
+
+.. list-table:: Scan chains after ECO 1, 20,373 flops in all
+   :header-rows: 1
+   :widths: 26 14 14 14
+
+   * - Chains
+     - Clock
+     - Flops
+     - Release 1.1
+   * - partitions, chains 0, 2 and 4
+     - ``clk_samp``
+     - 831
+     - 831
+   * - partitions, chains 1 and 3
+     - ``clk_samp``
+     - 832
+     - 832
+   * - partitions, chain 5
+     - ``clk_ring``
+     - 332
+     - 324
+   * - ``pfb_top`` chain 24
+     - ``clk_samp``
+     - 703
+     - 691
+   * - ``pfb_top`` chain 25
+     - ``clk_samp``
+     - 690
+     - 690
+   * - ``pfb_top`` chain 26
+     - ``clk_ring``
+     - 499
+     - 498
+   * - ``pfb_top`` chain 27
+     - ``clk_ring``
+     - 525
+     - 498
 
 A test session follows the scan protocol of the interface specification.
 ``scan_en`` and ``test_mode`` change only in cycles without clock pulses,
@@ -418,12 +634,14 @@ Timing views
    * - SDC
      - one file a mode and corner
      - reference registers that sign-off chose at that corner in the
-       release run
+       level's sign-off run
      - none
 
-The Liberty views are written from the functional constraints without the
-driving cells. ``scan_en`` is left free, so that the views hold the scan
-paths, and ``test_mode`` is held at 0, so that a reset pin's arcs end at
+In release 1.2 the ECO stage writes every view from the ECO'd database of
+its level, and the top's views take the ECO'd partition's view of the same
+corner. The Liberty views are written from the functional constraints
+without the driving cells. ``scan_en`` is left free, so that the views
+hold the scan paths, and ``test_mode`` is held at 0, so that a reset pin's arcs end at
 the reset synchronizers as in the functional mode. The reset pins' paths
 through the test-mode bypass to every clear are not in the views; flat
 timing of both levels covers them in shift and capture. Their constraints read the grade with the
@@ -436,8 +654,10 @@ figure here rests on a typical-only SRAM model.
 Sign-off coverage
 -----------------
 
-The sign-off command checked both levels in the release run, and the
-hand-off's manifest gives each level's verdict. It covers the testbench on the RTL and the netlists, coverage and mutants,
+The sign-off command checks both ECO'd levels in the release run, each in
+its own configuration with the locked limits of its level, and the
+hand-off's manifest gives each configuration's verdict. It covers the
+testbench on the RTL and the netlists, coverage and mutants,
 equivalence, clock-domain crossings, setup and hold in all three modes at every
 corner, clock slew and skew, port budgets, slew, capacitance and fanout,
 placement, routing, antennas, the power grid and static IR drop, DRC and
@@ -475,6 +695,15 @@ Known weaknesses of the block:
 - The testbench sees the mute state only through ``SCRUB_STATUS`` reads,
   so frames handed over within one read spacing and four clocks of a mute
   change are neither required nor forbidden.
+- The scrubber keeps the last corrected word of each bank for its
+  write-back. An upset of that bank's write-back valid flag writes the word
+  again, which restores an old golden word if software has rewritten that
+  address since. The old word is a valid codeword, so nothing flags it.
+- An upset of a partition filter's sample queue pointers leaves the beam's
+  samples offset until ``rst_samp_n``.
+- ``FAULT_FLAGS`` and ``FAULT_COUNT`` read 0 in the first packet after
+  ``rst_ring_n``, while the flags and the count are kept. Software reads
+  them again from the second packet on.
 
 Refreshing the tables
 ---------------------

@@ -414,16 +414,21 @@ the frozen synthesis script.
 
 The edits on each routed database are found by ``scripts/eco_patch.py``.
 It flattens the frozen and the new synthesis netlists and the routed
-netlist, and simulates all three on the same 1,024 random values of their
+netlist, and simulates all three on the same 8,192 random values of their
 leaves (register outputs, macro outputs and input ports, named alike in
-all three). An endpoint (a register, macro or clock-gate input, or an
-output port) whose values differ, or that only the new netlist has, takes
-the new netlist's logic cone. The cone is copied into the database down to
-its leaves, or to a routed net that carries the same 1,024 values, which
-the cone then reuses. A net whose values are nearly all 0 or all 1 is never
-reused, because a rare event such as a counter's last state reads 0 on
-every random vector. Logic that no longer drives anything is swept. The
-equivalence and RTL checks of sign-off prove the result.
+all three). Half of the vectors set each leaf at random, and the other half
+set the leaves mostly to 0 or mostly to 1, so that states which need many
+leaves at once are reached. An endpoint (a register, macro or clock-gate
+input, or an output port) takes the new netlist's logic cone if its values
+differ, if its cone reads other leaves than before, or if only the new
+netlist has it. The cone is copied into the database down to its leaves,
+or to a routed net that carries the same 8,192 values, which the cone then
+reuses. A net whose values are nearly all 0 or all 1 is never reused,
+because a rare event such as a counter's last state reads 0 on every
+random vector. Logic that no longer drives anything is swept. Vectors can
+miss a difference (DR-50), so right after the ECO stage each edited level
+is proved equal to its new synthesis, and make stops on a difference. The
+equivalence and RTL checks of sign-off prove the final netlists again.
 
 ``flow/eco.tcl`` makes the edits on the database. Every new register is a
 scan flop. It takes the nearest clock leaf of its clock with a load to
