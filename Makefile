@@ -91,7 +91,7 @@ include flow/eco.mk
 # edits, the sign-off command on each of the four, the trunk reports, the testbenches and
 # the project's own checks. Every step runs, and the make fails if any of them failed.
 SIGNOFF_STEPS := synth layout-beam route-beam eco1-route-beam signoff-beams layout-top route-top eco1-route-top \
-  signoff-tops trunks eco1-trunks bench eco1-bench own-checks eco1-own-checks
+  signoff-tops trunks eco1-trunks bench eco1-bench eco1-on-release own-checks eco1-own-checks
 .PHONY: signoff $(addprefix signoff-step-,$(SIGNOFF_STEPS)) signoff-pfb_beam signoff-pfb_top trunks \
   signoff-pfb_beam_eco1 signoff-pfb_top_eco1 signoff-beams signoff-tops
 signoff:

@@ -143,3 +143,38 @@ eco1-check-bench-figures: eco1-src
 # the ECO's testbench in Verilator, as sign-off runs it
 eco1-bench: eco1-src
 	python3 scripts/run_bench.py --design $(ECO_DIR)/design.json --files $(ECO_DIR)/files.f --out $(ECO_DIR)/bench
+
+# The ECO's new and changed tests on release 1.1's RTL: the tests alone are applied to a
+# copy, and each run that covers a finding must fail there.
+ECO_RELEASE_SRC := $(ECO_DIR)/release_src
+ECO_TEST_PATCHES := $(filter-out eco/rtl.patch,$(ECO_PATCHES))
+ECO_FINDING_UNITS := scrub_upset reorder golden_unused tolerance_upset distributor
+ECO_FINDING_RUNS := test=bank_switch test=scrub test=input_faults
+.PHONY: eco1-on-release
+eco1-on-release:
+	rm -rf $(ECO_RELEASE_SRC) && mkdir -p $(ECO_RELEASE_SRC)
+	cp -r $(ECO_SOURCES) $(ECO_RELEASE_SRC)/
+	for patch in $(ECO_TEST_PATCHES); do patch -p1 -F0 -N -s -d $(ECO_RELEASE_SRC) < $$patch || exit 1; done
+	mkdir -p $(ECO_DIR)/release_design
+	python3 scripts/eco_design.py --src $(ECO_RELEASE_SRC) --out $(ECO_DIR)/release_design
+	@status=0; \
+	for unit in $(ECO_FINDING_UNITS); do \
+	  if $(MAKE) --no-print-directory -C $(ECO_RELEASE_SRC) -f $(CURDIR)/tools/unit.mk BUILD=$(CURDIR)/$(ECO_DIR)/release_unit \
+	      SIMULATOR=$(SIMULATOR) unit-rtl-$$unit > $(ECO_DIR)/release_unit_$$unit.log 2>&1; then \
+	    echo "release 1.1: unit $$unit passed, where it must fail"; status=1; \
+	  else \
+	    echo "release 1.1: unit $$unit failed, as it must"; grep -E '^(ERROR|error)' $(ECO_DIR)/release_unit_$$unit.log | head -2; \
+	  fi; \
+	done; \
+	python3 scripts/run_bench.py --design $(ECO_DIR)/release_design/design.json --files $(ECO_DIR)/release_design/files.f \
+	  --out $(ECO_DIR)/release_bench --only $(ECO_FINDING_RUNS) > $(ECO_DIR)/release_bench.log 2>&1; \
+	for run in $(ECO_FINDING_RUNS); do \
+	  if grep -q "^PASS $$run " $(ECO_DIR)/release_bench.log; then \
+	    echo "release 1.1: bench $$run passed, where it must fail"; status=1; \
+	  elif grep -q "^FAIL $$run " $(ECO_DIR)/release_bench.log; then \
+	    echo "release 1.1: bench $$run failed, as it must"; grep -A2 "^FAIL $$run " $(ECO_DIR)/release_bench.log | tail -2; \
+	  else \
+	    echo "release 1.1: bench $$run did not run"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
