@@ -2,23 +2,34 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began,
-its floorplan again after the pin plan changed (DR-16 to DR-21), the
-whole plan a third time (DR-22 to DR-24), the new checksum and reset
-scheme that followed from that review once more (DR-25 to DR-29), and the
-scan capture mode with its protocol and the reset test selection cell
-(DR-30 to DR-36),
+its floorplan again after the pin plan changed (DR-16 to DR-21), the whole
+plan a third time (DR-22 to DR-24), the new checksum and reset scheme that
+followed from that review once more (DR-25 to DR-29), and the scan capture
+mode with its protocol and the reset test selection cell (DR-30 to DR-36),
 by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. Each finding below was shown
-with a failing case, and the plan carries its fix. Every finding is
-covered by a bench run (``tb_pfb_top`` with the named ``+test``), a unit
-test (``tests/unit``), one of the project's own checks or a flow run
-(``runs/``). Every serious finding is also planted as a fault
-(``tests/faults``, listed under ``[[fault]]`` in the sign-off configuration
-of its level): a patch that brings its failing case back in a copy of the
-project, which the named run or test must catch in every sign-off run.
-DR-30 and DR-31 were faults of the scan protocol, not of the design, and
-are held by the flat timing check of the test controls instead.
+with a failing case, and the plan carries its fix. DR-37 to DR-46 come
+from a review of release 1.1, which read the released design against the
+requirements, the specification, the interface specification, the plan,
+the integration notes and the RTL, and traced its cases by hand. These ten
+are graded high, medium or low. The five that needed logic (DR-37 to
+DR-41) were fixed as ECO 1 on release 1.1's routed databases (release
+1.2), each with a test that fails on release 1.1's RTL. The rest were
+settled in the documents, by a software procedure or as a weakness listed
+in the README with its reason, and have no test of their own. DR-47 to
+DR-51 come from a review of ECO 1's changed plan by a reviewer who had no
+part in it, and keep that review's grades of serious or minor. A finding
+is covered by a bench run (``tb_pfb_top`` with the named ``+test``), a
+unit test (``tests/unit``), one of the project's own checks or a flow run
+(``runs/``). Every serious finding up to DR-36, and each of DR-37 to
+DR-41, is also planted as a fault (``tests/faults``, listed under
+``[[fault]]`` in the sign-off configuration of its level, for DR-37 to
+DR-41 that of its ECO'd level): a patch that brings its failing case back
+in a copy of the project, which the named run or test must catch in every
+sign-off run. DR-30 and DR-31 were faults of the scan protocol, not of the
+design, and are held by the flat timing check of the test controls
+instead.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +131,11 @@ are held by the flat timing check of the test controls instead.
        clocks, so no beam completed a frame.
      - serious
      - A missing or repeated sample gives only that beam a zero sample and
-       an input fault flag; frame alignment is never lost.
+       an input fault flag, and frame alignment is never lost. A tag 3
+       captured one to three clocks after the tag 3 that closed a rotation
+       is a repeated beam 3 sample, which is dropped and flags beam 3 alone.
+       A tag 3 four or more clocks after it is a rotation in which beams 0
+       to 2 stopped (DR-41).
      - ``input_faults``; fault ``tag_error_resync`` fails it
    * - DR-10
      - In scan shift the flops on SRAM address and enables carry shift
@@ -401,4 +416,259 @@ are held by the flat timing check of the test controls instead.
      - minor
      - The messages are kept as log excerpts in ``tools/README.rst`` and
        described in words elsewhere.
+     - None; a document change.
+   * - DR-37
+     - During a scrub pass, an upset of a partition's ``coef_store``
+       ``settle`` count inside the toggle's synchronizer window makes
+       ``request_seen`` copy the toggle without a capture, so the word is
+       never written and ``coef_ack`` never toggles. An upset that sets
+       ``waiting[b]`` between passes stops the pass the same way, and one
+       that moves ``reserved`` by two stops the fetch or overflows the
+       two-entry queue, which skips addresses. A stopped pass never ends,
+       and the next pass cannot start until it does. ``SCRUB_STATUS[4]`` stays 1, the pass
+       count freezes, nothing is flagged, and the coefficient SRAMs, which
+       carry no check bits, are not rewritten again until a reset.
+     - high
+     - Pass watchdog of 2,048 ring clocks, against a longest normal pass of
+       1,542, and an abandon at once when the queue overflows. An abandoned
+       pass sets no beam loaded, clears the waiting, resend, fetch, queue
+       and reservation state, and takes the synchronized ``coef_ack``
+       levels as the new references. It is counted in
+       ``SCRUB_STATUS[15:8]`` and sets ``FAULT_FLAGS[21]``, which raises
+       ``fault_irq``. A word is rewritten at least every 1,543 ring clocks
+       (61.7 us) in normal operation and every 3,592 (143.7 us) across one
+       such upset.
+     - Unit test ``scrub_upset``, runs ``settle``, ``waiting``,
+       ``reserved_low`` from 2 and from 1, ``reserved_end`` and
+       ``reserved_high``, each of which fails on release 1.1; fault
+       ``eco1_pass_watchdog`` fails it
+   * - DR-38
+     - ``samp_valid`` stops in mid-frame, software switches the beam's bank
+       (or writes a word of the bank in use), waits until ``SCRUB_STATUS``
+       shows the beam loaded, and resumes. The mute was sampled only at the
+       frame's hand-over and at its first output, both unmuted, so the
+       frame left valid and unflagged with branches filtered by two
+       coefficient sets. This is DR-08's failure by a path its fix did not
+       cover. In steady traffic the two points are about 360 clocks apart,
+       shorter than any mute, so ``bank_switch`` passed.
+     - medium
+     - The reorder buffer clears a beam's unmuted frame state in every
+       clock in which the beam's loaded flag is low, so a frame is emitted
+       only if its beam stayed loaded from hand-over to first output.
+     - ``bank_switch`` (a pause in frame 88 of beam 1 across a bank switch
+       must not emit that frame, and every frame matches one set) and unit
+       test ``reorder``; fault ``eco1_mute_while_unloaded`` fails
+       ``bank_switch``
+   * - DR-39
+     - The integration notes' bring-up wrote bank 1 only if it was used,
+       but the scrubber reads both banks at every address. Bank 1's
+       power-up data gave double errors in every pass, ``fault_irq`` rose
+       again within a pass of each clear, ``SCRUB_ERRORS[31:16]`` soon
+       saturated and ``DED_ADDR`` was overwritten, and masking flag 20 would
+       hide a real double error in bank 0. The bench always loaded all 512
+       words.
+     - medium
+     - Fixed in logic. A bank is checked only once the ring has written it
+       since reset, raw writes included, or while ``SCRUB_CTRL.enable`` is
+       set and a beam selects it, and ``SCRUB_STATUS[7:6]`` show the
+       checked banks. This costs two flops and a few gates. A fix by
+       procedure alone would cost 256 more ring writes at every bring-up
+       (61.4 us) and is easily left out. The bring-up still writes both
+       banks, so that a standby bank's own corruption is seen before it is
+       switched in. After ``rst_ring_n`` a standby bank counts as unwritten
+       until it is written again or selected.
+     - ``scrub``, whose first part leaves bank 1 unwritten for three passes
+       with no error counted or flagged, then raw-writes invalid codewords
+       at golden addresses 293 and 456, which are counted and flagged with
+       ``DED_ADDR`` naming one and ``SCRUB_STATUS[7:6]`` at 11; unit test
+       ``golden_unused`` with random power-up words in bank 1; fault
+       ``eco1_checked_banks`` fails ``golden_unused``
+   * - DR-40
+     - The clk_samp copies of ``TOL_ENERGY`` and ``TOL_CHECKSUM`` were loaded
+       only at a ring write, and a ring read returns the clk_ring register.
+       An upset of bit 31 of the checksum copy kept checksum 1 from failing
+       until the next tolerance write or ``rst_ring_n``. An upset that sets
+       one of bits 24 to 31 of that copy widens the tolerance to 9 to 1,025
+       times its reset value of 2^21, and one of bits 27 to 31 of the energy
+       copy to 9 to 129 times 2^24. A cleared bit 21 of the checksum copy failed
+       nearly every frame, with no register to explain it.
+     - medium
+     - The clk_ring side sends both tolerances again every 256 ring clocks
+       (10.24 us) through the existing toggle, and a ring write in the
+       clock of a refresh toggles once. The copies are loaded 14.8 to 29.6
+       ns after the toggle, and a ring register cannot change again for 40
+       ns, so no verdict uses a torn value.
+     - Unit test ``tolerance_upset``, runs ``checksum``, ``energy`` and
+       ``sweep``; fault ``eco1_tolerance_refresh`` fails it
+   * - DR-41
+     - After the tag 3 that completes a rotation the expected tag is 0, so
+       a second tag 3 counted as a skip. Beams 0 to 2 got a zero sample and
+       a flag, beam 3's copy passed unflagged, and every beam's frame grid
+       stayed one sample off until ``rst_samp_n``, against DR-09's rule.
+       The same tags come from a source whose beams 0 to 2 stop for one
+       rotation.
+     - low
+     - A tag 3 less than four clocks after the tag 3 that closed the
+       previous rotation is a repeat of beam 3. It is dropped, beam 3 is
+       flagged, nothing is handed over and the grid is kept. Four clocks or
+       more after it, the tag 3 is a rotation in which beams 0 to 2
+       stopped, because a stopped beam's slot must be sent with
+       ``samp_valid`` low. A stopped beam still costs only its own slot.
+       DR-09 is restated to match. A real repeat sent four or more clocks
+       after the closing sample is read the same way (case B of DR-51).
+       Beams 0 to 2 then get a zero sample and a fault flag, and every
+       beam's frame grid moves by one rotation until ``rst_samp_n``. This
+       case remains a limitation.
+     - ``input_faults`` (a repeat in the next clock and three clocks later,
+       and tag 3 alone four clocks apart) and unit test ``distributor``;
+       fault ``eco1_repeated_tag`` fails ``input_faults``
+   * - DR-42
+     - ``CHECK_ENABLE`` reaches clk_samp through plain synchronizers
+       without a toggle, while the interface specification said that the
+       datapath never takes a value that changes without one.
+     - low
+     - The RTL stands and the document was corrected. Each bit is a static
+       level with its own synchronizer and gates only its own class in the
+       clock of the verdict. An upset of a clk_samp copy lasts two clocks,
+       because the synchronizer samples the ring register again in every
+       clock.
+     - None; a document change.
+   * - DR-43
+     - The clk_ring configuration registers of both levels (``SCRUB_CTRL``
+       enable and bank bits, ``FAULT_MASK``, ``GOLD_CHECK[31]``,
+       ``CHECK_ENABLE`` and the tolerances) are single flops. An upset of
+       ``SCRUB_CTRL.enable`` stops scrubbing after the pass in progress
+       without a flag, and one of a bank bit moves a beam to the other set
+       after one muted pass.
+     - high
+     - Not protected in the ECO. Triplicating them would add 600 flops and
+       their voters to the routed levels, two more copies of 28 flops at
+       the top and of 68 in every partition, where ECO 1 adds eight. The
+       integration notes give software a read-back of these registers
+       every 30 us instead, which keeps every coefficient word rewritten
+       within 100 us across an upset of the enable and restores a bank bit
+       before its beam is loaded with the other set.
+     - None; a software procedure (integration notes, Configuration
+       read-back).
+   * - DR-44
+     - The write-back registers keep the last corrected word of each bank.
+       An upset of ``writeback_valid`` writes that word again, which
+       restores an old golden word if software has rewritten that address
+       since.
+     - low
+     - Listed in the README's weaknesses. It takes a ring write to
+       exactly the address held for the bank and then an upset of that one
+       flop before the scrubber corrects another word of the bank. ECO 1
+       was kept to the logic of DR-37 to DR-41, so that the edits on the
+       routed databases stay small.
+     - None
+   * - DR-45
+     - An upset of a partition filter's sample queue pointers leaves the
+       beam's samples offset until ``rst_samp_n``.
+     - low
+     - Listed in the README's weaknesses. The queue holds a sample only
+       while the lanes are busy with the one before, as after a rotation
+       closed early, and a repair must tell a wrong count from samples that
+       really wait there, which takes a new check in every partition. ECO 1
+       kept its partition change to the tolerance refresh, and
+       ``rst_samp_n`` clears the offset.
+     - None
+   * - DR-46
+     - A ``FAULT_FLAGS`` or ``FAULT_COUNT`` read in the first packet after
+       ``rst_ring_n`` returns 0.
+     - low
+     - Listed in the README's weaknesses. Nothing is lost, since both live
+       in clk_samp and are kept, ``fault_irq`` still follows the flags, and
+       a read in a later packet returns them. The integration notes have
+       software read them again after a ring reset.
+     - None
+   * - DR-47
+     - The watchdog and the overflow abandon of DR-37 leave other upsets
+       that let a scrub pass complete without all 256 words, as found in
+       simulation. An upset of ``fetch_address`` from 10 to 74 in mid-pass
+       sends 192 words and skips addresses 10 to 73, and the beams are set
+       loaded with no abandon. One of ``fifo_count`` from 1 to 0 with
+       address 100 queued skips address 100, and one from 2 to 3 overflows
+       the queue by itself. Setting ``last_sent`` in mid-pass completes the
+       pass after 49 words. If beam 3 was switched to bank 1 at the start
+       of such a pass, beam 3 becomes loaded with stale words, which is
+       DR-08's failure.
+     - serious
+     - The scrubber counts the words sent in the pass. A word is popped
+       only when the address at the head of the queue equals the count, a
+       mismatch abandons the pass, and a pass completes only when the count
+       reaches 256.
+     - Unit test ``scrub_upset``, new runs ``fetch_address``,
+       ``fifo_count`` and ``last_sent``
+   * - DR-48
+     - No abandon at the level of a pass can meet the requirements' 100 us
+       after an upset. Any bound must exceed the longest pass of 1,542 ring
+       clocks, so the longest time between two rewrites of a word is at
+       least 1,542 + 1,543 + 2 = 3,087 clocks (123.5 us). With the bound of
+       2,048 it is 3,592 clocks (143.7 us).
+     - serious
+     - Not made in ECO 1. A timeout per word (for example 16 ready clocks
+       without progress) that sends the waiting lanes again, or fetches
+       again from the count of words sent, would bound the gap near 1,564
+       clocks (62.6 us). It reworks the scrubber's pass control, because
+       the word must be held for a resend and the fetch restarted in
+       mid-pass, and that goes beyond the smallest change that recovers the
+       scrubber. The specification gives the gap after one upset (143.7 us,
+       once per upset) beside the 100 us limit, and the README lists it as
+       open against the requirement.
+     - Unit test ``scrub_upset``, which measures the gap
+   * - DR-49
+     - The triplicated fault collector is not triplicated in the netlist,
+       because synthesis shares the D logic of the three copies. In release
+       1.1's routed top all three copies of ``flags[20]`` take their D from
+       one net, driven by one voter gate and one inverter. The frozen and
+       the new synthesis share one D net across the three copies for every
+       flag, mask and count bit of the collector, and ECO 1's flag 21, mask
+       21 and ``irq`` registers share theirs too. One transient in a shared
+       gate sets or clears a flag in all three copies, and the vote cannot
+       correct it. Equivalence cannot see this.
+     - serious
+     - Not fixed in ECO 1. The logic of the three copies must be kept apart
+       in synthesis (a hierarchy kept per copy, or dont_touch), with a
+       netlist check that their input cones share no cell. That changes
+       the frozen synthesis, which an ECO on the routed database cannot
+       carry for the existing bits. Listed in the README as open.
+     - None; found by reading the routed netlist.
+   * - DR-50
+     - A fault of the ECO method. The comparison of endpoints on 1,024
+       random vectors left 21 changed endpoints of the top unpatched. Among
+       them are bits 0 to 2 of ``u_distributor/handoff_first``, which differ
+       on 1 vector in 4,096 (a tag 3 at ``e = 0`` one clock into the repeat
+       window at rotation 0), and ``u_registers/u_ring_node/read_hold[13]``,
+       so ``SCRUB_STATUS[13]`` would never read 1, as well as bits of
+       ``fetch_address`` and of the write-back registers. The reuse of
+       routed nets matched by the same vectors has the same blind spot.
+       Only sign-off's equivalence check would have caught them.
+     - serious
+     - Every endpoint is compared on 8,192 vectors, half of them with
+       leaves mostly 0 or mostly 1. An endpoint whose cone reads other
+       leaves than before is patched whatever the vectors show. The edited
+       netlist of each level is proved equal to the new synthesis right
+       after the ECO stage, and make stops there on a difference.
+     - Equivalence checks ``pfb_beam_eco1_routed`` and
+       ``pfb_top_eco1_routed`` in make, and sign-off's equivalence and RTL
+       checks
+   * - DR-51
+     - The reading of a repeated tag 3 (DR-41) relies on rules of the
+       source that the interface specification did not state as musts. It
+       allowed at most one rotation in four clocks on average and said
+       that a stopped beam's slot is normally sent with ``samp_valid`` low.
+       In case A, beams 0 to 2 are stopped and beam 3 is sent in
+       back-to-back pairs followed by 7 idle clocks, which is legal on
+       average. ECO 1 drops every second sample of beam 3 and flags beam
+       3. In case B, a real repeat sent after three or more clocks with
+       ``samp_valid`` low still reads as a rotation in which beams 0 to 2
+       stopped. Beams 0 to 2 get zero samples and fault flags, and every
+       beam's frame grid is shifted until ``rst_samp_n``.
+     - minor
+     - The interface specification now requires the tag-3 samples of
+       consecutive rotations to be at least four clocks apart and a stopped
+       beam's slot to be sent with ``samp_valid`` low, which rules out case
+       A. Case B remains a limitation, recorded under DR-41 and in the
+       README's weaknesses.
      - None; a document change.

@@ -272,7 +272,10 @@ Sample stream
 A sample is captured at a rising edge of ``clk_samp`` when ``samp_valid``
 is high. The tag rules, frame alignment and start after reset are in the
 specification (Distributor). The source sends at most one rotation in four
-clocks on average.
+clocks on average. The tag-3 samples of consecutive rotations must be at
+least four clocks apart, and a stopped beam's slot must be sent with
+``samp_valid`` low, because a tag 3 captured one to three clocks after the
+one that closed a rotation is taken as a repeat of beam 3.
 
 Channel stream
 --------------
@@ -549,11 +552,17 @@ Contention and ordering
      - neither corrected, written back nor counted. A ``GOLD_WDATA`` write
        into the bank, raw or not, makes it checked from the next clock.
    * - Scrub pass that has run 2,048 ring clocks, not counting those in
-       which the scrubber sees the partitions in reset, or whose two-word
-       queue has overflowed after an upset
+       which the scrubber sees the partitions in reset
      - the pass is abandoned: no beam becomes loaded by it,
        ``SCRUB_STATUS[15:8]`` counts it, flag 21 is set, and the next pass
        starts from address 0 in the following clock.
+   * - Upset in a scrub pass that puts a word out of address order, brings
+       a bank 1 word without its bank 0 word, or overflows the two-word
+       queue
+     - the pass is abandoned in the same way, when the word reaches the
+       head of the queue, when it arrives, or in the clock after the
+       overflow. A pass completes only once it has handed over the
+       addresses 0 to 255 in order (specification, Scrubber).
    * - Muting while the sample stream is paused
      - a frame between its hand-over and its first output when its beam is
        muted is not emitted, and its verdict is not passed, even if the

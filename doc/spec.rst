@@ -540,40 +540,172 @@ and leaves the loaded flags as they are. The next pass starts in the
 following clock at address 0 and sends again the words that were waiting.
 ``SCRUB_STATUS[15:8]`` counts abandoned passes and ``FAULT_FLAGS[21]`` is
 set. A clk_samp reset holds the count, since no word can be written during
-it.
+it. The watchdog ends a pass that an upset has stopped, and the checks
+below end one that an upset has put out of order.
 
-A pass is also abandoned, in the same way, in the clock after a word has
-arrived for the full two-entry queue. Only an upset of the address
-reservation count can cause this. The count is normally 0 to 2, and an
-upset that moves it by two has one of two effects. From 0 to 2 it stops the
-fetch, and the watchdog abandons the pass. From 2 to 0, or from 1 to 3,
-which the count takes as one below zero, it lets the fetch run two
-addresses further ahead than the queue can hold. The queue then overflows
-at the next word that arrives before a pop, overwriting a queued word whose
-address the pass would otherwise skip and still complete. Where the pass
-ends before the queue overflows, it completes with every word sent, but the
-count is left two high, so the next pass stops at its start and is
-abandoned by the watchdog. A pass abandoned at an overflow can leave one
-request in flight. Its acknowledge is synchronized within 5 clocks of the
-request, and the next pass makes its first request 6 clocks after the
-abandon at the earliest, taking the acknowledge levels as its references
-then, so the late acknowledge is never taken for the new word's.
+Order check. The scrubber counts the words that it hands to the partitions
+in a pass, from 0 at the start of the pass, and hands over the word at the
+head of the queue only if its address equals the count. If the partitions
+are ready for the next word and the head holds another address, the pass is
+abandoned as by the watchdog. A pass completes once the count has reached
+256 and the word of address 255 has been handed over. Both conditions are
+needed, because one upset of the count's top bit at the start of a pass
+would otherwise complete it without a word. A pass is also abandoned in the
+clock in which a bank 1 word arrives for the queue with no bank 0 word read
+since the last one, so that no word is queued with the other bank's word of
+another address. It is abandoned as well in the clock after a word has
+arrived for the full queue. The order check alone would end that pass at the
+overwritten word, but a second word for the full queue wraps the queue count
+to empty, and the pass would then wait for the watchdog. None of these
+checks fires in a pass without an upset. When the order check abandons a
+pass, every lane has its acknowledge, so no request is in flight. An abandon
+at the arrival of a word can leave one request in flight. Its acknowledge is
+synchronized within 5 clocks of the request, and the next pass makes its
+first request 6 clocks after the abandon at the earliest, taking the
+acknowledge levels as its references then, so the late acknowledge is never
+taken for the new word's.
 
-One upset that stops a pass or overflows its queue (of the partition's
-settle count inside the toggle's synchronizer window, of a lane's waiting
-flag between passes, or of the reservation count) costs one abandoned pass
-of at most 2,048 clocks, and every pass that completes has sent all 256
-words. The longest time
-between two rewrites of one word is then 3,592 clk_ring clocks (143.7 us):
-the rest of the last full pass and the next pass up to that word take at
-most 1,536 + 6 clocks, the abandoned pass 2,048 and the gaps between the
-passes 2. This exceeds the 100 us limit once for each such upset. Release
-1.1 had no watchdog and no overflow check. An upset that stopped a pass
-stopped the passes for good, with ``SCRUB_STATUS[4]`` high, the pass count
-frozen and no flag, and the coefficient SRAMs were not rewritten again
-until a reset. An overflow skipped addresses in a pass that completed, so
-a beam switched to the other bank by that pass could become loaded with
-words of the old bank.
+Upsets of the pass state. Whichever one register of the table below an
+upset hits, every pass that completes has handed over the addresses 0 to 255
+once each and in order, each with the words of both banks read at that
+address in the pass. The reservation count is cleared at the start of every
+pass as well as at an abandon. An upset that left it one high would
+otherwise hold the reads to one address ahead until a reset, and every pass
+would take about a quarter longer (1,284 clocks instead of 1,029 without
+ring traffic).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Upset
+     - Outcome
+   * - ``fetch_address``
+     - any bit while the fetch runs
+     - The next word reaches the head out of order and the pass is
+       abandoned.
+   * - ``fetch_bank``
+     - set before a bank 0 read
+     - The bank 1 word arrives without its bank 0 word and the pass is
+       abandoned.
+   * - ``fetch_bank``
+     - cleared before a bank 1 read
+     - The bank 0 word is read twice. The pass completes with every word
+       right, slowed by a reservation count one high.
+   * - ``fetch_active``
+     - cleared during the fetch
+     - The fetch stops and the watchdog abandons the pass.
+   * - ``fetch_active``
+     - set after the last read
+     - The pass completes. Words of addresses 0 and 1 reach the next
+       pass's queue ahead of its own, and the order check abandons it.
+   * - ``tag1_*``, ``tag2_*``
+     - valid, ring, bank or address bit of a scrub read
+     - The result is lost, repeated, or queued with another address or
+       without its bank 0 word, and the pass is abandoned.
+   * - ``fifo_count``
+     - lowered
+     - A queued word is lost, the next is out of order and the pass is
+       abandoned.
+   * - ``fifo_count``
+     - raised to 1 or 2
+     - A word already handed over reaches the head out of order and the
+       pass is abandoned.
+   * - ``fifo_count``
+     - raised to 3
+     - The pass is abandoned in the clock after.
+   * - ``fifo_address``
+     - any bit
+     - The word reaches the head out of order and the pass is abandoned.
+   * - ``reserved``
+     - any bit during the fetch
+     - Depending on the count's new value, the fetch stops and the watchdog
+       abandons the pass, or the reads run one address ahead and the pass
+       completes later, or the fetch runs beyond the queue and the pass is
+       abandoned in the clock after a word arrives for the full queue.
+   * - ``reserved``
+     - any bit after the last read of a pass, or between passes
+     - No effect, since the next pass clears the count at its start.
+   * - ``words_sent``
+     - any bit before the last word
+     - The next word is out of order and the pass is abandoned. This holds
+       for the top bit at the start of the pass too.
+   * - ``words_sent``
+     - top bit cleared after the last word
+     - The pass does not complete and the watchdog abandons it.
+   * - ``last_sent``
+     - set during the pass
+     - No effect, since the count is below 256.
+   * - ``last_sent``
+     - cleared after the last word
+     - The watchdog abandons the pass.
+   * - ``half_valid``
+     - cleared between the two reads of an address
+     - The pass is abandoned at the bank 1 word.
+   * - ``pass_running``
+     - cleared during a pass
+     - A pass starts from address 0 in the next clock. A word left from the
+       old pass, if any, reaches its head out of order and abandons it.
+   * - ``pass_running``
+     - set while scrubbing is off
+     - Nothing is fetched and the watchdog abandons the pass.
+   * - ``pass_clocks``
+     - any bit
+     - The pass can be abandoned early. A late abandon needs a second
+       upset that stops the pass.
+   * - ``waiting``
+     - set with no word outstanding
+     - The pass stops and the watchdog abandons it.
+   * - ``waiting``
+     - cleared during a handshake
+     - The next word can be handed over before that lane's acknowledge,
+       but not within 4 clocks of the request, since the other lanes wait
+       for theirs. The partition has taken the word within 2 clocks, and
+       the pass completes.
+   * - ``resend``
+     - set
+     - The lane requests the word it holds again, and it is written again.
+       The extra acknowledge is taken as for a cleared ``waiting`` bit.
+
+Some upsets still reach the partitions in a pass that completes, or leave a
+beam loaded. An upset of the data of a queued word (``fifo_data0``,
+``fifo_data1``), of the bank 0 word held for it (``half_data``) or of the
+coefficient output registers (``coef_addr``, ``coef_data``) writes one wrong
+word, or a word at another address, and the pass completes. The next pass
+rewrites it, so the upset costs what an upset of a word in a coefficient
+SRAM costs. A read tag's ring bit cleared on a golden ring read that comes
+between the two reads of an address queues the ring's word as the bank 1
+word of that address. The real bank 1 word then abandons the pass, but the
+ring's word may already have been written for the beams on bank 1. An upset
+of a beam's ``bank_in_use`` bit sends the beam the other bank's words for
+the rest of the pass with its loaded flag as it was, until the next pass
+finds the bank select different and mutes the beam. An upset that clears a
+beam's ``missed`` bit or sets its ``loaded`` bit can leave the beam loaded
+with a word that the pass did not write, so a beam switched to the other
+bank can still be loaded with a word of the old bank in that way. These
+registers decide the mute, and none of the checks covers them.
+
+One upset of the pass state, or of a partition's handshake (the settle
+count inside the toggle's synchronizer window, for example), costs at most
+2,048 clocks of passes that it abandons, cuts short or slows. The longest
+time between two rewrites of one word is then 3,592 clk_ring clocks
+(143.7 us): the rest of the last full pass and the next pass up to that word
+take at most 1,536 + 6 clocks, the abandoned pass 2,048 and the gaps between
+the passes 2. This exceeds the 100 us limit of the requirements once for
+each such upset. No abandon at the pass level can meet the limit after an
+upset, even one in the clock of the upset, because the next pass starts
+again from address 0. A word near the end of the pass then goes up to 3,086
+clocks (123.4 us) without a rewrite, two passes of 1,542 clocks and their
+gaps.
+
+Release 1.1 had none of these checks. An upset that stopped a pass stopped
+the passes for good, with ``SCRUB_STATUS[4]`` high, the pass count frozen
+and no flag, and the coefficient SRAMs were not rewritten again until a
+reset. An upset of the fetch address, the queue count, the reservation count
+or ``last_sent`` let a pass complete with addresses skipped, and an upset of
+the fetch bank or of a read tag's bank bit let a pass complete after handing
+over one address with the bank 0 word of another. A beam switched to the
+other bank by such a pass could become loaded with a stale word.
 
 Checked banks. The scrubber checks a bank once the ring has written a word
 into it since ``rst_ring_n`` (any ``GOLD_WDATA`` write, raw writes

@@ -247,10 +247,112 @@ index ba79930..afff752 100644
    endfunction
  
 diff --git a/tb/tb_pfb_top.sv b/tb/tb_pfb_top.sv
-index fb65bc1..8374565 100644
+index fb65bc1..e137c73 100644
 --- a/tb/tb_pfb_top.sv
 +++ b/tb/tb_pfb_top.sv
-@@ -1210,6 +1210,80 @@ module tb_pfb_top;
+@@ -488,18 +488,73 @@ module tb_pfb_top;
+     check_clean_faults();
+   endtask
+ 
++  // tolerance refresh, counted from the release of the clk_ring reset
++  localparam int REFRESH_RING_CLOCKS = 256;
++
++  function automatic longint first_refresh_edge();
++    return clocks.ring_release_edge + RESET_RELEASE_EDGES + REFRESH_RING_CLOCKS - 1;
++  endfunction
++
++  // one energy tolerance per partition, one less than the smaller residual
++  // of its first two frames, so that its first verdicts fail with it and
++  // pass with the reset value
++  task automatic early_tolerances(output logic [31:0] energy [0:3]);
++    int index;
++    for (int b = 0; b < 4; b++) begin
++      energy[b] = reset_tol_energy;
++      for (int f = 0; f < 2; f++) begin
++        index = residual_index(f, b);
++        if (index >= 0 && residuals[1 + index][63:32] != 0 && residuals[1 + index][63:32] <= energy[b])
++          energy[b] = residuals[1 + index][63:32] - 32'd1;
++      end
++    end
++  endtask
++
++  // the first refresh would hide a write that was never taken, so each
++  // partition needs verdicts before it that the written value alone fails
++  task automatic check_early_verdicts(logic [31:0] energy [0:3], longint refresh_edge);
++    int index;
++    int early;
++    for (int b = 0; b < 4; b++) begin
++      early = 0;
++      for (int f = 0; f < frames_done(b) && verdict_edge(f, b) < refresh_edge; f++) begin
++        index = residual_index(f, b);
++        if (index >= 0 && residuals[1 + index][63:32] > energy[b] && residuals[1 + index][63:32] <= reset_tol_energy
++            && residuals[1 + index][31:0] <= reset_tol_checksum)
++          early++;
++      end
++      $display("INFO partition %0d: %0d verdicts before the first refresh at edge %0d fail under the written value only",
++               b, early, refresh_edge);
++      if (early == 0)
++        fail($sformatf("bench: no verdict of partition %0d before the first refresh tells the written tolerance from the reset value", b));
++    end
++  endtask
++
++  // waits until an even number of refreshes has followed the ring reset,
++  // 16 clocks clear of the last one
++  task automatic wait_even_refreshes();
++    longint target;
++    target = first_refresh_edge() - REFRESH_RING_CLOCKS + 16;
++    while (target <= ring_edge)
++      target += 2 * REFRESH_RING_CLOCKS;
++    clocks.wait_ring_edge(target);
++  endtask
++
+   // the reset values are in use after a ring reset, and a value written right
+-  // after one takes effect, also where clk_samp stops from before the reset
+-  // until after the write; played twice, so that one write of each play
+-  // leaves the tolerance toggle at either level
++  // after one takes effect from the first verdict on, also where clk_samp
++  // stops from before the reset until after the write
+   task automatic run_ring_reset_tolerances();
+     logic [31:0] boundary [0:3];
++    logic [31:0] early [0:3];
+     logic [31:0] reset_values [0:3];
++    real refresh_ns;
++    longint refresh_edge;
+     for (int b = 0; b < 4; b++)
+       reset_values[b] = reset_tol_energy;
+     scoreboard.load(0, "workload_expect");
+     read_residuals("workload");
+     boundary_tolerances(boundary);
++    early_tolerances(early);
+ 
+     ring_reset_pulse();
+     write_energy_tolerances(boundary);
+@@ -507,13 +562,22 @@ module tb_pfb_top;
+     ring_reset_pulse();
+     count_failing_frames("workload", reset_values, 0, "reset values after a ring reset");
+ 
++    // a toggle left high by a ring reset would be inverted by the write back
++    // to the level that clk_samp was reset to, and the written value would
++    // wait for the first refresh. One write and an even number of refreshes
++    // come between the two resets, so that one of them finds the toggle high.
+     for (int k = 0; k < 2; k++) begin
++      if (k > 0)
++        wait_even_refreshes();
+       clocks.samp_clock_stop();
+       ring_reset_pulse();
+-      write_energy_tolerances(boundary);
++      refresh_ns = $realtime + real'(first_refresh_edge() - ring_edge) * clocks.ring_period_ns;
++      write_energy_tolerances(early);
+       clocks.wait_ring(8);
+       clocks.samp_clock_start();
+-      count_failing_frames("workload", boundary, 1, "written after a ring reset with clk_samp stopped");
++      refresh_edge = samp_edge + longint'($floor((refresh_ns - $realtime) / clocks.samp_period_ns));
++      count_failing_frames("workload", early, 1, "written after a ring reset with clk_samp stopped");
++      check_early_verdicts(early, refresh_edge);
+     end
+   endtask
+ 
+@@ -1210,6 +1274,80 @@ module tb_pfb_top;
      check_clean_faults();
    endtask
  
@@ -331,7 +433,7 @@ index fb65bc1..8374565 100644
    // scrubbing: corrections, double errors, ring writes racing write-backs
  
    int trials [0:15];
-@@ -1526,29 +1600,34 @@ module tb_pfb_top;
+@@ -1526,29 +1664,34 @@ module tb_pfb_top;
      unmuted_after[mute_count - 1] = samp_before(loaded_sample) + MUTE_TRANSFER;
    endtask
  
@@ -379,7 +481,7 @@ index fb65bc1..8374565 100644
      int expected;
      bit [SETS-1:0] matched;
      bit [SETS-1:0] in_play;
-@@ -1565,8 +1644,7 @@ module tb_pfb_top;
+@@ -1565,8 +1708,7 @@ module tb_pfb_top;
      for (int f = 0; f < last_round; f++) begin
        handed_edge = handover_edge(f, beam);
        output_edge = first_output_edge(f, beam);
@@ -389,7 +491,7 @@ index fb65bc1..8374565 100644
        expected = set_before;
        for (int i = 0; muted_beam && i < mute_count; i++)
          if (handed_edge > muted_through[i])
-@@ -1582,16 +1660,16 @@ module tb_pfb_top;
+@@ -1582,16 +1724,16 @@ module tb_pfb_top;
            fail($sformatf("round %0d beam %0d handed over at edge %0d: expected %s alone, the frame matches:%s (%s)",
                           f, beam, handed_edge, set_name(expected), found == "" ? " no whole set" : found, why));
          end
@@ -411,7 +513,7 @@ index fb65bc1..8374565 100644
          open++;
          $display("INFO round %0d beam %0d: hand-over at edge %0d or first output at edge %0d within a mute change, %s",
                   f, beam, handed_edge, output_edge, scoreboard.received[f][beam] ? "emitted" : "not emitted");
-@@ -1611,7 +1689,8 @@ module tb_pfb_top;
+@@ -1611,7 +1753,8 @@ module tb_pfb_top;
      return frame_after(beam, edge_number) + count;
    endfunction
  
@@ -421,7 +523,7 @@ index fb65bc1..8374565 100644
  
    task automatic run_bank_switch();
      longint start;
-@@ -1625,6 +1704,9 @@ module tb_pfb_top;
+@@ -1625,6 +1768,9 @@ module tb_pfb_top;
      int passes;
      int last_round;
      int compared;
@@ -431,7 +533,7 @@ index fb65bc1..8374565 100644
  
      load_golden(0, 512);
      build_coefficient_sets();
-@@ -1671,9 +1753,34 @@ module tb_pfb_top;
+@@ -1671,9 +1817,34 @@ module tb_pfb_top;
      if (int'(status[31:16]) < passes + 2)
        fail($sformatf("SCRUB_STATUS %08h: beam 1 loaded again by the pass that ran during the ring write", status));
      close_mute(old_read, new_read);
@@ -467,7 +569,7 @@ index fb65bc1..8374565 100644
      clocks.wait_samp_edge(scoreboard.frame_edge(last_round, 0) + 64);
      stop_stream();
  
-@@ -1681,9 +1788,14 @@ module tb_pfb_top;
+@@ -1681,9 +1852,14 @@ module tb_pfb_top;
      for (int b = 0; b < 4; b++)
        if (b != 1)
          check_beam_frames(b, last_round, SET_BANK0, 0, "beams that keep bank 0", compared);
@@ -483,7 +585,7 @@ index fb65bc1..8374565 100644
      check_clean_faults();
    endtask
  
-@@ -2519,6 +2631,8 @@ module tb_pfb_top;
+@@ -2519,6 +2695,8 @@ module tb_pfb_top;
    initial begin
      wait (ready);
      if (test_name == "scrub") begin

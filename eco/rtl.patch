@@ -363,7 +363,7 @@ index c432696..5bf8798 100644
      end
    end
 diff --git a/rtl/top/scrubber.sv b/rtl/top/scrubber.sv
-index 9e37cc4..965bb20 100644
+index 9e37cc4..de7796a 100644
 --- a/rtl/top/scrubber.sv
 +++ b/rtl/top/scrubber.sv
 @@ -19,6 +19,9 @@ module scrubber (
@@ -376,7 +376,7 @@ index 9e37cc4..965bb20 100644
    output logic [15:0]  single_count,
    output logic [15:0]  double_count,
    output logic [8:0]   ded_address,
-@@ -31,6 +34,8 @@ module scrubber (
+@@ -31,15 +34,24 @@ module scrubber (
  
    logic        pass_start;
    logic        pass_done;
@@ -385,7 +385,15 @@ index 9e37cc4..965bb20 100644
    logic [3:0]  bank_in_use;
    logic [3:0]  next_bank_in_use;
    logic [3:0]  missed;
-@@ -40,6 +45,7 @@ module scrubber (
+   logic        last_sent;
++  logic [8:0]  words_sent;
++  logic        head_ready;
++  logic        in_order;
++  logic        out_of_order;
++  logic        half_valid;
++  logic        unpaired;
+ 
+   logic        fetch_active;
    logic [7:0]  fetch_address;
    logic        fetch_bank;
    logic [1:0]  reserved;
@@ -393,7 +401,7 @@ index 9e37cc4..965bb20 100644
  
    logic        ring_write_now;
    logic [1:0]  writeback_issue;
-@@ -67,6 +73,7 @@ module scrubber (
+@@ -67,6 +79,7 @@ module scrubber (
    logic        double_error;
    logic [6:0]  corrected_check;
    logic        scrub_result;
@@ -401,17 +409,21 @@ index 9e37cc4..965bb20 100644
    logic [31:0] half_data;
    logic        half_double;
  
-@@ -108,9 +115,26 @@ module scrubber (
+@@ -107,10 +120,29 @@ module scrubber (
+ 
    // pass control
    assign pass_start = enable && !pass_running;
-   assign pass_done = pass_running && last_sent && all_done;
-+  assign pass_abandoned = pass_running && !pass_done && (pass_clocks == 11'h7ff || overflow);
+-  assign pass_done = pass_running && last_sent && all_done;
++  // the count's top bit alone would let one upset complete a pass at its start
++  assign pass_done = pass_running && last_sent && words_sent[8] && all_done;
++  assign pass_abandoned = pass_running && !pass_done
++                          && (pass_clocks == 11'h7ff || overflow || out_of_order || unpaired);
    assign next_bank_in_use = pass_start ? bank_select : bank_in_use;
    assign ring_write_now = ring_request && ring_write;
  
-+  // Only an upset of the reservation count lets a word arrive for a full queue, which
-+  // overwrites a word not yet sent. The pass is abandoned in the clock after, since it would
-+  // otherwise complete with that address skipped.
++  // A word that arrives for a full queue overwrites one not yet sent. The order check below
++  // would stop the pass later, but a second such word wraps the count to empty and leaves it
++  // to the watchdog, so the pass is abandoned in the clock after the first.
 +  assign overflow = (fifo_count == 2'd3);
 +
 +  // pass watchdog: a clk_samp reset stops it, since no word can be written then
@@ -428,7 +440,7 @@ index 9e37cc4..965bb20 100644
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        pass_running <= 1'b0;
-@@ -118,6 +142,7 @@ module scrubber (
+@@ -118,6 +150,7 @@ module scrubber (
        missed <= 4'd0;
        loaded <= 4'd0;
        passes_completed <= 16'd0;
@@ -436,7 +448,7 @@ index 9e37cc4..965bb20 100644
      end else begin
        if (pass_start) begin
          pass_running <= 1'b1;
-@@ -126,6 +151,11 @@ module scrubber (
+@@ -126,6 +159,11 @@ module scrubber (
        end else if (pass_done) begin
          pass_running <= 1'b0;
          passes_completed <= passes_completed + 16'd1;
@@ -448,7 +460,7 @@ index 9e37cc4..965bb20 100644
        end
        for (int b = 0; b < 4; b++) begin
          if (pass_running && pop && !word_ok[b]) begin
-@@ -190,6 +220,8 @@ module scrubber (
+@@ -190,6 +228,8 @@ module scrubber (
        fetch_active <= 1'b1;
        fetch_address <= 8'd0;
        fetch_bank <= 1'b0;
@@ -457,11 +469,18 @@ index 9e37cc4..965bb20 100644
      end else if (read_issue) begin
        fetch_bank <= ~fetch_bank;
        if (fetch_bank) begin
-@@ -205,19 +237,21 @@ module scrubber (
+@@ -201,23 +241,27 @@ module scrubber (
+     end
+   end
+ 
+-  // addresses between their first read and their hand-over to the partitions
++  // Addresses between their first read and their hand-over to the partitions. The count is
++  // cleared at the start of a pass as well, because an upset that left it one high would
++  // otherwise hold the reads to one address ahead, and slow every later pass, until a reset.
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        reserved <= 2'd0;
-+    end else if (pass_abandoned) begin
++    end else if (pass_start || pass_abandoned) begin
 +      reserved <= 2'd0;
      end else begin
        reserved <= reserved + 2'(read_issue && !fetch_bank) - 2'(pop);
@@ -482,7 +501,7 @@ index 9e37cc4..965bb20 100644
      end
    end
  
-@@ -250,6 +284,19 @@ module scrubber (
+@@ -250,6 +294,19 @@ module scrubber (
  
    assign scrub_result = tag2_valid && !tag2_ring;
  
@@ -502,7 +521,23 @@ index 9e37cc4..965bb20 100644
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        ring_read_valid <= 1'b0;
-@@ -271,7 +318,7 @@ module scrubber (
+@@ -258,6 +315,15 @@ module scrubber (
+     end
+   end
+ 
++  // bank 0 result taken since the last push
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      half_valid <= 1'b0;
++    end else if (scrub_result) begin
++      half_valid <= !tag2_bank;
++    end
++  end
++
+   always_ff @(posedge datapath_clk) begin
+     if (tag2_valid && tag2_ring) begin
+       ring_read_data <= sram_read_data[38:0];
+@@ -271,7 +337,7 @@ module scrubber (
    // write-backs of corrected words
    always_comb begin
      for (int k = 0; k < 2; k++) begin
@@ -511,7 +546,7 @@ index 9e37cc4..965bb20 100644
        writeback_cancel[k] = ring_write_now && ring_address == {1'(k), writeback_address[k]};
      end
    end
-@@ -308,11 +355,11 @@ module scrubber (
+@@ -308,11 +374,11 @@ module scrubber (
        ded_found <= 1'b0;
        ded_event <= 1'b0;
      end else begin
@@ -526,7 +561,13 @@ index 9e37cc4..965bb20 100644
          ded_address <= {tag2_bank, tag2_address};
          ded_found <= 1'b1;
          if (double_count != 16'hffff) begin
-@@ -328,6 +375,8 @@ module scrubber (
+@@ -325,9 +391,14 @@ module scrubber (
+   // words waiting for the partitions, two addresses deep
+   assign push = scrub_result && tag2_bank;
+ 
++  // a bank 1 word without its bank 0 word ends the pass before it is queued
++  assign unpaired = push && !half_valid;
++
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        fifo_count <= 2'd0;
@@ -535,8 +576,32 @@ index 9e37cc4..965bb20 100644
      end else begin
        fifo_count <= fifo_count + 2'(push) - 2'(pop);
      end
-@@ -403,7 +452,11 @@ module scrubber (
+@@ -387,7 +458,12 @@ module scrubber (
+   end
+ 
+   assign all_done = (lane_done == 4'hf);
+-  assign pop = (fifo_count != 2'd0) && all_done && partition_ready;
++
++  // words leave in address order, one for each count of the pass
++  assign head_ready = (fifo_count != 2'd0) && all_done && partition_ready;
++  assign in_order = !words_sent[8] && (fifo_address[0] == words_sent[7:0]);
++  assign pop = head_ready && in_order;
++  assign out_of_order = head_ready && !in_order;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -396,14 +472,21 @@ module scrubber (
+       waiting <= 4'd0;
+       resend <= 4'd0;
+       last_sent <= 1'b0;
++      words_sent <= 9'd0;
+     end else begin
+       if (pass_start) begin
+         last_sent <= 1'b0;
++        words_sent <= 9'd0;
+       end else if (pop) begin
          last_sent <= (fifo_address[0] == 8'd255);
++        words_sent <= words_sent + 9'd1;
        end
        for (int b = 0; b < 4; b++) begin
 -        if (!partition_ready) begin

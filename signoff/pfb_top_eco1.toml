@@ -141,6 +141,12 @@ command = "make eco1-unit-scrub_upset ECO_SRC_READY=1"
 says = "no pass abandoned"
 
 [[fault]]
+name = "eco1_order_check"
+build = "sh tests/faults/plant_eco1.sh eco1_order_check"
+command = "make eco1-unit-scrub_upset ECO_SRC_READY=1"
+says = "the queue's head was out of order"
+
+[[fault]]
 name = "eco1_mute_while_unloaded"
 build = "sh tests/faults/plant_eco1.sh eco1_mute_while_unloaded"
 fails = "bench:run/test=bank_switch"
