@@ -39,6 +39,7 @@ eco1-equivalence: eco1-synth
 # database, compared and turned into a script
 ECO_LIBS_pfb_beam := $(STDCELL_SLOW) $(SRAM_2P_SLOW)
 ECO_LIBS_pfb_top := $(STDCELL_SLOW) $(SRAM_2P_SLOW) $(SRAM_1P_SLOW) $(BUILD)/route/pfb_beam/pfb_beam_slow.lib
+ECO_CHANGED_MODULES := $(sort $(shell sed -n 's|^+++ b/rtl/.*/\([a-z0-9_]*\)\.sv.*|\1|p' eco/rtl.patch))
 ECO_KEEP_pfb_beam ?=
 ECO_KEEP_pfb_top ?=
 flat_json = $(ECO_YOSYS) -q -p "$(foreach lib,$(2),read_liberty -lib $(lib);) read_verilog $(1); hierarchy -top $(3); flatten; opt_clean; write_json $(4)"
@@ -51,7 +52,7 @@ $(ECO_DIR)/patch/$(1)/edits.tcl: eco1-synth $(BUILD)/route/$(1)/9_final.v $(BUIL
 	$$(call flat_json,$(ECO_DIR)/synth/$(1)/$(1).v,$$(ECO_LIBS_$(1)),$(1),$$(@D)/new.json)
 	$$(call flat_json,$(BUILD)/route/$(1)/9_final.v,$$(ECO_LIBS_$(1)),$(1),$$(@D)/routed.json)
 	python3 scripts/eco_patch.py --top $(1) --old $$(@D)/old.json --new $$(@D)/new.json --routed $$(@D)/routed.json \
-	  --def $(BUILD)/route/$(1)/9_final.def --liberty $$(ECO_LIBS_$(1)) --prefix $(ECO) \
+	  --def $(BUILD)/route/$(1)/9_final.def --liberty $$(ECO_LIBS_$(1)) --prefix $(ECO) --changed-modules $$(ECO_CHANGED_MODULES) \
 	  $$(if $$(ECO_KEEP_$(1)),--keep $$(ECO_KEEP_$(1))) --script $$@.new --report $$(@D)/patch.json
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef

@@ -80,8 +80,13 @@ class Netlist:
         self.ports = {}
         for name, port in module["ports"].items():
             self.ports[name] = (port["direction"], port["bits"])
+        self.top = top
+        self.scopes = {}
         self.cells = {}
         for raw, cell in module["cells"].items():
+            if cell["type"] == "$scopeinfo":
+                path = cell["attributes"].get("hdlname", raw).replace(" ", "/")
+                self.scopes[path] = re.sub(r'(__[0-9a-f]+)?(\$\d+)?$', '', cell["attributes"].get("module", ""))
             if cell["type"].startswith("$"):
                 continue
             name = cell["attributes"].get("hdlname", raw).replace(" ", "/")
@@ -106,6 +111,15 @@ class Netlist:
                     self.driver[bit] = ("port", name, position)
                 else:
                     self.loads.setdefault(bit, []).append(("port", name, position))
+
+    def owner(self, name):
+        """The module of a cell: that of the deepest instance whose path begins its name."""
+        parts = name.split("/")
+        for length in range(len(parts) - 1, 0, -1):
+            scope = "/".join(parts[:length])
+            if scope in self.scopes:
+                return self.scopes[scope]
+        return self.top
 
 
 def base_name(name):
@@ -238,6 +252,56 @@ class Design:
                     stack.extend(bits)
         return found
 
+    def touches(self, bit, modules):
+        """True if a cell of the bit's cone belongs to one of the modules."""
+        return any(self.net.owner(name) in modules for name in self.cone(bit))
+
+    def cone_cells(self, bit):
+        """The combinational cells of a bit's cone, in evaluation order."""
+        members = self.cone(bit)
+        if not hasattr(self, "position"):
+            self.position = {name: index for index, name in enumerate(self.order)}
+        return sorted(members, key=lambda name: self.position[name])
+
+    def evaluate_cone(self, bit, leaf_words, mask):
+        """A bit's value when its leaves take the given words."""
+        values = {}
+
+        def value(current):
+            if isinstance(current, str):
+                return mask if current == "1" else 0
+            if current in values:
+                return values[current]
+            key = self.leaf_key(current)
+            return leaf_words[key]
+
+        for name in self.cone_cells(bit):
+            cell = self.net.cells[name]
+            inputs = {pin: value(bits[0]) for pin, bits in cell["pins"].items() if cell["dirs"].get(pin) != "output"}
+            for pin, code in self.functions[cell["type"]].items():
+                if pin in cell["pins"]:
+                    values[cell["pins"][pin][0]] = eval(code, {"WORD": mask}, {"v": inputs})
+        return value(bit)
+
+    def shape(self, bit, memo):
+        """A hash of a bit's cone: its cells' kinds and wiring down to named leaves."""
+        if isinstance(bit, str):
+            return ("const", bit)
+        if bit in memo:
+            return memo[bit]
+        key = self.leaf_key(bit)
+        if key is not None:
+            memo[bit] = hash(key)
+            return memo[bit]
+        memo[bit] = None
+        name, pin, _ = self.net.driver[bit]
+        cell = self.net.cells[name]
+        kind = re.sub(r'_\d+$', '', cell["type"])
+        inputs = tuple((input_pin, self.shape(bits[0], memo)) for input_pin, bits in sorted(cell["pins"].items())
+                       if cell["dirs"].get(input_pin) != "output")
+        memo[bit] = hash((kind, pin, inputs))
+        return memo[bit]
+
     def cone(self, bit, matches=None):
         cells = set()
         stack = [bit]
@@ -256,21 +320,41 @@ class Design:
         return cells
 
 
-def signatures(design, endpoints, seed):
-    rng = random.Random(seed)
-    table = {}
+# Two cones are equal for certain where they read the same few leaves and agree on every
+# combination of them; past that many leaves a proof by enumeration costs too much.
+EXHAUSTIVE_LEAVES = 14
 
-    def leaf_value(key):
+
+def exhaustive_equal(first, first_bit, second, second_bit):
+    """True only if both bits read the same leaves, at most EXHAUSTIVE_LEAVES, and agree on all."""
+    first_leaves = first.leaves(first_bit) if not isinstance(first_bit, str) else set()
+    second_leaves = second.leaves(second_bit) if not isinstance(second_bit, str) else set()
+    if first_leaves != second_leaves or len(first_leaves) > EXHAUSTIVE_LEAVES:
+        return False
+    leaves = sorted(first_leaves, key=str)
+    size = 1 << len(leaves)
+    mask = (1 << size) - 1
+    words = {}
+    for index, key in enumerate(leaves):
+        period = 1 << index
+        block = ((1 << period) - 1) << period
+        pattern = 0
+        for start in range(0, size, 2 * period):
+            pattern |= block << start
+        words[key] = pattern & mask
+    for key in leaves:
         if key[0] == "const":
-            return WORD if key[1] == "1" else 0
-        if key not in table:
-            table[key] = rng.getrandbits(64)
-        return table[key]
+            words[key] = mask if key[1] == "1" else 0
 
-    return leaf_value, table
+    def value(design, bit):
+        if isinstance(bit, str):
+            return mask if bit == "1" else 0
+        return design.evaluate_cone(bit, words, mask)
+
+    return value(first, first_bit) == value(second, second_bit)
 
 
-def compare(old, new, routed, rounds):
+def compare(old, new, routed, rounds, changed_modules):
     """Endpoints that differ, and for each new bit a routed bit of the same values."""
     old_ends = old.endpoints()
     new_ends = new.endpoints()
@@ -312,12 +396,26 @@ def compare(old, new, routed, rounds):
             routed_signature.setdefault(bit, []).append(word)
     removed = set(old_ends) - set(new_ends)
 
-    # An endpoint whose cone reads other leaves than before is patched whatever the vectors
-    # showed, since the values may differ only in a state that no vector reached.
+    # Vectors can miss a state, so an endpoint that agreed on all of them stays unpatched
+    # only where its cone is shown equal: by every combination of a few leaves, or by
+    # the same cells wired the same way down to the same leaves.
+    # A cone built only of modules whose RTL did not change, which reads the same leaves,
+    # computes what it did, however synthesis mapped it this time.
+    old_memo = {}
+    new_memo = {}
     for key, bit in new_ends.items():
         if key in differ or key not in old_ends:
             continue
-        if new.leaves(bit) != old.leaves(old_ends[key]):
+        old_bit = old_ends[key]
+        if isinstance(bit, str) or isinstance(old_bit, str):
+            if bit != old_bit:
+                differ.add(key)
+            continue
+        if new.shape(bit, new_memo) == old.shape(old_bit, old_memo):
+            continue
+        if not new.touches(bit, changed_modules) and not old.touches(old_bit, changed_modules):
+            continue
+        if not exhaustive_equal(new, bit, old, old_bit):
             differ.add(key)
 
     # A routed net stands in for a new one only where their values agree on every
@@ -335,10 +433,20 @@ def compare(old, new, routed, rounds):
         ones = sum(bin(word).count("1") for word in words)
         if total * 0.06 < ones < total * 0.94:
             by_signature.setdefault(tuple(words), (source[0], source[1]))
-    matches = {}
+    candidates = {}
     for bit, words in new_signature.items():
         found = by_signature.get(tuple(words))
         if found and new.leaf_key(bit) is None:
+            candidates[bit] = found
+
+    # a candidate stands in only once its cone is shown equal on every combination
+    routed_bits = {}
+    for bit, (name, pin, position) in routed.net.driver.items():
+        if name != "port":
+            routed_bits[(name, pin)] = bit
+    matches = {}
+    for bit, found in candidates.items():
+        if exhaustive_equal(new, bit, routed, routed_bits[found]):
             matches[bit] = found
     return new_ends, differ, removed, matches
 
@@ -373,6 +481,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="routed database's DEF")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--prefix", default="eco1")
+    parser.add_argument("--changed-modules", nargs="*", default=[], help="modules whose RTL the ECO changes")
     parser.add_argument("--keep", nargs="*", default=[], help="endpoints to patch whatever they compare to")
     parser.add_argument("--script", required=True, help="edits, as Tcl")
     parser.add_argument("--report", required=True)
@@ -385,7 +494,7 @@ def main():
     positions = read_positions(args.def_path)
 
     routed_design = Design(routed, functions, sequential)
-    new_ends, differ, removed, matches = compare(old, new, routed_design, ROUNDS)
+    new_ends, differ, removed, matches = compare(old, new, routed_design, ROUNDS, set(args.changed_modules))
     for key in list(new_ends):
         if any(re.fullmatch(pattern, key[0]) for pattern in args.keep):
             differ.add(key)

@@ -154,3 +154,26 @@ name = "eco1_tolerance_refresh"
 build = "sh tests/faults/plant_eco1.sh eco1_tolerance_refresh"
 command = "make eco1-unit-tolerance_upset ECO_SRC_READY=1"
 says = "no refresh of the tolerance copies"
+
+# The ECO's size, from its edit script: it creates 247 cells (238 of the new cones, 8
+# registers and their clock and tie cells) and sweeps 218. The bounds leave as many again
+# for the buffers and sizes of the timing and limit repairs, and for cells that they move.
+[[goal]]
+figure = "cells_added"
+max = 500
+
+[[goal]]
+figure = "cells_removed"
+max = 440
+
+[[goal]]
+figure = "cells_resized"
+max = 100
+
+[[goal]]
+figure = "cells_moved"
+max = 50
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1250

@@ -161,3 +161,26 @@ says = "SCRUB_ERRORS reads"
 name = "eco1_repeated_tag"
 build = "sh tests/faults/plant_eco1.sh eco1_repeated_tag"
 fails = "bench:run/test=input_faults"
+
+# The ECO's size, from its edit script: it creates 2,724 cells (2,666 of the new cones, 50
+# registers and their clock and tie cells) and sweeps 2,474. The bounds leave as many again
+# for the buffers and sizes of the timing and limit repairs, and for cells that they move.
+[[goal]]
+figure = "cells_added"
+max = 5500
+
+[[goal]]
+figure = "cells_removed"
+max = 5000
+
+[[goal]]
+figure = "cells_resized"
+max = 500
+
+[[goal]]
+figure = "cells_moved"
+max = 200
+
+[[goal]]
+figure = "nets_rerouted"
+max = 9700
