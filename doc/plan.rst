@@ -395,7 +395,8 @@ ECO 1 (release 1.2)
 -------------------
 
 A review of release 1.1 found five faults that need logic (DR-37 to
-DR-41): a scrub pass that one upset can wedge, a frame that a traffic
+DR-41), and the review of this ECO's plan a sixth (DR-47): a scrub pass
+that one upset can wedge or complete without all its words, a frame that a traffic
 pause can build from two coefficient sets, a golden bank that is checked
 before it was ever written, clk_samp tolerance copies that an upset
 loosens until the next ring write, and a repeated beam-3 sample that
@@ -421,7 +422,11 @@ set the leaves mostly to 0 or mostly to 1, so that states which need many
 leaves at once are reached. An endpoint (a register, macro or clock-gate
 input, or an output port) takes the new netlist's logic cone if its values
 differ, if its cone reads other leaves than before, or if only the new
-netlist has it. The cone is copied into the database down to its leaves,
+netlist has it. Synthesis maps unchanged logic differently from run to
+run, so an endpoint whose values agree but whose cone changed its shape
+stays unpatched only if the cone holds no cell of a module whose RTL the
+ECO changes, or if it reads at most 14 leaves and agrees on every
+combination of them. The cone is copied into the database down to its leaves,
 or to a routed net that carries the same 8,192 values, which the cone then
 reuses. A net whose values are nearly all 0 or all 1 is never reused,
 because a rare event such as a counter's last state reads 0 on every
@@ -445,6 +450,12 @@ released levels meet setup by more than 0.5 ns. The fill goes back, and
 since the filler names follow their sites, the unchanged rows keep theirs.
 The stage then writes the database, DEF, netlist, chain report, GDS and
 timing views as the finish stage does.
+
+Synthesis of the patched RTL gives 27,890 cells for the partition and
+7,519 for the top (release 1.1: 27,849 and 7,249). The top's growth is the
+scrubber's watchdog, word count and checked banks, flag 21 through the
+three fault collectors and the transfers, and the distributor's repeat
+window; the ECO's cell budget check holds both counts within 2% of these.
 
 The ECO's sign-off configurations (``signoff/pfb_beam_eco1.toml`` and
 ``signoff/pfb_top_eco1.toml``) include the levels' locked limits, take

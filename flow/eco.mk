@@ -104,8 +104,8 @@ eco1-unit-%: $(if $(ECO_SRC_READY),,eco1-src)
 
 # the project's own checks on the ECO'd levels: the sign-off runs' netlists and
 # parasitics, the chains after the edits, the patched RTL and the ECO's testbench runs
-ECO_PLANNED_CELLS_pfb_beam := 27894
-ECO_PLANNED_CELLS_pfb_top := 7451
+ECO_PLANNED_CELLS_pfb_beam := 27890
+ECO_PLANNED_CELLS_pfb_top := 7519
 ECO_OWN_CHECKS := cell-budget floorplan-pfb_beam floorplan-pfb_top scan-shift-pfb_beam scan-shift-pfb_top xcheck-rtl \
   xcheck-netlist flat-timing bench-figures
 ECO_CHECK_MAKE = $(MAKE) --no-print-directory CHECKS=$(ECO_DIR)/checks RUN_pfb_beam=pfb_beam_$(ECO) RUN_pfb_top=pfb_top_$(ECO) \
