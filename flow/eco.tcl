@@ -220,10 +220,11 @@ proc eco_clock_and_scan {name peers} {
 }
 
 # The library allows a clock buffer eight loads. A new register takes the nearest leaf
-# of its clock with a load to spare. Where none stands near, a new leaf is made beside
-# it: a copy of the nearest leaf's buffer on the net that feeds that buffer, or, where
-# that net is full too, copies of the buffers from a fuller ancestor down, so that the
-# new leaf has as many buffers above it as the others.
+# of its clock with a load to spare. Where none stands near, a copy of a near leaf's
+# buffer beside the register is fed from the net that feeds that buffer, so that the new
+# leaf has as many buffers above it as the others; where every such net is full, the
+# nearest leaf with a load to spare is taken, however far. No new buffer drives another,
+# so the ECO draws no new trunk.
 set ::eco_leaf_fanout 8
 set ::eco_leaf_reach 150
 set ::eco_clock_buffers 0
@@ -269,6 +270,17 @@ proc clock_root {net} {
   return ""
 }
 
+# a trunk feeds further buffers of the tree, whose pins alone have the trunk's via stacks
+proc is_trunk {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ([$master isBlock] || [clock_cell [$master getName]])} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc clock_leaf {flop peers} {
   lassign [inst_center $flop] x y
   set root [clock_root [[find_iterm [find_inst [lindex $peers 0]] CLK] getNet]]
@@ -282,61 +294,74 @@ proc clock_leaf {flop peers} {
       return $net
     }
   }
-  set nearest ""
+  set leaves {}
   foreach peer_name $peers {
     set peer [find_inst $peer_name]
     set net [[find_iterm $peer CLK] getNet]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [lsearch -exact $leaves $net] >= 0} {
       continue
     }
+    lappend leaves $net
     lassign [inst_center $peer] px py
-    if {$nearest eq ""} {
-      set nearest $net
-    }
-    if {abs($px - $x) + abs($py - $y) <= $::eco_leaf_reach && [load_count $net] < $::eco_leaf_fanout} {
+    if {abs($px - $x) + abs($py - $y) <= $::eco_leaf_reach && [load_count $net] < $::eco_leaf_fanout
+        && ![is_trunk $net]} {
       return $net
     }
   }
-  if {$nearest eq ""} {
-    error "eco: no clock leaf near [$flop getName]"
-  }
 
-  # the buffers above the nearest leaf, up to a net with a load to spare
-  set path {}
-  set net $nearest
-  while {1} {
-    set buffer [net_driver $net]
-    if {$buffer eq "" || ![clock_cell [[$buffer getMaster] getName]] || [llength $path] >= 4} {
-      error "eco: no room on the clock tree for a leaf beside [$flop getName]"
+  # a copy of a near leaf's buffer on the net above it
+  foreach leaf $leaves {
+    set buffer [net_driver $leaf]
+    if {$buffer eq "" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      continue
     }
-    lappend path $buffer
-    set net [input_net $buffer]
-    if {$net eq ""} {
-      error "eco: clock buffer [$buffer getName] has no input"
+    set parent [input_net $buffer]
+    if {$parent eq "" || [load_count $parent] >= $::eco_leaf_fanout} {
+      continue
     }
-    if {[load_count $net] < $::eco_leaf_fanout} {
-      break
-    }
-  }
-  set source $net
-  foreach buffer [lreverse $path] {
     set name "$::env(ECO_PREFIX)_clkbuf_$::eco_clock_buffers"
     incr ::eco_clock_buffers
     set copy [eco_cell $name [[$buffer getMaster] getName] $x $y]
     set output [eco_net "${name}_net"]
     $output setSigType CLOCK
-    foreach iterm [$copy getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect $source
-      } elseif {[$iterm isOutputSignal]} {
-        $iterm connect $output
+    [find_iterm $copy A] connect $parent
+    [find_iterm $copy X] connect $output
+    touch $parent
+    lappend ::eco_new_leaves [list $output $x $y $root]
+    return $output
+  }
+
+  # the nearest leaf of the same clock with a load to spare, however far
+  set best ""
+  set best_distance 1e12
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [load_count $net] >= $::eco_leaf_fanout || [is_trunk $net]} {
+      continue
+    }
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_scan_flop [[[$iterm getInst] getMaster] getName]]} {
+        incr sinks
       }
     }
-    touch $source
-    set source $output
+    if {$sinks == 0 || [clock_root $net] ne $root} {
+      continue
+    }
+    set buffer [net_driver $net]
+    if {$buffer eq ""} {
+      continue
+    }
+    lassign [inst_center $buffer] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
   }
-  lappend ::eco_new_leaves [list $source $x $y $root]
-  return $source
+  if {$best eq ""} {
+    error "eco: no clock leaf with a load to spare for [$flop getName]"
+  }
+  return $best
 }
 
 proc driver_inst {net} {
@@ -450,6 +475,31 @@ foreach inst [$block getInsts] {
   }
 }
 remove_fillers
+
+# the routing layers and trunk rules of the routing stage, which the database does not keep
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(TRUNK_MIN_LAYER)-$::env(TRUNK_MAX_LAYER)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+source $::env(FLOW_DIR)/trunk_pins.tcl
+assign_trunk_rules
+
+# A trunk whose wires were taken off lost its pin stacks with them; they are drawn again
+# before the router reaches it.
+proc restack_trunks {} {
+  lassign [clock_network] network trunks
+  set bare {}
+  foreach net $trunks {
+    if {[dict exists $::eco_touched [$net getName]] && [$net getWire] eq "NULL"} {
+      lappend bare $net
+    }
+  }
+  if {[llength $bare]} {
+    build_trunk_stacks $bare
+  }
+}
+
 global_route -start_incremental
 
 # the edits
@@ -515,6 +565,7 @@ set rerouted_nets [dict keys $::eco_touched]
 destroy_touched_wires $start_places
 set rerouted_nets [lsort -unique [concat $rerouted_nets [dict keys $::eco_touched]]]
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/reports/eco_congestion.rpt
+restack_trunks
 repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
 legalize_new $start_places
 detailed_route -output_drc $::env(RESULTS_DIR)/reports/eco_route.drc.rpt -verbose 1
@@ -542,6 +593,7 @@ destroy_touched_wires $round_places
 set rerouted_nets [lsort -unique [concat $rerouted_nets [dict keys $::eco_touched]]]
 set rerouted [llength $rerouted_nets]
 global_route -end_incremental
+restack_trunks
 detailed_route -output_drc $::env(RESULTS_DIR)/reports/eco_route.drc.rpt -verbose 1
 check_antennas -report_file $::env(RESULTS_DIR)/reports/eco_route.antenna.txt
 
