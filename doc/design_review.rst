@@ -425,8 +425,8 @@ instead.
        ``waiting[b]`` between passes stops the pass the same way, and one
        that moves ``reserved`` by two stops the fetch or overflows the
        two-entry queue, which skips addresses. A stopped pass never ends,
-       and the next pass cannot start until it does. ``SCRUB_STATUS[4]`` stays 1, the pass
-       count freezes, nothing is flagged, and the coefficient SRAMs, which
+       and the next pass cannot start until it does. ``SCRUB_STATUS[4]``
+       stays 1, the pass count freezes, nothing is flagged, and the coefficient SRAMs, which
        carry no check bits, are not rewritten again until a reset.
      - high
      - Pass watchdog of 2,048 ring clocks, against a longest normal pass of
@@ -437,11 +437,13 @@ instead.
        ``SCRUB_STATUS[15:8]`` and sets ``FAULT_FLAGS[21]``, which raises
        ``fault_irq``. A word is rewritten at least every 1,543 ring clocks
        (61.7 us) in normal operation and every 3,592 (143.7 us) across one
-       such upset.
+       such upset. The word count of DR-47 completes the fix, and
+       ``reserved`` is cleared at every pass start.
      - Unit test ``scrub_upset``, runs ``settle``, ``waiting``,
        ``reserved_low`` from 2 and from 1, ``reserved_end`` and
        ``reserved_high``, each of which fails on release 1.1; fault
-       ``eco1_pass_watchdog`` fails it
+       ``eco1_pass_watchdog`` fails it (``make eco1-on-release``,
+       ``runs/020-eco1-findings.rst``)
    * - DR-38
      - ``samp_valid`` stops in mid-frame, software switches the beam's bank
        (or writes a word of the bank in use), waits until ``SCRUB_STATUS``
@@ -599,7 +601,10 @@ instead.
        mismatch abandons the pass, and a pass completes only when the count
        reaches 256.
      - Unit test ``scrub_upset``, new runs ``fetch_address``,
-       ``fifo_count`` and ``last_sent``
+       ``fifo_low``, ``fifo_high`` and ``last_sent``; fault
+       ``eco1_order_check`` fails it. Upsets of the mute state
+       (``bank_in_use``, ``missed``, ``loaded``) and of a queued word's data
+       remain, as the specification lists.
    * - DR-48
      - No abandon at the level of a pass can meet the requirements' 100 us
        after an upset. Any bound must exceed the longest pass of 1,542 ring
