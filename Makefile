@@ -60,11 +60,13 @@ cell-budget-pfb_beam cell-budget-pfb_top: cell-budget-%:
 	python3 scripts/cell_budget.py $(BUILD)/synth/$*/cell_counts.tsv --planned $(PLANNED_CELLS_$*)
 
 # placed standard-cell instances of the routed levels, the partition counted four times
+# (PLACED_FROM=$(BUILD)/eco1 counts the ECO'd levels)
+PLACED_FROM ?= $(BUILD)
 .PHONY: placed-instances
 placed-instances:
 	python3 scripts/placed_instances.py --planned 84000 \
-	  --level pfb_beam $(BUILD)/route/pfb_beam/9_final.def $(BUILD)/synth/pfb_beam/pfb_beam.v 4 \
-	  --level pfb_top $(BUILD)/route/pfb_top/9_final.def $(BUILD)/synth/pfb_top/pfb_top.v 1
+	  --level pfb_beam $(PLACED_FROM)/route/pfb_beam/9_final.def $(PLACED_FROM)/synth/pfb_beam/pfb_beam.v 4 \
+	  --level pfb_top $(PLACED_FROM)/route/pfb_top/9_final.def $(PLACED_FROM)/synth/pfb_top/pfb_top.v 1
 
 # equivalence of the synthesized netlists with the RTL
 $(eval $(call equivalence_rule,pfb_beam,pfb_beam,$(BUILD)/synth/pfb_beam/pfb_beam.v))
