@@ -519,47 +519,10 @@ known after reset.
 
 .. include:: tables/scan_chains.rst
 
-The table above gives release 1.1's chains, and will be regenerated from
-the release 1.2 run. The lengths after ECO 1, which put each new flop on a
-chain of its own clock, are the following. Partition ``i``'s chains are on
-bits ``6 i`` to ``6 i + 5`` as before.
-
-.. list-table:: Scan chains after ECO 1, 20,373 flops in all
-   :header-rows: 1
-   :widths: 26 14 14 14
-
-   * - Chains
-     - Clock
-     - Flops
-     - Release 1.1
-   * - partitions, chains 0, 2 and 4
-     - ``clk_samp``
-     - 831
-     - 831
-   * - partitions, chains 1 and 3
-     - ``clk_samp``
-     - 832
-     - 832
-   * - partitions, chain 5
-     - ``clk_ring``
-     - 332
-     - 324
-   * - ``pfb_top`` chain 24
-     - ``clk_samp``
-     - 703
-     - 691
-   * - ``pfb_top`` chain 25
-     - ``clk_samp``
-     - 690
-     - 690
-   * - ``pfb_top`` chain 26
-     - ``clk_ring``
-     - 499
-     - 498
-   * - ``pfb_top`` chain 27
-     - ``clk_ring``
-     - 525
-     - 498
+ECO 1 put each new flop on a chain of its own clock: partition chain 5 went
+from 324 to 332 flops, and the top's chains 24, 25 and 27 from 691, 690 and
+498 to 701, 692 and 536 (20,383 flops in all, against 20,301). Partition
+``i``'s chains are on bits ``6 i`` to ``6 i + 5`` as before.
 
 A test session follows the scan protocol of the interface specification.
 ``scan_en`` and ``test_mode`` change only in cycles without clock pulses,
