@@ -179,3 +179,13 @@ eco1-on-release:
 	  fi; \
 	done; \
 	exit $$status
+
+# each ECO'd level with the cells that the ECO added highlighted
+.PHONY: eco1-pictures
+eco1-pictures: $(foreach level,pfb_beam pfb_top,$(ECO_DIR)/route/$(level)/pictures/eco.png)
+$(ECO_DIR)/route/%/pictures/eco.png: $(ECO_DIR)/route/%/9_final.def flow/eco_pictures.tcl scripts/eco_new_cells.py
+	python3 scripts/eco_new_cells.py $(BUILD)/route/$*/9_final.def $< -o $(ECO_DIR)/route/$*/reports/eco_new_cells.txt
+	$(MAKE) --no-print-directory -f flow/route.mk ROUTE_DESIGN=$* ROUTE_DIR=$(ECO_DIR)/route --eval \
+	  'eco-picture: ; ECO_NEW_CELLS=$(ECO_DIR)/route/$*/reports/eco_new_cells.txt $$(ROUTE_VIEWER) -log $(ECO_DIR)/route/$*/logs/eco_pictures.log flow/eco_pictures.tcl' \
+	  eco-picture
+	magick $@ -colors $(LAYOUT_PICTURE_COLORS) $@
