@@ -589,21 +589,26 @@ class Checker:
             ports += [load for load in self.through_buffers(output, loads, net_of) if load[0] == "PIN"]
         return ports
 
+    # the gate named in the settings, or the same gate that repair gave another drive strength
     def is_enable_gate(self, instance, gate, enable, driver, net_of):
-        if self.layout.components[instance]["master"] != gate:
+        if re.sub(r"_\d+$", "", self.layout.components[instance]["master"]) != re.sub(r"_\d+$", "", gate):
             return False
         sources = [self.enable_source(net_of.get((instance, pin)), driver, net_of) for pin in self.inputs(instance)]
         return len(sources) == 2 and sources.count((enable, 0)) == 1
 
-    # the cell that drives a net, back through buffers
+    # the cell that drives a net, back through buffers and pairs of inverters that repair
+    # put on it; behind an odd number of inverters the port reads the cell's complement
     def gate_behind(self, net, driver, net_of):
+        inversions = 0
         for _ in range(64):
             if net not in driver or driver[net][0] == "PIN":
                 return None
             instance = driver[net][0]
             inputs = self.inputs(instance)
-            if len(inputs) != 1 or self.is_inverter(instance):
-                return instance
+            if len(inputs) != 1:
+                return instance if inversions % 2 == 0 else None
+            if self.is_inverter(instance):
+                inversions += 1
             net = net_of.get((instance, inputs[0]))
         return None
 

@@ -221,6 +221,32 @@ class CheckFloorplanTest(unittest.TestCase):
         self.assert_fails("scan outputs", settings_changes={"SCAN_OUTPUT_GATE": "sg13g2_and2_1"})
         self.assert_fails("chains", settings_changes={"SCAN_OUTPUT_GATE": "sg13g2_and2_1"})
 
+    def test_scan_outputs_behind_repairs(self):
+        # a resized gate, and an inverter pair between a gate and its port
+        changes = dict(GATED)
+        changes["gate_components"] = ("- gate_0 sg13g2_and2_2 + PLACED ( 50400 15120 ) N ;\n"
+                                      "    - gate_1 sg13g2_and2_1 + PLACED ( 60480 15120 ) N ;\n"
+                                      "    - invert_0 sg13g2_inv_1 + PLACED ( 70560 15120 ) N ;\n"
+                                      "    - invert_1 sg13g2_inv_1 + PLACED ( 80640 15120 ) N ;")
+        changes["gate_nets"] = ("- gated_0 ( gate_0 X ) ( PIN scan_out[0] ) ;\n"
+                                "    - gated_1 ( gate_1 X ) ( invert_0 A ) ;\n"
+                                "    - inverted_1 ( invert_0 Y ) ( invert_1 A ) ;\n"
+                                "    - restored_1 ( invert_1 Y ) ( PIN scan_out[1] ) ;")
+        changes["out1_net"] = "restored_1"
+        code, output = self.run_check(layout_changes=changes, settings_changes={"SCAN_OUTPUT_GATE": "sg13g2_and2_1",
+                                                                              "CORE_UTILIZATION": "73"})
+        self.assertRegex(output, r"chains\s+PASS", output)
+        self.assertRegex(output, r"scan outputs\s+PASS", output)
+
+    def test_scan_output_behind_one_inverter(self):
+        changes = dict(GATED)
+        changes["gate_components"] = GATED["gate_components"] + "\n    - invert_0 sg13g2_inv_1 + PLACED ( 70560 15120 ) N ;"
+        changes["gate_nets"] = ("- gated_0 ( gate_0 X ) ( PIN scan_out[0] ) ;\n"
+                                "    - gated_1 ( gate_1 X ) ( invert_0 A ) ;\n"
+                                "    - inverted_1 ( invert_0 Y ) ( PIN scan_out[1] ) ;")
+        changes["out1_net"] = "inverted_1"
+        self.assert_fails("scan outputs", layout_changes=changes, settings_changes={"SCAN_OUTPUT_GATE": "sg13g2_and2_1"})
+
     def test_scan_output_gate_off_enable(self):
         changes = dict(GATED, gate_enables="( gate_0 B )", gate_resets="( gate_1 B )")
         self.assert_fails("scan outputs", layout_changes=changes, settings_changes={"SCAN_OUTPUT_GATE": "sg13g2_and2_1"})
