@@ -17,6 +17,24 @@ pfb_beam,setup_slack_ns,0.512968
 pfb_beam,synth_cells,27849
 pfb_beam,timed_endpoints,31934
 pfb_beam,wire_length_um,1.45187e+06
+pfb_beam_eco1,bench_channel_words_per_kcycle,1000
+pfb_beam_eco1,bench_scrub_pass_ns,42316
+pfb_beam_eco1,bench_steady_end_ns,195323
+pfb_beam_eco1,bench_steady_start_ns,176361
+pfb_beam_eco1,bench_verdict_latency_cycles,9
+pfb_beam_eco1,cell_area_um2,559822
+pfb_beam_eco1,core_area_um2,1.41684e+06
+pfb_beam_eco1,die_area_um2,1.46829e+06
+pfb_beam_eco1,excepted_endpoints,7464
+pfb_beam_eco1,exceptions,28
+pfb_beam_eco1,hold_slack_ns,0.111117
+pfb_beam_eco1,max_delays_ns,26
+pfb_beam_eco1,period_ns,7.407
+pfb_beam_eco1,power_mw,26.1646
+pfb_beam_eco1,setup_slack_ns,0.510322
+pfb_beam_eco1,synth_cells,27890
+pfb_beam_eco1,timed_endpoints,32006
+pfb_beam_eco1,wire_length_um,1.46127e+06
 pfb_top,bench_channel_words_per_kcycle,1000
 pfb_top,bench_scrub_pass_ns,42316
 pfb_top,bench_steady_end_ns,195323
@@ -35,3 +53,21 @@ pfb_top,setup_slack_ns,0.629717
 pfb_top,synth_cells,7249
 pfb_top,timed_endpoints,19778
 pfb_top,wire_length_um,1.50969e+06
+pfb_top_eco1,bench_channel_words_per_kcycle,1000
+pfb_top_eco1,bench_scrub_pass_ns,42316
+pfb_top_eco1,bench_steady_end_ns,195323
+pfb_top_eco1,bench_steady_start_ns,176361
+pfb_top_eco1,bench_verdict_latency_cycles,9
+pfb_top_eco1,cell_area_um2,252080
+pfb_top_eco1,core_area_um2,9.86487e+06
+pfb_top_eco1,die_area_um2,1.00106e+07
+pfb_top_eco1,excepted_endpoints,7898
+pfb_top_eco1,exceptions,29
+pfb_top_eco1,hold_slack_ns,0.135584
+pfb_top_eco1,max_delays_ns,26
+pfb_top_eco1,period_ns,7.407
+pfb_top_eco1,power_mw,121.273
+pfb_top_eco1,setup_slack_ns,0.167011
+pfb_top_eco1,synth_cells,7519
+pfb_top_eco1,timed_endpoints,20228
+pfb_top_eco1,wire_length_um,1.77182e+06
