@@ -26,8 +26,12 @@ $(ECO_SRC)/applied: $(ECO_DIR)/src.sha256
 	python3 scripts/eco_design.py --src $(ECO_SRC) --out $(ECO_DIR)
 	@touch $@
 
+# The ECO's synthesis and layout run at a thread count of their own, so that they repeat
+# the ECO's record whatever the rest of the make runs at.
+ECO_THREADS := 8
+
 # synthesis and its equivalence with the patched RTL, as for the frozen levels
-ECO_LEVEL_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) \
+ECO_LEVEL_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) THREADS=$(ECO_THREADS) \
   pfb_beam_FILES='$(addprefix $(ECO_SRC)/,$(pfb_beam_FILES))' pfb_top_FILES='$(addprefix $(ECO_SRC)/,$(pfb_top_FILES))'
 eco1-synth: eco1-src
 	$(ECO_LEVEL_MAKE) synth-beam synth-top
@@ -63,7 +67,7 @@ $(eval $(call eco_patch_rule,pfb_top))
 # the partition's ECO'd views
 ECO_ROUTE = $(MAKE) --no-print-directory -f flow/route.mk \
   $(foreach name,$(filter-out ROUTE_DIR,$(ROUTE_INPUTS)),$(if $($(name)),$(name)='$($(name))')) \
-  ROUTE_PNR='$(PNR)' ROUTE_DIR=$(ECO_DIR)/route ECO_PREFIX=$(ECO)
+  ROUTE_PNR='$(PNR)' ROUTE_DIR=$(ECO_DIR)/route ECO_PREFIX=$(ECO) THREADS=$(ECO_THREADS)
 eco1-route-beam:
 	$(MAKE) --no-print-directory route-beam
 	$(MAKE) --no-print-directory $(ECO_DIR)/patch/pfb_beam/edits.tcl
