@@ -33,3 +33,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 019,2026-12-20,pfb_top,release signoff from a clean checkout (SIGNOFF PASS),0.630,0.00,0.140,0,0,243717,7249
 021,2026-12-20,pfb_beam,ECO 1 record signoff on release 1.1's routed database (SIGNOFF PASS),0.510,0.00,0.111,0,0,559822,27890
 021,2026-12-20,pfb_top,ECO 1 record signoff on release 1.1's routed database (SIGNOFF PASS),0.167,0.00,0.136,0,0,252080,7519
+022,2026-12-21,pfb_beam,release 1.2 signoff of the ECO'd level from a clean checkout (SIGNOFF PASS),0.510,0.00,0.111,0,0,559822,27890
+022,2026-12-21,pfb_top,release 1.2 signoff of the ECO'd level from a clean checkout (SIGNOFF PASS),0.167,0.00,0.136,0,0,252080,7519
