@@ -12,9 +12,9 @@ Release 1.2 is release 1.1 with ECO 1, a functional change made on the
 routed databases of both levels (implementation plan, ECO 1). Ports, pins,
 pin order and outline are unchanged. Every figure below that a layout gives
 stands in a generated table under ``doc/tables/``, which names its
-generator and run. The tables still give the release 1.1 run
-``runs/019-release-signoff`` until they are regenerated from the release
-1.2 run, and one command refreshes them all (see Refreshing the tables).
+generator and run, here the release 1.2 run
+``runs/022-release-signoff``; one command refreshes them all (see
+Refreshing the tables).
 
 Hand-off views
 --------------
