@@ -95,6 +95,7 @@ FLAT_MODES := func shift capture
 FLAT_CORNERS := slow typical fast
 FLAT_TIMER ?= $(PNR)
 FLAT_TIMEOUT ?= 3600
+FLAT_SETUP_MARGIN ?=
 
 define flat_rule
 .PHONY: flat-timing-$(1)-$(2)
@@ -106,7 +107,7 @@ flat-timing-$(1)-$(2): $(call netlist_of,pfb_beam) $(call netlist_of,pfb_top) $(
 	FLAT_TOP=pfb_top FLAT_BLOCK_INSTANCES='$(BLOCK_INSTANCES)' FLAT_SDC=constraints/pfb_top_$(1).sdc \
 	FLAT_BLOCK_SDC=constraints/pfb_beam_$(1).sdc FLAT_GRADE=constraints/grade.tcl \
 	FLAT_TOP_SPEF=$(call spef_of,pfb_top,$(2)) FLAT_BLOCK_SPEF=$(call spef_of,pfb_beam,$(2)) \
-	FLAT_CLOCK_REPORT=$(if $(filter func,$(1)),1,0) FLAT_CONTROLS='$(if $(filter shift,$(1)),$(TEST_CONTROLS))' FLAT_REPORT=$(CHECKS)/flat_timing/$(1)_$(2) FLAT_THREADS=$(THREADS) \
+	FLAT_CLOCK_REPORT=$(if $(filter func,$(1)),1,0) FLAT_CONTROLS='$(if $(filter shift,$(1)),$(TEST_CONTROLS))' FLAT_REPORT=$(CHECKS)/flat_timing/$(1)_$(2) FLAT_THREADS=$(THREADS) FLAT_SETUP_MARGIN='$(FLAT_SETUP_MARGIN)' \
 	  timeout $(FLAT_TIMEOUT) $(FLAT_TIMER) -no_init -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing/$(1)_$(2).log 2>&1; \
 	  status=$$$$?; grep -E -A20 '^(FLAT TIMING|CLOCK REPORT)' $(CHECKS)/flat_timing/$(1)_$(2).log; \
 	  test $$$$status -eq 0 && grep -q '^FLAT TIMING PASS' $(CHECKS)/flat_timing/$(1)_$(2).log

@@ -140,10 +140,21 @@ if {[info exists ::env(FLAT_CONTROLS)] && $::env(FLAT_CONTROLS) ne ""} {
   set controls_missed [expr {$controls_slack < 0}]
 }
 
+# a required setup margin, where one is given, holds in the functional mode at the slow corner
+set margin_missed 0
+if {[info exists ::env(FLAT_SETUP_MARGIN)] && $::env(FLAT_SETUP_MARGIN) ne "" && $mode eq "func" && $role eq "slow"} {
+  if {![string is double -strict $::env(FLAT_SETUP_MARGIN)]} {
+    puts "FLAT TIMING FAIL: $mode $corner: the required setup margin '$::env(FLAT_SETUP_MARGIN)' is no number of ns"
+    exit 1
+  }
+  set margin_missed [expr {$setup < double($::env(FLAT_SETUP_MARGIN))}]
+  append line [format ", required setup margin %.3f ns" $::env(FLAT_SETUP_MARGIN)]
+}
+
 if {$estimate} {
   set verdict "ESTIMATE"
   append line ", parasitics estimated from placement with ideal clocks"
-} elseif {$setup < 0 || $hold < 0 || [llength $unannotated] > 0 || $controls_missed} {
+} elseif {$setup < 0 || $hold < 0 || [llength $unannotated] > 0 || $controls_missed || $margin_missed} {
   set verdict "FAIL"
 } else {
   set verdict "PASS"
