@@ -88,11 +88,17 @@ proc eco_find_net {name} {
   return $net
 }
 
+# A cell that synthesis kept, such as a clock gate, stays under dont_touch but for the
+# moment of its new connection.
 proc eco_connect {inst_name pin net} {
-  set iterm [find_iterm [find_inst $inst_name] $pin]
+  set inst [find_inst $inst_name]
+  set iterm [find_iterm $inst $pin]
   touch [$iterm getNet]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $iterm disconnect
   $iterm connect $net
+  $inst setDoNotTouch $kept
   touch $net
 }
 
@@ -500,6 +506,74 @@ proc restack_trunks {} {
   }
 }
 
+# the next scan flop on a net, through the buffers and hold delays on the way
+proc scan_successor {net} {
+  set queue [list $net]
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SCD" && [is_scan_flop $master]} {
+        return $inst
+      }
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [string match sg13g2_dlygate* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# a new register of a fenced unit joins the fence of the register given
+proc eco_join {name peer} {
+  set group [[find_inst $peer] getGroup]
+  if {$group ne "NULL"} {
+    $group addInst [find_inst $name]
+  }
+}
+
+# A register moved away from its copies leaves its scan chain and clock leaf, and joins
+# those of the registers near its new place, as a new register does.
+set ::eco_moved {}
+proc eco_move_register {name x y peers} {
+  upvar #0 start_places places
+  set flop [find_inst $name]
+  set scan_in [[find_iterm $flop SCD] getNet]
+  set next [scan_successor [[find_iterm $flop Q] getNet]]
+  if {$next ne ""} {
+    set next_scan [find_iterm $next SCD]
+    touch [$next_scan getNet]
+    $next_scan disconnect
+    $next_scan connect $scan_in
+    touch $scan_in
+  }
+  foreach pin {SCD SCE CLK} {
+    set iterm [find_iterm $flop $pin]
+    touch [$iterm getNet]
+    $iterm disconnect
+  }
+  foreach iterm [$flop getITerms] {
+    touch [$iterm getNet]
+  }
+  $flop setLocation [um $x] [um $y]
+  dict unset places [$flop getName]
+  set group [[find_inst [lindex $peers 0]] getGroup]
+  if {$group ne "NULL" && [$flop getGroup] eq "NULL"} {
+    $group addInst $flop
+  }
+  eco_clock_and_scan $name $peers
+  lappend ::eco_moved $name
+}
+
 global_route -start_incremental
 
 # the edits
@@ -532,6 +606,25 @@ repair_limits -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SL
 global_connect
 legalize_new $start_places
 check_placement -verbose
+
+# Where ECO_PLACED_MARGIN is set, the new logic is repaired for setup on placement estimates,
+# with every cell of the start held. On extracted wires the repair changes only a few cells
+# at a time, and a new cone as deep as a counter's stays as synthesis built it. Cones are
+# not rebuilt, since the equivalence tool left a partition with 14 rebuilt cones undecided.
+if {[info exists ::env(ECO_PLACED_MARGIN)] && $::env(ECO_PLACED_MARGIN) ne ""} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_places [$inst getName]]} {
+      lappend held [$inst getName]
+    }
+  }
+  set_dont_touch [get_cells $held]
+  repair_timing -setup -setup_margin $::env(ECO_PLACED_MARGIN) -skip_remap
+  unset_dont_touch [get_cells $held]
+  global_connect
+  legalize_new $start_places
+  check_placement -verbose
+}
 
 # nets whose pins changed or moved lose their wires and are routed again
 proc destroy_touched_wires {start_places} {
@@ -570,10 +663,37 @@ repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
 legalize_new $start_places
 detailed_route -output_drc $::env(RESULTS_DIR)/reports/eco_route.drc.rpt -verbose 1
 
+# The kit's extraction is nominal. With ECO_CAP_SCALE set, each corner's scenes take that
+# corner's capacitance, as sign-off's extraction does, so that the repairs aim where
+# sign-off reads.
+proc read_extracted {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set nominal $::env(RESULTS_DIR)/$name.spef
+  write_spef $nominal
+  if {![info exists ::env(ECO_CAP_SCALE)] || $::env(ECO_CAP_SCALE) eq ""} {
+    read_spef $nominal
+    return
+  }
+  set input [open $nominal]
+  set text [read $input]
+  close $input
+  foreach {corner scale} $::env(ECO_CAP_SCALE) {
+    set scaled $text
+    if {[regsub {\*C_UNIT 1 PF} $scaled "*C_UNIT $scale PF" scaled] != 1} {
+      error "eco: no capacitance unit of 1 PF in $nominal"
+    }
+    set path $::env(RESULTS_DIR)/$name.$corner.spef
+    set output [open $path w]
+    puts -nonewline $output $scaled
+    close $output
+    foreach {mode sdc} $::env(MODE_SDC_FILES) {
+      read_spef -corner ${mode}_$corner $path
+    }
+  }
+}
+
 # setup and hold on extracted wires, and the touched nets routed again
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_route.spef
-read_spef $::env(RESULTS_DIR)/eco_route.spef
+read_extracted eco_route
 report_corners eco_route_extracted
 # the second round reroutes only what it changes itself
 set round_places [dict create]
@@ -616,37 +736,13 @@ set report {}
 lappend report "cells created by the patch: [llength $::eco_new]"
 lappend report "cells swept: $::eco_swept"
 lappend report "nets rerouted: $rerouted"
+if {[llength $::eco_moved]} {
+  lappend report "registers moved: [llength $::eco_moved]"
+}
 foreach line $::eco_scan {
   lappend report "scan: $line"
 }
 write_report eco.txt [join $report \n]
-
-# the next scan flop on a net, through the buffers and hold delays on the way
-proc scan_successor {net} {
-  set queue [list $net]
-  while {[llength $queue]} {
-    set current [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[[$iterm getMTerm] getName] eq "SCD" && [is_scan_flop $master]} {
-        return $inst
-      }
-      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [string match sg13g2_dlygate* $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return ""
-}
 
 # chains after the edits, in the scan stitch's report form
 proc chain_report {start_report} {
@@ -691,10 +787,12 @@ check_antennas -report_file $::env(RESULTS_DIR)/reports/9_final.antenna.txt
 check_wiring
 drt::check_drc -output_file $::env(RESULTS_DIR)/reports/9_final.drc.rpt
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/9_final.spef
-read_spef $::env(RESULTS_DIR)/9_final.spef
+read_extracted 9_final
 report_corners 9_final
+if {[info exists ::env(ECO_CAP_SCALE)] && $::env(ECO_CAP_SCALE) ne ""} {
+  report_checks -path_delay max -scenes func_slow -group_path_count 100 -endpoint_path_count 1 -format end \
+    -digits 4 > $::env(RESULTS_DIR)/reports/9_final.func_slow_endpoints.txt
+}
 report_clock_skew > $::env(RESULTS_DIR)/reports/9_final.skew.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(RESULTS_DIR)/reports/9_final.limits.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(RESULTS_DIR)/reports/9_final.setup.txt

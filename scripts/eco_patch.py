@@ -354,7 +354,7 @@ def exhaustive_equal(first, first_bit, second, second_bit):
     return value(first, first_bit) == value(second, second_bit)
 
 
-def compare(old, new, routed, rounds, changed_modules):
+def compare(old, new, routed, rounds, changed_modules, leaf_rule=False):
     """Endpoints that differ, and for each new bit a routed bit of the same values."""
     old_ends = old.endpoints()
     new_ends = new.endpoints()
@@ -412,6 +412,9 @@ def compare(old, new, routed, rounds, changed_modules):
                 differ.add(key)
             continue
         if new.shape(bit, new_memo) == old.shape(old_bit, old_memo):
+            continue
+        if leaf_rule and new.leaves(bit) != old.leaves(old_bit):
+            differ.add(key)
             continue
         if not new.touches(bit, changed_modules) and not old.touches(old_bit, changed_modules):
             continue
@@ -483,6 +486,13 @@ def main():
     parser.add_argument("--prefix", default="eco1")
     parser.add_argument("--changed-modules", nargs="*", default=[], help="modules whose RTL the ECO changes")
     parser.add_argument("--keep", nargs="*", default=[], help="endpoints to patch whatever they compare to")
+    parser.add_argument("--leaf-rule", action="store_true",
+                        help="patch every endpoint whose cone reads other leaves than before")
+    parser.add_argument("--no-reuse", nargs="*", default=[],
+                        help="cells whose new nets never stand in for routed ones, by pattern")
+    parser.add_argument("--copies", nargs="*", default=[], help="name prefixes of the copies of a triplicated unit")
+    parser.add_argument("--least-distance", type=float, default=0.0,
+                        help="least distance in um between two copies of a register")
     parser.add_argument("--script", required=True, help="edits, as Tcl")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -494,7 +504,10 @@ def main():
     positions = read_positions(args.def_path)
 
     routed_design = Design(routed, functions, sequential)
-    new_ends, differ, removed, matches = compare(old, new, routed_design, ROUNDS, set(args.changed_modules))
+    new_ends, differ, removed, matches = compare(old, new, routed_design, ROUNDS, set(args.changed_modules), args.leaf_rule)
+    if args.no_reuse:
+        matches = {bit: found for bit, found in matches.items()
+                   if not any(re.fullmatch(pattern, new.net.driver[bit][0]) for pattern in args.no_reuse)}
     for key in list(new_ends):
         if any(re.fullmatch(pattern, key[0]) for pattern in args.keep):
             differ.add(key)
@@ -589,7 +602,39 @@ def main():
     def new_flop_name(register):
         return new_registers[register]
 
-    # a place for each new cell: the mean of its neighbours', repeated
+    # Copies of a register that stand closer than the least distance go to the middle of
+    # their own copy's registers, and the new cells follow them there.
+    moves = []
+    by_copy = {prefix: {} for prefix in args.copies}
+    for register, name in routed_registers.items():
+        for prefix in args.copies:
+            if register.startswith(prefix) and name in positions:
+                by_copy[prefix][register[len(prefix):]] = name
+    centres = {}
+    for prefix, names in by_copy.items():
+        points = [positions[name][:2] for name in names.values()]
+        if points:
+            centres[prefix] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    if args.copies and args.least_distance > 0:
+        shared = set.intersection(*(set(names) for names in by_copy.values()))
+        close = set()
+        for suffix in sorted(shared):
+            points = [positions[by_copy[prefix][suffix]][:2] for prefix in args.copies]
+            if min(math.dist(a, b) for index, a in enumerate(points) for b in points[index + 1:]) < args.least_distance:
+                close.add(suffix)
+        for prefix in args.copies:
+            others = [positions[by_copy[prefix][suffix]][:2] for suffix in shared - close]
+            if not others:
+                fail("copy %s has no register to gather its close bits near" % prefix)
+            centre = (sum(p[0] for p in others) / len(others), sum(p[1] for p in others) / len(others))
+            for suffix in sorted(close):
+                name = by_copy[prefix][suffix]
+                peers = sorted((math.dist(positions[by_copy[prefix][other]][:2], centre), by_copy[prefix][other])
+                               for other in shared - close)[:64]
+                moves.append((name, centre, [peer for _, peer in peers]))
+                positions[name] = (centre[0], centre[1], positions[name][2])
+        report["registers_moved"] = [name for name, _, _ in moves]
+
     place = {}
     neighbours = {}
     fixed_points = {}
@@ -609,6 +654,15 @@ def main():
         return ("none", None)
 
     movable = set(copied) | {new_registers[register] for register in added_registers}
+
+    # a new register of a copy stands in the middle of its own copy's registers
+    copy_of = {}
+    for register in added_registers:
+        for prefix in args.copies:
+            if register.startswith(prefix):
+                if prefix not in centres:
+                    fail("copy %s has no placed register for its new register %s" % (prefix, register))
+                copy_of[new_registers[register]] = prefix
     for name in movable:
         cell = new.net.cells[name]
         links = []
@@ -635,15 +689,17 @@ def main():
     centre = (sum(point[0] for point in fixed) / len(fixed), sum(point[1] for point in fixed) / len(fixed)) \
         if fixed else (0.0, 0.0)
     for name in movable:
-        place[name] = centre
+        place[name] = centres[copy_of[name]] if name in copy_of else centre
     for _ in range(60):
-        for name in sorted(movable):
+        for name in sorted(movable - set(copy_of)):
             points = [link[1] if link[0] == "fixed" else place[link[1]] for link in neighbours[name]]
             if points:
                 place[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
     # edits, in order: new flops, new cells and nets, reconnections, sweep
     lines.append("# generated by scripts/eco_patch.py; do not edit")
+    for name, (x, y), peers in moves:
+        lines.append("eco_move_register {%s} %.3f %.3f {%s}" % (name, x, y, " ".join("{%s}" % peer for peer in peers)))
     names = {}
     for index, name in enumerate(sorted(copied)):
         names[name] = "%s_cell_%d" % (args.prefix, index)
@@ -713,6 +769,8 @@ def main():
         peers.sort()
         candidates = " ".join("{%s}" % peer for _, peer in peers[:64])
         lines.append("eco_clock_and_scan {%s} {%s}" % (name, candidates))
+        if name in copy_of:
+            lines.append("eco_join {%s} {%s}" % (name, peers[0][1]))
 
     # reconnected endpoints of registers, macros and ports that stay
     for key, bit in sorted(patched.items(), key=lambda item: str(item[0])):
