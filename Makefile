@@ -88,14 +88,16 @@ include flow/route.mk
 include flow/signoff_scripts.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/eco2.mk
 
-# sign-off: both levels from the committed files to GDS as released, and with the ECO's
-# edits, the sign-off command on each of the four, the trunk reports, the testbenches and
+# sign-off: both levels from the committed files to GDS as released, with ECO 1's edits
+# and with ECO 2's edits of the top, the sign-off command on each of the five, the trunk reports, the testbenches and
 # the project's own checks. Every step runs, and the make fails if any of them failed.
-SIGNOFF_STEPS := synth layout-beam route-beam eco1-route-beam signoff-beams layout-top route-top eco1-route-top \
-  signoff-tops trunks eco1-trunks bench eco1-bench eco1-on-release own-checks eco1-own-checks
+SIGNOFF_STEPS := synth layout-beam route-beam eco1-route-beam eco2-route-beam signoff-beams layout-top route-top \
+  eco1-route-top eco2-route-top signoff-tops trunks eco1-trunks eco2-trunks bench eco1-bench eco2-bench eco1-on-release \
+  eco2-on-release own-checks eco1-own-checks eco2-own-checks
 .PHONY: signoff $(addprefix signoff-step-,$(SIGNOFF_STEPS)) signoff-pfb_beam signoff-pfb_top trunks \
-  signoff-pfb_beam_eco1 signoff-pfb_top_eco1 signoff-beams signoff-tops
+  signoff-pfb_beam_eco1 signoff-pfb_top_eco1 signoff-pfb_beam_eco2 signoff-pfb_top_eco2 signoff-beams signoff-tops
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	@passed=0; failed=0; \
@@ -126,12 +128,18 @@ signoff-pfb_beam_eco1:
 signoff-pfb_top_eco1:
 	signoff run signoff/pfb_top_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pfb_top_eco1
 
-# each level as released and after the ECO, side by side
+signoff-pfb_beam_eco2:
+	signoff run signoff/pfb_beam_eco2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pfb_beam_eco2
+
+signoff-pfb_top_eco2:
+	signoff run signoff/pfb_top_eco2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pfb_top_eco2
+
+# each level as released and after each ECO, side by side
 signoff-beams:
-	$(MAKE) --no-print-directory -j2 signoff-pfb_beam signoff-pfb_beam_eco1
+	$(MAKE) --no-print-directory -j3 signoff-pfb_beam signoff-pfb_beam_eco1 signoff-pfb_beam_eco2
 
 signoff-tops:
-	$(MAKE) --no-print-directory -j2 signoff-pfb_top signoff-pfb_top_eco1
+	$(MAKE) --no-print-directory -j3 signoff-pfb_top signoff-pfb_top_eco1 signoff-pfb_top_eco2
 
 # both levels' reports are written, whichever fails
 trunks:
@@ -151,7 +159,8 @@ bench:
 	python3 scripts/run_bench.py
 
 # continuous integration: every step runs, and the make fails if any of them failed
-CI_STEPS := unit-tests unit-rtl signoff-function synth layout equivalence early floorplan eco1-unit-rtl eco1-signoff-function
+CI_STEPS := unit-tests unit-rtl signoff-function synth layout equivalence early floorplan eco1-unit-rtl eco1-signoff-function \
+  eco2-unit-rtl eco2-signoff-function
 ci:
 	@mkdir -p $(BUILD)/ci && rm -f $(BUILD)/ci/summary.txt
 	@passed=0; failed=0; \
@@ -181,6 +190,13 @@ ci-eco1-unit-rtl: eco1-unit-rtl
 ci-eco1-signoff-function: eco1-src
 	signoff run signoff/pfb_beam_eco1.toml --only lock,design --out $(BUILD)/ci/signoff_beam_eco1
 	signoff run signoff/pfb_top_eco1.toml --only lock,design,bench --out $(BUILD)/ci/signoff_top_eco1
+
+# ECO 2's patched copy likewise
+ci-eco2-unit-rtl: eco2-unit-rtl
+
+ci-eco2-signoff-function: eco2-src
+	signoff run signoff/pfb_beam_eco2.toml --only lock,design --out $(BUILD)/ci/signoff_beam_eco2
+	signoff run signoff/pfb_top_eco2.toml --only lock,design,bench --out $(BUILD)/ci/signoff_top_eco2
 
 ci-synth: synth cell-budget
 ci-early: early

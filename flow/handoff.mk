@@ -1,5 +1,5 @@
 HANDOFF_DIR ?= $(BUILD)/handoff
-RELEASE_RUN ?= runs/022-release-signoff
+RELEASE_RUN ?= runs/026-release-signoff
 HANDOFF_RUN ?= $(RELEASE_RUN)
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 # the sign-off helper skips blocks and macros only where it finds the database, as in openroad
@@ -14,7 +14,7 @@ HANDOFF_MODES := func shift capture
 
 # The views are those of the ECO'd levels, from their own sign-off runs; HANDOFF_ECO= takes
 # the levels as released.
-HANDOFF_ECO ?= eco1
+HANDOFF_ECO ?= eco2
 HANDOFF_ROUTE_DIR ?= $(if $(HANDOFF_ECO),$(BUILD)/$(HANDOFF_ECO)/route,$(ROUTE_DIR))
 HANDOFF_RUN_pfb_beam ?= pfb_beam$(if $(HANDOFF_ECO),_$(HANDOFF_ECO))
 HANDOFF_RUN_pfb_top ?= pfb_top$(if $(HANDOFF_ECO),_$(HANDOFF_ECO))
