@@ -19,7 +19,12 @@ DR-41) were fixed as ECO 1 on release 1.1's routed databases (release
 settled in the documents, by a software procedure or as a weakness listed
 in the README with its reason, and have no test of their own. DR-47 to
 DR-51 come from a review of ECO 1's changed plan by a reviewer who had no
-part in it, and keep that review's grades of serious or minor. A finding
+part in it, and keep that review's grades of serious or minor. DR-52 to
+DR-59 come from a review of release 1.2 and were fixed as ECO 2 on release
+1.2's routed databases (release 1.3), each with a test that fails on
+release 1.2 or a check that fails on its levels; DR-54 and DR-60 were found
+by the triplicate check and while writing ECO 2. DR-61 to DR-67 come from a
+review of ECO 2's changed plan by a reviewer who had no part in it. A finding
 is covered by a bench run (``tb_pfb_top`` with the named ``+test``), a
 unit test (``tests/unit``), one of the project's own checks or a flow run
 (``runs/``). Every serious finding up to DR-36, and each of DR-37 to
@@ -562,8 +567,8 @@ instead.
        exactly the address held for the bank and then an upset of that one
        flop before the scrubber corrects another word of the bank. ECO 1
        was kept to the logic of DR-37 to DR-41, so that the edits on the
-       routed databases stay small.
-     - None
+       routed databases stay small. Fixed in ECO 2 with DR-59.
+     - Unit test ``scrub_upset``, run ``writeback_valid_late`` (ECO 2)
    * - DR-45
      - An upset of a partition filter's sample queue pointers leaves the
        beam's samples offset until ``rst_samp_n``.
@@ -620,7 +625,7 @@ instead.
        mid-pass, and that goes beyond the smallest change that recovers the
        scrubber. The specification gives the gap after one upset (143.7 us,
        once per upset) beside the 100 us limit, and the README lists it as
-       open against the requirement.
+       open against the requirement. Fixed in ECO 2 (DR-52).
      - Unit test ``scrub_upset``, which measures the gap
    * - DR-49
      - The triplicated fault collector is not triplicated in the netlist,
@@ -637,7 +642,9 @@ instead.
        in synthesis (a hierarchy kept per copy, or dont_touch), with a
        netlist check that their input cones share no cell. That changes
        the frozen synthesis, which an ECO on the routed database cannot
-       carry for the existing bits. Listed in the README as open.
+       carry for the existing bits. Listed in the README as open. Fixed in
+       ECO 2 (DR-53), which showed that an ECO can carry it by creating
+       each copy's cone anew.
      - None; found by reading the routed netlist.
    * - DR-50
      - A fault of the ECO method. The comparison of endpoints on 1,024
@@ -676,4 +683,219 @@ instead.
        beam's slot to be sent with ``samp_valid`` low, which rules out case
        A. Case B remains a limitation, recorded under DR-41 and in the
        README's weaknesses.
+     - None; a document change.
+   * - DR-52
+     - After one upset that stops a scrub pass, a coefficient word can wait
+       3,592 clk_ring clocks (143.7 us) for its rewrite, above the 100 us of
+       the requirements, because release 1.2 abandons the pass and starts
+       the next one from address 0 (DR-48).
+     - serious
+     - ECO 2. A word that makes no progress for 32 ready clocks is sent
+       again to the lanes still waiting, and the fetch restarts from the
+       count of words handed over, so the pass goes on. An out-of-order
+       head, a full queue or a lone bank 1 word restarts the fetch the same
+       way, a count with a parity bit lets a pass that lost
+       ``pass_running`` resume, and the 2,048-clock watchdog only ends a
+       pass that recoveries do not move on. The longest time between two
+       rewrites across one upset of any scrubber register is 2,061 clocks
+       (82.4 us), 1,543 clocks (61.7 us) in normal operation
+       (specification, bound across one upset).
+     - Unit test ``scrub_upset``, whose every run measures the gaps and
+       fails above 100 us and above the passes measured in the run; it
+       fails on release 1.2's RTL (``make eco2-on-release``). Fault
+       ``eco2_word_timeout``.
+   * - DR-53
+     - The three fault collector copies share their next-state logic in
+       the netlist (DR-49). In release 1.2's routed top every one of the 77
+       triplicated bits shares logic cells between its copies, 478 logic
+       cells in all, so one transient can change all three copies.
+     - serious
+     - ECO 2. The collector module is kept whole by synthesis in each of
+       its three places, the verdict qualifier that was one gate outside
+       the copies is made in each copy, and the edit script creates every
+       copy's cone anew, with no net of a copy standing in for a routed
+       one, and sweeps the shared cones. Buffers and inverters that only
+       repeat one register or port are that source's wiring and are
+       allowed (specification, fault collector).
+     - The project's triplicate check (``make eco2-triplicate``) on the
+       routed top: it fails on release 1.2 and passes on ECO 2. Fault
+       ``eco2_shared_collector`` takes the kept border away and fails the
+       same check on the synthesized top.
+   * - DR-54
+     - ECO 1 placed the three copies of its new collector registers
+       (``flags[21]``, ``mask[21]``) outside the copies' regions, copies 1
+       and 2 3.8 and 3.9 um apart, against the plan's 50 um. One particle
+       strike can upset two copies of such a bit, and the vote then keeps
+       the wrong value. Found by the triplicate check.
+     - serious
+     - ECO 2 moves every copy of a collector bit that stands closer than
+       50 um to another to the middle of its own copy's region, with a
+       clock leaf and a scan position near it, and places the copies of
+       new collector registers there too.
+     - The triplicate check's least distance of 50 um, which fails on
+       release 1.2's routed top (3.8 um) and passes on ECO 2.
+   * - DR-55
+     - ECO 1 took the top's functional setup slack at the aged slow corner
+       from +0.630 to +0.167 ns, and flat timing from +0.478 to +0.035 ns,
+       on its repeat-window decode in the distributor
+       (``u_distributor/expected[0]`` to ``slot_data[2][2]``) and the
+       collector count. Little margin is left for 15 years of aging
+       spread.
+     - serious
+     - ECO 2. The distributor decodes the repeat window, the repeat tag
+       and the slot write enables one clock ahead into registers, so a new
+       sample's tag meets registered decodes only, and the collector count
+       is incremented in two 16-bit halves with the carry and saturation
+       read from registers. The ECO stage also repairs its new logic on
+       placement estimates.
+     - Flat timing with a required functional setup margin of +0.30 ns at
+       the slow corner, which fails on release 1.2 (+0.035 ns), and the
+       goal ``setup_slack_ns`` of at least +0.40 ns in ``pfb_top_eco2``.
+       No fault is planted: taking the fix out needs a new layout, which a
+       planted fault cannot build.
+   * - DR-56
+     - The flow's timing after ECO 1's stage read +0.405 ns on the path
+       that sign-off read at +0.167 ns, since sign-off takes 1.12 times the
+       extracted capacitance at the slow corner and its own Liberty views
+       of the standard cells and the single-port SRAM, and the stage's
+       repairs time on nominal parasitics and the kit's views. Every repair
+       aims short on such a path.
+     - medium
+     - ECO 2's stage times and repairs with sign-off's Liberty views and
+       with each corner's capacitance scaled as sign-off takes it, by
+       settings of its own (``ECO_CAP_SCALE``, the stage's library lists);
+       ECO 1's stage is unchanged.
+     - The correlation of the stage's ten worst setup endpoints with
+       sign-off's (``make eco2-check-correlation``, run record of release
+       1.3).
+   * - DR-57
+     - Release 1.2's release commit would have built its hand-off from
+       release 1.1's route folder; the views came from a later commit.
+     - low
+     - The hand-off takes ECO 2's levels by default, and the release
+       commit is the one that builds it.
+     - The manifest of release 1.3's hand-off, which names the release
+       commit.
+   * - DR-58
+     - The simulator's four-state run of bench test ``registers`` fails on
+       an unknown coefficient word. The unknown is the simulator's: a
+       real SRAM holds ones and zeros, and the same run passes with any
+       definite content. But with real power-up content the partitions'
+       ``SAT_COUNT`` counts the limited branch outputs of frames filtered
+       with unloaded coefficients, and ``FRAME_COUNT``, ``FAIL_COUNT`` and
+       ``LAST_VERDICT`` take their verdicts, until ``rst_samp_n`` (two-state
+       runs from preset and random power-up content: ``SAT_COUNT`` 17 to
+       1,823 after loading). No flag, collector verdict or output word is
+       computed from unloaded coefficients.
+     - medium
+     - ECO 2 in the partition. It marks its coefficient set complete once
+       words 0 to 255 have been written in order since ``rst_ring_n``, and
+       its counters take only frames that started with the mark set
+       (specification, complete coefficient set). The four-state run of
+       ``registers`` stays failing as a listed miss.
+     - Bench run ``reset_ring``, whose third part starts with every
+       coefficient SRAM holding preset words (``+coef_preset``) and no beam
+       loaded; it fails on release 1.2. Fault ``eco2_unloaded_counts``.
+   * - DR-59
+     - The scrubber's held write-back address and codeword have no reset,
+       so an upset of ``writeback_valid`` before the first correction in a
+       bank writes their power-up content into the golden copy, and one
+       after a write-back writes the old word again (DR-44).
+     - low
+     - ECO 2. Both are reset, and a write-back needs a second flag set
+       with the held word and cleared when it is done or cancelled, so an
+       upset of either flag alone writes nothing.
+     - Unit test ``scrub_upset``, runs ``writeback_valid_early``,
+       ``writeback_held_early``, ``writeback_valid_late`` and
+       ``writeback_held_late``; the first and third fail on release 1.2.
+   * - DR-60
+     - An upset that sets ``pass_running`` while scrubbing is off, after a
+       completed pass, completes a pass with no word handed over, and can
+       set loaded a beam whose golden bank the ring wrote in the meantime.
+       Found while writing ECO 2.
+     - serious
+     - ECO 2 clears the word count at the end of every pass, so such a
+       pass has no sound count and ends by the word timeout without
+       loading a beam.
+     - Unit test ``scrub_upset``, run ``pass_running_off``.
+   * - DR-61
+     - ECO 2's first plan: an upset that clears ``pass_running`` in the
+       clock of a hand-over with no read in flight stops the scrubber's
+       datapath clock, so the partitions are sent the previous word again
+       and the resumed pass goes on after a word that was never sent. That
+       word waits two passes (up to 3,086 clocks, 123.4 us).
+     - serious
+     - No word is handed over while ``pass_running`` is low, also in the
+       clock in which an upset clears it; the resumed pass fetches the word
+       again from the count.
+     - Unit test ``scrub_upset``, run ``pass_running_gated``, which fails
+       on the first plan's RTL.
+   * - DR-62
+     - ECO 2's first plan: an upset of a queued word's double-error flag
+       (``fifo_double0``, ``fifo_double1``, ``half_double``) withholds that
+       word from every beam on its bank for the pass with no recovery,
+       count or flag, and an upset of a lane's ``coef_addr`` writes the word
+       at another address; either word waits two passes. The bench's
+       passes of 1,029 clocks hid the skipped pass from a fixed 2,500-clock
+       check.
+     - serious
+     - A parity bit for each queue entry and for the held bank 0 word,
+       checked at the head, restarts the fetch from the count on a
+       mismatch; a parity bit for each lane's address and data, checked
+       while the lane waits, steps the count back by one so that the word is
+       read and sent again. The bank select of each beam is held in three
+       voted registers, since an upset of it sent the beam the other bank's
+       words for the rest of the pass. The bench checks each gap against the
+       passes measured in the run.
+     - Unit test ``scrub_upset``, runs ``fifo_double0``, ``fifo_double1``,
+       ``half_double``, ``fifo_parity``, ``half_parity``, ``coef_addr``,
+       ``coef_data``, ``lane_parity``, ``fifo_data``, ``half_data`` and the
+       ``bank_in_use`` runs.
+   * - DR-63
+     - ECO 2's first plan: one upset of the distributor's new held decodes
+       (``handoff_tags``, ``store_tags``) gives an extra or a lost hand-over
+       or a stale slot with no input fault flag, and every beam's frame grid
+       stays one rotation off until ``rst_samp_n``. Release 1.2 flagged the
+       same outcome of an upset of ``expected``.
+     - minor
+     - A decode check compares the held decodes with the decode of the
+       rotation registers, off the timing-critical paths, and flags all four
+       beams one clock later on a mismatch. The grid shift itself remains,
+       as after an upset of ``expected`` or ``rotation``.
+     - Unit test ``distributor``, six upsets of the held decodes.
+   * - DR-64
+     - The partition's complete-set mark is a single flop: an upset that
+       sets it early lets the counters take frames filtered with power-up
+       coefficients until the next ring reset, and one that clears it stops
+       all counting until the next complete pass.
+     - minor
+     - Listed in the README's weaknesses. The counters are diagnostics; no
+       flag, verdict at the collector or output word depends on the mark.
+     - None
+   * - DR-65
+     - The rule for the partition counters in ECO 2's first text named a
+       synchronizer and a clearing by ``rst_samp_n`` that the RTL does not
+       have, and the interface specification's counter rows were not
+       updated.
+     - minor
+     - The specification describes the mark in clk_samp, kept through
+       ``rst_samp_n``, taken when a frame's first sample is issued, and the
+       interface specification's rows say that only counted frames count.
+     - None; a document change.
+   * - DR-66
+     - The three collector copies share their clock tree and their reset
+       synchronizer, and the triplicate check traces the data inputs only,
+       so the sentence that no gate outside a copy feeds more than one copy
+       did not hold.
+     - minor
+     - The specification now limits the statement to the data inputs and
+       says that the clock and the reset are shared, as by every register of
+       the clock domain.
+     - None; a document change.
+   * - DR-67
+     - The muting paragraph and the interface specification's contention
+       row still unmuted a beam after any pass that wrote its 256 words,
+       while ECO 2 keeps it muted after a pass with a recovery.
+     - minor
+     - Both say that a pass with a recovery sets no beam loaded.
      - None; a document change.

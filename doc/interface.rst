@@ -347,8 +347,8 @@ Top registers (hop 0)
      - RO
      - 0
      - [3:0] beams loaded (not muted); [4] pass running; [6] bank 0
-       checked; [7] bank 1 checked; [15:8] passes abandoned, saturating at
-       255; [31:16] passes completed
+       checked; [7] bank 1 checked; [15:8] scrub recoveries and passes
+       abandoned, saturating at 255; [31:16] passes completed
    * - 0x03
      - ``SCRUB_ERRORS``
      - RO
@@ -400,7 +400,8 @@ Top registers (hop 0)
      - 0
      - [5 b + c] beam ``b``, class ``c``: 0 energy, 1 checksum,
        2 accumulator parity, 3 delay-line parity, 4 input; [20] golden
-       double error; [21] scrub pass abandoned. Writing 1 clears a flag.
+       double error; [21] scrub recovery or pass abandoned. Writing 1
+       clears a flag.
    * - 0x11
      - ``FAULT_MASK``
      - RW
@@ -454,32 +455,32 @@ Partition registers (hops 1 to 4)
      - ``FRAME_COUNT``
      - RO
      - 0
-     - frame verdicts given
+     - verdicts of counted frames (see below)
    * - 0x06
      - ``FAIL_COUNT``
      - RO
      - 0
-     - verdicts with a failing class
+     - verdicts of counted frames with a failing class
    * - 0x07
      - ``SAT_COUNT``
      - RO
      - 0
-     - saturated branch outputs
+     - saturated branch outputs of counted frames
    * - 0x08
      - ``LAST_VERDICT``
      - RO
      - 0
-     - [3:0] ``chk_fail`` of the last verdict
+     - [3:0] ``chk_fail`` of the last verdict of a counted frame
 
 The top's ``FAULT_FLAGS`` and ``FAULT_COUNT`` live in clk_samp. A write
 of ``FAULT_FLAGS`` or ``FAULT_MASK`` acts in clk_samp within 5 ring clocks
 and 3 ``clk_samp`` clocks, and a read reflects a clk_samp change within 8
 ring clocks, so a read in the packet right after a clearing write may
-still show the flag. A golden double error and an abandoned scrub pass
-reach flags 20 and 21 by the same path as a write. Input fault flags are
+still show the flag. A golden double error and a scrub recovery or
+abandoned pass reach flags 20 and 21 by the same path as a write. Input fault flags are
 recorded whatever the muting; ``FAULT_COUNT`` counts the failing verdicts
 that pass muting, whatever the mask. The passes-completed count wraps; the
-error counts and the abandoned count saturate.
+error counts and the count of recoveries and abandoned passes saturate.
 
 A golden bank is checked (``SCRUB_STATUS[6]`` for bank 0, ``[7]`` for bank
 1) once a ``GOLD_WDATA`` write has gone into it since ``rst_ring_n``, and
@@ -494,6 +495,17 @@ software rewrites one of its words (one write is enough) or selects it.
 Release 1.1 had no checked banks, no abandoned passes and no flag 21: its
 ``SCRUB_STATUS`` read 0 in bits 5 to 15, and ``FAULT_FLAGS`` and
 ``FAULT_MASK`` bit 21 read 0 and ignored writes.
+
+A frame is counted when the partition's coefficient SRAM has received a
+complete set of words before the frame's first sample is issued to the
+filter lanes. Only counted frames change ``FRAME_COUNT``, ``FAIL_COUNT``,
+``SAT_COUNT`` and ``LAST_VERDICT``. The verdicts of other frames still
+reach the top on ``chk_valid`` and ``chk_fail``. The set is complete
+once words 0 to 255 have been written in ascending order since
+``rst_ring_n`` (specification, Polyphase filter), and it
+stays complete through ``rst_samp_n`` and later passes. Release 1.2
+counted every frame from ``rst_samp_n``, including frames filtered with
+the power-up content of an unwritten SRAM.
 
 The partition's counters live in clk_samp and are reset by ``rst_samp_n``;
 the ring reads a copy that follows them within 16 ring clocks. The counters
@@ -537,10 +549,12 @@ Contention and ordering
        is unaffected because the word is whole in either case.
    * - Bank switch mid-pass
      - takes effect at the start of the next pass; the beam is muted from
-       then until the end of a pass that has written all 256 of its words.
+       then until the end of a pass that has written all 256 of its words
+       with no recovery.
    * - Ring write to a golden bank in use, mid-pass
      - the beams using that bank are muted at once, until the end of a
-       pass that started after the write and wrote all 256 of their words.
+       pass that started after the write and wrote all 256 of their words
+       with no recovery.
    * - ``SCRUB_CTRL.enable`` cleared mid-pass
      - the pass in progress finishes, checking for the rest of the pass
        only the banks written since reset; no new pass starts.
@@ -551,18 +565,23 @@ Contention and ordering
    * - Single error in a bank that is not checked
      - neither corrected, written back nor counted. A ``GOLD_WDATA`` write
        into the bank, raw or not, makes it checked from the next clock.
-   * - Scrub pass that has run 2,048 ring clocks, not counting those in
-       which the scrubber sees the partitions in reset
+   * - Upset in a scrub pass that puts a word out of address order, brings
+       a bank 1 word without its bank 0 word, overflows the two-word queue,
+       or stops the pass for 32 ready clocks
+     - the scrubber recovers: the lanes still waiting send their word
+       again and the fetch restarts from the count of words handed over,
+       and the pass goes on. No beam becomes loaded by that pass,
+       ``SCRUB_STATUS[15:8]`` counts the recovery and flag 21 is set. A
+       pass completes only once it has handed over the addresses 0 to 255
+       in order (specification, Scrubber).
+   * - Word timeout of a pass that has already run 2,047 ring clocks, not
+       counting those in which the scrubber sees the partitions in reset,
+       or of a pass that cannot recover
      - the pass is abandoned: no beam becomes loaded by it,
        ``SCRUB_STATUS[15:8]`` counts it, flag 21 is set, and the next pass
-       starts from address 0 in the following clock.
-   * - Upset in a scrub pass that puts a word out of address order, brings
-       a bank 1 word without its bank 0 word, or overflows the two-word
-       queue
-     - the pass is abandoned in the same way, when the word reaches the
-       head of the queue, when it arrives, or in the clock after the
-       overflow. A pass completes only once it has handed over the
-       addresses 0 to 255 in order (specification, Scrubber).
+       starts from address 0 in the following clock. Release 1.2 abandoned
+       the pass at every event of the row above, and at 2,048 ring clocks
+       whether words were handed over or not.
    * - Muting while the sample stream is paused
      - a frame between its hand-over and its first output when its beam is
        muted is not emitted, and its verdict is not passed, even if the

@@ -107,6 +107,48 @@ repeated beam 3 sample gave beams 0 to 2 a zero sample and a fault flag,
 passed the copy unflagged and moved every beam's frame grid by one rotation
 until ``rst_samp_n``.
 
+The repeat window, the tag that a repeat would carry and the slot write
+enables are decoded one clock ahead from the next state of the rotation
+registers and held in registers, so the tag of a new sample meets
+registered decodes only. Release 1.2 decoded them from the rotation state
+in the clock of the sample, which put a subtraction and the 72 slot write
+enables behind the input register. The ports behave the same clock for
+clock.
+
+Decode check. In every clock the held hand-over and slot write decode
+(``handoff_tags``, ``store_tags``) is compared, for each of the four tags,
+with the decode of the rotation registers (``aligned``, ``expected`` and
+the repeat window). The result is registered together with the sample's
+valid bit and tag, and in the next clock a mismatch for the tag of a valid
+sample sets the input fault flag of all four beams. These flags therefore
+come one clock after the flags that the tag rules give the same sample.
+The slot write decode of tag 3 is not compared, since tag 3 is never
+written into a slot. The check reads registers only, so the tag of a new
+sample meets the held decode and nothing else in its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Content
+   * - ``decode_error``
+     - 4
+     - mismatch of the held decode, by tag
+   * - ``checked_valid``
+     - 1
+     - ``samp_valid`` of the sample in the compared clock
+   * - ``checked_tag``
+     - 2
+     - tag of that sample
+
+An upset of the held decode in the clock of a sample gives that sample an
+extra or a lost hand-over, or a slot written or kept against the tag
+rules, and all four beams are flagged one clock later. As after an upset
+of ``expected``, every beam's frame grid then stays one rotation off until
+``rst_samp_n``. An upset of a check register can flag all four beams for
+one clock and has no other effect.
+
 Frame alignment. Rotations are counted from 0 after reset. The sample of
 beam ``b`` in rotation ``r`` carries ``in_first`` when ``r mod 64 = 16 b``.
 A frame of beam ``b`` is the 64 samples of rotations ``64 f + 16 b`` to
@@ -145,9 +187,10 @@ bits). The branch output is
 ``x[n] = sat(round(v_m[n] / 2^12))``
 
 where ``sat`` limits the value to -16,383 .. +16,383 in I and Q. Every
-branch output in which I or Q was limited increments the saturation
-counter once. The limit leaves one guard bit for the growth of a complex
-value under rotation by a twiddle factor.
+branch output of a counted frame (see Complete coefficient set) in which I
+or Q was limited increments the saturation counter once. The limit leaves
+one guard bit for the growth of a complex value under rotation by a twiddle
+factor.
 
 Delay line. Lane 0 holds taps 0 to 3 of every branch, lane 1 taps 4 to 7,
 each in a 256 x 32 two-port SRAM at address ``4 n + (m mod 4)``. A stored
@@ -164,6 +207,30 @@ Coefficient memory. Address ``4 n + j`` (``j = 0 .. 3``) holds
 [31:16] the lane 1 coefficient of tap slot ``j``. Port A is read every
 clock by the lanes. Port B is written by the coefficient crossing from the
 scrubber.
+
+Complete coefficient set. The partition records, in clk_samp, whether
+its coefficient SRAM holds a complete set. Every write of port B is
+compared with the address last written in sequence. A write of address 0
+starts a sequence. A write of the next address extends it, and a write of
+the same address again leaves it as it is. Any other write ends it, so
+that the next sequence must start at address 0. The write that extends a
+sequence to address 255 marks the set complete. The mark is cleared only
+by ``rst_ring_n`` (as seen in clk_samp), because the SRAM keeps its words
+through ``rst_samp_n``.
+
+In the clock in which the filter issues a frame's first sample to the
+lanes, the frame takes the mark as its counted bit. The bit goes down the
+lanes with the branch index to the branch outputs and is held from the
+frame's last branch output to its verdict. The core gives that verdict
+153 clocks after the last branch output, before the next frame's last
+branch output. The saturation counter counts only the limited branch
+outputs of counted frames. The frame and failure counters and the last
+verdict take only the verdicts of counted frames. The datapath, the
+checks and the verdict at the partition's ports do not depend on the
+bit. The top mutes frames by its own loaded flags, which rise a few
+clocks after the partition's mark because the acknowledge has to cross
+back, so a frame that starts in between is counted by the partition and
+muted by the top.
 
 Radix-4 FFT
 -----------
@@ -484,8 +551,8 @@ assertion fires if two partitions ever write in one clock.
 Muting. A beam is muted while its coefficients are not known to be whole:
 after a ``rst_ring_n`` reset, from the start of the first pass with a new
 bank select, and from a ring write to the golden bank that it uses, until
-the end of a scrub pass that started after that event and wrote all 256
-of its words. A ring write mutes at once, because the pass in progress may
+the end of a scrub pass that started after that event, wrote all 256 of
+its words and had no recovery (Scrubber). A ring write mutes at once, because the pass in progress may
 carry the new word to the partition. A frame of a beam is emitted, and its
 verdict passed to the fault collector, only if the beam stayed unmuted in
 every clock from the hand-over of the frame's first sample to the writing
@@ -529,50 +596,175 @@ and 1,542 clocks (61.7 us) at most. The testbench's ``scrub`` run measures
 operation a coefficient word is rewritten at least every 1,543 clk_ring
 clocks (61.7 us), against the 100 us limit.
 
-Pass watchdog. The scrubber counts the clocks of a pass in which the
-partitions are out of reset, as the scrubber sees them. A pass that has run
-2,048 such clocks (81.9 us), a third more than the longest normal pass, is
-abandoned. The fetch, the scrub reads in flight, the two-entry queue, the
-address reservation and the waiting and resend state of every lane are
-cleared, and the synchronized ``coef_ack`` levels become the references, so
-that the next request is seen as new. An abandoned pass sets no beam loaded
-and leaves the loaded flags as they are. The next pass starts in the
-following clock at address 0 and sends again the words that were waiting.
-``SCRUB_STATUS[15:8]`` counts abandoned passes and ``FAULT_FLAGS[21]`` is
-set. A clk_samp reset holds the count, since no word can be written during
-it. The watchdog ends a pass that an upset has stopped, and the checks
-below end one that an upset has put out of order.
+Pass start. A pass starts in the clock after ``pass_running`` is found low
+while ``SCRUB_CTRL.enable`` is 1. A fresh start sets the word count and
+``last_sent`` to 0, latches the bank selects, clears ``missed``, and starts
+the fetch at address 0 with an empty queue, no scrub read in flight and a
+reservation count of 0. Words left in the queue from the previous pass are
+dropped there. A start is not fresh, but resumes the pass, when the word
+count is sound (its parity bit agrees, see below) and lies between 1 and
+255. This happens only after an upset has cleared ``pass_running`` in the
+middle of a pass. A resumed pass keeps its count, ``last_sent``, the bank
+selects in use and the ``missed`` bits, and restarts the fetch from the
+count as described under Recovery. It is counted as a recovery.
 
-Order check. The scrubber counts the words that it hands to the partitions
-in a pass, from 0 at the start of the pass, and hands over the word at the
-head of the queue only if its address equals the count. If the partitions
-are ready for the next word and the head holds another address, the pass is
-abandoned as by the watchdog. A pass completes once the count has reached
-256 and the word of address 255 has been handed over. Both conditions are
-needed, because one upset of the count's top bit at the start of a pass
-would otherwise complete it without a word. A pass is also abandoned in the
-clock in which a bank 1 word arrives for the queue with no bank 0 word read
-since the last one, so that no word is queued with the other bank's word of
-another address. It is abandoned as well in the clock after a word has
-arrived for the full queue. The order check alone would end that pass at the
-overwritten word, but a second word for the full queue wraps the queue count
-to empty, and the pass would then wait for the watchdog. None of these
-checks fires in a pass without an upset. When the order check abandons a
-pass, every lane has its acknowledge, so no request is in flight. An abandon
-at the arrival of a word can leave one request in flight. Its acknowledge is
-synchronized within 5 clocks of the request, and the next pass makes its
-first request 6 clocks after the abandon at the earliest, taking the
-acknowledge levels as its references then, so the late acknowledge is never
-taken for the new word's.
+No word is handed over while ``pass_running`` is low, also in the clock in
+which an upset has cleared it. The scrubber's datapath clock runs only
+while a pass runs, a ring access is pending or a read or write-back is in
+flight. A hand-over in a clock with none of these would move the count on
+and toggle ``coef_req`` while the lane registers keep the previous word,
+and the resumed pass would go on after a word that was never sent. Held
+back, the word is sent by the resumed pass, which fetches it again from
+the count.
+
+Word count. The scrubber counts the words that it hands to the partitions
+in a pass (``words_sent``, 9 bits) and keeps a parity bit
+(``words_parity``) equal to the XOR of the count's bits, written with every
+change of the count. The count is sound while the two agree. A word is
+handed over only while a pass runs, only if the head of the queue passes
+its parity check (Queue and lane parity), and only if the head's address
+equals the count. A pass completes once the count has reached 256, the word
+of address 255 has been handed over (``last_sent``) and every lane has its
+acknowledge, unless in that clock a waiting lane fails its parity check or
+a bank 1 word of address 255 arrives without its bank 0 word (Queue and
+lane parity). The count, its parity bit and ``last_sent`` are cleared when
+a pass completes, at a fresh start and at an abandon, so between passes the
+count is 0.
+
+Queue and lane parity. Each of the two queue entries carries a parity bit
+(``fifo_parity``) over its address, both data words and both double-error
+flags. The bank 0 word held for the push (``half_data``, ``half_double``)
+carries its own parity bit (``half_parity``), written with it from the
+corrected word. At the push the entry's bit is ``half_parity`` XOR the
+parity of the address, the bank 1 word and its double-error flag, so that
+an upset of the held bank 0 word between its read and the push is seen as
+well. The check is made whenever the head is ready for a hand-over. A head
+that fails it is not handed over, and the fetch restarts from the count
+(Recovery), so the word is read again from the golden copy.
+
+Each lane keeps a parity bit (``lane_parity``) over its ``coef_addr`` and
+``coef_data`` bits, written with them at the hand-over. While a lane waits
+for its acknowledge, its three registers are checked in every clock. A
+lane that fails the check may have given its partition a wrong address or
+wrong data, and a second request would send the same registers again.
+The scrubber therefore steps back: in the clock of the failed check the
+count goes back by one, with its parity, ``last_sent`` is cleared, and the
+fetch restarts from the new count as under Recovery. The last word is then
+read again and handed over to every lane once all lanes have their
+acknowledges, with fresh address, data and parity. The failing lane's
+parity bit is inverted in the clock of the step back, so that one upset
+gives one step back. No word is handed over, no word timeout resends, and
+no pass completes in a clock in which a waiting lane fails its check. No
+word is handed over in a clock in which a bank 1 word arrives without its
+bank 0 word either.
+
+A step back also follows a bank 1 word that arrives with no bank 0 word
+read since the last one, when its address is one below the count. That
+address was handed over with a word made of another read (see the read
+tags below), and it is sent again. Such a word with any other address
+restarts the fetch from the count, as before.
+
+A step back is allowed while ``SCRUB_CTRL.enable`` is 1 and the count is
+sound and lies between 1 and 256. A waiting lane that fails its check when
+no step back is allowed abandons the pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Covers
+     - Written
+     - Checked
+   * - ``half_parity``
+     - 1
+     - ``half_data``, ``half_double``
+     - with the bank 0 word
+     - through the entry's bit at the head
+   * - ``fifo_parity``
+     - 1 per entry
+     - address, both words, both double-error flags
+     - at the push, moved with the entry
+     - when the head is ready
+   * - ``lane_parity``
+     - 1 per lane
+     - the lane's ``coef_addr`` and ``coef_data`` bits
+     - at the hand-over, inverted at a step back
+     - in every clock while the lane waits
+
+Word timeout. During a pass the scrubber counts the ready clocks since the
+last hand-over, since the start of the pass or since the partitions came
+out of reset (``word_clocks``, 5 bits). A ready clock is one in which the
+scrubber sees the partitions out of reset. After 32 ready clocks without a
+hand-over the word timeout fires, and the count starts again, so the
+timeout fires every 32 ready clocks while no word is handed over. In normal
+operation a word is handed over at most 6 clocks after the previous one, so
+the timeout never fires there. When it fires:
+
+* every lane still waiting for its acknowledge takes its synchronized
+  ``coef_ack`` level as the new reference and toggles ``coef_req`` again in
+  the next clock, so the partition writes the word that the lane holds
+  once more and acknowledges it;
+* the fetch restarts from the count (Recovery), if a restart is allowed;
+* if no lane was waiting and no restart is allowed, the pass is
+  abandoned.
+
+Recovery. The fetch restarts from the count in the clock of one of these
+events:
+
+* the partitions are ready for the next word and the head of the queue
+  holds another address or fails its parity check;
+* a word arrives for the full queue (the restart comes in the clock after);
+* a bank 1 word arrives with no bank 0 word read since the last one, and
+  its address is not one below the count;
+* the word timeout fires.
+
+A restart is allowed while ``SCRUB_CTRL.enable`` is 1 and the count is
+sound and below 256. The fetch address is set to the count,
+bank 0 first, the scrub reads in flight are dropped (ring reads are kept),
+and the queue and the reservation count are cleared. The lanes, the count,
+``last_sent``, the bank selects in use and the loaded flags are left as
+they are. The first word after a restart is handed over at most 6 clocks
+later, as at the start of a pass. If the count is not sound when the head
+of the queue holds another address, the count is set to the head's
+address instead, with its parity, and the word is handed over in the next
+clock. An event of the list above that allows neither a restart nor a new
+count abandons the pass. None of these events occurs in a pass without an
+upset.
+
+Every recovery (word timeout, restart of the fetch, new count from the
+head, step back, resumed pass) sets every beam's ``missed`` bit, so a pass
+in which one has taken place sets no beam loaded at its end and leaves the
+loaded flags as they are, as an abandoned pass does. A beam that waits for
+its first full pass after a bank switch then waits one pass more.
+Recoveries and abandoned passes are counted together in
+``SCRUB_STATUS[15:8]`` (saturating at 255), and each sets
+``FAULT_FLAGS[21]``. At most one is counted per clock.
+
+Pass watchdog. The scrubber also counts the ready clocks of a pass
+(``pass_clocks``, 11 bits), holding the count at 2,047 (81.9 us). Once it
+has reached 2,047, the next word timeout abandons the pass instead of
+recovering. The watchdog is the last resort for a pass that recoveries do
+not move on, for example a partition that never acknowledges. It does not
+end a pass that is slow but hands over words.
+
+Abandon. An abandoned pass sets no beam loaded, clears the fetch, the scrub
+reads in flight, the queue, the reservation count, the word count and
+``last_sent``, and the waiting and resend state of every lane, and the
+synchronized ``coef_ack`` levels become the references. The next pass
+starts fresh in the following clock at address 0. A request may be left in
+flight by an abandon. Its acknowledge is synchronized within 5 clocks of
+the request, and the next pass makes its first request 6 clocks after the
+abandon at the earliest, taking the acknowledge levels as its references
+then, so the late acknowledge is never taken for the new word's.
 
 Upsets of the pass state. Whichever one register of the table below an
-upset hits, every pass that completes has handed over the addresses 0 to 255
-once each and in order, each with the words of both banks read at that
-address in the pass. The reservation count is cleared at the start of every
-pass as well as at an abandon. An upset that left it one high would
-otherwise hold the reads to one address ahead until a reset, and every pass
-would take about a quarter longer (1,284 clocks instead of 1,029 without
-ring traffic).
+upset hits, every pass that completes has handed over the addresses 0 to
+255 in order, each with the words of both banks read at that address in
+the pass, except for the registers named in the paragraphs after the
+table. A word is handed over more than once only after a new count from
+the head (the count set low by the upset) or after a step back, which
+hands the last word over again.
 
 .. list-table::
    :header-rows: 1
@@ -582,80 +774,132 @@ ring traffic).
      - Outcome
    * - ``fetch_address``
      - any bit while the fetch runs
-     - The next word reaches the head out of order and the pass is
-       abandoned.
+     - A word reaches the head out of order, or the fetch stops and the
+       word timeout fires. The fetch restarts from the count.
    * - ``fetch_bank``
      - set before a bank 0 read
-     - The bank 1 word arrives without its bank 0 word and the pass is
-       abandoned.
+     - The bank 1 word arrives without its bank 0 word and the fetch
+       restarts.
    * - ``fetch_bank``
      - cleared before a bank 1 read
      - The bank 0 word is read twice. The pass completes with every word
        right, slowed by a reservation count one high.
    * - ``fetch_active``
      - cleared during the fetch
-     - The fetch stops and the watchdog abandons the pass.
+     - The word timeout fires and the fetch restarts.
    * - ``fetch_active``
      - set after the last read
-     - The pass completes. Words of addresses 0 and 1 reach the next
-       pass's queue ahead of its own, and the order check abandons it.
+     - Addresses 0 and 1 are fetched again. Before the last hand-over the
+       word of address 0 reaches the head out of order or arrives for the
+       full queue, and the fetch restarts from the count. After it, the
+       pass completes and the next pass drops the words at its start.
    * - ``tag1_*``, ``tag2_*``
      - valid, ring, bank or address bit of a scrub read
      - The result is lost, repeated, or queued with another address or
-       without its bank 0 word, and the pass is abandoned.
+       without its bank 0 word. The fetch restarts, at once or by the word
+       timeout.
    * - ``fifo_count``
      - lowered
-     - A queued word is lost, the next is out of order and the pass is
-       abandoned.
+     - A queued word is lost, the next one is out of order and the fetch
+       restarts.
    * - ``fifo_count``
      - raised to 1 or 2
      - A word already handed over reaches the head out of order and the
-       pass is abandoned.
+       fetch restarts.
    * - ``fifo_count``
-     - raised to 3
-     - The pass is abandoned in the clock after.
-   * - ``fifo_address``
-     - any bit
-     - The word reaches the head out of order and the pass is abandoned.
+     - raised to 3 during a pass
+     - The fetch restarts in the clock after.
+   * - ``fifo_count``
+     - any bit between passes
+     - No effect, since the next pass clears the queue at its start.
+   * - ``fifo_address``, ``fifo_data0``, ``fifo_data1``, ``fifo_double0``,
+       ``fifo_double1``, ``fifo_parity``
+     - any bit of an entry
+     - The entry fails its parity check when it is at the head and the
+       partitions are ready, and the fetch restarts from the count.
    * - ``reserved``
      - any bit during the fetch
-     - Depending on the count's new value, the fetch stops and the watchdog
-       abandons the pass, or the reads run one address ahead and the pass
-       completes later, or the fetch runs beyond the queue and the pass is
-       abandoned in the clock after a word arrives for the full queue.
+     - Depending on the count's new value, the fetch stops and the word
+       timeout restarts it, or the reads run one address ahead and the
+       pass completes later, or the fetch runs beyond the queue and
+       restarts in the clock after a word arrives for the full queue.
    * - ``reserved``
      - any bit after the last read of a pass, or between passes
      - No effect, since the next pass clears the count at its start.
    * - ``words_sent``
-     - any bit before the last word
-     - The next word is out of order and the pass is abandoned. This holds
-       for the top bit at the start of the pass too.
+     - any bit before the last hand-over of a pass, the top bit at the
+       start of the pass included
+     - The parity no longer agrees. When the next word reaches the head
+       out of order, the count is set to its address and the pass goes
+       on.
    * - ``words_sent``
-     - top bit cleared after the last word
-     - The pass does not complete and the watchdog abandons it.
+     - any bit but the top one after the last hand-over
+     - No effect: the pass completes.
+   * - ``words_sent``
+     - top bit cleared after the last hand-over
+     - The pass does not complete. The word timeout abandons it.
+   * - ``words_sent``
+     - any bit between passes
+     - No effect, since the count is not sound and the next pass starts
+       fresh.
+   * - ``words_parity``
+     - any time
+     - No effect.
    * - ``last_sent``
      - set during the pass
      - No effect, since the count is below 256.
    * - ``last_sent``
-     - cleared after the last word
-     - The watchdog abandons the pass.
+     - cleared after the last hand-over
+     - The word timeout abandons the pass.
    * - ``half_valid``
      - cleared between the two reads of an address
-     - The pass is abandoned at the bank 1 word.
+     - The fetch restarts at the bank 1 word.
+   * - ``half_data``, ``half_double``, ``half_parity``
+     - any bit between the bank 0 read and the push
+     - The entry fails its parity check at the head, and the fetch restarts
+       from the count.
+   * - ``half_data``, ``half_double``, ``half_parity``
+     - any bit after the push
+     - No effect, since the next bank 0 read writes all three.
+   * - ``coef_addr``, ``coef_data``, ``lane_parity``
+     - any bit of a lane that waits for its acknowledge
+     - The scrubber steps back in the clock of the upset, and the word is
+       read again and handed over once more. The partition's outcome is
+       given below.
+   * - ``coef_addr``, ``coef_data``, ``lane_parity``
+     - any bit of a lane that does not wait
+     - No effect. The partition took the word at its first clk_ring edge
+       after the request, and the next hand-over to the lane writes all
+       three.
    * - ``pass_running``
-     - cleared during a pass
-     - A pass starts from address 0 in the next clock. A word left from the
-       old pass, if any, reaches its head out of order and abandons it.
+     - cleared during a pass, also in the clock of a hand-over
+     - No word is handed over in that clock. The pass resumes in the next
+       clock from the count, or starts fresh if it had handed over no word
+       yet or all 256.
+   * - ``pass_running``
+     - set in the clock between two passes
+     - No pass starts fresh. The word timeout restarts the fetch from
+       address 0, and the pass runs as a recovery with the bank selects
+       and ``missed`` bits of the last pass, so it sets no beam loaded. The
+       next pass starts fresh.
    * - ``pass_running``
      - set while scrubbing is off
-     - Nothing is fetched and the watchdog abandons the pass.
+     - Nothing is fetched, and the word timeout abandons the pass.
    * - ``pass_clocks``
      - any bit
-     - The pass can be abandoned early. A late abandon needs a second
-       upset that stops the pass.
+     - No effect unless a word timeout follows in the same pass after the
+       count has reached 2,047. That timeout abandons the pass.
+   * - ``word_clocks``
+     - any bit
+     - The word timeout can fire early. Waiting lanes send their word
+       again and the fetch restarts. A lane whose request was still on its
+       way can lose it, and the next timeout sends it again, or the
+       partition writes the word twice and the extra acknowledge is taken
+       as for a cleared ``waiting`` bit.
    * - ``waiting``
      - set with no word outstanding
-     - The pass stops and the watchdog abandons it.
+     - The word timeout fires and the lane sends the word it holds again.
+       The partition writes it once more, and the pass goes on.
    * - ``waiting``
      - cleared during a handshake
      - The next word can be handed over before that lane's acknowledge,
@@ -666,37 +910,166 @@ ring traffic).
      - set
      - The lane requests the word it holds again, and it is written again.
        The extra acknowledge is taken as for a cleared ``waiting`` bit.
+   * - ``writeback_valid``, ``writeback_held``
+     - either bit set alone
+     - Nothing is written. The bit is cleared in the next clock.
 
-Some upsets still reach the partitions in a pass that completes, or leave a
-beam loaded. An upset of the data of a queued word (``fifo_data0``,
-``fifo_data1``), of the bank 0 word held for it (``half_data``) or of the
-coefficient output registers (``coef_addr``, ``coef_data``) writes one wrong
-word, or a word at another address, and the pass completes. The next pass
-rewrites it, so the upset costs what an upset of a word in a coefficient
-SRAM costs. A read tag's ring bit cleared on a golden ring read that comes
-between the two reads of an address queues the ring's word as the bank 1
-word of that address. The real bank 1 word then abandons the pass, but the
-ring's word may already have been written for the beams on bank 1. An upset
-of a beam's ``bank_in_use`` bit sends the beam the other bank's words for
-the rest of the pass with its loaded flag as it was, until the next pass
-finds the bank select different and mutes the beam. An upset that clears a
-beam's ``missed`` bit or sets its ``loaded`` bit can leave the beam loaded
-with a word that the pass did not write, so a beam switched to the other
-bank can still be loaded with a word of the old bank in that way. These
-registers decide the mute, and none of the checks covers them.
+An upset of a partition's coefficient-request ``settle`` count inside the
+toggle's synchronizer window loses one request. The lane waits, the word
+timeout fires, and the word is sent again.
 
-One upset of the pass state, or of a partition's handshake (the settle
-count inside the toggle's synchronizer window, for example), costs at most
-2,048 clocks of passes that it abandons, cuts short or slows. The longest
-time between two rewrites of one word is then 3,592 clk_ring clocks
-(143.7 us): the rest of the last full pass and the next pass up to that word
-take at most 1,536 + 6 clocks, the abandoned pass 2,048 and the gaps between
-the passes 2. This exceeds the 100 us limit of the requirements once for
-each such upset. No abandon at the pass level can meet the limit after an
-upset, even one in the clock of the upset, because the next pass starts
-again from address 0. A word near the end of the pass then goes up to 3,086
-clocks (123.4 us) without a rewrite, two passes of 1,542 clocks and their
-gaps.
+An upset of a lane's ``coef_data`` between the hand-over and the
+partition's clk_ring edge gives the partition a wrong word at the right
+address. It is overwritten by the word sent after the step back, within 14
+clk_ring clocks of the first hand-over. An upset of a lane's ``coef_addr``
+in the same window makes the partition write the word at another address.
+The word sent after the step back restores the right address, but the other
+address keeps the wrong word until the pass writes it again. That is later
+in the same pass for a higher address and in the next pass for a lower one,
+so at most one pass with one recovery (1,580 clocks). The upset then costs
+what an upset of a word in a coefficient SRAM costs, but it is counted as a
+recovery and flagged.
+
+A read tag whose valid bit is set on a clock without a read, or whose ring
+bit is cleared on a golden ring read between the two reads of an address,
+can queue a word made of another read as the bank 1 word of that address.
+If that word is handed over before the real bank 1 word arrives, the real
+word arrives for an address one below the count, and the scrubber steps
+back and sends the address again. Otherwise the real word restarts the
+fetch before the queued one is handed over. The partitions on bank 1 hold
+the wrong word until it is sent again, within 14 clk_ring clocks of the
+first hand-over.
+
+The bank select of each beam is held in three registers (``bank_in_use``,
+``bank_copy_b``, ``bank_copy_c``), voted every clock and written again from
+the vote, so an upset of one of them is outvoted in its own clock and
+corrected in the next, and the beam keeps its own bank's words. The three
+share their next-state logic, so a transient in it is not outvoted; that
+takes a strike within one clock's latching window of one of a few gates.
+An upset that clears a beam's ``missed`` bit or sets its ``loaded`` bit
+can leave the beam loaded with a word that the pass did not write. These
+two registers decide the mute, and none of the checks covers them.
+
+The partition's own crossing registers are not covered either. An upset
+of the clk_ring address register (``address_ring``) from the edge that
+takes the request until the clk_samp capture, at most three clk_samp
+clocks, or of the write address (``write_addr``) from the capture until
+the write, makes the partition write the word at another address and
+acknowledge it. The scrubber cannot see this. The word's own address
+then waits for the next pass, up to two passes between rewrites (3,086
+clocks, 123.4 us), and the other address holds the wrong word until it is
+written again. An upset of ``data_ring`` or ``write_data`` in the same
+windows writes a wrong word at the right address, which stays until the
+next pass. Closing this needs a parity bit across the crossing, checked
+in the partition, and so a change of the partition and of its ports.
+
+Bound across one upset. The time between two rewrites of a word stays
+within 100 us (2,500 clk_ring clocks) across one upset of any register of
+the table, of the queue data, double-error and parity registers, of the
+lane registers (``coef_addr``, ``coef_data``, ``lane_parity``), of the
+read tags, and of a partition's ``settle`` count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Cost
+     - Longest time between two rewrites
+   * - normal operation
+     - none
+     - 1,543 clocks (61.7 us)
+   * - one step back (lane parity, or a lone bank 1 word for the address
+       one below the count)
+     - at most 12 clocks
+     - 1,555 clocks (62.2 us)
+   * - one recovery in a pass (word timeout, restart of the fetch, failed
+       queue parity, new count, resumed pass)
+     - at most 38 clocks
+     - 1,581 clocks (63.2 us)
+   * - pass abandoned by a word timeout after its last hand-over
+     - at most 38 clocks
+     - 1,581 clocks (63.2 us)
+   * - pass slowed by a reservation count one high
+     - at most 8 clocks a word
+     - 2,061 clocks (82.4 us)
+
+A recovery costs the 32 ready clocks of the word timeout in place of the
+at most 6 of a normal word, and at most 6 clocks from a restart to the
+next hand-over, so 38 clocks at most. A restart at an out-of-order head,
+at a head that fails its parity check, at an overflow or at a lone bank 1
+word comes sooner than the timeout. A pass that contains one recovery
+therefore takes at most 1,542 + 38 = 1,580 clocks, and a word then waits
+at most that plus the clock between passes. A pass abandoned by the
+timeout after its last hand-over ends at most 38 clocks after it, so it
+adds at most 38 clocks to the gap of a word.
+
+A step back after a lane check comes while the lane waits, so at most 6
+clocks after the first hand-over of the word. Every lane has its
+acknowledge within 6 clocks of that hand-over, and the word read again is
+handed over at most 6 clocks after the step back, so the repeated
+hand-over comes at most 12 clocks after the first one. The next word then
+follows at most 18 clocks after the first hand-over, against 6 without
+the upset, and every later hand-over moves by at most 12 clocks. A step
+back after a lone bank 1 word comes at most 3 clocks after the hand-over
+of the wrong word, since the real bank 1 read is held back by at most one
+ring access and two write-backs, and costs less. A pass with one step
+back takes at most 1,542 + 12 = 1,554 clocks.
+
+With a reservation count one high, the reads of an address begin only
+after the previous word has been handed over: a clock for the count, two
+reads, two clocks of read latency and a clock for the queue, and up to
+three clocks of the port taken by a ring access and two write-backs, so a
+word takes at most 8 clocks and the pass at most 6 + 8 x 256 = 2,054
+clocks. The longest gap is then the word of address 255, written at most
+6 clocks before the end of the previous pass, the clock between passes and
+2,054 clocks of the slow pass: 2,061 clocks (82.4 us). The slow pass hands
+over words all along, so the watchdog does not end it.
+
+The worst case over all these single upsets is therefore 2,061 clocks
+(82.4 us) against the limit of 2,500 clocks (100 us), and in normal
+operation it is 1,543 clocks (61.7 us). An upset that abandons a pass in
+mid-pass is not in the table, since every such event recovers, and an
+upset of one bank select register has no effect. The bound does not hold
+for the partition's crossing registers described above (up to 3,086
+clocks), which are not the scrubber's. Upsets of ``missed`` and ``loaded``
+change the mute only, and
+upsets of the write-back slot change a golden word, so neither moves a
+rewrite. Two or more upsets in one pass can still end in an abandon in
+mid-pass and a gap of up to 3,592 clocks (143.7 us) or more.
+
+Release 1.2 abandoned the pass at every event of the Recovery list and
+started the next pass from address 0, so one upset could leave a word up to
+3,592 clk_ring clocks (143.7 us) without a rewrite. It also kept the count
+of a completed pass until the next start, so an upset that set
+``pass_running`` after a completed pass completed another pass at once
+without a word, and could set loaded a beam whose golden bank the ring had
+written in the meantime. The queue entries, the held bank 0 word and the
+lane registers had no parity in release 1.2. An upset of a queued
+double-error flag withheld one word from every beam on that bank for the
+pass, and an upset of a lane's address register wrote the word at another
+address, each with no recovery, count or flag, so the word waited up to two
+passes (3,086 clocks, 123.4 us). Its bank select was one register per beam,
+so an upset of it sent the beam the other bank's words for the rest of the
+pass and the word waited up to two passes as well.
+
+Write-back registers. Each bank has one write-back slot: the held address
+(``writeback_address``, 8 bits), the held codeword (``writeback_codeword``,
+39 bits) and two flags, ``writeback_valid`` and ``writeback_held``. All are
+cleared by ``rst_ring_n``. When a single error in a checked bank is
+corrected, the slot takes the address and the corrected codeword and sets
+both flags in the same clock. Both flags are cleared in the clock in which
+the write-back is done or a ring write to that golden address cancels it.
+A write-back is pending, takes the golden copy's port and holds back the
+scrub reads only while both flags are set. A flag found set without the
+other is cleared in the next clock. An upset of either flag alone
+therefore writes nothing, also before the first correction in a bank, when
+the cleared slot holds address 0 and an all-zero codeword that is itself a
+valid codeword. An upset of the held address or codeword while a
+write-back is pending writes one wrong golden word, as a ring write of a
+wrong word would. Release 1.2 had no reset on the held address and
+codeword and no second flag, so an upset of ``writeback_valid`` before the
+first correction wrote their power-up content into the golden copy, and one
+after a write-back wrote the old word again.
 
 Release 1.1 had none of these checks. An upset that stopped a pass stopped
 the passes for good, with ``SCRUB_STATUS[4]`` high, the pass count frozen
@@ -767,13 +1140,33 @@ reset its toggle is ignored, and after release each side takes the other's
 current toggle level as its reference without acting on it; the scrubber
 then sends the word again.
 
-Fault collector. Three copies, each voted from the majority of the three,
-hold sticky flags by beam and class, for a golden double error and for an
-abandoned scrub pass, the failing verdict count, and drive
-``fault_irq`` (level, high while an unmasked flag is set). ``fault_irq`` is
-loaded at most 5 clocks after the top's pin of a partition sees
-``chk_valid`` with a failing class, so the frame verdict reaches the pin at
-most 11 clocks after the frame's last FFT output, against a limit of 12.
+Fault collector. Three copies hold sticky flags by beam and class, for a
+golden double error and for a scrub recovery or abandoned pass, the
+failing verdict count and the mask, and drive ``fault_irq`` (level, high
+while an unmasked flag is set). Each copy computes its own next state from
+the majority of its own state and the two other copies' state, so an upset
+of one copy is corrected in the next clock. The copies are independent in
+the netlist: each is its own module, kept whole by synthesis, and each
+takes a frame's verdict (``chk_valid`` qualified by the reorder buffer's
+emit decision) and every other input straight from registers or ports. No
+logic gate outside a copy feeds the data inputs of more than one copy, so a
+transient in one gate changes at most one copy. Buffers and inverters that
+only repeat one register's output may serve several copies, since a
+transient there acts as an upset of that register. The three copies share
+the clk_samp clock tree and the reset synchronizer, as every register of
+the clock domain does. The copies stand in three fenced regions at least
+50 um apart, so that one particle strike cannot upset two copies of a bit. The outputs (``fault_irq``, the flags, mask and
+count seen by the ring) are voted after the copies.
+
+Beside its count, each copy keeps two registers that are set when the
+lower 16 bits, and when all 32 bits, of the count it writes are all ones,
+so that the increment and its saturation need no wide compare of the voted
+count. They are the copy's own and are not voted. An upset of either
+changes that copy's count at most once, and the vote corrects the count in
+the next clock. ``fault_irq`` is loaded
+at most 5 clocks after the top's pin of a partition sees ``chk_valid`` with
+a failing class, so the frame verdict reaches the pin at most 11 clocks
+after the frame's last FFT output, against a limit of 12.
 
 Resets
 ------
@@ -827,12 +1220,14 @@ paths.
      - distributor, partitions' datapaths, reorder buffer and fault
        collector restart; delay lines and frame memory are cleared;
        ``chan_valid`` and ``fault_irq`` are low; fault flags and clk_samp
-       counters are cleared. Coefficient SRAMs, the golden copy and all
-       ring registers keep their contents.
+       counters are cleared. Coefficient SRAMs, the golden copy, the
+       partitions' complete-set marks and all ring registers keep their
+       contents.
    * - ``rst_ring_n``
      - ring nodes, ring registers (tolerances, enables, mask, bank
        selects), the scrubber and its counters restart; every beam is
-       muted until a full pass, and both golden banks count as unwritten.
+       muted until a full pass, the partitions' complete-set marks are
+       cleared, and both golden banks count as unwritten.
        Packets in flight are lost. The clk_samp datapath keeps running,
        and its copies of the enables and tolerances return to the reset
        values with the registers.
