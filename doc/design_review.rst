@@ -789,7 +789,7 @@ instead.
        computed from unloaded coefficients.
      - medium
      - ECO 2 in the partition. It marks its coefficient set complete once
-       words 0 to 255 have been written in order since ``rst_ring_n``, and
+       words 0 to 255 have been written in order since ``rst_samp_n``, and
        its counters take only frames that started with the mark set
        (specification, complete coefficient set). The four-state run of
        ``registers`` stays failing as a listed miss.
@@ -878,9 +878,15 @@ instead.
        have, and the interface specification's counter rows were not
        updated.
      - minor
-     - The specification describes the mark in clk_samp, kept through
-       ``rst_samp_n``, taken when a frame's first sample is issued, and the
-       interface specification's rows say that only counted frames count.
+     - The specification describes the mark in clk_samp, taken when a
+       frame's first sample is issued, and the interface specification's
+       rows say that only counted frames count. The mark is cleared by
+       ``rst_samp_n`` with the counters, not by ``rst_ring_n``: a first
+       version cleared it by the ring reset, which stopped the clk_samp
+       counters for a pass after every ring reset although the SRAM keeps
+       its words, and left the testbench no way to see a tolerance written
+       right after a ring reset (a mutant of ``tolerance_toggle``'s reset
+       that release 1.2's bench catches).
      - None; a document change.
    * - DR-66
      - The three collector copies share their clock tree and their reset

@@ -8,24 +8,25 @@ contains the four partitions ``pfb_beam`` and 19 SRAM macros. The function
 is given in the specification, and the ports, the register ring and its
 register map in the interface specification.
 
-Release 1.2 is release 1.1 with ECO 1, a functional change made on the
-routed databases of both levels (implementation plan, ECO 1). Ports, pins,
-pin order and outline are unchanged. Every figure below that a layout gives
-stands in a generated table under ``doc/tables/``, which names its
-generator and run, here the release 1.2 run
-``runs/022-release-signoff``; one command refreshes them all (see
-Refreshing the tables).
+Release 1.3 is release 1.2 with ECO 2, and release 1.2 is release 1.1 with
+ECO 1, each a functional change made on the routed databases of both levels
+(implementation plan, ECO 1). Ports, pins, pin order and outline are
+unchanged. Every figure below that a layout gives stands in a generated
+table under ``doc/tables/``, which names its generator and run, here the
+release 1.3 run ``runs/026-release-signoff``; one command refreshes them all
+(see Refreshing the tables).
 
 Hand-off views
 --------------
 
 ``make handoff`` runs after ``make signoff`` and copies the views of both
-ECO'd levels (release 1.2) from that run into ``build/handoff/``
+levels after ECO 2 (release 1.3) from that run into ``build/handoff/``
 (``HANDOFF_DIR``), one folder for each level. The ECO stage writes them
 from the ECO'd routed databases as the finish stage does for a built
 level, and sign-off checks each ECO'd level in a configuration of its own
-(``signoff/pfb_beam_eco1.toml`` and ``signoff/pfb_top_eco1.toml``).
-``HANDOFF_ECO=`` with no value hands off release 1.1's levels instead. The
+(``signoff/pfb_beam_eco2.toml`` and ``signoff/pfb_top_eco2.toml``).
+``HANDOFF_ECO=eco1`` hands off release 1.2's levels, and ``HANDOFF_ECO=``
+with no value release 1.1's. The
 hand-off builds no layout: a view that the run did not leave, or
 an empty one, stops it with the file's name. The layout files and the
 constraints must also match the SHA-256 that sign-off recorded for them in
@@ -378,27 +379,43 @@ writes to bit 21 are ignored.
        ``rst_ring_n`` or selected for a beam while scrubbing is enabled
    * - ``SCRUB_STATUS`` (0x02)
      - [15:8]
-     - scrub passes abandoned since ``rst_ring_n``, saturating at 255
+     - scrub passes abandoned since ``rst_ring_n``, saturating at 255;
+       from release 1.3 scrub recoveries too
    * - ``FAULT_FLAGS`` (0x10)
      - [21]
-     - scrub pass abandoned, cleared by writing 1
+     - scrub pass abandoned, from release 1.3 also a scrub recovery,
+       cleared by writing 1
    * - ``FAULT_MASK`` (0x11)
      - [21]
      - 1 keeps flag 21 from ``fault_irq``
 
-Flag 21 is set when the scrubber abandons a pass that has run 2,048 ring
-clocks (81.9 us) without completing, or whose word queue has overflowed.
-One upset in the scrubber or in a partition's coefficient handshake can
-cause it. The next pass starts in the following clock at address 0 and
-sends every word again, so the handler only clears and records the flag.
-Across one abandoned pass every coefficient word is still rewritten within
-3,592 ring clocks (143.7 us), against 1,543 (61.7 us) in normal operation.
-Flag 21 should stay unmasked, because nothing else shows a lost pass. If
-it is set again before the passes-completed count in
-``SCRUB_STATUS[31:16]`` has moved, no pass is completing and the
-coefficient SRAMs are not being rewritten, which the chip must treat as a
-failure of the block. In release 1.1 a pass stopped by such an upset never
-ended, with ``SCRUB_STATUS[4]`` high, the pass count frozen and no flag.
+From release 1.3 on, flag 21 and ``SCRUB_STATUS[15:8]`` also count the
+scrubber's recoveries: a word sent again after 32 ring clocks without
+progress, a fetch restarted from the count of words handed over after a
+word out of order, a queue overflow or a failed parity check, and a word
+stepped back and sent again after a lane register failed its parity check.
+One upset in the scrubber or in a partition's coefficient handshake causes
+at most one. The pass goes on, and no beam becomes loaded by that pass,
+so a beam waiting to be unmuted waits one pass more. A pass is abandoned
+only when a word makes no progress after it has run 2,047 ring clocks. Across
+one upset every coefficient word is still rewritten within 2,061 ring
+clocks (82.4 us), against 1,543 (61.7 us) in normal operation, so the
+handler only clears and records the flag. Flag 21 should stay unmasked,
+because nothing else shows a lost or repeated word. If it is set again
+before the passes-completed count in ``SCRUB_STATUS[31:16]`` has moved, no
+pass is completing and the coefficient SRAMs are not being rewritten, which
+the chip must treat as a failure of the block. In release 1.2 each of these
+events abandoned the pass, and a word could wait 3,592 ring clocks
+(143.7 us); in release 1.1 a pass stopped by such an upset never ended,
+with ``SCRUB_STATUS[4]`` high, the pass count frozen and no flag.
+
+From release 1.3 on, a partition's ``FRAME_COUNT``, ``FAIL_COUNT``,
+``SAT_COUNT`` and ``LAST_VERDICT`` take only frames that started after its
+coefficient SRAM had been written at every address in order since
+``rst_samp_n``. After a sample reset they stay at 0 until that has happened
+again, at most two scrub passes while scrubbing runs, though the frames are
+filtered as before; a ring reset does not stop them. Software that reads
+them for a rate takes its first reading after every beam shows loaded.
 
 Configuration read-back
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -521,8 +538,12 @@ known after reset.
 
 ECO 1 put each new flop on a chain of its own clock: partition chain 5 went
 from 324 to 332 flops, and the top's chains 24, 25 and 27 from 691, 690 and
-498 to 701, 692 and 536 (20,383 flops in all, against 20,301). Partition
-``i``'s chains are on bits ``6 i`` to ``6 i + 5`` as before.
+498 to 701, 692 and 536 (20,383 flops in all, against 20,301). ECO 2 did the
+same: partition chains 2 and 3 went from 831 and 832 to 841 and 837 flops,
+and the top's chains 24, 25 and 27 from 701, 692 and 536 to 716, 698 and
+559 (20,487 flops in all). Six collector flops moved to chains near their
+copy's region. Partition ``i``'s chains are on bits ``6 i`` to ``6 i + 5``
+as before.
 
 A test session follows the scan protocol of the interface specification.
 ``scan_en`` and ``test_mode`` change only in cycles without clock pulses,
@@ -600,9 +621,10 @@ Timing views
        level's sign-off run
      - none
 
-In release 1.2 the ECO stage writes every view from the ECO'd database of
-its level, and the top's views take the ECO'd partition's view of the same
-corner. The Liberty views are written from the functional constraints
+In releases 1.2 and 1.3 the ECO stage writes every view from the ECO'd
+database of its level, and the top's views take the ECO'd partition's view
+of the same corner. ECO 2's stage writes them with sign-off's Liberty views
+of the standard cells and the single-port SRAM. The Liberty views are written from the functional constraints
 without the driving cells. ``scan_en`` is left free, so that the views
 hold the scan paths, and ``test_mode`` is held at 0, so that a reset pin's arcs end at
 the reset synchronizers as in the functional mode. The reset pins' paths

@@ -502,8 +502,8 @@ filter lanes. Only counted frames change ``FRAME_COUNT``, ``FAIL_COUNT``,
 ``SAT_COUNT`` and ``LAST_VERDICT``. The verdicts of other frames still
 reach the top on ``chk_valid`` and ``chk_fail``. The set is complete
 once words 0 to 255 have been written in ascending order since
-``rst_ring_n`` (specification, Polyphase filter), and it
-stays complete through ``rst_samp_n`` and later passes. Release 1.2
+``rst_samp_n`` (specification, Polyphase filter), and it
+stays complete through ``rst_ring_n`` and later passes. Release 1.2
 counted every frame from ``rst_samp_n``, including frames filtered with
 the power-up content of an unwritten SRAM.
 

@@ -214,9 +214,12 @@ compared with the address last written in sequence. A write of address 0
 starts a sequence. A write of the next address extends it, and a write of
 the same address again leaves it as it is. Any other write ends it, so
 that the next sequence must start at address 0. The write that extends a
-sequence to address 255 marks the set complete. The mark is cleared only
-by ``rst_ring_n`` (as seen in clk_samp), because the SRAM keeps its words
-through ``rst_samp_n``.
+sequence to address 255 marks the set complete. The mark is cleared by
+``rst_samp_n``, which clears the counters that it qualifies, so after a
+sample reset the counters wait for the next complete sequence, at most two
+scrub passes while scrubbing runs. A ring reset leaves the mark, since the
+SRAM keeps its words and the clk_samp side keeps running through it. Both
+resets are asserted at power-up, so the mark starts cleared.
 
 In the clock in which the filter issues a frame's first sample to the
 lanes, the frame takes the mark as its counted bit. The bit goes down the
@@ -1220,14 +1223,14 @@ paths.
      - distributor, partitions' datapaths, reorder buffer and fault
        collector restart; delay lines and frame memory are cleared;
        ``chan_valid`` and ``fault_irq`` are low; fault flags and clk_samp
-       counters are cleared. Coefficient SRAMs, the golden copy, the
-       partitions' complete-set marks and all ring registers keep their
+       counters and the partitions' complete-set marks are cleared.
+       Coefficient SRAMs, the golden copy and all ring registers keep their
        contents.
    * - ``rst_ring_n``
      - ring nodes, ring registers (tolerances, enables, mask, bank
        selects), the scrubber and its counters restart; every beam is
-       muted until a full pass, the partitions' complete-set marks are
-       cleared, and both golden banks count as unwritten.
+       muted until a full pass, and both golden banks count as unwritten.
+       The partitions' complete-set marks are kept.
        Packets in flight are lost. The clk_samp datapath keeps running,
        and its copies of the enables and tolerances return to the reset
        values with the registers.

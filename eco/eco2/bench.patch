@@ -1,106 +1,180 @@
-diff -ruN base/tb/tb_pfb_top.sv src/tb/tb_pfb_top.sv
+diff -ruN a/tb/tb_pfb_top.sv b/tb/tb_pfb_top.sv
 --- a/tb/tb_pfb_top.sv
 +++ b/tb/tb_pfb_top.sv
-@@ -451,10 +451,13 @@
-       ring.write(HOP_BEAM0 + b, TOL_ENERGY, energy[b]);
+@@ -425,6 +425,27 @@
+     clocks.samp_reset_release();
    endtask
  
--  // the beams are muted after a ring reset, so the partitions' counters alone
--  // give the verdicts: FAIL_COUNT must count exactly the frames whose
--  // residuals exceed the tolerances in use
--  task automatic count_failing_frames(string name, logic [31:0] energy [0:3], bit expect_failures, string why);
-+  // A partition counts no frame after a ring reset until its coefficient
-+  // memory has received a complete set again. Once it has, FAIL_COUNT must
-+  // count exactly the frames whose residuals exceed the tolerances in use.
-+  // The beams stay muted throughout, so the partitions' counters alone give
-+  // the verdicts.
-+  task automatic count_failing_frames(string name, logic [31:0] energy [0:3], bit expect_failures, bit counted,
-+                                      string why);
-     int index;
-     int known_failing;
-     int open;
-@@ -477,6 +480,15 @@
-       end
-       if (expect_failures && known_failing == 0)
-         fail($sformatf("bench: no frame of partition %0d fails with TOL_ENERGY %0d", b, energy[b]));
-+      if (!counted) begin
-+        ring.expect_register(HOP_BEAM0 + b, FRAME_COUNT, 32'hFFFF_FFFF, 32'h0);
-+        ring.expect_register(HOP_BEAM0 + b, FAIL_COUNT, 32'hFFFF_FFFF, 32'h0);
-+        ring.expect_register(HOP_BEAM0 + b, SAT_COUNT, 32'hFFFF_FFFF, 32'h0);
-+        ring.expect_register(HOP_BEAM0 + b, LAST_VERDICT, 32'hF, 32'h0);
-+        $display("INFO %s: partition %0d counted none of %0d frames, %0d of them failing under TOL_ENERGY %0d",
-+                 why, b, frames_done(b), known_failing, energy[b]);
-+        continue;
-+      end
-       ring.expect_register(HOP_BEAM0 + b, FRAME_COUNT, 32'hFFFF_FFFF, 32'(frames_done(b)));
-       ring.read(HOP_BEAM0 + b, FAIL_COUNT, count);
-       $display("INFO %s: partition %0d FAIL_COUNT %0d with TOL_ENERGY %0d, %0d known failing and %0d open",
-@@ -488,6 +500,21 @@
-     check_clean_faults();
-   endtask
- 
-+  // one pass writes the complete set again, and a golden write with
-+  // scrubbing off mutes the beams that the pass unmuted
-+  task automatic reload_muted(string why);
++  // The counters take frames again only after a complete coefficient set
++  // has followed the sample reset. The pass running at the read may have
++  // begun before the reset, so with scrubbing on the next one is awaited.
++  task automatic samp_reset_reloaded(bit enable);
 +    longint seen;
 +    longint earlier;
 +    logic [31:0] status;
-+    scrub_enable(4'b0000);
-+    wait_status(4'hF, 1, 150.0, why, seen, earlier, status);
-+    ring.write(HOP_TOP, SCRUB_CTRL, 32'h0);
-+    poll_status(32'h0000_0010, 32'h0, 150.0, {why, ": end of the pass after scrubbing stopped"}, earlier, seen, status);
-+    ring.write(HOP_TOP, GOLD_ADDR, 32'h0);
-+    ring.write(HOP_TOP, GOLD_WDATA, golden[0][31:0]);
-+    ring.expect_register(HOP_TOP, SCRUB_STATUS, 32'h0000_001F, 32'h0);
++    int passes;
++    samp_reset_pulse();
++    clocks.wait_samp(2 * RESET_RELEASE_EDGES);
++    ring.read(HOP_TOP, SCRUB_STATUS, status);
++    passes = int'(status[31:16]) + 2;
++    if (enable) begin
++      if (status[4] !== 1'b0)
++        fail($sformatf("bench: SCRUB_STATUS %08h, a pass running with scrubbing off", status));
++      scrub_enable(4'b0000);
++      passes = int'(status[31:16]) + 1;
++    end
++    wait_status(4'hF, passes, 150.0, "complete set after rst_samp_n", seen, earlier, status);
 +  endtask
 +
-   // tolerance refresh, counted from the release of the clk_ring reset
-   localparam int REFRESH_RING_CLOCKS = 256;
+   // tolerances across ring resets
  
-@@ -541,7 +568,7 @@
-   endtask
+   task automatic ring_reset_pulse();
+@@ -459,7 +480,6 @@
+     int known_failing;
+     int open;
+     logic [31:0] count;
+-    samp_reset_pulse();
+     scoreboard.load(0, {name, "_expect"});
+     read_residuals(name);
+     driver.load(name);
+@@ -556,9 +576,14 @@
+     boundary_tolerances(boundary);
+     early_tolerances(early);
  
-   // the reset values are in use after a ring reset, and a value written right
--  // after one takes effect from the first verdict on, also where clk_samp
-+  // after one is in use from the first counted verdict on, also where clk_samp
-   // stops from before the reset until after the write
-   task automatic run_ring_reset_tolerances();
-     logic [31:0] boundary [0:3];
-@@ -558,14 +585,19 @@
- 
++    // The sample reset comes ahead of each ring reset, because it clears
++    // the complete sets and the ring reset stops scrubbing. The partitions
++    // keep their sets through the ring reset and count every frame.
++    samp_reset_reloaded(0);
      ring_reset_pulse();
      write_energy_tolerances(boundary);
--    count_failing_frames("workload", boundary, 1, "tolerances written");
-+    reload_muted("tolerances written");
-+    count_failing_frames("workload", boundary, 1, 1, "tolerances written");
+     count_failing_frames("workload", boundary, 1, "tolerances written");
++    samp_reset_reloaded(1);
      ring_reset_pulse();
--    count_failing_frames("workload", reset_values, 0, "reset values after a ring reset");
-+    reload_muted("reset values after a ring reset");
-+    count_failing_frames("workload", reset_values, 0, 1, "reset values after a ring reset");
+     count_failing_frames("workload", reset_values, 0, "reset values after a ring reset");
  
-     // a toggle left high by a ring reset would be inverted by the write back
-     // to the level that clk_samp was reset to, and the written value would
+@@ -567,6 +592,7 @@
      // wait for the first refresh. One write and an even number of refreshes
      // come between the two resets, so that one of them finds the toggle high.
-+    // The verdicts before the first refresh are not counted, because no pass
-+    // can complete the coefficient set that early, so the counters must stay
-+    // at 0 until a pass and then count with the written value.
      for (int k = 0; k < 2; k++) begin
++      samp_reset_reloaded(1);
        if (k > 0)
          wait_even_refreshes();
-@@ -576,8 +608,10 @@
-       clocks.wait_ring(8);
-       clocks.samp_clock_start();
-       refresh_edge = samp_edge + longint'($floor((refresh_ns - $realtime) / clocks.samp_period_ns));
--      count_failing_frames("workload", early, 1, "written after a ring reset with clk_samp stopped");
-+      count_failing_frames("workload", early, 1, 0, "written after a ring reset with clk_samp stopped");
-       check_early_verdicts(early, refresh_edge);
-+      reload_muted("written after a ring reset with clk_samp stopped");
-+      count_failing_frames("workload", early, 1, 1, "written after a ring reset with clk_samp stopped, set rewritten");
-     end
+       clocks.samp_clock_stop();
+@@ -598,7 +624,7 @@
+     foreach (cases[i])
+       for (int second = 0; second < 2; second++) begin
+         if (i > 0 || second > 0)
+-          samp_reset_pulse();
++          samp_reset_reloaded(0);
+         play_with_tolerances(cases[i], second[0]);
+       end
+     for (int b = 0; b < 4; b++) begin
+@@ -1106,20 +1132,49 @@
+ 
+   // rst_samp_n alone in mid-traffic
+ 
++  // The last coefficient word of a pass reaches a partition within its
++  // handshake of at most 6 clk_ring clocks before the pass ends; two more
++  // cover the SCRUB_STATUS read.
++  localparam int LAST_WORD_RING_CLOCKS = 8;
++
++  // clk_samp clocks from the partition's last write to its synchronized
++  // loaded flag, with margin
++  localparam int LOADED_SYNC_CLOCKS = 8;
++
++  // word 0 reaches a partition within 12 clk_ring clocks of the pass start,
++  // the first toggle after 6 and its handshake within 6 more
++  localparam int FIRST_WORD_RING_CLOCKS = 12;
++
+   task automatic run_reset_samp();
+     real pass_ns;
+     int rounds;
+     longint assert_edge;
+     longint release_edge;
++    longint passes_read_edge;
++    longint old_read;
++    longint new_read;
++    longint earliest_write;
++    longint latest_loaded;
+     logic [31:0] status;
+     logic [31:0] value;
++    logic [15:0] passes_before;
++    int last_round;
+     prepare_golden(pass_ns);
++    build_coefficient_sets();
+     ring.write(HOP_TOP, FAULT_MASK, 32'(1) << flag_bit(3, CLASS_INPUT));
+     ring.write(HOP_BEAM0 + 3, TOL_ENERGY, reset_tol_energy + 32'd1);
+     scoreboard.load(0, "workload_expect");
+     driver.load("workload");
+-    start_stream(0, 0);
++    start_stream(1, 0);
++
++    // The pass running at this read must have sent word 0 before the reset,
++    // so that the next pass is the first complete sequence after it.
++    ring.read(HOP_TOP, SCRUB_STATUS, status);
++    passes_before = status[31:16];
++    passes_read_edge = samp_edge;
+     clocks.wait_samp_edge(scoreboard.start_edge + 612 + 256 * 3 + 100);
++    if (samp_edge - passes_read_edge < longint'($ceil(FIRST_WORD_RING_CLOCKS * clocks.ring_period_ns / clocks.samp_period_ns)))
++      fail("bench: SCRUB_STATUS read too close to rst_samp_n to tell the pass that wrote word 0");
+ 
+     driver.garbage();
+     clocks.samp_mid_cycle();
+@@ -1164,8 +1219,8 @@
+     ring.expect_register(HOP_BEAM0, INJECT, 32'h1F, 32'h8);
+     monitor.allow(1);
+     #(clocks.samp_period_ns * 0.4);
+-    driver.play(0);
+-    scoreboard.start_timed(driver.start_edge, 0);
++    driver.play(1);
++    scoreboard.start_timed(driver.start_edge, driver.loop_lines / 256);
+     $display("INFO rst_samp_n from edge %0d, released before edge %0d, stream again from edge %0d",
+              assert_edge, release_edge, driver.start_edge);
+ 
+@@ -1177,20 +1232,34 @@
+     ring.read(HOP_TOP, SCRUB_STATUS, status);
+     if (status[3:0] != 4'hF)
+       fail($sformatf("SCRUB_STATUS %08h after rst_samp_n: beams muted", status));
+-    end_stream();
++    if (status[31:16] != passes_before)
++      fail($sformatf("bench: pass count %0d after rst_samp_n, %0d before it", status[31:16], passes_before));
++
++    // counting starts with the pass after the one that ran across the reset
++    poll_status(32'hFFFF_0000, {passes_before + 16'd2, 16'h0}, 150.0, "second pass after rst_samp_n",
++                old_read, new_read, status);
++    earliest_write = samp_before(old_read) - longint'($ceil(LAST_WORD_RING_CLOCKS * clocks.ring_period_ns / clocks.samp_period_ns));
++    latest_loaded = samp_before(new_read) + LOADED_SYNC_CLOCKS;
++    $display("INFO complete coefficient sets again between edges %0d and %0d, frames %0d to %0d of beam 0 first counted",
++             earliest_write, latest_loaded, frame_after(0, earliest_write), frame_after(0, latest_loaded));
++    if (frame_after(0, earliest_write) <= 7)
++      fail("bench: the frames with the injected parity error are not all ahead of the complete set");
++    last_round = rounds_after(3, latest_loaded, 4);
++    if (last_round < scoreboard.expect_rounds[0])
++      last_round = scoreboard.expect_rounds[0];
++    clocks.wait_samp_edge(scoreboard.frame_edge(last_round, 0) + 64);
++    stop_stream();
+     check_whole_stream("after rst_samp_n", rounds);
+ 
+-    // frames 1 to 7 of beam 0 read the word with the inverted parity
++    // Frames 1 to 7 of beam 0 read the word with the inverted parity. They
++    // start before the complete set, so the top counts their verdicts and
++    // the partition does not.
+     ring.expect_register(HOP_BEAM0, INJECT, 32'h1F, 32'h0);
+-    for (int b = 0; b < 4; b++) begin
+-      ring.expect_register(HOP_BEAM0 + b, FRAME_COUNT, 32'hFFFF_FFFF, 32'(frames_done(b)));
+-      ring.expect_register(HOP_BEAM0 + b, FAIL_COUNT, 32'hFFFF_FFFF, (b == 0) ? 32'd7 : 32'd0);
+-      ring.expect_register(HOP_BEAM0 + b, LAST_VERDICT, 32'hF, 32'h0);
+-    end
++    for (int b = 0; b < 4; b++)
++      check_loaded_counters(b, frame_after(b, earliest_write), frame_after(b, latest_loaded), "after rst_samp_n");
+     ring.expect_register(HOP_TOP, FAULT_COUNT, 32'hFFFF_FFFF, 32'd7);
+     ring.expect_register(HOP_TOP, FAULT_FLAGS, 32'h001F_FFFF, 32'(1) << flag_bit(0, 3));
+     clear_flags(32'(1) << flag_bit(0, 3));
+-    check_saturation("workload");
+     ring.expect_register(HOP_TOP, SCRUB_STATUS, 32'hF, 32'hF);
    endtask
  
-@@ -2370,6 +2404,192 @@
+@@ -2370,6 +2439,183 @@
      ring.expect_register(HOP_TOP, FAULT_FLAGS, 32'h001F_FFFF, 32'h0);
    endtask
  
@@ -156,15 +230,6 @@ diff -ruN base/tb/tb_pfb_top.sv src/tb/tb_pfb_top.sv
 +  endtask
 +
 +  localparam int UNLOADED_CLOCKS = 4000;
-+
-+  // The last coefficient word of a pass reaches a partition within its
-+  // handshake of at most 6 clk_ring clocks before the pass ends; two more
-+  // cover the SCRUB_STATUS read.
-+  localparam int LAST_WORD_RING_CLOCKS = 8;
-+
-+  // clk_samp clocks from the partition's last write to its synchronized
-+  // loaded flag, with margin
-+  localparam int LOADED_SYNC_CLOCKS = 8;
 +
 +  // saturated branch outputs of a frame filtered with one coefficient set
 +  function automatic int saturated_branches(int set, int beam, int round);
@@ -293,7 +358,7 @@ diff -ruN base/tb/tb_pfb_top.sv src/tb/tb_pfb_top.sv
    // both resets released as at power-up, the ring first
  
    task automatic release_resets();
-@@ -2649,7 +2869,7 @@
+@@ -2649,7 +2895,7 @@
      release_resets();
      if (!(test_name inside {"workload", "faults", "reset_samp", "reset_ring", "scrub", "bank_switch",
                              "input_faults", "full_scale", "registers", "handshake", "limits",
@@ -302,7 +367,7 @@ diff -ruN base/tb/tb_pfb_top.sv src/tb/tb_pfb_top.sv
        fail({"unknown run ", test_name});
        finish();
      end
-@@ -2688,6 +2908,8 @@
+@@ -2688,6 +2934,8 @@
        run_reset_ring();
        restart("reset_pins");
        run_reset_pins();
@@ -311,7 +376,7 @@ diff -ruN base/tb/tb_pfb_top.sv src/tb/tb_pfb_top.sv
        finish();
      end
    end
-@@ -2759,6 +2981,14 @@
+@@ -2759,6 +3007,14 @@
        finish();
      end
    end

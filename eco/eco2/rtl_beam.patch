@@ -1,4 +1,4 @@
-diff -ruN base/rtl/beam/beam_filter.sv src/rtl/beam/beam_filter.sv
+diff -ruN a/rtl/beam/beam_filter.sv b/rtl/beam/beam_filter.sv
 --- a/rtl/beam/beam_filter.sv
 +++ b/rtl/beam/beam_filter.sv
 @@ -68,6 +68,12 @@
@@ -100,7 +100,7 @@ diff -ruN base/rtl/beam/beam_filter.sv src/rtl/beam/beam_filter.sv
      .check_enable          (check_enable),
      .tol_energy            (tol_energy),
      .tol_checksum          (tol_checksum),
-diff -ruN base/rtl/beam/branch_output.sv src/rtl/beam/branch_output.sv
+diff -ruN a/rtl/beam/branch_output.sv b/rtl/beam/branch_output.sv
 --- a/rtl/beam/branch_output.sv
 +++ b/rtl/beam/branch_output.sv
 @@ -12,7 +12,9 @@
@@ -146,7 +146,7 @@ diff -ruN base/rtl/beam/branch_output.sv src/rtl/beam/branch_output.sv
        end
      end
    end
-diff -ruN base/rtl/beam/coef_store.sv src/rtl/beam/coef_store.sv
+diff -ruN a/rtl/beam/coef_store.sv b/rtl/beam/coef_store.sv
 --- a/rtl/beam/coef_store.sv
 +++ b/rtl/beam/coef_store.sv
 @@ -12,7 +12,8 @@
@@ -172,14 +172,14 @@ diff -ruN base/rtl/beam/coef_store.sv src/rtl/beam/coef_store.sv
      end
    end
  
-+  // complete set of words since the ring reset
++  // complete set of words since the sample reset
 +  // The sequence address rests at 255 after a reset or an out-of-order write, so that only
-+  // address 0 can start a sequence. The ring reset alone clears it, because the memory keeps
-+  // its words through a clk_samp reset.
++  // address 0 can start a sequence. The sample reset clears it with the counters that it
++  // qualifies; a ring reset leaves both running, as it leaves the rest of the clk_samp side.
 +  assign sequence_next = sequence_address + 8'd1;
 +
-+  always_ff @(posedge clk_samp or negedge ring_ready) begin
-+    if (!ring_ready) begin
++  always_ff @(posedge clk_samp or negedge rst_samp_n) begin
++    if (!rst_samp_n) begin
 +      sequence_address <= 8'd255;
 +      coef_complete <= 1'b0;
 +    end else if (write_enable) begin
@@ -197,7 +197,7 @@ diff -ruN base/rtl/beam/coef_store.sv src/rtl/beam/coef_store.sv
    sram_2p_256x32 u_memory (
      .clk       (clk_samp),
      .scan_en   (scan_en),
-diff -ruN base/rtl/beam/filter_control.sv src/rtl/beam/filter_control.sv
+diff -ruN a/rtl/beam/filter_control.sv b/rtl/beam/filter_control.sv
 --- a/rtl/beam/filter_control.sv
 +++ b/rtl/beam/filter_control.sv
 @@ -26,7 +26,9 @@
