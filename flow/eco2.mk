@@ -217,9 +217,9 @@ eco2-own-checks:
 	echo "eco2-own-checks: $$failed of $(words $(ECO2_OWN_CHECKS)) failed"; \
 	test $$failed -eq 0
 
-# ECO 2's synthesis: the partition's counter gating adds about 200 cells, and the top grows by
+# ECO 2's synthesis: the partition's counter gating adds about 120 cells, and the top grows by
 # 1,600 with each collector copy's own logic and the scrubber's recovery
-ECO2_PLANNED_CELLS_pfb_beam := 28097
+ECO2_PLANNED_CELLS_pfb_beam := 28007
 ECO2_PLANNED_CELLS_pfb_top := 9160
 eco2-check-cell-budget: eco2-synth
 	python3 scripts/cell_budget.py $(ECO2_DIR)/synth/pfb_beam/cell_counts.tsv --planned $(ECO2_PLANNED_CELLS_pfb_beam)

@@ -155,8 +155,8 @@ name = "eco2_unloaded_counts"
 build = "sh tests/faults/plant_eco2.sh eco2_unloaded_counts"
 fails = "bench:run/test=reset_ring"
 
-# ECO 2's size, from its edit script: it creates 738 cells (718 of the new cones, 15
-# registers and their clock and tie cells) and sweeps 636. The bounds leave as many again
+# ECO 2's size, from its edit script: it creates 768 cells (749 of the new cones, 15
+# registers and their clock and tie cells) and sweeps 676. The bounds leave as many again
 # for the buffers and sizes of the timing and limit repairs, and for cells that they move.
 [[goal]]
 figure = "cells_added"
