@@ -610,7 +610,7 @@ check_placement -verbose
 # Where ECO_PLACED_MARGIN is set, the new logic is repaired for setup on placement estimates,
 # with every cell of the start held. On extracted wires the repair changes only a few cells
 # at a time, and a new cone as deep as a counter's stays as synthesis built it. Cones are
-# not rebuilt, since the equivalence tool left a partition with 14 rebuilt cones undecided.
+# not rebuilt, so that the repair only sizes and buffers, as ECO 1's repairs did.
 if {[info exists ::env(ECO_PLACED_MARGIN)] && $::env(ECO_PLACED_MARGIN) ne ""} {
   set held {}
   foreach inst [$block getInsts] {
@@ -716,6 +716,30 @@ global_route -end_incremental
 restack_trunks
 detailed_route -output_drc $::env(RESULTS_DIR)/reports/eco_route.drc.rpt -verbose 1
 check_antennas -report_file $::env(RESULTS_DIR)/reports/eco_route.antenna.txt
+
+# Where ECO_LIMITS_LAST is set, slew and load are repaired once more on the wires of the
+# second round, since its timing repair and routing can leave a new net of the ECO over
+# its limit at sign-off's capacitance.
+if {[info exists ::env(ECO_LIMITS_LAST)] && $::env(ECO_LIMITS_LAST) ne ""} {
+  read_extracted eco_limits
+  set round_places [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_filler [$inst getMaster]]} {
+      dict set round_places [$inst getName] [$inst getLocation]
+    }
+  }
+  set ::eco_touched [dict create]
+  global_route -start_incremental
+  repair_limits -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+  global_connect
+  legalize_new $round_places
+  destroy_touched_wires $round_places
+  set rerouted_nets [lsort -unique [concat $rerouted_nets [dict keys $::eco_touched]]]
+  set rerouted [llength $rerouted_nets]
+  global_route -end_incremental
+  restack_trunks
+  detailed_route -output_drc $::env(RESULTS_DIR)/reports/eco_limits.drc.rpt -verbose 1
+}
 
 # trunk pieces that the router drew anew are mended as in the finish stage
 source $::env(FLOW_DIR)/trunk_eco.tcl
