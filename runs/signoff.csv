@@ -35,6 +35,24 @@ pfb_beam_eco1,setup_slack_ns,0.510322
 pfb_beam_eco1,synth_cells,27890
 pfb_beam_eco1,timed_endpoints,32006
 pfb_beam_eco1,wire_length_um,1.46127e+06
+pfb_beam_eco2,bench_channel_words_per_kcycle,1000
+pfb_beam_eco2,bench_scrub_pass_ns,42316
+pfb_beam_eco2,bench_steady_end_ns,195323
+pfb_beam_eco2,bench_steady_start_ns,176361
+pfb_beam_eco2,bench_verdict_latency_cycles,9
+pfb_beam_eco2,cell_area_um2,563496
+pfb_beam_eco2,core_area_um2,1.41684e+06
+pfb_beam_eco2,die_area_um2,1.46829e+06
+pfb_beam_eco2,excepted_endpoints,7520
+pfb_beam_eco2,exceptions,28
+pfb_beam_eco2,hold_slack_ns,0.111637
+pfb_beam_eco2,max_delays_ns,26
+pfb_beam_eco2,period_ns,7.407
+pfb_beam_eco2,power_mw,26.3405
+pfb_beam_eco2,setup_slack_ns,0.499456
+pfb_beam_eco2,synth_cells,28007
+pfb_beam_eco2,timed_endpoints,32138
+pfb_beam_eco2,wire_length_um,1.52947e+06
 pfb_top,bench_channel_words_per_kcycle,1000
 pfb_top,bench_scrub_pass_ns,42316
 pfb_top,bench_steady_end_ns,195323
@@ -71,3 +89,21 @@ pfb_top_eco1,setup_slack_ns,0.167011
 pfb_top_eco1,synth_cells,7519
 pfb_top_eco1,timed_endpoints,20228
 pfb_top_eco1,wire_length_um,1.77182e+06
+pfb_top_eco2,bench_channel_words_per_kcycle,1000
+pfb_top_eco2,bench_scrub_pass_ns,42316
+pfb_top_eco2,bench_steady_end_ns,195323
+pfb_top_eco2,bench_steady_start_ns,176361
+pfb_top_eco2,bench_verdict_latency_cycles,9
+pfb_top_eco2,cell_area_um2,278574
+pfb_top_eco2,core_area_um2,9.86487e+06
+pfb_top_eco2,die_area_um2,1.00106e+07
+pfb_top_eco2,excepted_endpoints,8470
+pfb_top_eco2,exceptions,29
+pfb_top_eco2,hold_slack_ns,0.121496
+pfb_top_eco2,max_delays_ns,26
+pfb_top_eco2,period_ns,7.407
+pfb_top_eco2,power_mw,122.392
+pfb_top_eco2,setup_slack_ns,0.479099
+pfb_top_eco2,synth_cells,9160
+pfb_top_eco2,timed_endpoints,20879
+pfb_top_eco2,wire_length_um,2.05383e+06
