@@ -743,6 +743,9 @@ if {[info exists ::env(ECO_LIMITS_LAST)] && $::env(ECO_LIMITS_LAST) ne ""} {
 
 # trunk pieces that the router drew anew are mended as in the finish stage
 source $::env(FLOW_DIR)/trunk_eco.tcl
+if {[info exists ::env(ECO_TRUNK_FENCES)] && $::env(ECO_TRUNK_FENCES) ne ""} {
+  set ::trunk_fence_lifts 1
+}
 for {set round 1} {$round <= 4} {incr round} {
   if {![llength [trunk_eco $::env(TRUNK_RULE) {Metal4 Metal5} 1]]} {
     break

@@ -81,6 +81,11 @@ ECO2_PLACED_MARGIN_pfb_top := 0.7
 # the second round, so the top repairs its limits once more on the final wires.
 ECO2_LIMITS_LAST_pfb_beam :=
 ECO2_LIMITS_LAST_pfb_top := 1
+# At the top the trunk repair lifted two clk_samp pin accesses in every round, and the router
+# put the nets that it had taken out of the way back each time, so there the lifted metal is
+# fenced off for the following route.
+ECO2_TRUNK_FENCES_pfb_beam :=
+ECO2_TRUNK_FENCES_pfb_top := 1
 ECO2_ROUTE = $(MAKE) --no-print-directory -f flow/route.mk \
   $(foreach name,$(filter-out ROUTE_DIR,$(ROUTE_INPUTS)),$(if $($(name)),$(name)='$($(name))')) \
   ROUTE_PNR='$(PNR)' ROUTE_DIR=$(ECO2_DIR)/route ECO_PREFIX=$(ECO2) THREADS=$(ECO_THREADS) ROUTE_DESIGN=$(1) \
@@ -88,7 +93,7 @@ ECO2_ROUTE = $(MAKE) --no-print-directory -f flow/route.mk \
   TYP_LIB_FILES='$(call eco2_libs,$(1),typ_1p20V_25C,typ_1p20V_25C,typ)' \
   FAST_LIB_FILES='$(call eco2_libs,$(1),fast_1p32V_m40C,fast_1p32V_m55C,fast)' \
   ECO_CAP_SCALE='slow 1.12 fast 0.88' ECO_PLACED_MARGIN=$(ECO2_PLACED_MARGIN_$(1)) ECO_SETUP_MARGIN=$(ECO2_MARGIN_$(1)) \
-  ECO_LIMITS_LAST=$(ECO2_LIMITS_LAST_$(1)) \
+  ECO_LIMITS_LAST=$(ECO2_LIMITS_LAST_$(1)) ECO_TRUNK_FENCES=$(ECO2_TRUNK_FENCES_$(1)) \
   ECO_START=$(ECO_DIR)/route/$(1)/9_final ECO_SCRIPT=$(ECO2_DIR)/patch/$(1)/edits.tcl
 
 eco2-route-beam: eco1-route-beam

@@ -487,7 +487,7 @@ proc lift_pin_access {net items first rule spacings rip} {
   # The router may stack up to Metal4 on the pin and again at the end of a Metal2 or Metal3
   # jog from it. The new stack takes the place of the first, so only the second needs the wire.
   set landings [lsearch -all -inline -not -exact $landings $point]
-  if {$shared || [llength $landings] != 1} {
+  if {$shared || [llength $landings] < 1 || [llength $landings] > 2} {
     return [list left "shared with another pin or [llength $landings] landings"]
   }
   set kept {}
@@ -509,30 +509,40 @@ proc lift_pin_access {net items first rule spacings rip} {
   }
   set via3 [list via $metal3 $type [$tech findVia Via3_XY] $point]
 
-  # Metal4 to the landing, along first or across first. It starts at the stack with the
+  # Metal4 to each landing, along first or across first. It starts at the stack with the
   # via's own extent, so that it adds no Metal4 beyond the landing's trunk where the two
-  # lie in line.
+  # lie in line. A pin that the trunk passes through, up from one landing and on to
+  # another, gets a wire to both, in each pairing of their shapes.
   lassign [lsearch -inline -index 0 [item_boxes $via3] Metal4] layer vx1 vy1 vx2 vy2
-  set landing [lindex $landings 0]
-  set wires {}
-  foreach corner [list [list [lindex $landing 0] [lindex $point 1]] [list [lindex $point 0] [lindex $landing 1]]] {
-    set wire {}
-    set from $point
-    foreach to [list $corner $landing] {
-      if {$to eq $from} {
-        continue
+  set wires [list {}]
+  foreach landing $landings {
+    set choices {}
+    foreach corner [list [list [lindex $landing 0] [lindex $point 1]] [list [lindex $point 0] [lindex $landing 1]]] {
+      set wire {}
+      set from $point
+      foreach to [list $corner $landing] {
+        if {$to eq $from} {
+          continue
+        }
+        if {$from eq $point} {
+          set extent [expr {[lindex $to 1] == [lindex $from 1] ? ($vx2 - $vx1) / 2 : ($vy2 - $vy1) / 2}]
+          lappend wire [list segment $metal4 $type $metal4_rule [concat $from $extent] $to]
+        } else {
+          lappend wire [list segment $metal4 $type $metal4_rule $from $to]
+        }
+        set from $to
       }
-      if {$from eq $point} {
-        set extent [expr {[lindex $to 1] == [lindex $from 1] ? ($vx2 - $vx1) / 2 : ($vy2 - $vy1) / 2}]
-        lappend wire [list segment $metal4 $type $metal4_rule [concat $from $extent] $to]
-      } else {
-        lappend wire [list segment $metal4 $type $metal4_rule $from $to]
+      if {$wire ni $choices} {
+        lappend choices $wire
       }
-      set from $to
     }
-    if {$wire ni $wires} {
-      lappend wires $wire
+    set paired {}
+    foreach wire $wires {
+      foreach choice $choices {
+        lappend paired [concat $wire $choice]
+      }
     }
+    set wires $paired
   }
 
   set stacks [list [list [list via $metal1 $type $via1 $point] [list via $metal2 $type $via2 $point] $via3]]
@@ -597,7 +607,7 @@ proc lift_pin_access {net items first rule spacings rip} {
       }
       set in_the_way [nets_in_the_way $conflicts]
       if {$fallback eq {} && [llength $in_the_way]} {
-        set fallback [list lifted [concat $kept $new] $in_the_way]
+        set fallback [list lifted [concat $kept $new] $in_the_way [fences_for $boxes $conflicts $spacings]]
       }
       set reason "[lrange [lindex $conflicts 0] 0 4] of [net_name [lindex $conflicts 0 5]] in the way"
     }
@@ -1149,12 +1159,26 @@ proc trunk_eco {rule_name layers rip} {
       }
       set point [lindex $items $first 4]
       lappend tried $point
-      lassign [lift_pin_access $net $items $first $rule $lift_spacings $rip] outcome result nets
+      lassign [lift_pin_access $net $items $first $rule $lift_spacings $rip] outcome result nets pairs
       if {$outcome eq "lifted"} {
         set items $result
         lappend ripped {*}$nets
         set changed 1
         incr lifted
+
+        # With ::trunk_fence_lifts set, the nets taken out of a lifted way into a pin are
+        # fenced off its new metal too, since the router otherwise puts them back and
+        # draws the jog again.
+        if {[info exists ::trunk_fence_lifts] && $::trunk_fence_lifts} {
+          foreach pair $pairs {
+            lassign $pair box conflict
+            set spacing [dict get $lift_spacings [lindex $box 0]]
+            if {[string is double -strict $spacing]} {
+              fence [$tech findLayer [lindex $box 0]] $box $conflict $spacing
+              incr fenced
+            }
+          }
+        }
       } else {
         lappend left "[$net getName] pin at [um_point $point]: $result"
       }
