@@ -99,11 +99,11 @@ pfb_top_eco2,core_area_um2,9.86487e+06
 pfb_top_eco2,die_area_um2,1.00106e+07
 pfb_top_eco2,excepted_endpoints,8470
 pfb_top_eco2,exceptions,29
-pfb_top_eco2,hold_slack_ns,0.121496
+pfb_top_eco2,hold_slack_ns,0.121638
 pfb_top_eco2,max_delays_ns,26
 pfb_top_eco2,period_ns,7.407
 pfb_top_eco2,power_mw,122.392
-pfb_top_eco2,setup_slack_ns,0.479099
+pfb_top_eco2,setup_slack_ns,0.474849
 pfb_top_eco2,synth_cells,9160
 pfb_top_eco2,timed_endpoints,20879
-pfb_top_eco2,wire_length_um,2.05383e+06
+pfb_top_eco2,wire_length_um,2.05389e+06
