@@ -167,6 +167,11 @@ name = "band_units_crowded"
 patch = "tests/faults/band_units_crowded.patch"
 command = "make synth-beam pfb_beam-floorplan"
 says = "band of"
+needs = [
+  "build/synth/pfb_beam/pfb_beam.v",
+  "build/layout/pfb_beam/1_floorplan.odb",
+  "build/layout/pfb_beam/1_floorplan.def",
+]
 
 [[fault]]
 name = "checksum_own_multiplier"
@@ -179,3 +184,18 @@ name = "partition_pins_west"
 patch = "tests/faults/partition_pins_west.patch"
 command = "make synth-beam pfb_beam-check"
 says = "on west, wanted north"
+needs = [
+  "build/synth/pfb_beam/pfb_beam.v",
+  "build/layout/pfb_beam/1_floorplan.odb",
+  "build/layout/pfb_beam/1_floorplan.def",
+  "build/layout/pfb_beam/2_scan_swap.odb",
+  "build/layout/pfb_beam/2_scan_swap.def",
+  "build/layout/pfb_beam/3_pdn.odb",
+  "build/layout/pfb_beam/3_pdn.def",
+  "build/layout/pfb_beam/4_place.odb",
+  "build/layout/pfb_beam/4_place.def",
+  "build/layout/pfb_beam/5_scan_stitch.odb",
+  "build/layout/pfb_beam/5_scan_stitch.def",
+  "build/layout/pfb_beam/6_detail_place.odb",
+  "build/layout/pfb_beam/6_detail_place.def",
+]

@@ -160,3 +160,32 @@ name = "top_ring_pins_channel"
 patch = "tests/faults/top_ring_pins_channel.patch"
 command = "make synth pfb_top-detail_place pfb_top-check"
 says = "faces a channel between partitions"
+# the copy of a large project leaves out built files over 1 MB, and this command reads the
+# partition's netlist and placed stages, and the top's
+needs = [
+  "build/synth/pfb_beam/pfb_beam.v",
+  "build/layout/pfb_beam/1_floorplan.odb",
+  "build/layout/pfb_beam/1_floorplan.def",
+  "build/layout/pfb_beam/2_scan_swap.odb",
+  "build/layout/pfb_beam/2_scan_swap.def",
+  "build/layout/pfb_beam/3_pdn.odb",
+  "build/layout/pfb_beam/3_pdn.def",
+  "build/layout/pfb_beam/4_place.odb",
+  "build/layout/pfb_beam/4_place.def",
+  "build/layout/pfb_beam/5_scan_stitch.odb",
+  "build/layout/pfb_beam/5_scan_stitch.def",
+  "build/layout/pfb_beam/6_detail_place.odb",
+  "build/layout/pfb_beam/6_detail_place.def",
+  "build/layout/pfb_top/1_floorplan.odb",
+  "build/layout/pfb_top/1_floorplan.def",
+  "build/layout/pfb_top/2_scan_swap.odb",
+  "build/layout/pfb_top/2_scan_swap.def",
+  "build/layout/pfb_top/3_pdn.odb",
+  "build/layout/pfb_top/3_pdn.def",
+  "build/layout/pfb_top/4_place.odb",
+  "build/layout/pfb_top/4_place.def",
+  "build/layout/pfb_top/5_scan_stitch.odb",
+  "build/layout/pfb_top/5_scan_stitch.def",
+  "build/layout/pfb_top/6_detail_place.odb",
+  "build/layout/pfb_top/6_detail_place.def",
+]
