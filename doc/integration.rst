@@ -539,7 +539,7 @@ known after reset.
 ECO 1 put each new flop on a chain of its own clock: partition chain 5 went
 from 324 to 332 flops, and the top's chains 24, 25 and 27 from 691, 690 and
 498 to 701, 692 and 536 (20,383 flops in all, against 20,301). ECO 2 did the
-same: partition chains 2 and 3 went from 831 and 832 to 841 and 837 flops,
+same: partition chains 1, 2 and 3 went from 832, 831 and 832 to 835, 839 and 836 flops,
 and the top's chains 24, 25 and 27 from 701, 692 and 536 to 716, 698 and
 559 (20,487 flops in all). Six collector flops moved to chains near their
 copy's region. Partition ``i``'s chains are on bits ``6 i`` to ``6 i + 5``

@@ -78,7 +78,7 @@ Each edited netlist is proved equal to the patched RTL's synthesis right
 after the stage (``pfb_beam_eco2_routed`` and ``pfb_top_eco2_routed``, both
 EQUIVALENT). The top's repairs inserted 378 buffers, removed 157 and
 resized 777 cells. The new registers joined chains of their own clock:
-partition chains 2 and 3 went from 831 and 832 to 841 and 837 flops, the
+partition chains 1, 2 and 3 went from 832, 831 and 832 to 835, 839 and 836 flops, the
 top's chains 24, 25 and 27 from 701, 692 and 536 to 716, 698 and 559.
 
 The triplicate check on the edited top:

@@ -35,3 +35,7 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 021,2026-12-20,pfb_top,ECO 1 record signoff on release 1.1's routed database (SIGNOFF PASS),0.167,0.00,0.136,0,0,252080,7519
 022,2026-12-21,pfb_beam,release 1.2 signoff of the ECO'd level from a clean checkout (SIGNOFF PASS),0.510,0.00,0.111,0,0,559822,27890
 022,2026-12-21,pfb_top,release 1.2 signoff of the ECO'd level from a clean checkout (SIGNOFF PASS),0.167,0.00,0.136,0,0,252080,7519
+025,2026-12-21,pfb_beam,ECO 2 record signoff on release 1.2's routed database (SIGNOFF PASS),0.499,0.00,0.112,0,0,563496,28007
+025,2026-12-21,pfb_top,ECO 2 record signoff on release 1.2's routed database (the checks that give the main figures),0.475,0.00,0.122,0,0,278574,9160
+026,2026-12-21,pfb_beam,release 1.3 signoff after ECO 2 from a clean checkout (SIGNOFF PASS),0.499,0.00,0.112,0,0,563496,28007
+026,2026-12-21,pfb_top,release 1.3 signoff after ECO 2 from a clean checkout (SIGNOFF PASS),0.475,0.00,0.122,0,0,278574,9160
