@@ -866,8 +866,8 @@ instead.
    * - DR-64
      - The partition's complete-set mark is a single flop: an upset that
        sets it early lets the counters take frames filtered with power-up
-       coefficients until the next ring reset, and one that clears it stops
-       all counting until the next complete pass.
+       coefficients until the next ``rst_samp_n``, and one that clears it
+       stops all counting until the next complete pass.
      - minor
      - Listed in the README's weaknesses. The counters are diagnostics; no
        flag, verdict at the collector or output word depends on the mark.
