@@ -273,8 +273,9 @@ of the domain's own clock.
        rises
      - the same
    * - First access
-     - samples are taken from 288 clocks after the release, from the first
-       sample tagged 0
+     - samples captured at the 288 clk_samp edges that follow the release
+       are dropped; the first that can be taken is captured at the 289th,
+       and taking starts from the first sample tagged 0
      - the first ring header after the release is served
    * - Outputs
      - ``chan_valid`` and ``fault_irq`` low within three clocks of the fall
@@ -479,7 +480,8 @@ top and three in each partition, take 90 of every 750 ring clocks.
 
 A bank bit is taken at the start of the next pass, and the beam is loaded
 from the other bank at the end of that pass, at least 1,030 clocks after
-the upset, because a pass takes at least 1,029. The restoring write comes
+the upset, because a pass that loads a beam hands over all 256 words and
+takes at least 1,029. The restoring write comes
 before that, so the pass after it switches the beam back while it is
 muted, and no frame filtered with the other bank is emitted.
 ``SCRUB_STATUS`` can show the beam loaded for one ring clock between the

@@ -271,8 +271,8 @@ Sample stream
 
 A sample is captured at a rising edge of ``clk_samp`` when ``samp_valid``
 is high. The tag rules, frame alignment and start after reset are in the
-specification (Distributor). The source sends at most one rotation in four
-clocks on average. The tag-3 samples of consecutive rotations must be at
+specification (Distributor). The source completes at most ``n / 4 + 4``
+rotations in any ``n`` consecutive clocks. The tag-3 samples of consecutive rotations must be at
 least four clocks apart, and a stopped beam's slot must be sent with
 ``samp_valid`` low, because a tag 3 captured one to three clocks after the
 one that closed a rotation is taken as a repeat of beam 3.
@@ -284,7 +284,9 @@ Channel stream
 which ``chan_valid`` is high, and there is no back-pressure. Round ``f``
 carries frame ``f`` of beams 0, 1, 2 and 3, in the order beam 0 channels 0
 to 63, beam 1 channels 0 to 63, and so on, leaving out the words of muted
-beams. In steady traffic every clock carries a word. Frame ``f`` of beam
+beams. Address 0 of a round is loaded into ``chan_*`` 7 clocks after beam
+3's partition loads the round's last FFT output. In steady traffic every
+clock carries a word. Frame ``f`` of beam
 ``b`` is the 64 samples of rotations ``64 f + 16 b`` to
 ``64 f + 16 b + 63``.
 
@@ -319,7 +321,9 @@ A read is answered in flight: the serving node replaces bytes 2 to 5 with
 the register's value, taken whole when byte 2 passes. A write takes effect
 in the clock after byte 5 has passed the node. A frame bit inside a packet
 starts a new packet, and the cut packet has no effect. Unused addresses
-read as 0 and ignore writes.
+read as 0 and ignore writes. Write-only registers and bits outside a
+register's fields read 0. Writes to read-only registers and bits, and a
+``GOLD_CMD`` write with bit 0 clear, have no effect.
 
 Top registers (hop 0)
 ---------------------
@@ -348,7 +352,9 @@ Top registers (hop 0)
      - 0
      - [3:0] beams loaded (not muted); [4] pass running; [6] bank 0
        checked; [7] bank 1 checked; [15:8] scrub recoveries and passes
-       abandoned, saturating at 255; [31:16] passes completed
+       abandoned, saturating at 255; [31:16] passes completed. The loaded
+       bits that a pass sets and its count in [31:16] change in the same
+       clock.
    * - 0x03
      - ``SCRUB_ERRORS``
      - RO
@@ -450,7 +456,7 @@ Partition registers (hops 1 to 4)
      - RW
      - 0
      - [4:0] armed faults (specification, Fault injection); a bit reads
-       1 until its fault is applied
+       1 until its fault is applied, and 0 from 5 ring clocks after it
    * - 0x05
      - ``FRAME_COUNT``
      - RO
@@ -477,8 +483,10 @@ of ``FAULT_FLAGS`` or ``FAULT_MASK`` acts in clk_samp within 5 ring clocks
 and 3 ``clk_samp`` clocks, and a read reflects a clk_samp change within 8
 ring clocks, so a read in the packet right after a clearing write may
 still show the flag. A golden double error and a scrub recovery or
-abandoned pass reach flags 20 and 21 by the same path as a write. Input fault flags are
-recorded whatever the muting; ``FAULT_COUNT`` counts the failing verdicts
+abandoned pass reach flags 20 and 21 by the same path as a write.
+``fault_irq`` is loaded 5 clk_samp clocks after the capture of a sample that
+sets an unmasked input fault flag. Input fault flags are recorded whatever
+the muting; ``FAULT_COUNT`` counts the failing verdicts
 that pass muting, whatever the mask. The passes-completed count wraps; the
 error counts and the count of recoveries and abandoned passes saturate.
 
@@ -550,7 +558,9 @@ Contention and ordering
    * - Bank switch mid-pass
      - takes effect at the start of the next pass; the beam is muted from
        then until the end of a pass that has written all 256 of its words
-       with no recovery.
+       with no recovery. Until then the beam uses its old bank: a ring
+       write into the new bank does not mute it, and one into the old bank
+       does. ``SCRUB_STATUS[7:6]`` follows the written select at once.
    * - Ring write to a golden bank in use, mid-pass
      - the beams using that bank are muted at once, until the end of a
        pass that started after the write and wrote all 256 of their words
@@ -592,7 +602,8 @@ Contention and ordering
    * - Two partitions writing the reorder buffer in one clock
      - never happens; the reorder buffer asserts it.
    * - ``INJECT`` written while a fault is armed
-     - the written bits are added to the armed ones.
+     - the written bits are added to the armed ones. A bit written while it
+       reads 1 arms no second fault.
    * - Ring write of a tolerance in the clock of a refresh
      - one toggle; the datapath loads the written value.
 
@@ -608,11 +619,15 @@ Resets and the first access
      - ``chan_valid`` and ``fault_irq`` go low within three clocks; samples
        are not taken.
    * - First ``clk_samp`` edge after ``rst_samp_n`` rises, with a sample
-     - the sample is dropped; samples are taken from 288 clocks after the
-       synchronized release, from the first sample tagged 0.
+     - the sample is dropped. Samples captured at the 288 clk_samp edges
+       that follow the synchronized release are dropped; the first that can
+       be taken is captured at the 289th, and taking starts from the first
+       sample tagged 0.
    * - ``rst_ring_n`` low
      - ring nodes output zero bytes with the frame bit clear; packets in flight
        are lost; every beam is muted; both golden banks count as unwritten.
+       ``INJECT`` reads 0; a fault whose write has reached clk_samp is still
+       applied.
    * - First ``clk_ring`` edge after ``rst_ring_n`` rises, with a header
      - the packet is lost if its header arrives before the node's
        synchronized release (four or five clocks); the first header after it is

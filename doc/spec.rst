@@ -89,8 +89,10 @@ to 0; otherwise ``e`` becomes ``t + 1`` (in the last case as well, in the
 new rotation). A stopped beam therefore costs only its own slot, and the
 other beams keep their frame alignment.
 
-The source must not complete rotations faster than one in four clocks on
-average; a stopped beam's slot is normally sent with ``samp_valid`` low.
+The source completes at most ``n / 4 + 4`` rotations in any ``n``
+consecutive clocks, so the partition's four-entry queue (Timing below)
+never overflows. A stopped beam's slot is normally sent with
+``samp_valid`` low.
 
 Repeated tag 3. A tag 3 at ``e = 0`` has two readings: a second copy of
 the beam 3 sample that closed the rotation, or a rotation in which beams 0
@@ -157,9 +159,10 @@ rotations apart, and their 64-clock output windows never overlap. After a
 reset a partition ignores samples until its first ``in_first``, so beam
 ``b``'s rotations 0 to ``16 b - 1`` belong to no frame.
 
-Start after reset. After ``rst_samp_n`` is released, the distributor takes
-no sample for 288 clocks, so that the partitions can clear their memories.
-Then the first valid sample with tag 0 starts rotation 0, and samples
+Start after reset. Samples captured at the 288 clk_samp edges that follow
+the synchronized release of ``rst_samp_n`` are dropped, so that the
+partitions can clear their memories; the first that can be taken is
+captured at the 289th. The first valid sample with tag 0 starts rotation 0, and samples
 before it are dropped without a fault flag.
 
 Timing. The sample that completes a rotation is captured by the input
@@ -505,8 +508,16 @@ frame's last output. The count from the last output:
    * - 5
      - ``chk_valid`` and ``chk_fail`` loaded
 
-Fault injection. Each bit written to ``INJECT`` arms one fault for the next
-frame that starts after the write reaches the clk_samp domain:
+Fault injection. Each bit written to ``INJECT`` arms one fault. The write
+reaches the clk_samp domain at the edge that loads its arm pulse, the third
+clk_samp edge after the ring register takes it. Bits 0, 1, 2 and 4 go to
+the next frame whose first branch output enters the FFT after the write
+reaches clk_samp, and bit 3 to the next frame whose first sample is issued
+to the filter lanes after it. For a frame whose first sample the partition
+captures at edge ``C`` and issues without a wait, the write must have
+reached clk_samp by edge ``C + 12`` for bits 0, 1, 2 and 4, and by edge
+``C - 1`` for bit 3. A sample that waits in the queue moves both edges by
+its wait.
 
 .. list-table::
    :header-rows: 1
@@ -533,7 +544,8 @@ frame that starts after the write reaches the clk_samp domain:
      - checksum, and energy where the data gives it
 
 An armed bit reads as 1 until the fault is applied. Bits 0 and 1 act at
-the frame's first update of that accumulator, bit 2 at the first update of
+the frame's first update of that accumulator and invert the bit in the
+value that the update writes, bit 2 at the first update of
 ``E_out`` (the mismatch lasts one clock), and bit 4 on stage 1 result
 word 0. A fault still armed across a ``rst_samp_n`` reset is applied after
 it.
@@ -545,7 +557,9 @@ Reorder buffer. Partition outputs are written into one of two 256-word
 banks at address ``{beam, channel}``, while the other bank is read in
 natural order, address 0 to 255, one word per clock. The banks swap when
 beam 3 has written the last channel of a round, so a round leaves as soon
-as it is complete, also at the end of a burst. A word is emitted with ``chan_valid`` only
+as it is complete, also at the end of a burst. Address 0 of a round is
+loaded into ``chan_*`` 7 clocks after beam 3's partition loads the round's
+last FFT output. A word is emitted with ``chan_valid`` only
 if its beam's frame was written into that bank and not muted.
 ``chan_tag = {beam, channel}`` and ``chan_data`` is the FFT output word.
 In steady traffic the stream carries 1,000 words per 1,000 clocks. An
@@ -594,7 +608,8 @@ packet takes six clocks), so a word never takes more than 6. The first
 toggle comes 5 clocks after the start of the pass, 6 where a ring access
 takes the clock of the first read, and the pass ends with the last
 acknowledge, so a pass takes 1,029 clocks (41.2 us) at 4 clocks per word
-and 1,542 clocks (61.7 us) at most. The testbench's ``scrub`` run measures
+and 1,542 clocks (61.7 us) at most. A word with a double error is not
+sent, which shortens the pass. The testbench's ``scrub`` run measures
 42.3 us. Passes follow each other with one clock between them, so in normal
 operation a coefficient word is rewritten at least every 1,543 clk_ring
 clocks (61.7 us), against the 100 us limit.
