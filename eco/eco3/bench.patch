@@ -1,19 +1,3 @@
-diff --git a/design.json b/design.json
-index d8e0ba7..e6747d1 100644
---- a/design.json
-+++ b/design.json
-@@ -98,7 +98,10 @@
-       "+test=registers",
-       "+test=handshake",
-       "+test=limits",
--      "+test=test_reset"
-+      "+test=test_reset",
-+      "+test=ring_cut",
-+      "+test=ring_reset_copies",
-+      "+test=early_rotation"
-     ],
-     "defines": [
-       "FUNCTIONAL"
 diff --git a/model/README.rst b/model/README.rst
 index 76dc472..9efb93c 100644
 --- a/model/README.rst
@@ -124,10 +108,60 @@ index 40d1988..24faa0e 100644
  
      with open(os.path.join(directory, "tolerances.txt"), "w") as handle:
 diff --git a/tb/tb_pfb_top.sv b/tb/tb_pfb_top.sv
-index db7f631..5443291 100644
+index db7f631..ab35782 100644
 --- a/tb/tb_pfb_top.sv
 +++ b/tb/tb_pfb_top.sv
-@@ -2878,6 +2878,248 @@ module tb_pfb_top;
+@@ -2787,6 +2787,38 @@ module tb_pfb_top;
+       @(posedge clk_samp);
+   endtask
+ 
++  // Frames counted in test mode, with every beam muted by a golden write so that nothing
++  // leaves, give the partition counters a value when rst_samp_n falls. Their ring copies
++  // must read 0 while the reset is low, whatever the phase of the copy handshake.
++  task automatic test_mode_counter_reset(int offset);
++    logic [31:0] count;
++    scrub_enable(4'b0000);
++    clocks.wait_ring(1600);
++    ring.write(HOP_TOP, SCRUB_CTRL, 32'h0);
++    clocks.wait_ring(1600);
++    ring.write(HOP_TOP, GOLD_ADDR, 32'h0);
++    ring.write(HOP_TOP, GOLD_WDATA, golden[0][31:0]);
++    driver.load("workload");
++    driver.play(0);
++    clocks.wait_samp(1500);
++    driver.stop();
++    clocks.wait_samp(400);
++    ring.read(HOP_BEAM0, FRAME_COUNT, count);
++    if (count == 32'h0)
++      fail("bench: no frame counted in test mode before rst_samp_n");
++    clocks.wait_ring(1 + offset);
++    clocks.clocks_stop();
++    clocks.samp_reset_assert();
++    #20.0;
++    clocks.clocks_start();
++    for (int b = 0; b < 4; b++)
++      ring.expect_register(HOP_BEAM0 + b, FRAME_COUNT, 32'hFFFF_FFFF, 32'h0);
++    clocks.clocks_stop();
++    clocks.samp_reset_release();
++    #20.0;
++    clocks.clocks_start();
++  endtask
++
+   task automatic run_test_reset();
+     real pass_ns;
+     logic [31:0] flag;
+@@ -2864,6 +2896,10 @@ module tb_pfb_top;
+     ring.expect_register(HOP_TOP, FAULT_FLAGS, 32'h001F_FFFF, 32'h0);
+     check_configuration(0, "after rst_samp_n alone in test mode");
+ 
++    // the copy handshake takes six ring clocks
++    for (int offset = 0; offset < 6; offset++)
++      test_mode_counter_reset(offset);
++
+     // session end: both resets low and both clocks running while test_mode falls
+     clocks.clocks_stop();
+     clocks.ring_reset_assert();
+@@ -2878,6 +2914,248 @@ module tb_pfb_top;
      ring.expect_register(HOP_TOP, FAULT_FLAGS, 32'h001F_FFFF, 32'h0);
    endtask
  
@@ -376,47 +410,33 @@ index db7f631..5443291 100644
    // each run is a process of its own, started once both resets are released
    bit ready = 0;
  
-@@ -2895,7 +3137,8 @@ module tb_pfb_top;
-     release_resets();
-     if (!(test_name inside {"workload", "faults", "reset_samp", "reset_ring", "scrub", "bank_switch",
-                             "input_faults", "full_scale", "registers", "handshake", "limits",
--                            "test_reset", "unloaded_start"})) begin
-+                            "test_reset", "unloaded_start", "ring_cut", "ring_reset_copies",
-+                            "early_rotation"})) begin
-       fail({"unknown run ", test_name});
+@@ -2936,6 +3214,8 @@ module tb_pfb_top;
+       run_reset_pins();
+       restart("unloaded_start");
+       run_unloaded_start();
++      restart("ring_reset_copies");
++      run_ring_reset_copies();
        finish();
      end
-@@ -3016,6 +3259,30 @@ module tb_pfb_top;
+   end
+@@ -2964,6 +3244,8 @@ module tb_pfb_top;
+     wait (ready);
+     if (test_name == "input_faults") begin
+       run_input_faults();
++      restart("early_rotation");
++      run_early_rotation();
+       finish();
      end
    end
- 
-+  initial begin
-+    wait (ready);
-+    if (test_name == "ring_cut") begin
+@@ -2980,6 +3262,8 @@ module tb_pfb_top;
+     wait (ready);
+     if (test_name == "registers") begin
+       run_registers();
++      restart("ring_cut");
 +      run_ring_cut();
-+      finish();
-+    end
-+  end
-+
-+  initial begin
-+    wait (ready);
-+    if (test_name == "ring_reset_copies") begin
-+      run_ring_reset_copies();
-+      finish();
-+    end
-+  end
-+
-+  initial begin
-+    wait (ready);
-+    if (test_name == "early_rotation") begin
-+      run_early_rotation();
-+      finish();
-+    end
-+  end
-+
-   initial begin
-     #(watchdog_us * 1000.0);
-     fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, watchdog_us));
+       finish();
+     end
+   end
 diff --git a/tb/tb_ring_agent.sv b/tb/tb_ring_agent.sv
 index 4a1ee05..a9affa3 100644
 --- a/tb/tb_ring_agent.sv
