@@ -89,15 +89,18 @@ include flow/signoff_scripts.mk
 include flow/handoff.mk
 include flow/eco.mk
 include flow/eco2.mk
+include flow/eco3.mk
 
-# sign-off: both levels from the committed files to GDS as released, with ECO 1's edits
-# and with ECO 2's edits of the top, the sign-off command on each of the five, the trunk reports, the testbenches and
-# the project's own checks. Every step runs, and the make fails if any of them failed.
-SIGNOFF_STEPS := synth layout-beam route-beam eco1-route-beam eco2-route-beam signoff-beams layout-top route-top \
-  eco1-route-top eco2-route-top signoff-tops trunks eco1-trunks eco2-trunks bench eco1-bench eco2-bench eco1-on-release \
-  eco2-on-release own-checks eco1-own-checks eco2-own-checks
+# sign-off: both levels from the committed files to GDS as released and after each ECO's
+# edits, the sign-off command on each of the eight, the trunk reports, the testbenches and the
+# project's own checks. Every step runs, and the make fails if any of them failed.
+SIGNOFF_STEPS := synth layout-beam route-beam eco1-route-beam eco2-route-beam eco3-route-beam signoff-beams layout-top \
+  route-top eco1-route-top eco2-route-top eco3-route-top signoff-tops trunks eco1-trunks eco2-trunks eco3-trunks bench \
+  eco1-bench eco2-bench eco3-bench eco1-on-release eco2-on-release eco3-on-release own-checks eco1-own-checks \
+  eco2-own-checks eco3-own-checks
 .PHONY: signoff $(addprefix signoff-step-,$(SIGNOFF_STEPS)) signoff-pfb_beam signoff-pfb_top trunks \
-  signoff-pfb_beam_eco1 signoff-pfb_top_eco1 signoff-pfb_beam_eco2 signoff-pfb_top_eco2 signoff-beams signoff-tops
+  signoff-pfb_beam_eco1 signoff-pfb_top_eco1 signoff-pfb_beam_eco2 signoff-pfb_top_eco2 signoff-pfb_beam_eco3 \
+  signoff-pfb_top_eco3 signoff-beams signoff-tops
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	@passed=0; failed=0; \
@@ -134,12 +137,18 @@ signoff-pfb_beam_eco2:
 signoff-pfb_top_eco2:
 	signoff run signoff/pfb_top_eco2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pfb_top_eco2
 
+signoff-pfb_beam_eco3:
+	signoff run signoff/pfb_beam_eco3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pfb_beam_eco3
+
+signoff-pfb_top_eco3:
+	signoff run signoff/pfb_top_eco3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pfb_top_eco3
+
 # each level as released and after each ECO, side by side
 signoff-beams:
-	$(MAKE) --no-print-directory -j3 signoff-pfb_beam signoff-pfb_beam_eco1 signoff-pfb_beam_eco2
+	$(MAKE) --no-print-directory -j4 signoff-pfb_beam signoff-pfb_beam_eco1 signoff-pfb_beam_eco2 signoff-pfb_beam_eco3
 
 signoff-tops:
-	$(MAKE) --no-print-directory -j3 signoff-pfb_top signoff-pfb_top_eco1 signoff-pfb_top_eco2
+	$(MAKE) --no-print-directory -j4 signoff-pfb_top signoff-pfb_top_eco1 signoff-pfb_top_eco2 signoff-pfb_top_eco3
 
 # both levels' reports are written, whichever fails
 trunks:
@@ -160,7 +169,7 @@ bench:
 
 # continuous integration: every step runs, and the make fails if any of them failed
 CI_STEPS := unit-tests unit-rtl signoff-function synth layout equivalence early floorplan eco1-unit-rtl eco1-signoff-function \
-  eco2-unit-rtl eco2-signoff-function
+  eco2-unit-rtl eco2-signoff-function eco3-unit-rtl eco3-signoff-function
 ci:
 	@mkdir -p $(BUILD)/ci && rm -f $(BUILD)/ci/summary.txt
 	@passed=0; failed=0; \
@@ -197,6 +206,13 @@ ci-eco2-unit-rtl: eco2-unit-rtl
 ci-eco2-signoff-function: eco2-src
 	signoff run signoff/pfb_beam_eco2.toml --only lock,design --out $(BUILD)/ci/signoff_beam_eco2
 	signoff run signoff/pfb_top_eco2.toml --only lock,design,bench --out $(BUILD)/ci/signoff_top_eco2
+
+# ECO 3's patched copy likewise
+ci-eco3-unit-rtl: eco3-unit-rtl
+
+ci-eco3-signoff-function: eco3-src
+	signoff run signoff/pfb_beam_eco3.toml --only lock,design --out $(BUILD)/ci/signoff_beam_eco3
+	signoff run signoff/pfb_top_eco3.toml --only lock,design,bench --out $(BUILD)/ci/signoff_top_eco3
 
 ci-synth: synth cell-budget
 ci-early: early

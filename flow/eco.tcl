@@ -574,11 +574,114 @@ proc eco_move_register {name x y peers} {
   lappend ::eco_moved $name
 }
 
+# A register farther than ECO_FAR_SINKS um from the buffer of its clock leaf moves to the
+# nearest leaf of its clock with a load to spare whose buffer stands within the leaf reach,
+# or else to a copy of a near leaf's buffer beside it, because so long a leaf wire breaks
+# the clock slew limit at the typical corner once the routing around it changes.
+set ::eco_rehung {}
+proc copy_near_leaf {flop root} {
+  lassign [inst_center $flop] x y
+  set best ""
+  set best_distance 1e12
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [is_trunk $net] || [clock_root $net] ne $root} {
+      continue
+    }
+    set buffer [net_driver $net]
+    if {$buffer eq "" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set parent [input_net $buffer]
+    if {$parent eq "" || [load_count $parent] >= $::eco_leaf_fanout} {
+      continue
+    }
+    lassign [inst_center $buffer] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance <= $::eco_leaf_reach && $distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no clock leaf near [$flop getName] to copy"
+  }
+  set parent [input_net $best]
+  set name "$::env(ECO_PREFIX)_clkbuf_$::eco_clock_buffers"
+  incr ::eco_clock_buffers
+  set copy [eco_cell $name [[$best getMaster] getName] $x $y]
+  set output [eco_net "${name}_net"]
+  $output setSigType CLOCK
+  [find_iterm $copy A] connect $parent
+  [find_iterm $copy X] connect $output
+  touch $parent
+  return $output
+}
+
+proc rehang_far_sinks {limit} {
+  set block [ord::get_db_block]
+  set far {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [is_trunk $net]} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [inst_center $driver] dx dy
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_scan_flop [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [inst_center $inst] x y
+      if {abs($x - $dx) + abs($y - $dy) > $limit} {
+        lappend far [list $inst $net]
+      }
+    }
+  }
+  foreach entry $far {
+    lassign $entry flop old_net
+    lassign [inst_center $flop] x y
+    set root [clock_root $old_net]
+    set best ""
+    set best_distance 1e12
+    foreach net [$block getNets] {
+      if {$net eq $old_net || [$net getSigType] ne "CLOCK" || [load_count $net] >= $::eco_leaf_fanout
+          || [is_trunk $net] || [clock_root $net] ne $root} {
+        continue
+      }
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        continue
+      }
+      lassign [inst_center $driver] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$distance <= $::eco_leaf_reach && $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      set best [copy_near_leaf $flop $root]
+    }
+    set clock_pin [find_iterm $flop CLK]
+    $clock_pin disconnect
+    $clock_pin connect $best
+    touch $old_net
+    touch $best
+    lappend ::eco_rehung "[$flop getName] from [$old_net getName] to [$best getName]"
+  }
+}
+
 global_route -start_incremental
 
 # the edits
 source $::env(ECO_SCRIPT)
 eco_sweep
+if {[info exists ::env(ECO_FAR_SINKS)] && $::env(ECO_FAR_SINKS) ne ""} {
+  rehang_far_sinks $::env(ECO_FAR_SINKS)
+}
 
 # Only the new and repaired cells move: every other cell is held where it stands while
 # they are legalized into free sites near their targets.
@@ -768,6 +871,9 @@ if {[llength $::eco_moved]} {
 }
 foreach line $::eco_scan {
   lappend report "scan: $line"
+}
+foreach line $::eco_rehung {
+  lappend report "clock: $line"
 }
 write_report eco.txt [join $report \n]
 

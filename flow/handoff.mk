@@ -14,7 +14,7 @@ HANDOFF_MODES := func shift capture
 
 # The views are those of the ECO'd levels, from their own sign-off runs; HANDOFF_ECO= takes
 # the levels as released.
-HANDOFF_ECO ?= eco2
+HANDOFF_ECO ?= eco3
 HANDOFF_ROUTE_DIR ?= $(if $(HANDOFF_ECO),$(BUILD)/$(HANDOFF_ECO)/route,$(ROUTE_DIR))
 HANDOFF_RUN_pfb_beam ?= pfb_beam$(if $(HANDOFF_ECO),_$(HANDOFF_ECO))
 HANDOFF_RUN_pfb_top ?= pfb_top$(if $(HANDOFF_ECO),_$(HANDOFF_ECO))

@@ -162,8 +162,8 @@ ifdef ECO_START
 # stage, and every later target takes it as it would the finished one.
 ECO_SETTINGS = MAX_DISPLACEMENT ECO_SETUP_MARGIN HOLD_MARGIN ROUTE_SLEW_MARGIN ANTENNA_MARGIN FILL_CELLS ECO_PREFIX \
   $(if $(ECO_CAP_SCALE),ECO_CAP_SCALE) $(if $(ECO_PLACED_MARGIN),ECO_PLACED_MARGIN) $(if $(ECO_LIMITS_LAST),ECO_LIMITS_LAST) \
-  $(if $(ECO_TRUNK_FENCES),ECO_TRUNK_FENCES)
-export ECO_PREFIX ECO_CAP_SCALE ECO_PLACED_MARGIN ECO_LIMITS_LAST ECO_TRUNK_FENCES
+  $(if $(ECO_TRUNK_FENCES),ECO_TRUNK_FENCES) $(if $(ECO_FAR_SINKS),ECO_FAR_SINKS)
+export ECO_PREFIX ECO_CAP_SCALE ECO_PLACED_MARGIN ECO_LIMITS_LAST ECO_TRUNK_FENCES ECO_FAR_SINKS
 # The released levels meet setup by half a nanosecond or more, so on extracted wires this
 # margin reaches only the ECO's new paths, and leaves them room for sign-off's slow
 # corner, which takes more capacitance than the flow's extraction.
