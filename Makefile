@@ -144,11 +144,13 @@ signoff-pfb_top_eco3:
 	signoff run signoff/pfb_top_eco3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pfb_top_eco3
 
 # each level as released and after each ECO, side by side
+# three sign-off runs at a time, since four of the top's DRC and timing sessions together
+# come near the machine's 48 GB
 signoff-beams:
-	$(MAKE) --no-print-directory -j4 signoff-pfb_beam signoff-pfb_beam_eco1 signoff-pfb_beam_eco2 signoff-pfb_beam_eco3
+	$(MAKE) --no-print-directory -j3 signoff-pfb_beam signoff-pfb_beam_eco1 signoff-pfb_beam_eco2 signoff-pfb_beam_eco3
 
 signoff-tops:
-	$(MAKE) --no-print-directory -j4 signoff-pfb_top signoff-pfb_top_eco1 signoff-pfb_top_eco2 signoff-pfb_top_eco3
+	$(MAKE) --no-print-directory -j3 signoff-pfb_top signoff-pfb_top_eco1 signoff-pfb_top_eco2 signoff-pfb_top_eco3
 
 # both levels' reports are written, whichever fails
 trunks:

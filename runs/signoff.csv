@@ -53,6 +53,24 @@ pfb_beam_eco2,setup_slack_ns,0.499456
 pfb_beam_eco2,synth_cells,28007
 pfb_beam_eco2,timed_endpoints,32138
 pfb_beam_eco2,wire_length_um,1.52947e+06
+pfb_beam_eco3,bench_channel_words_per_kcycle,1000
+pfb_beam_eco3,bench_scrub_pass_ns,42316
+pfb_beam_eco3,bench_steady_end_ns,195323
+pfb_beam_eco3,bench_steady_start_ns,176361
+pfb_beam_eco3,bench_verdict_latency_cycles,9
+pfb_beam_eco3,cell_area_um2,563720
+pfb_beam_eco3,core_area_um2,1.41684e+06
+pfb_beam_eco3,die_area_um2,1.46829e+06
+pfb_beam_eco3,excepted_endpoints,7524
+pfb_beam_eco3,exceptions,28
+pfb_beam_eco3,hold_slack_ns,0.112458
+pfb_beam_eco3,max_delays_ns,26
+pfb_beam_eco3,period_ns,7.407
+pfb_beam_eco3,power_mw,26.3458
+pfb_beam_eco3,setup_slack_ns,0.50181
+pfb_beam_eco3,synth_cells,28001
+pfb_beam_eco3,timed_endpoints,32147
+pfb_beam_eco3,wire_length_um,1.57171e+06
 pfb_top,bench_channel_words_per_kcycle,1000
 pfb_top,bench_scrub_pass_ns,42316
 pfb_top,bench_steady_end_ns,195323
@@ -107,3 +125,21 @@ pfb_top_eco2,setup_slack_ns,0.474849
 pfb_top_eco2,synth_cells,9160
 pfb_top_eco2,timed_endpoints,20879
 pfb_top_eco2,wire_length_um,2.05389e+06
+pfb_top_eco3,bench_channel_words_per_kcycle,1000
+pfb_top_eco3,bench_scrub_pass_ns,42316
+pfb_top_eco3,bench_steady_end_ns,195323
+pfb_top_eco3,bench_steady_start_ns,176361
+pfb_top_eco3,bench_verdict_latency_cycles,9
+pfb_top_eco3,cell_area_um2,278541
+pfb_top_eco3,core_area_um2,9.86487e+06
+pfb_top_eco3,die_area_um2,1.00106e+07
+pfb_top_eco3,excepted_endpoints,8470
+pfb_top_eco3,exceptions,29
+pfb_top_eco3,hold_slack_ns,0.128508
+pfb_top_eco3,max_delays_ns,26
+pfb_top_eco3,period_ns,7.407
+pfb_top_eco3,power_mw,122.412
+pfb_top_eco3,setup_slack_ns,0.525971
+pfb_top_eco3,synth_cells,9173
+pfb_top_eco3,timed_endpoints,20879
+pfb_top_eco3,wire_length_um,2.05766e+06

@@ -144,31 +144,30 @@ name = "eco3_top_copies"
 build = "sh tests/faults/plant_eco3.sh eco3_top_copies"
 fails = "bench:run/test=reset_ring"
 
-# the top's functional setup margin, which ECO 1 had cut to 0.167 ns
+# the top's functional setup margin of ECO 2's goal
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.40
 
-# ECO 2's size, from its edit script: it creates 4,389 cells (4,337 of the new cones, 44
-# registers and their clock and tie cells), sweeps 3,132 and moves six collector registers.
+# ECO 3's size, from its edit script: it creates 329 cells of the new cones and sweeps 423.
 # The bounds leave as many again for the buffers and sizes of the timing and limit repairs,
-# which on placement estimates may also size the new cones, and for cells that they move.
+# and for cells that they move.
 [[goal]]
 figure = "cells_added"
-max = 9000
+max = 700
 
 [[goal]]
 figure = "cells_removed"
-max = 6500
+max = 900
 
 [[goal]]
 figure = "cells_resized"
-max = 1000
-
-[[goal]]
-figure = "cells_moved"
 max = 200
 
 [[goal]]
+figure = "cells_moved"
+max = 100
+
+[[goal]]
 figure = "nets_rerouted"
-max = 15000
+max = 3400
