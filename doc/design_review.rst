@@ -24,7 +24,11 @@ DR-59 come from a review of release 1.2 and were fixed as ECO 2 on release
 1.2's routed databases (release 1.3), each with a test that fails on
 release 1.2 or a check that fails on its levels; DR-54 and DR-60 were found
 by the triplicate check and while writing ECO 2. DR-61 to DR-67 come from a
-review of ECO 2's changed plan by a reviewer who had no part in it. A finding
+review of ECO 2's changed plan by a reviewer who had no part in it. DR-68 to
+DR-70 were found in simulation of release 1.3 and were fixed, with DR-46, as
+ECO 3 on release 1.3's routed databases (release 1.4), each with a bench run
+that fails on release 1.3 and a fault planted in the sign-off configuration
+of its ECO 3 level. A finding
 is covered by a bench run (``tb_pfb_top`` with the named ``+test``), a
 unit test (``tests/unit``), one of the project's own checks or a flow run
 (``runs/``). Every serious finding up to DR-36, and each of DR-37 to
@@ -584,11 +588,12 @@ instead.
      - A ``FAULT_FLAGS`` or ``FAULT_COUNT`` read in the first packet after
        ``rst_ring_n`` returns 0.
      - low
-     - Listed in the README's weaknesses. Nothing is lost, since both live
-       in clk_samp and are kept, ``fault_irq`` still follows the flags, and
-       a read in a later packet returns them. The integration notes have
-       software read them again after a ring reset.
-     - None
+     - ECO 3 (release 1.4): the top's clk_ring copy of both registers and
+       its handshake are cleared by the clk_ring view of ``rst_samp_n``
+       only, so they keep following the clk_samp registers through a ring
+       reset.
+     - ``reset_ring`` (its part ``ring_reset_copies``); fault
+       ``eco3_top_copies`` fails it
    * - DR-47
      - The watchdog and the overflow abandon of DR-37 leave other upsets
        that let a scrub pass complete without all 256 words, as found in
@@ -905,3 +910,40 @@ instead.
      - minor
      - Both say that a pass with a recovery sets no beam loaded.
      - None; a document change.
+   * - DR-68
+     - A read that a ring node answers, cut after two to five bytes by a
+       packet with ``done`` set, has its register bytes put on the cutting
+       packet: its header leaves as a register byte. With ``done`` cleared
+       the next node serves it (a top ``ID`` read returns 0x5046_4242), and a
+       byte with bit 7 set turns it into a write to another register.
+     - serious
+     - ECO 3: the node puts read data only on bytes without the frame bit,
+       so a cutting packet with ``done`` set passes unchanged, at the top's
+       node and every partition's.
+     - ``registers`` (its part ``ring_cut``) and unit test ``beam_ring``;
+       fault ``eco3_ring_cut`` fails ``registers``
+   * - DR-69
+     - The partition's counter copies and their handshake were cleared by
+       ``rst_ring_n``, so ``FRAME_COUNT``, ``FAIL_COUNT``, ``SAT_COUNT`` and
+       ``LAST_VERDICT`` read 0 in the first packet after a ring reset (the
+       partition's case of DR-46).
+     - minor
+     - ECO 3: the copies and their handshake are cleared by the clk_ring
+       view of ``rst_samp_n`` only.
+     - ``reset_ring`` (its part ``ring_reset_copies``, which sees partition
+       0 fail on release 1.3) and unit test ``beam_ring`` (every partition's
+       case); fault ``eco3_partition_copies`` fails ``reset_ring``
+   * - DR-70
+     - A rotation closed early within 48 rotations of ``rst_samp_n`` made
+       the partitions that had started wait one clock in their queues, a
+       wait that steady traffic never drains, while those that started
+       later did not wait. Partition 1's output windows then ended a clock
+       after partition 2's began, the reorder buffer's assertion fired and
+       a word of every round was lost.
+     - serious
+     - ECO 3: every hand-over after the delay lines are cleared goes
+       through the queue and the issue schedule, before the partition's
+       first frame as an empty slot sequence, so every partition's samples
+       wait the same clocks.
+     - ``input_faults`` (its part ``early_rotation``, with the model's case
+       of that name); fault ``eco3_early_rotation`` fails ``input_faults``

@@ -688,9 +688,6 @@ Known weaknesses of the block:
   address since. The old word is a valid codeword, so nothing flags it.
 - An upset of a partition filter's sample queue pointers leaves the beam's
   samples offset until ``rst_samp_n``.
-- ``FAULT_FLAGS`` and ``FAULT_COUNT`` read 0 in the first packet after
-  ``rst_ring_n``, while the flags and the count are kept. Software reads
-  them again from the second packet on.
 
 Refreshing the tables
 ---------------------

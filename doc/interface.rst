@@ -314,8 +314,9 @@ Every node delays every byte by one clock. The ring runs from
 4) to ``ring_out``, so a byte leaves ``ring_out`` five clocks after it
 entered ``ring_in``. A node that receives a header with ``done`` clear
 serves the packet if the hop count is 0 and sets ``done``; otherwise it
-decrements the hop count. A packet with ``done`` set passes unchanged, and
-one that reaches ``ring_out`` with ``done`` clear addressed no node.
+decrements the hop count. A packet with ``done`` set passes unchanged, also
+where it cuts a read that the node is answering, and one that reaches
+``ring_out`` with ``done`` clear addressed no node.
 
 A read is answered in flight: the serving node replaces bytes 2 to 5 with
 the register's value, taken whole when byte 2 passes. A write takes effect
@@ -481,8 +482,8 @@ Partition registers (hops 1 to 4)
 The top's ``FAULT_FLAGS`` and ``FAULT_COUNT`` live in clk_samp. A write
 of ``FAULT_FLAGS`` or ``FAULT_MASK`` acts in clk_samp within 5 ring clocks
 and 3 ``clk_samp`` clocks, and a read reflects a clk_samp change within 8
-ring clocks, so a read in the packet right after a clearing write may
-still show the flag. A golden double error and a scrub recovery or
+ring clocks, also across ``rst_ring_n``, so a read in the packet right after
+a clearing write may still show the flag. A golden double error and a scrub recovery or
 abandoned pass reach flags 20 and 21 by the same path as a write.
 ``fault_irq`` is loaded 5 clk_samp clocks after the capture of a sample that
 sets an unmasked input fault flag. Input fault flags are recorded whatever
@@ -516,7 +517,8 @@ counted every frame from ``rst_samp_n``, including frames filtered with
 the power-up content of an unwritten SRAM.
 
 The partition's counters live in clk_samp and are reset by ``rst_samp_n``;
-the ring reads a copy that follows them within 16 ring clocks. The counters
+the ring reads a copy that follows them within 16 ring clocks, also across
+``rst_ring_n``, from the first packet that the node serves after it. The counters
 saturate at 0xFFFF_FFFF. The configuration registers live in clk_ring and
 are reset by ``rst_ring_n``, and the datapath uses clk_samp copies of them.
 A ring read returns the clk_ring register.
@@ -631,7 +633,8 @@ Resets and the first access
    * - First ``clk_ring`` edge after ``rst_ring_n`` rises, with a header
      - the packet is lost if its header arrives before the node's
        synchronized release (four or five clocks); the first header after it is
-       served.
+       served, and a read of a clk_samp register (``FAULT_FLAGS``,
+       ``FAULT_COUNT``, the partition counters) returns its kept value.
    * - ``rst_samp_n`` alone, during a coefficient transfer
      - the partition ignores ``coef_req`` while in reset, takes its level
        as reference after release, and the scrubber sends the word again.
@@ -700,8 +703,9 @@ each scan output must follow ``scan_en`` within 14 ns, before that strobe.
 
 Both resets are held high through every capture cycle. In test mode each
 reset pin drives the clears of its domain directly, so a reset taken low
-clears every register of that domain at once, in both levels, and its
-release takes effect at once, without the synchronizers' delay. The tester
+clears every register of that domain at once, in both levels (the clk_ring
+copies of the partition counters, ``FAULT_FLAGS`` and ``FAULT_COUNT`` with
+``rst_samp_n``), and its release takes effect at once, without the synchronizers' delay. The tester
 changes a reset only in a shift cycle or with the clocks stopped, at least
 10 ns after a rising edge, so that the change has reached every register
 20 ns later, before the next edge. With ``scan_en`` low and the clocks

@@ -156,8 +156,10 @@ beam ``b`` in rotation ``r`` carries ``in_first`` when ``r mod 64 = 16 b``.
 A frame of beam ``b`` is the 64 samples of rotations ``64 f + 16 b`` to
 ``64 f + 16 b + 63``. The four partitions therefore finish their frames 16
 rotations apart, and their 64-clock output windows never overlap. After a
-reset a partition ignores samples until its first ``in_first``, so beam
-``b``'s rotations 0 to ``16 b - 1`` belong to no frame.
+reset a partition filters no sample before its first ``in_first``, so beam
+``b``'s rotations 0 to ``16 b - 1`` belong to no frame. Those samples still
+take their places in the partition's issue schedule (Timing below), so
+that the four schedules stay in step whenever each partition starts.
 
 Start after reset. Samples captured at the 288 clk_samp edges that follow
 the synchronized release of ``rst_samp_n`` are dropped, so that the
@@ -171,7 +173,11 @@ handed-over samples at edge ``E + 4`` (input register, gather register and
 two corridor register stages). A partition needs four clocks for each
 branch, so a rotation that the tag rules close early waits in a four-entry
 queue at the partition's input; the latencies given below hold in steady
-traffic, and a sample that waits is later by its wait.
+traffic, and a sample that waits is later by its wait. Every hand-over
+after the partition's delay lines are cleared goes through the queue and
+the issue schedule, also before the partition's first frame, where it is
+issued as an empty slot sequence that reads and writes no SRAM. Every
+partition's samples therefore wait the same clocks.
 
 Polyphase filter
 ----------------
@@ -1229,6 +1235,12 @@ clock, never counts a word as written by a partition in reset. The margin
 is one clk_samp period less setup time and the skew between the two reset
 paths.
 
+The clk_ring copies of clk_samp state, the partition's copies of its
+counters and the top's copy of ``FAULT_FLAGS`` and ``FAULT_COUNT``, are
+cleared with their handshakes by the clk_ring view of ``rst_samp_n`` only.
+A ring reset leaves them running, so they follow their sources through it
+and the first packet served after it reads current values.
+
 .. list-table::
    :header-rows: 1
 
@@ -1245,7 +1257,8 @@ paths.
      - ring nodes, ring registers (tolerances, enables, mask, bank
        selects), the scrubber and its counters restart; every beam is
        muted until a full pass, and both golden banks count as unwritten.
-       The partitions' complete-set marks are kept.
+       The partitions' complete-set marks are kept, and the clk_ring copies
+       of clk_samp state keep following it.
        Packets in flight are lost. The clk_samp datapath keeps running,
        and its copies of the enables and tolerances return to the reset
        values with the registers.
