@@ -39,3 +39,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 025,2026-12-21,pfb_top,ECO 2 record signoff on release 1.2's routed database (the checks that give the main figures),0.475,0.00,0.122,0,0,278574,9160
 026,2026-12-21,pfb_beam,release 1.3 signoff after ECO 2 from a clean checkout (SIGNOFF PASS),0.499,0.00,0.112,0,0,563496,28007
 026,2026-12-21,pfb_top,release 1.3 signoff after ECO 2 from a clean checkout (SIGNOFF PASS),0.475,0.00,0.122,0,0,278574,9160
+028,2026-12-21,pfb_beam,ECO 3 record signoff on release 1.3's routed database (SIGNOFF PASS),0.502,0.00,0.112,0,0,563720,28001
+028,2026-12-21,pfb_top,ECO 3 record signoff on release 1.3's routed database (31 checks passed; levels passed after the partition's run),0.526,0.00,0.129,0,0,278540,9173
