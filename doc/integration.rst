@@ -8,25 +8,26 @@ contains the four partitions ``pfb_beam`` and 19 SRAM macros. The function
 is given in the specification, and the ports, the register ring and its
 register map in the interface specification.
 
-Release 1.3 is release 1.2 with ECO 2, and release 1.2 is release 1.1 with
-ECO 1, each a functional change made on the routed databases of both levels
-(implementation plan, ECO 1). Ports, pins, pin order and outline are
-unchanged. Every figure below that a layout gives stands in a generated
-table under ``doc/tables/``, which names its generator and run, here the
-release 1.3 run ``runs/026-release-signoff``; one command refreshes them all
-(see Refreshing the tables).
+Release 1.4 is release 1.3 with ECO 3, release 1.3 is release 1.2 with
+ECO 2, and release 1.2 is release 1.1 with ECO 1, each a functional change
+made on the routed databases of both levels (implementation plan, ECO 1).
+Ports, pins, pin order and outline are unchanged. Every figure below that a
+layout gives stands in a generated table under ``doc/tables/``, which names
+its generator and run, here the release 1.4 run
+``runs/029-release-signoff``; one command refreshes them all (see
+Refreshing the tables).
 
 Hand-off views
 --------------
 
 ``make handoff`` runs after ``make signoff`` and copies the views of both
-levels after ECO 2 (release 1.3) from that run into ``build/handoff/``
+levels after ECO 3 (release 1.4) from that run into ``build/handoff/``
 (``HANDOFF_DIR``), one folder for each level. The ECO stage writes them
 from the ECO'd routed databases as the finish stage does for a built
 level, and sign-off checks each ECO'd level in a configuration of its own
-(``signoff/pfb_beam_eco2.toml`` and ``signoff/pfb_top_eco2.toml``).
-``HANDOFF_ECO=eco1`` hands off release 1.2's levels, and ``HANDOFF_ECO=``
-with no value release 1.1's. The
+(``signoff/pfb_beam_eco3.toml`` and ``signoff/pfb_top_eco3.toml``).
+``HANDOFF_ECO=eco2`` hands off release 1.3's levels, ``HANDOFF_ECO=eco1``
+release 1.2's, and ``HANDOFF_ECO=`` with no value release 1.1's. The
 hand-off builds no layout: a view that the run did not leave, or
 an empty one, stops it with the file's name. The layout files and the
 constraints must also match the SHA-256 that sign-off recorded for them in
@@ -544,7 +545,8 @@ from 324 to 332 flops, and the top's chains 24, 25 and 27 from 691, 690 and
 same: partition chains 1, 2 and 3 went from 832, 831 and 832 to 835, 839 and 836 flops,
 and the top's chains 24, 25 and 27 from 701, 692 and 536 to 716, 698 and
 559 (20,487 flops in all). Six collector flops moved to chains near their
-copy's region. Partition ``i``'s chains are on bits ``6 i`` to ``6 i + 5``
+copy's region. ECO 3 added one flop to partition chain 3, from 836 to 837
+(20,491 flops in all). Partition ``i``'s chains are on bits ``6 i`` to ``6 i + 5``
 as before.
 
 A test session follows the scan protocol of the interface specification.
@@ -623,10 +625,10 @@ Timing views
        level's sign-off run
      - none
 
-In releases 1.2 and 1.3 the ECO stage writes every view from the ECO'd
+From release 1.2 on the ECO stage writes every view from the ECO'd
 database of its level, and the top's views take the ECO'd partition's view
-of the same corner. ECO 2's stage writes them with sign-off's Liberty views
-of the standard cells and the single-port SRAM. The Liberty views are written from the functional constraints
+of the same corner. ECO 2's and ECO 3's stages write them with sign-off's
+Liberty views of the standard cells and the single-port SRAM. The Liberty views are written from the functional constraints
 without the driving cells. ``scan_en`` is left free, so that the views
 hold the scan paths, and ``test_mode`` is held at 0, so that a reset pin's arcs end at
 the reset synchronizers as in the functional mode. The reset pins' paths

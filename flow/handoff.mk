@@ -1,5 +1,5 @@
 HANDOFF_DIR ?= $(BUILD)/handoff
-RELEASE_RUN ?= runs/026-release-signoff
+RELEASE_RUN ?= runs/029-release-signoff
 HANDOFF_RUN ?= $(RELEASE_RUN)
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 # the sign-off helper skips blocks and macros only where it finds the database, as in openroad

@@ -41,3 +41,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 026,2026-12-21,pfb_top,release 1.3 signoff after ECO 2 from a clean checkout (SIGNOFF PASS),0.475,0.00,0.122,0,0,278574,9160
 028,2026-12-21,pfb_beam,ECO 3 record signoff on release 1.3's routed database (SIGNOFF PASS),0.502,0.00,0.112,0,0,563720,28001
 028,2026-12-21,pfb_top,ECO 3 record signoff on release 1.3's routed database (31 checks passed; levels passed after the partition's run),0.526,0.00,0.129,0,0,278540,9173
+029,2026-12-21,pfb_beam,release 1.4 signoff after ECO 3 from a clean checkout (SIGNOFF PASS),0.502,0.00,0.112,0,0,563720,28001
+029,2026-12-21,pfb_top,release 1.4 signoff after ECO 3 from a clean checkout (SIGNOFF PASS),0.526,0.00,0.129,0,0,278540,9173
