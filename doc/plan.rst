@@ -463,3 +463,31 @@ release 1.1's routed DEF as the start of a ``[frozen]`` table that keeps
 ports, pins, pin order and outline, and bound the ECO's cells added,
 removed and moved and nets rerouted. The top's ECO configuration times the
 ECO'd partition through its views and reads its sign-off run.
+
+ECO 3 (release 1.4)
+-------------------
+
+Simulation of release 1.3 at its ports found three faults (DR-68 to DR-70,
+with DR-46): a read cut at a ring node damaged the cutting packet's header,
+the clk_ring copies of clk_samp counters read 0 in the first packet after a
+ring reset, and a partition that had not started its first frame took no
+part in the issue schedule, so an early rotation could set the partitions'
+output windows a clock apart. They are fixed as one ECO on release 1.3's
+routed databases of both levels, in the manner of ECO 1 and ECO 2, with the
+patches in ``eco/eco3`` applied after theirs. No port of either level
+changes.
+
+The edit script and stage are ECO 2's, with two settings of their own. At
+the top ``pfb_top`` is not counted as a changed module, since its one
+change there is the reset of the fault registers' transfer, whose new reset
+reads other leaves and so is patched on the random vectors alone; counted,
+it rebuilt every cone through the top's own glue and crowded the collector
+copies' regions. In the partition a register more than 300 um from the
+buffer of its clock leaf moves to a near leaf with a load to spare, or to a
+copy of a near leaf's buffer, because two such pins broke the typical
+clock slew limit once the routing around them changed. ECO 3's sign-off
+configurations (``signoff/pfb_beam_eco3.toml`` and
+``signoff/pfb_top_eco3.toml``) take ECO 2's routed DEFs as the start of
+their ``[frozen]`` tables, keep the top's setup goal of +0.40 ns and bound
+the ECO's size by its edit script. Synthesis of the patched RTL gives
+28,001 cells for the partition and 9,173 for the top.
