@@ -15,10 +15,10 @@ tables from it; both were given ``RELEASE_RUN=runs/029-release-signoff``,
 since the release commit still named release 1.3's run as the default, and
 the committed tables are that output.
 
-The partitions' four runs found no ``../shared`` beside the clone, so their
-``lock`` check was not applicable; it was linked before the tops' runs,
-whose ``lock`` passed. Every configuration's ``lock`` passes in the working
-build and in CI.
+The partitions' four runs found no locked limits beside the clone to
+compare with, so their ``lock`` check was not applicable; they were put
+there before the tops' runs, whose ``lock`` passed. Every configuration's
+``lock`` passes in the working build and in CI.
 
 .. code-block:: text
 
